@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan,
+and a second time later from the same two documents (R14 to R18). R19 came from the project's own
+cycle model. Each finding below came with a failing case. The table gives the case, its severity, what the design does about it, and the test or run that covers it.
+Bench runs are named by their plusargs in tb/sf_tb.sv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The hub granted the result-queue head across registered links, which put the result at cycle 15
+       or 16 and limited a slice to one result every four cycles.
+     - serious
+     - Slices push results on credits into 3-entry landing buffers, and the merge decides in the hub.
+     - ``test=latency`` (latency figure), ``test=workload`` (throughput figure)
+   * - R2
+     - Each port offered only its oldest entry, so four offers reached at most 3.31 slices a cycle.
+     - serious
+     - Two-pass separable allocator, each port requesting every slice it holds an entry for.
+     - ``test=workload``, model/sf_cycle_model.py
+   * - R3
+     - A result entry reserved at issue and freed at the pop kept 4.4 entries busy, more than a depth-4
+       queue holds.
+     - serious
+     - The entry is freed when the slice pushes it to its landing buffer.
+     - tests/run_depths.sh (workload at depths 4, 8 and 12), model/sf_pipeline.m
+   * - R4
+     - A line evicted but not yet back-invalidated missed on a later LOOKUP or CLAIM, with no sharers.
+     - serious
+     - Eviction records stay in the slice until the handshake and are compared against every request.
+     - ``test=binv_stall``, model/sf_protocol.m
+   * - R5
+     - With ``binv_ready`` low, the eviction queue filled and the next ADD miss lost its victim's record.
+     - serious
+     - S0 issues an ADD or CLAIM only with a free eviction entry.
+     - ``test=binv_stall`` with the overflow assertion in the slice, model/sf_pipeline.m
+   * - R6
+     - After ``rst_n`` alone every entry was cleared, and a LOOKUP of a line still cached reported no
+       sharers.
+     - serious
+     - Tracking-enable bit, off after reset. Results report all cores until software sets it.
+     - ``test=reset_main``, model/sf_protocol.m
+   * - R7
+     - A registered ``ready`` stayed high through the first edge of reset, so a transfer counted by the
+       home agent was dropped. A register acknowledge could carry data cleared by the ``clk`` reset.
+     - serious
+     - ``ready`` and ``valid`` outputs gated at the pin by the reset. The ``clk``-side register handshake
+       resets from ``cfg_rst_n`` only.
+     - ``test=reset_main``, ``test=reset_cfg``
+   * - R8
+     - Counting only the named registers, the chains were too few for the flops.
+     - serious
+     - Chain counts set from the synthesized flop counts with 15% margin, scan ports fixed before pins.
+     - flow chain-length check, scan shift simulation
+   * - R9
+     - One eviction a cycle leaves the back-invalidation port, which caps the evicting share of requests.
+     - minor
+     - The workload mix is stated, and the interface specification states the bound.
+     - ``test=workload``, model/sf_cycle_model.py
+   * - R10
+     - An ADD that evicted a fine victim released one block and allocated another in one request.
+     - minor
+     - The new line takes over the victim's block.
+     - slice assertion on the free count, ``test=directed`` (``POOL_FREE`` against the model),
+       model/sf_pipeline.m
+   * - R11
+     - The strip's bands and slices added up to 1,169 um, not 1,120 um.
+     - minor
+     - The strip is about 165 x 1,170 um.
+     - top floorplan run
+   * - R12
+     - A result port held not ready fills the landing buffers and stops every request port.
+     - minor
+     - Output skids per port, and the coupling is stated in the interface specification.
+     - ``test=rsp_stall``
+   * - R13
+     - The top's cell estimate of 16,000 left out link registers, landing buffers and repair.
+     - minor
+     - Recounted at the first synthesis.
+     - first synthesis count in runs/
+   * - R14
+     - CLAIM freed the entry while the claimer kept the line. A later ADD from another cluster built an
+       entry without it, and a second CLAIM left the claimer's copy stale.
+     - serious
+     - CLAIM leaves an entry with only the claiming core, and allocates on a miss like ADD.
+     - ``test=directed`` (CLAIM, ADD, CLAIM case), model/sf_protocol.m
+   * - R15
+     - After the ``binv_`` handshake the record was dropped while the cores still held the line, so a
+       CLAIM could miss and be granted.
+     - serious
+     - The receiver of ``binv_`` owns the line from the handshake until every named core has
+       invalidated, as the interface specification states.
+     - model/sf_protocol.m (with a variant that shows the failure without the rule)
+   * - R16
+     - It was not stated whether slices update their arrays while tracking is off.
+     - serious
+     - Tracking enable overrides only the reported hit and mask. Slices apply every opcode.
+     - ``test=reset_main``
+   * - R17
+     - A receiver that held ``binv_ready`` low until a CLAIM for the same line was answered deadlocked
+       the slice behind an ADD waiting for an eviction entry.
+     - serious
+     - The interface specification forbids making ``binv_`` depend on requests or results.
+     - model/sf_protocol.m (deadlock check)
+   * - R18
+     - No response to a parity error was defined, so a flipped tag or vector bit could hide sharers.
+     - serious
+     - Any parity error makes the slice report all cores with hit set until reset.
+     - ``test=directed`` (parity injection)
+   * - R19
+     - With the plan's one allocator round, 12-entry dispatch buffers and 3 result landing entries, the
+       cycle model sustained only 3.28 requests per cycle.
+     - serious
+     - Two allocator rounds a cycle, 16-entry dispatch buffers and 4 result landing entries (3.57 to
+       3.62 in the model).
+     - model/sf_cycle_model.py ``--table``, ``test=workload``, tests/run_depths.sh

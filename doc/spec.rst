@@ -1,0 +1,343 @@
+Pyrenees-SF specification
+=========================
+
+Pyrenees-SF is the sharer-vector snoop filter of one quadrant home agent in a 128-core server
+processor. The processor has 16 clusters of eight cores. For every line that the filter tracks it
+records which cores hold a copy, so the home agent snoops only those cores instead of broadcasting.
+The block is built on ASAP7 at 850 MHz as eight identical slice partitions (``sf_slice``) under one
+top level (``snoop_filter``). The pins, registers and their handshakes are in the interface
+specification. This document explains how the block works and why it is built this way.
+
+Operation
+---------
+
+A request carries a 40-bit line address, the 7-bit number of the requesting core and an opcode. An
+address hash picks one of the eight slices, so every request for one line meets in one slice, and the
+slice applies its requests in arrival order. Each slice holds 256 sets of 8 ways, so the block tracks
+16,384 lines.
+
+The address splits into a set index, ``addr[10:3]``, and a 29-bit tag, ``addr[39:11]``. The slice is
+``addr[2:0]`` XORed with every 3-bit group of ``addr[39:3]`` (``addr[5:3]``, ``addr[8:6]`` and so on,
+the last group being ``addr[39]`` alone). Because the slice number, set and tag give back ``addr[2:0]``,
+the top rebuilds the full address of a result or an eviction from them. For example, line
+``0x00_0000_0009`` has set 1, tag 0, and slice ``1 ^ 1 = 0``.
+
+Every request gets exactly one result. It carries the hit flag, the sharers as they were before the
+request, and an echo of the address, core and opcode. The table gives the state after each opcode.
+``c`` is the requesting core's cluster and ``k`` its core within the cluster. A miss means that no
+valid way of the set has the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Opcode
+     - Hit, fine form
+     - Hit, coarse form
+     - Miss
+   * - LOOKUP
+     - no change
+     - no change
+     - no change
+   * - ADD
+     - cluster ``c`` has a slot: core ``k`` set in it. Otherwise, with fewer than four clusters: ``c``
+       joins the cluster vector with a new slot holding ``k``. With four clusters already: the entry
+       turns coarse, ``c`` joins the vector, and the pool block is released.
+     - ``c`` joins the cluster vector
+     - a way is allocated (an invalid way first, else the pseudo-LRU victim, which is evicted). The
+       entry holds ``c`` with one slot holding ``k``. It takes over a fine victim's pool block, or else
+       the lowest free block. With no free block it starts coarse.
+   * - REMOVE
+     - core ``k`` cleared in ``c``'s slot (the slot stays, even when empty)
+     - no change
+     - no change
+   * - REMOVE_LAST
+     - ``c`` leaves the cluster vector and its slot is cleared. With no cluster left the entry is freed
+       and its block released.
+     - ``c`` leaves the cluster vector. With no cluster left the entry is freed.
+     - no change
+   * - CLAIM
+     - the entry holds only the claiming core: vector ``c``, one slot holding ``k``, same block
+     - the entry holds only ``c`` in fine form, in the lowest free block. With no free block it stays
+       coarse with vector ``c``.
+     - allocated exactly as ADD
+   * - FLUSH
+     - entry freed, block released
+     - entry freed
+     - no change
+   * - 6, 7
+     - as LOOKUP
+     - as LOOKUP
+     - as LOOKUP
+
+An ADD by a core that is already listed changes nothing, and its result lists the core. REMOVE,
+REMOVE_LAST and FLUSH on a miss change nothing and report a miss with no sharers. Reserved opcodes are
+counted by the top. The pseudo-LRU state of a set is updated on every hit that leaves the entry
+allocated and on every allocation.
+
+CLAIM keeps the claiming core in the entry because the core still holds the line afterwards. If CLAIM
+freed the entry, a later ADD from another cluster would allocate an entry without the claimer, and a
+second CLAIM would then leave the first claimer's copy stale.
+
+The filter never reports fewer sharers than hold a line. Three rules keep that true at the edges.
+
+- An evicted line stays visible until its back-invalidation has been taken on ``binv_``. The slice
+  keeps each eviction record (set, tag and sharers) until the top reports that handshake, and compares
+  every request against the records. A request that matches one or more records is answered with hit
+  set, in coarse form, with the cluster vector of the entry (if the tag hits) ORed with those of all
+  matching records. From the handshake on, the receiver of ``binv_`` owns the line, as the interface
+  specification states.
+- After reset, tracking is off. Every result then reports all 128 cores with hit set, until software
+  sets ``CTRL.TRACK_EN``. The setting overrides only the reported hit and mask. Slices apply every
+  opcode while tracking is off, so lines cached between a reset and the register write are tracked.
+- A parity error anywhere in a slice's tag, vector or pool data makes that slice report all 128 cores
+  with hit set, for the request that saw the error and every later request, until the next reset. Its
+  eviction records then report all cores too. The error is counted and flagged per slice. A flipped tag
+  bit would otherwise turn a hit into a miss with no sharers, and a flipped vector bit could drop a
+  whole cluster.
+
+Sharer store
+------------
+
+The sharers of a line are held in two levels. The vector entry of a way has a 16-bit cluster vector,
+a coarse flag and a 9-bit pointer to a block of the slice's pool. A pool block has four slots, each a
+valid bit, a 4-bit cluster ID and the 8-bit sub-vector of that cluster's cores.
+
+In fine form the cluster vector lists exactly the clusters that have a valid slot, and the sharers are
+the cores named in the slots. In coarse form the pointer is unused, and the sharers are all eight cores
+of every cluster in the vector. A line held in more than four clusters goes coarse, and a coarse entry
+stays coarse until it is freed (or claimed). With 512 blocks for 2,048 ways, a slice runs out of blocks
+when more than a quarter of its ways hold fine entries, and new entries then start coarse.
+
+REMOVE_LAST exists so that the cluster vector can be updated without the pool block. The vector is
+written one cycle after it is read, before the pool block has been read, so the vector can change only
+on what the request itself says. The home agent knows from its cluster caches when the last copy in a
+cluster goes.
+
+Each new line that evicts a fine victim takes over the victim's pool block, so the free map changes at
+most once per request. Free and used blocks always add up to 512, and ``POOL_FREE`` shows the free count
+of each slice.
+
+Memories
+--------
+
+Each slice has eight single-port SRAMs, behind the wrappers ``sf_sram_256x64`` and ``sf_sram_256x128``
+around the kit's ``fakeram_256x64`` and ``fakeram_256x128``. These macros have no write mask, so a write
+carries the word that was read with one way replaced. Their views are typical-only, so every figure
+that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Array
+     - Macros
+     - One word
+   * - Tag
+     - 4 x 256x64
+     - Two ways. Way ``w`` is in macro ``w/2``, bits ``32*(w%2)`` up: tag in 28:0, state in 30:29
+       (01 valid, 00 invalid), parity in 31.
+   * - Vector
+     - 2 x 256x128
+     - Four ways. Way ``w`` is in macro ``w/4``, bits ``32*(w%4)`` up: cluster vector in 15:0, coarse in
+       16, pointer in 25:17, parity in 26, bits 31:27 zero.
+   * - Pool
+     - 2 x 256x64
+     - One block. Block ``b`` is at address ``b[7:0]`` of macro ``b[8]``. Slot ``i`` in bits ``13*i``
+       up (cores in 7:0, cluster in 11:8, valid in 12), parity in 52, bits 63:53 zero.
+
+Parity is even over the way's (or block's) used bits. Every tag way and vector entry of a set is
+checked when it is read. A pool block is checked only when its contents are used, which is on a fine
+hit and on a fine victim. The block has 64 macros in all.
+
+Slice pipeline
+--------------
+
+A slice accepts one request every two cycles, because each single-port array needs one read and one
+write per request. The tag and vector macros read on even edges and write on odd edges. The pool
+macros read on odd edges and write on even edges. A phase flop, which toggles every cycle from reset,
+names the edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Stage
+     - Ends with
+     - Work
+   * - S0 issue
+     - tag and vector read edge
+     - Input FIFO head to the issue register and its set index to the macros. A result-queue entry is
+       reserved, and for ADD and CLAIM an eviction-queue entry too.
+   * - S1 lookup
+     - tag and vector write edge, pool read edge
+     - Parity check, way compare, hit-way select, victim choice, new cluster vector, write data, pool
+       address, pending-eviction compare. PLRU and free map updated.
+   * - S2 pool
+     - pool write edge
+     - Pool block update. Result and eviction record assembled and registered.
+   * - S3 queue
+     -
+     - Result queue and eviction queue.
+
+S1 is the one-cycle set-conflict loop of the requirements. It starts at the macros' read data
+(registered inside the SRAM) and ends at the tag and vector write pins. Because the write lands before
+the next read of the same slice, the next request always reads fresh data and no bypass is needed. The
+free map (512 flops) and the PLRU flops (7 a set) are written at the end of S1 and read by the next
+request two cycles later. The lowest free block is found in the cycle between requests and registered,
+so S1 only uses it.
+
+S1 and S2 are tied to SRAM edges and cannot stall. S0 therefore issues only when a result-queue entry
+is free and, for an ADD or CLAIM, an eviction-queue entry too. Reservations count from issue. A result
+entry is freed when the slice pushes it to its landing buffer in the hub, and an eviction entry when
+the top reports the back-invalidation handshake of that record.
+
+After reset a slice writes every set of its tag and vector arrays to invalid (256 write slots, one
+every two cycles), clears the free map and the PLRU, and only then reports that it is ready.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Work
+   * - ``sf_ingress`` (x4)
+     - Port skid register with registered ``ready``, slice hash, reserved-opcode count.
+   * - ``sf_dispatch`` (x4)
+     - 16-entry dispatch buffer. For each slice it offers its oldest entry for that slice.
+   * - ``sf_allocator``
+     - Separable allocator with two grant and accept rounds a cycle. Each slice with an input credit
+       grants one requesting port (round robin), and each port accepts its oldest granted entry. The
+       second round matches the ports and slices that the first left over. At most one issue per port
+       and per slice a cycle.
+   * - landing buffers
+     - 4 result entries and 2 eviction entries per slice, filled on credits.
+   * - ``sf_merge`` (x4)
+     - Per result port, one slice a cycle among the landing heads for that port (round robin), and a
+       2-entry output skid behind the registered ``ready``. Applies the tracking override.
+   * - ``sf_expand`` (x5)
+     - Sharers to the 128-bit mask, one for each result port and one for back-invalidation.
+   * - ``sf_binv``
+     - Round robin over the eight eviction landing buffers. Rebuilds the address, and reports each
+       completed handshake to its slice.
+   * - ``sf_regs``, ``sf_reg_port``
+     - Registers and counters on ``clk``. Four-phase port on ``cfg_clk``, crossing by synchronizers on
+       request and acknowledge with the data held stable.
+
+Slices push results and eviction records on credits into the landing buffers, so the merge and
+back-invalidation arbiters decide locally and no grant crosses the links. Every signal between a slice
+and the top is registered at both ends, with one cycle of wire between them.
+
+Latency and throughput
+----------------------
+
+Without contention a request reaches its result port in at most 14 cycles. The table is the planned
+count from the request handshake. The testbench measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Where
+   * - 1
+     - ingress register
+   * - 2
+     - dispatch buffer
+   * - 3
+     - slice link register in the hub
+   * - 4
+     - slice input register
+   * - 5 to 6
+     - S0, waiting up to one cycle for the read slot
+   * - 7, 8
+     - S1, S2
+   * - 9
+     - result queue
+   * - 10
+     - slice output register
+   * - 11
+     - hub landing buffer
+   * - 12
+     - expanded result in the port register
+
+We sized the buffers with a cycle model of the flow control (model/sf_cycle_model.py), which has
+every link register, credit and reservation of this document and draws slices uniformly. The plan's
+sizes (one allocator round, 12-entry dispatch buffers, 3 result landing entries) gave only 3.27 to
+3.30 requests per cycle. Input credits come back in six cycles at best, so a slice's 4-entry input FIFO
+holds only one or two waiting requests, and one allocator round leaves slices idle that a second round
+would fill. The ports' dispatch buffers then fill with entries for busy slices and the ports stop.
+
+.. list-table:: Requests per cycle in the cycle model (12,000 cycles, seed 1)
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Structure
+     - depth 4
+     - depth 4, 25% evict
+     - depth 12
+     - depth 12, 25% evict
+   * - one round, 12 dispatch, 3 landing
+     - 3.281
+     - 3.271
+     - 3.295
+     - 3.284
+   * - two rounds, 16 dispatch, 4 landing (built)
+     - 3.616
+     - 3.567
+     - 3.601
+     - 3.584
+
+The block is built with the second row's sizes. More input credits (6 or 8) gained nothing further
+once the second round was in. The model gives 11 or 12 cycles of latency without contention.
+
+The sustained workload is four saturated ports, addresses spread evenly over a footprint of 8,192
+lines (half the capacity), and a mix of 40% LOOKUP, 30% ADD, 15% REMOVE, 10% REMOVE_LAST and 5% CLAIM.
+The block must sustain 3.5 requests per cycle on it, at every result-queue depth from 4 to 12. The
+back-invalidation port takes one eviction a cycle, so a stream in which more than about 29% of the
+requests evict runs slower.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - filter, register file, slices. A quarter of the quadrant's DDR5-6800 DRAM clock.
+   * - ``cfg_clk``
+     - 10 ns (100 MHz)
+     - register port only, asynchronous to ``clk``
+   * - shift mode
+     - 10 ns on both
+     - scan shift at 100 MHz
+
+There are two modes, ``func`` and ``shift``. Each clock domain has its own reset input, ``rst_n`` and
+``cfg_rst_n``, released through a two-flop synchronizer. Flops use synchronous reset, because ASAP7
+has no scan flop with an asynchronous reset. The asynchronous assertion that the interface needs is
+made at the pins: every ``ready`` and ``valid`` output is ANDed with the reset pin and the synchronized
+reset, so no port completes a transfer from the first edge at which the reset is low. This gate is a
+written timing exception.
+
+- ``rst_n`` alone resets the filter and the register file. The request ports stay not ready until
+  every slice has finished its initialization, and tracking is off until software sets it.
+- ``cfg_rst_n`` alone resets the port side of the register interface. The ``clk``-side handshake and
+  read-data flops are reset from ``cfg_rst_n`` synchronized into ``clk``, not from ``rst_n``. An access
+  therefore survives a reset of ``rst_n`` alone. It is performed once the ``clk`` logic is out of reset,
+  and an acknowledge already on its way delivers intact data.
+
+Large flop arrays (PLRU rows, dispatch, landing and queue entries) are clock-gated through the
+``sf_clock_gate`` wrapper around the kit's integrated clock gate, whose test enable is ``scan_en``.
+
+Scan chains hold at most 450 flops. The chain count of each level is set from its synthesized flop
+count with 15% margin, and the scan ports are fixed before pins are placed, because pins stay fixed
+through the kit-update ECO. Slice chains come out to top-level scan ports. No chain ends on a
+synchronizer's first stage.

@@ -1,0 +1,54 @@
+// Widths, opcodes and sizes shared by the slice and the top
+package sf_pkg;
+
+  localparam int ADDR_W = 40;
+  localparam int CORE_W = 7;
+  localparam int OP_W = 3;
+  localparam int SET_W = 8;
+  localparam int TAG_W = 29;
+  localparam int SLICE_W = 3;
+  localparam int PORT_W = 2;
+  localparam int CLUSTERS = 16;
+  localparam int CORES = 128;
+  localparam int WAYS = 8;
+  localparam int SETS = 256;
+  localparam int SLOTS = 4;
+  localparam int PTR_W = 9;
+  localparam int POOL_BLOCKS = 512;
+  localparam int NUM_SLICES = 8;
+  localparam int NUM_PORTS = 4;
+
+  // hierarchical sharers record
+  localparam int SH_CV = 0;
+  localparam int SH_COARSE = 16;
+  localparam int SH_VALID = 17;
+  localparam int SH_CLUSTER = 21;
+  localparam int SH_CORES = 37;
+  localparam int SHARERS_W = 69;
+
+  // queue and buffer sizes
+`ifndef SF_RESULT_DEPTH
+`define SF_RESULT_DEPTH 8
+`endif
+  localparam int RESULT_DEPTH = `SF_RESULT_DEPTH;
+  localparam int EVICT_DEPTH = 4;
+  localparam int INPUT_DEPTH = 4;
+  localparam int DISPATCH_DEPTH = 16;
+  localparam int RESULT_LANDING = 4;
+  localparam int EVICT_LANDING = 2;
+
+  // scan chains, set from the synthesized flop counts with 15% margin
+  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 30;
+  localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
+
+  localparam logic [OP_W-1:0] OP_LOOKUP = 3'd0;
+  localparam logic [OP_W-1:0] OP_ADD = 3'd1;
+  localparam logic [OP_W-1:0] OP_REMOVE = 3'd2;
+  localparam logic [OP_W-1:0] OP_REMOVE_LAST = 3'd3;
+  localparam logic [OP_W-1:0] OP_CLAIM = 3'd4;
+  localparam logic [OP_W-1:0] OP_FLUSH = 3'd5;
+
+  localparam logic [31:0] BLOCK_ID = 32'h5346_0001;
+
+endpackage

@@ -1,0 +1,90 @@
+# Snoop filter top level: targets of the specification
+kind = "block"
+kit = "asap7"
+cells = 32000
+
+# Functional clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Scan shift, every clock at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Home-agent request and result ports
+[[timing.port]]
+name = "req*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Back-invalidation port
+[[timing.port]]
+name = "binv_*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Register port, on cfg_clk
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Every other port in functional mode is held to the home-agent budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Static IR drop: 3% per rail shared out as 2% for the top and 1% inside each slice
+[limits]
+ir_drop_pct = 2.0
+
+# Top routes signals on M1 to M7; M8 and M9 carry power
+[routing]
+top_layer = "M7"
+
+# Sustained throughput with addresses spread evenly
+[[goal]]
+figure = "bench_requests_per_cycle"
+min = 3.5
