@@ -31,16 +31,18 @@ Clocks and resets
      - in
      - Active low, asynchronous assertion. Resets the port side of the register interface.
 
-Either reset may be asserted alone, at any time, for at least two cycles of its clock. Release is
-synchronized inside the block. What each reset alone does is described under `Resets`_.
+Both resets must be asserted together at power-up. Afterwards either may be asserted alone, at any
+time, for at least two cycles of its clock. Release is synchronized inside the block. What each reset alone does is described under `Resets`_.
 
 Request ports
 -------------
 
 There are four request ports, ``req0_`` to ``req3_``. A transfer takes place on a rising edge of
 ``clk`` at which both ``valid`` and ``ready`` are high. ``valid`` must not depend combinationally on
-``ready``, and once raised it stays high with the payload stable until the transfer. ``ready`` comes
-from a register and may fall while ``valid`` is low.
+``ready``, and once raised it stays high with the payload stable until the transfer. A reset is the one
+exception: the filter drops its ``valid`` outputs at once when ``rst_n`` falls, and an outside sender
+may do the same. ``ready`` may rise and fall at any time, whether ``valid`` is high or not. The filter's
+``ready`` comes from a register.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +216,11 @@ raises ``reg_req`` on a later edge. The block performs the access in the ``clk``
 ``reg_ack`` with ``reg_rdata`` and ``reg_error``. The requester drops ``reg_req``, then the block
 drops ``reg_ack``. A new access may start once ``reg_ack`` is low. The inputs must stay stable from
 the rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four ``cfg_clk`` cycles from
-request to acknowledge.
+request to acknowledge. A write returns read data 0.
+
+A counter that is cleared by a write in the same cycle as an increment reads 0 afterwards. A change of
+``TRACK_EN`` applies to results as they enter the result port stage, so results already there, at most
+three for each port, keep the old setting.
 
 Registers
 ---------
@@ -290,17 +296,22 @@ Resets
 ``rst_n`` alone resets the filter and the register file. From the first edge at which ``rst_n`` is low,
 no port completes a transfer, because every ``ready`` and ``valid`` output is forced low at the pin
 while the reset is asserted. After release the slices clear their arrays in about 260 cycles, and the
-request ports stay not ready until every slice has finished. The filter then holds no lines, so
+request ports stay not ready until every slice has finished (``STATUS.INIT_DONE``). The filter then holds no lines, so
 tracking is off and every result reports all cores until software sets ``TRACK_EN``. Back-invalidations
 and results in flight at the reset are lost, which is safe for the home agent only because it flushes
 the caches before setting ``TRACK_EN`` again.
 
 ``cfg_rst_n`` alone resets the port side of the register interface. ``reg_ack`` is low while it is
-asserted. The filter and the registers keep working. An access in flight at ``cfg_rst_n`` may be
-performed or not.
+asserted. The filter and the registers keep working. An access in flight at ``cfg_rst_n`` is abandoned
+and may or may not have been performed, and ``reg_req`` must be low when ``cfg_rst_n`` is released.
 
-A register access survives a reset of ``rst_n`` alone. It is performed once the ``clk`` side is out of
-reset, and its acknowledge carries intact data.
+The register handshake itself survives a reset of ``rst_n`` alone, because its ``clk`` side is reset
+only from ``cfg_rst_n``. An access that reaches the ``clk`` side while the filter is in reset is not
+performed. It is acknowledged with ``reg_error`` set and read data 0. This keeps a write that software
+issued before the reset, such as one setting ``TRACK_EN``, from taking effect after it. An access whose
+``reg_req`` rises after ``rst_n`` has risen is performed normally. One that overlaps the reset is either
+performed before it, and then cleared by it like every register, or refused. Every acknowledge carries
+intact data.
 
 Where requests meet
 -------------------
@@ -332,8 +343,14 @@ Where requests meet
      - Its results wait in the filter. Because each slice returns results in order, results for other
        ports behind them wait too, and in time every request port stops. Nothing is lost.
    * - ``binv_ready`` held low
-     - Evictions wait in the filter and stay visible. Once a slice's eviction entries are full, its ADD
-       and CLAIM requests wait, and in time every request port stops. Nothing is lost.
+     - Evictions wait in the filter and stay visible. Once a slice's four eviction entries are full, its
+       ADD and CLAIM requests wait, and in time every request port stops. Nothing is lost.
+   * - Every ``rspN_ready`` held low
+     - Evictions keep leaving on ``binv_``. Results and evictions have links, credits and buffers of
+       their own, so back-invalidation never waits for a result port.
+   * - A result and the back-invalidation that its request caused
+     - The order between them is free, and so is the order between evictions of different slices.
+       Evictions of one slice leave in the order the slice made them.
    * - Requests with tracking off
      - Applied as usual (entries are allocated and evicted), and reported with all cores.
 

@@ -71,9 +71,25 @@ valid way of the set has the tag.
      - as LOOKUP
 
 An ADD by a core that is already listed changes nothing, and its result lists the core. REMOVE,
-REMOVE_LAST and FLUSH on a miss change nothing and report a miss with no sharers. Reserved opcodes are
-counted by the top. The pseudo-LRU state of a set is updated on every hit that leaves the entry
-allocated and on every allocation.
+REMOVE_LAST and FLUSH on a miss change nothing and report a miss with no sharers, unless the line has
+a pending eviction (see below). Reserved opcodes are counted by the top.
+
+Victim choice takes the lowest-numbered invalid way of the set. With every way valid it takes the
+tree pseudo-LRU victim. The tree has seven bits a set. Bit 0 is the root and picks between ways 0-3
+and 4-7, bits 1 and 2 pick a pair within ways 0-3 and 4-7, and bits 3 to 6 pick a way within the pairs
+0-1, 2-3, 4-5 and 6-7. A bit of 0 points to the lower half. The victim is found by following the bits
+from the root. A request that touches a way sets the bits on that way's path to point away from it.
+Every hit that leaves the entry allocated touches the hit way (ADD by a listed core included), and
+every allocation touches the new way. A miss, a freeing request and a request that matches only an
+eviction record touch nothing. The initialization sweep clears every tree, so the first victim of a
+full set is way 0.
+
+ADD, REMOVE_LAST, CLAIM and FLUSH write the tag and vector words of their hit or allocated way, even
+when the way's contents do not change. A freed way is written as all zeros. LOOKUP, REMOVE, reserved
+opcodes and every miss that allocates nothing write neither array. A pool block is written whenever a
+request uses a fine entry's block (a fine hit of ADD, REMOVE, REMOVE_LAST or CLAIM, and every fine
+allocation), and a coarse CLAIM writes its new block. A parity-injection bit affects exactly these
+writes. A new slot takes the lowest invalid slot of the block, and CLAIM and allocation use slot 0.
 
 CLAIM keeps the claiming core in the entry because the core still holds the line afterwards. If CLAIM
 freed the entry, a later ADD from another cluster would allocate an entry without the claimer, and a
@@ -83,16 +99,20 @@ The filter never reports fewer sharers than hold a line. Three rules keep that t
 
 - An evicted line stays visible until its back-invalidation has been taken on ``binv_``. The slice
   keeps each eviction record (set, tag and sharers) until the top reports that handshake, and compares
-  every request against the records. A request that matches one or more records is answered with hit
-  set, in coarse form, with the cluster vector of the entry (if the tag hits) ORed with those of all
-  matching records. From the handshake on, the receiver of ``binv_`` owns the line, as the interface
-  specification states.
+  every request against the records. A request of any opcode that matches one or more records is
+  answered with hit set, in coarse form, with the cluster vector of the entry (if the tag hits) ORed
+  with those of all matching records. The request then changes the entry as the table says. The top
+  reports the handshake to the slice within four cycles, so a request can still match a record for up
+  to four cycles after it. From the handshake on, the receiver of ``binv_`` owns the line, as the
+  interface specification states.
 - After reset, tracking is off. Every result then reports all 128 cores with hit set, until software
   sets ``CTRL.TRACK_EN``. The setting overrides only the reported hit and mask. Slices apply every
   opcode while tracking is off, so lines cached between a reset and the register write are tracked.
 - A parity error anywhere in a slice's tag, vector or pool data makes that slice report all 128 cores
-  with hit set, for the request that saw the error and every later request, until the next reset. Its
-  eviction records then report all cores too. The error is counted and flagged per slice. A flipped tag
+  with hit set, for the request that saw the error and every later request, until the next reset.
+  Eviction records made from then on (the one made by the request that saw the error included) report
+  all cores too, while records made before keep their sharers. The slice goes on applying every request to its arrays, free map and pseudo-LRU as usual.
+  The error is counted and flagged per slice. A flipped tag
   bit would otherwise turn a hit into a miss with no sharers, and a flipped vector bit could drop a
   whole cluster.
 
@@ -172,28 +192,35 @@ names the edges.
    * - S1 lookup
      - tag and vector write edge, pool read edge
      - Parity check, way compare, hit-way select, victim choice, new cluster vector, write data, pool
-       address, pending-eviction compare. PLRU and free map updated.
+       address, PLRU touch and free-map change decided.
    * - S2 pool
      - pool write edge
-     - Pool block update. Result and eviction record assembled and registered.
+     - Pool block update, pending-eviction compare. Result and eviction record assembled and
+       registered. PLRU and free map written.
    * - S3 queue
      -
      - Result queue and eviction queue.
 
 S1 is the one-cycle set-conflict loop of the requirements. It starts at the macros' read data
 (registered inside the SRAM) and ends at the tag and vector write pins. Because the write lands before
-the next read of the same slice, the next request always reads fresh data and no bypass is needed. The
-free map (512 flops) and the PLRU flops (7 a set) are written at the end of S1 and read by the next
-request two cycles later. The lowest free block is found in the cycle between requests and registered,
-so S1 only uses it.
+the next read of the same slice, the next request always reads fresh data and no bypass is needed for
+the arrays. S1 decides the PLRU touch and the free-map change, and both are written at the end of S2.
+The next request reads its PLRU row in S0, which is the same cycle, so a request of the same set takes
+the new row through a bypass. The lowest free block is kept registered, together with the next lowest
+after it, so S1 only uses it and a block taken by one request is never offered to the next. The
+pending-eviction compare is made in S2 against the records in the eviction queue, where every record
+of an earlier request already stands.
 
 S1 and S2 are tied to SRAM edges and cannot stall. S0 therefore issues only when a result-queue entry
 is free and, for an ADD or CLAIM, an eviction-queue entry too. Reservations count from issue. A result
-entry is freed when the slice pushes it to its landing buffer in the hub, and an eviction entry when
-the top reports the back-invalidation handshake of that record.
+entry is freed when the slice pushes it to its landing buffer in the hub. An eviction entry is freed at
+the end of S2 when the request evicts nothing, and otherwise when the top reports the
+back-invalidation handshake of its record. The result queue has ``RESULT_DEPTH`` entries (12 as built;
+4 to 12 accepted) and the eviction queue 4.
 
-After reset a slice writes every set of its tag and vector arrays to invalid (256 write slots, one
-every two cycles), clears the free map and the PLRU, and only then reports that it is ready.
+After reset a slice writes every set of its tag and vector arrays to invalid, one set a cycle for 256
+cycles (no reads are needed, so both slots serve writes), clears the free map and the PLRU trees, and
+only then reports that it is ready. ``POOL_FREE`` reads 512 from the reset on.
 
 Top level
 ---------

@@ -28,7 +28,7 @@ package sf_pkg;
 
   // queue and buffer sizes
 `ifndef SF_RESULT_DEPTH
-`define SF_RESULT_DEPTH 8
+`define SF_RESULT_DEPTH 12
 `endif
   localparam int RESULT_DEPTH = `SF_RESULT_DEPTH;
   localparam int EVICT_DEPTH = 4;
@@ -38,7 +38,7 @@ package sf_pkg;
   localparam int EVICT_LANDING = 2;
 
   // scan chains, set from the synthesized flop counts with 15% margin
-  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int SLICE_SCAN_CHAINS = 13;
   localparam int TOP_SCAN_CHAINS = 30;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
 
