@@ -218,7 +218,7 @@ drops ``reg_ack``. A new access may start once ``reg_ack`` is low. The inputs mu
 the rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four ``cfg_clk`` cycles from
 request to acknowledge. A write returns read data 0.
 
-A counter that is cleared by a write in the same cycle as an increment reads 0 afterwards. A change of
+A write clears a counter, and events of the same cycle are counted after the clear. A change of
 ``TRACK_EN`` applies to results as they enter the result port stage, so results already there, at most
 three for each port, keep the old setting.
 

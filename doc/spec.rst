@@ -261,8 +261,8 @@ and the top is registered at both ends, with one cycle of wire between them.
 Latency and throughput
 ----------------------
 
-Without contention a request reaches its result port in at most 14 cycles. The table is the planned
-count from the request handshake. The testbench measures it.
+Without contention a request reaches its result port in at most 14 cycles. The table is the count
+from the request handshake, as built. The testbench measures it.
 
 .. list-table::
    :header-rows: 1
@@ -271,25 +271,31 @@ count from the request handshake. The testbench measures it.
    * - Cycle
      - Where
    * - 1
-     - ingress register
+     - ingress register, slice hash
    * - 2
-     - dispatch buffer
+     - dispatch entry and its registered offer to the allocator
    * - 3
-     - slice link register in the hub
+     - allocation registered, payload selected
    * - 4
+     - slice link register in the hub
+   * - 5
      - slice input register
-   * - 5 to 6
+   * - 6 to 7
      - S0, waiting up to one cycle for the read slot
-   * - 7, 8
+   * - 8, 9
      - S1, S2
-   * - 9
-     - result queue
    * - 10
-     - slice output register
+     - result queue
    * - 11
-     - hub landing buffer
+     - slice output register
    * - 12
+     - hub landing head register
+   * - 13
      - expanded result in the port register
+
+The plan had 12 cycles. Two allocator rounds and the selection of the granted entry's payload did not
+fit one cycle at 1.176 ns (450 ps short in synthesis), so the allocation is registered and the payload
+goes onto the link a cycle later. That leaves one cycle of the 14 allowed.
 
 We sized the buffers with a cycle model of the flow control (model/sf_cycle_model.py), which has
 every link register, credit and reservation of this document and draws slices uniformly. The plan's
@@ -319,7 +325,7 @@ would fill. The ports' dispatch buffers then fill with entries for busy slices a
      - 3.584
 
 The block is built with the second row's sizes. More input credits (6 or 8) gained nothing further
-once the second round was in. The model gives 11 or 12 cycles of latency without contention.
+once the second round was in.
 
 The sustained workload is four saturated ports, addresses spread evenly over a footprint of 8,192
 lines (half the capacity), and a mix of 40% LOOKUP, 30% ADD, 15% REMOVE, 10% REMOVE_LAST and 5% CLAIM.

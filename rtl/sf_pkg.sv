@@ -39,7 +39,7 @@ package sf_pkg;
 
   // scan chains, set from the synthesized flop counts with 15% margin
   localparam int SLICE_SCAN_CHAINS = 13;
-  localparam int TOP_SCAN_CHAINS = 30;
+  localparam int TOP_SCAN_CHAINS = 34;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
 
   localparam logic [OP_W-1:0] OP_LOOKUP = 3'd0;

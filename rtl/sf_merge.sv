@@ -1,0 +1,178 @@
+// Result merge of one result port. Each cycle it takes, round robin, one
+// slice whose result landing head is for this port, expands the sharers to the
+// core mask, rebuilds the line address and applies the tracking override.
+// Results leave through a two-entry output stage. The merge pushes only while
+// the second entry is empty, which it knows from a flop, and the port's ready
+// only moves the two entries.
+module sf_merge
+  import sf_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 track_en,
+  input  logic [NUM_SLICES-1:0]                head_valid,
+  input  logic [NUM_SLICES-1:0][PORT_W-1:0]    head_port,
+  input  logic [NUM_SLICES-1:0]                head_hit,
+  input  logic [NUM_SLICES-1:0][SHARERS_W-1:0] head_sharers,
+  input  logic [NUM_SLICES-1:0][SET_W-1:0]     head_set,
+  input  logic [NUM_SLICES-1:0][TAG_W-1:0]     head_tag,
+  input  logic [NUM_SLICES-1:0][CORE_W-1:0]    head_core,
+  input  logic [NUM_SLICES-1:0][OP_W-1:0]      head_op,
+  output logic [NUM_SLICES-1:0]                pop,
+  output logic                                 rsp_valid,
+  input  logic                                 rsp_ready,
+  output logic [CORES-1:0]                     rsp_mask,
+  output logic                                 rsp_hit,
+  output logic [ADDR_W-1:0]                    rsp_addr,
+  output logic [CORE_W-1:0]                    rsp_core,
+  output logic [OP_W-1:0]                      rsp_op
+);
+
+  localparam int RESULT_W = CORES + 1 + ADDR_W + CORE_W + OP_W;
+  localparam int LINE_W = TAG_W + SET_W;
+
+  function automatic logic [SLICE_W-1:0] fold(input logic [LINE_W-1:0] line);
+    logic [SLICE_W-1:0] folded;
+    folded = '0;
+    for (int i = 0; i < LINE_W; i++) begin
+      folded[i % SLICE_W] = folded[i % SLICE_W] ^ line[i];
+    end
+    return folded;
+  endfunction
+
+  function automatic logic [NUM_SLICES-1:0] lowest(input logic [NUM_SLICES-1:0] bits);
+    return bits & (~bits + NUM_SLICES'(1));
+  endfunction
+
+  logic [NUM_SLICES-1:0] candidate;
+  logic [NUM_SLICES-1:0] chosen;
+  logic [NUM_SLICES-1:0] priority_q;
+  logic                  push;
+  logic                  chosen_hit;
+  logic [SHARERS_W-1:0]  chosen_sharers;
+  logic [SET_W-1:0]      chosen_set;
+  logic [TAG_W-1:0]      chosen_tag;
+  logic [CORE_W-1:0]     chosen_core;
+  logic [OP_W-1:0]       chosen_op;
+  logic [SLICE_W-1:0]    chosen_slice;
+  logic [LINE_W-1:0]     chosen_line;
+  logic [CORES-1:0]      expanded;
+  logic [RESULT_W-1:0]   result;
+  logic                  out_valid_q;
+  logic                  skid_valid_q;
+  logic                  taken;
+  logic                  out_load;
+  logic                  skid_load;
+  logic                  out_clk;
+  logic                  skid_clk;
+  logic [RESULT_W-1:0]   out_q;
+  logic [RESULT_W-1:0]   skid_q;
+
+  // round robin over landing heads for this port
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      candidate[s] = head_valid[s] && (head_port[s] == PORT_W'(PORT)) && !skid_valid_q;
+    end
+    if (|(candidate & priority_q)) begin
+      chosen = lowest(candidate & priority_q);
+    end else begin
+      chosen = lowest(candidate);
+    end
+  end
+
+  assign push = |candidate;
+  assign pop = chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_q <= '1;
+    end else if (push) begin
+      priority_q <= ~((chosen << 1) - NUM_SLICES'(1));
+    end
+  end
+
+  // chosen head
+  always_comb begin
+    chosen_hit = 1'b0;
+    chosen_sharers = '0;
+    chosen_set = '0;
+    chosen_tag = '0;
+    chosen_core = '0;
+    chosen_op = '0;
+    chosen_slice = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (chosen[s]) begin
+        chosen_hit = chosen_hit | head_hit[s];
+        chosen_sharers = chosen_sharers | head_sharers[s];
+        chosen_set = chosen_set | head_set[s];
+        chosen_tag = chosen_tag | head_tag[s];
+        chosen_core = chosen_core | head_core[s];
+        chosen_op = chosen_op | head_op[s];
+        chosen_slice = chosen_slice | SLICE_W'(s);
+      end
+    end
+  end
+
+  sf_expand u_expand (
+    .sharers (chosen_sharers),
+    .mask    (expanded)
+  );
+
+  // While tracking is off every result names all cores.
+  assign chosen_line = {chosen_tag, chosen_set};
+  assign result = {
+    track_en ? expanded : {CORES{1'b1}},
+    chosen_hit || !track_en,
+    chosen_line,
+    chosen_slice ^ fold(chosen_line),
+    chosen_core,
+    chosen_op
+  };
+
+  // output stage
+  assign taken = out_valid_q && rsp_ready;
+  assign out_load = (taken || !out_valid_q) && (skid_valid_q || push);
+  assign skid_load = push && out_valid_q && !taken;
+
+  sf_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  sf_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_q <= skid_valid_q ? skid_q : result;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= result;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= out_load || (out_valid_q && !taken);
+      skid_valid_q <= skid_load || (skid_valid_q && !taken);
+    end
+  end
+
+  assign rsp_valid = out_valid_q;
+  assign {rsp_mask, rsp_hit, rsp_addr, rsp_core, rsp_op} = out_q;
+
+  merge_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pop & ~head_valid) == '0);
+  merge_skid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_load |-> !skid_valid_q);
+
+endmodule

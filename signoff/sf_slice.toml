@@ -1,0 +1,28 @@
+include = "signoff/sf_slice.limits.toml"
+design = "designs/sf_slice.json"
+
+[files]
+synth = "build/sf_slice/synth/netlist.v"
+def = "build/sf_slice/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in layout"
