@@ -167,7 +167,10 @@ transfer on. It must not let a new request for that line reach the filter, nor g
 core, until every core in the mask has invalidated its copy. Until the transfer, the filter keeps the
 eviction visible: a request for the line is answered with ``hit`` set and the evicted sharers included.
 A request for the line that is already inside the filter when the transfer happens may be answered
-either way, so the receiver must merge its own outstanding back-invalidations into such a result.
+either way, so the receiver must merge its own outstanding back-invalidations into such a result. For
+the same reason a back-invalidation can name a core whose ADD or CLAIM for the line is still in flight.
+The receiver must then invalidate that core after its grant completes, or withhold the grant and issue
+the request again once the invalidations are done.
 
 Taking a back-invalidation must never depend on the filter accepting a request or returning a result,
 including one for the same line. A receiver that holds ``binv_ready`` low until some request is
@@ -246,7 +249,7 @@ Registers
      - ``STATUS``
      - RO
      - bit 0 ``INIT_DONE`` (every slice has finished initialization); bits 15:8 the parity flag of
-       slices 7 to 0.
+       slices 7 to 0; other bits read 0.
    * - 0x000C
      - ``OPCODE_ERRORS``
      - RW
@@ -258,7 +261,7 @@ Registers
    * - 0x0020 + 4s
      - ``POOL_FREE[s]``
      - RO
-     - Bits 9:0, free pool blocks of slice s (0 to 7), 512 after initialization.
+     - Bits 9:0, free pool blocks of slice s (0 to 7), 512 from reset on; other bits read 0.
 
 An access to any other address, or a write to a read-only register, is acknowledged with
 ``reg_error`` set and read data 0, and changes nothing. ``TRACK_EN`` must be set by software after
@@ -340,8 +343,11 @@ Where requests meet
    * - Pool exhausted in a slice
      - A new entry starts coarse: its result later names whole clusters.
    * - A result port held not ready
-     - Its results wait in the filter. Because each slice returns results in order, results for other
-       ports behind them wait too, and in time every request port stops. Nothing is lost.
+     - Its results wait in the filter. Each slice returns its results in order, so a slice whose next
+       result is for the stalled port holds back its results for the other ports too. While the home
+       agent keeps sending on the stalled port, more slices block, and in time every request port stops.
+       If it stops sending on that port, the other ports keep their full rate once the stalled port's
+       results have reached its output stage and the slices ahead of it. Nothing is lost.
    * - ``binv_ready`` held low
      - Evictions wait in the filter and stay visible. Once a slice's four eviction entries are full, its
        ADD and CLAIM requests wait, and in time every request port stops. Nothing is lost.

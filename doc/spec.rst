@@ -261,8 +261,9 @@ and the top is registered at both ends, with one cycle of wire between them.
 Latency and throughput
 ----------------------
 
-Without contention a request reaches its result port in at most 14 cycles. The table is the count
-from the request handshake, as built. The testbench measures it.
+Without contention a request reaches its result port in at most 14 cycles, counted from the edge of
+the request transfer to the edge of the result transfer with ``rspN_ready`` high. The table is the
+count as built. The testbench measures it.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +331,9 @@ once the second round was in.
 The sustained workload is four saturated ports, addresses spread evenly over a footprint of 8,192
 lines (half the capacity), and a mix of 40% LOOKUP, 30% ADD, 15% REMOVE, 10% REMOVE_LAST and 5% CLAIM.
 The block must sustain 3.5 requests per cycle on it, at every result-queue depth from 4 to 12. The
+testbench draws the 8,192 distinct line addresses at random from a fixed seed, keeps at most one
+request per line in flight (as a home agent serializes by address), runs 1,500 cycles of warm-up and
+counts the requests taken in the next 8,000 cycles. The
 back-invalidation port takes one eviction a cycle, so a stream in which more than about 29% of the
 requests evict runs slower.
 
