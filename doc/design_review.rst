@@ -119,6 +119,6 @@ Bench runs are named by their plusargs in tb/sf_tb.sv.
      - With the plan's one allocator round, 12-entry dispatch buffers and 3 result landing entries, the
        cycle model sustained only 3.28 requests per cycle.
      - serious
-     - Two allocator rounds a cycle, 16-entry dispatch buffers and 4 result landing entries (3.57 to
-       3.62 in the model).
+     - Two allocator rounds a cycle, 16-entry dispatch buffers and 4 result landing entries (3.56 to
+       3.60 in the model).
      - model/sf_cycle_model.py ``--table``, ``test=workload``, tests/run_depths.sh

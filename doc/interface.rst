@@ -223,7 +223,7 @@ request to acknowledge. A write returns read data 0.
 
 A write clears a counter, and events of the same cycle are counted after the clear. A change of
 ``TRACK_EN`` applies to results as they enter the result port stage, so results already there, at most
-three for each port, keep the old setting.
+two for each port, keep the old setting.
 
 Registers
 ---------
@@ -313,8 +313,11 @@ only from ``cfg_rst_n``. An access that reaches the ``clk`` side while the filte
 performed. It is acknowledged with ``reg_error`` set and read data 0. This keeps a write that software
 issued before the reset, such as one setting ``TRACK_EN``, from taking effect after it. An access whose
 ``reg_req`` rises after ``rst_n`` has risen is performed normally. One that overlaps the reset is either
-performed before it, and then cleared by it like every register, or refused. Every acknowledge carries
-intact data.
+performed before it, and then cleared by it like every register, or refused. The exception is an access
+whose ``reg_req`` rose less than one ``cfg_clk`` cycle plus three ``clk`` cycles before ``rst_n`` rose: it
+can reach the ``clk`` side only after the reset and is then performed, since no synchronizer can tell it
+from one raised just after the release. Software that resets the filter must therefore not write
+``CTRL`` while the reset may be ending. Every acknowledge carries intact data.
 
 Where requests meet
 -------------------

@@ -315,15 +315,15 @@ would fill. The ports' dispatch buffers then fill with entries for busy slices a
      - depth 12
      - depth 12, 25% evict
    * - one round, 12 dispatch, 3 landing
-     - 3.281
-     - 3.271
-     - 3.295
-     - 3.284
+     - 3.275
+     - 3.258
+     - 3.288
+     - 3.291
    * - two rounds, 16 dispatch, 4 landing (built)
-     - 3.616
-     - 3.567
-     - 3.601
-     - 3.584
+     - 3.585
+     - 3.559
+     - 3.591
+     - 3.560
 
 The block is built with the second row's sizes. More input credits (6 or 8) gained nothing further
 once the second round was in.

@@ -50,6 +50,9 @@ class Settings:
     evict_landing: int = 2
     one_pass: bool = False
     iterations: int = 2
+    registered_allocation: bool = True
+    second_round_oldest: bool = False
+    input_credit_wait: bool = False
     credit_bypass: bool = False
     stalled_port: int = -1
     request_gap: int = 0
@@ -108,6 +111,7 @@ class Model:
         self.grant_pointer = [0] * SLICES
         self.input_credit = [settings.input_depth] * SLICES
         self.input_credit_hub = [False] * SLICES
+        self.hub_issue = [None] * SLICES
         self.hub_link = [None] * SLICES
 
         # slices
@@ -256,7 +260,7 @@ class Model:
                 and (not head[ALLOCATES] or self.eviction_count[index] < settings.evict_depth)
             )
 
-            # returned credits counted in their own cycle
+            # returned result and eviction credits counted in their own cycle
             if settings.credit_bypass:
                 self.result_credit[index] += result_credit_return
                 self.eviction_credit[index] += eviction_credit_return
@@ -334,19 +338,22 @@ class Model:
                 offers.append({min(heads)[1]} if heads else set())
             else:
                 offers.append({index for index in range(SLICES) if buffers[index]})
-        if settings.credit_bypass:
+        # An input credit is usable in the cycle it returns to the hub.
+        if not settings.input_credit_wait:
             for index in range(SLICES):
                 self.input_credit[index] += input_credit_returns[index]
                 input_credit_returns[index] = False
-        for index in range(SLICES):
-            self.hub_link[index] = None
+
+        # The allocation is registered, and the payload goes onto the link
+        # register one cycle after the grant.
+        issued = [None] * SLICES
         matched_ports = set()
         for iteration in range(settings.iterations):
 
             # grant, one port per slice with a credit
             grants = [[] for port in range(PORTS)]
             for index in range(SLICES):
-                if self.input_credit[index] == 0 or self.hub_link[index] is not None:
+                if self.input_credit[index] == 0 or issued[index] is not None:
                     continue
                 pointer = self.grant_pointer[index]
                 for offset in range(PORTS):
@@ -355,13 +362,17 @@ class Model:
                         grants[port].append(index)
                         break
 
-            # accept, oldest granted entry of each port
+            # Accept: the oldest granted entry in the first round. In the
+            # second round a port takes its lowest-numbered granting slice.
             for port in range(PORTS):
                 if not grants[port]:
                     continue
                 buffers = self.dispatch[port]
-                index = min(grants[port], key=lambda granted: buffers[granted][0][SEQUENCE])
-                self.hub_link[index] = buffers[index].popleft()
+                if iteration == 0 or settings.second_round_oldest:
+                    index = min(grants[port], key=lambda granted: buffers[granted][0][SEQUENCE])
+                else:
+                    index = min(grants[port])
+                issued[index] = buffers[index].popleft()
                 self.dispatch_count[port] -= 1
                 self.input_credit[index] -= 1
                 matched_ports.add(port)
@@ -371,6 +382,11 @@ class Model:
         for index in range(SLICES):
             if input_credit_returns[index]:
                 self.input_credit[index] += 1
+            if settings.registered_allocation:
+                self.hub_link[index] = self.hub_issue[index]
+                self.hub_issue[index] = issued[index]
+            else:
+                self.hub_link[index] = issued[index]
 
         # ingress and request ports
         for port in range(PORTS):
@@ -402,7 +418,8 @@ class Model:
         in_flight += sum(len(output) for output in self.output)
         for index in range(SLICES):
             pipeline = [request for request in (self.stage1[index], self.stage2[index]) if request is not None]
-            links = [request for request in (self.hub_link[index], self.slice_input[index], self.result_link[index])
+            links = [request for request in (self.hub_issue[index], self.hub_link[index], self.slice_input[index],
+                                             self.result_link[index])
                      if request is not None]
             in_flight += len(pipeline) + len(links) + len(self.fifo[index])
             in_flight += len(self.result_queue[index]) + len(self.result_landing[index])
@@ -416,7 +433,8 @@ class Model:
 
             # credits conserved
             held = self.input_credit[index] + self.input_credit_hub[index] + self.input_credit_slice[index]
-            held += len(self.fifo[index]) + (self.hub_link[index] is not None) + (self.slice_input[index] is not None)
+            held += len(self.fifo[index]) + (self.hub_issue[index] is not None) + (self.hub_link[index] is not None)
+            held += self.slice_input[index] is not None
             if held != settings.input_depth:
                 raise ModelError(f"cycle {cycle}: slice {index} input credits lost")
             held = self.result_credit[index] + self.result_credit_hub[index] + self.result_credit_slice[index]
@@ -506,9 +524,12 @@ VARIANTS = (
     ("2-entry result landing", {"result_landing": 2}),
     ("one offer per port", {"one_pass": True}),
     ("one allocator round", {"iterations": 1}),
+    ("second round accepts the oldest entry", {"second_round_oldest": True}),
+    ("allocation in the cycle of the grant", {"registered_allocation": False}),
+    ("input credits usable a cycle after they return", {"input_credit_wait": True}),
     ("INPUT_DEPTH 8", {"input_depth": 8}),
     ("EVICT_DEPTH 8", {"evict_depth": 8}),
-    ("returned credits usable at once", {"credit_bypass": True}),
+    ("result and eviction credits usable at once", {"credit_bypass": True}),
 )
 VARIANT_COLUMNS = ((4, 0.0), (4, 0.25), (8, 0.25))
 
@@ -616,7 +637,14 @@ def main():
     parser.add_argument("--evict-landing", type=int, default=2)
     parser.add_argument("--one-pass", action="store_true", help="each port offers only its oldest entry")
     parser.add_argument("--iterations", type=int, default=2, help="allocator grant and accept rounds")
-    parser.add_argument("--credit-bypass", action="store_true", help="a returned credit is usable in the cycle it arrives")
+    parser.add_argument("--unregistered-allocation", action="store_true",
+                        help="the payload goes onto the link in the cycle of the grant")
+    parser.add_argument("--second-round-oldest", action="store_true",
+                        help="the second allocator round accepts the oldest granted entry")
+    parser.add_argument("--input-credit-wait", action="store_true",
+                        help="a returned input credit is usable a cycle after it arrives")
+    parser.add_argument("--credit-bypass", action="store_true",
+                        help="a returned result or eviction credit is usable in the cycle it arrives")
     parser.add_argument("--stalled-port", type=int, default=-1, help="result port held not ready")
     parser.add_argument("--table", action="store_true")
     parser.add_argument("--processes", type=int, default=4)
@@ -638,6 +666,9 @@ def main():
         evict_landing=arguments.evict_landing,
         one_pass=arguments.one_pass,
         iterations=arguments.iterations,
+        registered_allocation=not arguments.unregistered_allocation,
+        second_round_oldest=arguments.second_round_oldest,
+        input_credit_wait=arguments.input_credit_wait,
         credit_bypass=arguments.credit_bypass,
         stalled_port=arguments.stalled_port,
     )

@@ -24,45 +24,40 @@ module sf_binv
 
   localparam int RECORD_W = SLICE_W + ADDR_W + CORES;
   localparam int LINE_W = TAG_W + SET_W;
-
-  function automatic logic [SLICE_W-1:0] fold(input logic [LINE_W-1:0] line);
-    logic [SLICE_W-1:0] folded;
-    folded = '0;
-    for (int i = 0; i < LINE_W; i++) begin
-      folded[i % SLICE_W] = folded[i % SLICE_W] ^ line[i];
-    end
-    return folded;
-  endfunction
+  localparam int SELECT_COPIES = 8;
 
   function automatic logic [NUM_SLICES-1:0] lowest(input logic [NUM_SLICES-1:0] bits);
     return bits & (~bits + NUM_SLICES'(1));
   endfunction
 
-  logic [NUM_SLICES-1:0] candidate;
-  logic [NUM_SLICES-1:0] chosen;
-  logic [NUM_SLICES-1:0] priority_q;
-  logic                  push;
-  logic [SHARERS_W-1:0]  chosen_sharers;
-  logic [SET_W-1:0]      chosen_set;
-  logic [TAG_W-1:0]      chosen_tag;
-  logic [SLICE_W-1:0]    chosen_slice;
-  logic [LINE_W-1:0]     chosen_line;
-  logic [CORES-1:0]      expanded;
-  logic [RECORD_W-1:0]   record;
-  logic                  out_valid_q;
-  logic                  skid_valid_q;
-  logic                  taken;
-  logic                  out_load;
-  logic                  skid_load;
-  logic                  out_clk;
-  logic                  skid_clk;
-  logic [RECORD_W-1:0]   out_q;
-  logic [RECORD_W-1:0]   skid_q;
-  logic [SLICE_W-1:0]    out_slice;
+  logic [NUM_SLICES-1:0]    candidate;
+  logic [NUM_SLICES-1:0]    chosen;
+  logic [NUM_SLICES-1:0]    priority_q;
+  logic                     push;
+  logic [SHARERS_W-1:0]     chosen_sharers;
+  logic [SET_W-1:0]         chosen_set;
+  logic [TAG_W-1:0]         chosen_tag;
+  logic [SLICE_W-1:0]       chosen_slice;
+  logic [LINE_W-1:0]        chosen_line;
+  logic [CORES-1:0]         expanded;
+  logic [RECORD_W-1:0]      record;
+  logic                     out_valid_q;
+  logic                     skid_valid_q;
+  logic                     taken;
+  logic                     out_load;
+  logic                     skid_load;
+  logic                     out_clk;
+  logic                     skid_clk;
+  logic                     skid_valid_next;
+  logic [SELECT_COPIES-1:0] skid_select_q;
+  logic [RECORD_W-1:0]      out_next;
+  logic [RECORD_W-1:0]      out_q;
+  logic [RECORD_W-1:0]      skid_q;
+  logic [SLICE_W-1:0]       out_slice;
 
   // round robin over the eviction landing heads
   always_comb begin
-    candidate = skid_valid_q ? '0 : head_valid;
+    candidate = head_valid;
     if (|(candidate & priority_q)) begin
       chosen = lowest(candidate & priority_q);
     end else begin
@@ -70,8 +65,10 @@ module sf_binv
     end
   end
 
-  assign push = |candidate;
-  assign pop = chosen;
+  // A full skid entry holds the arbiter back at the push and the pops only,
+  // so that it stays out of the choice that selects the record.
+  assign push = (|candidate) && !skid_valid_q;
+  assign pop = skid_valid_q ? '0 : chosen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,7 +100,7 @@ module sf_binv
   );
 
   assign chosen_line = {chosen_tag, chosen_set};
-  assign record = {chosen_slice, chosen_line, chosen_slice ^ fold(chosen_line), expanded};
+  assign record = {chosen_slice, chosen_line, chosen_slice ^ address_fold(chosen_line), expanded};
 
   // output stage
   assign taken = out_valid_q && binv_ready;
@@ -124,21 +121,32 @@ module sf_binv
     .gated_clk (skid_clk)
   );
 
+  // The skid flag has copies that select the output word a few bits each.
+  always_comb begin
+    for (int b = 0; b < RECORD_W; b++) begin
+      out_next[b] = skid_select_q[b * SELECT_COPIES / RECORD_W] ? skid_q[b] : record[b];
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    out_q <= skid_valid_q ? skid_q : record;
+    out_q <= out_next;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_q <= record;
   end
 
+  assign skid_valid_next = skid_load || (skid_valid_q && !taken);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
+      skid_select_q <= '0;
     end else begin
       out_valid_q <= out_load || (out_valid_q && !taken);
-      skid_valid_q <= skid_load || (skid_valid_q && !taken);
+      skid_valid_q <= skid_valid_next;
+      skid_select_q <= {SELECT_COPIES{skid_valid_next}};
     end
   end
 
@@ -154,5 +162,7 @@ module sf_binv
 
   binv_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pop & ~head_valid) == '0);
   binv_skid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_load |-> !skid_valid_q);
+  binv_skid_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    skid_select_q == {SELECT_COPIES{skid_valid_q}});
 
 endmodule

@@ -13,6 +13,7 @@ module sf_dispatch
   output logic                                          room,
   input  logic                                          write_valid,
   input  logic [SLICE_W-1:0]                            write_slice,
+  input  logic [NUM_SLICES-1:0]                         write_slice_onehot,
   input  logic [SET_W-1:0]                              write_set,
   input  logic [TAG_W-1:0]                              write_tag,
   input  logic [CORE_W-1:0]                             write_core,
@@ -41,6 +42,13 @@ module sf_dispatch
     return i * DEPTH - (i * (i + 1)) / 2 + (j - i - 1);
   endfunction
 
+  function automatic logic [DEPTH-1:0] offered_anywhere(input logic [NUM_SLICES-1:0][DEPTH-1:0] offers);
+    offered_anywhere = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      offered_anywhere = offered_anywhere | offers[s];
+    end
+  endfunction
+
   logic [DEPTH-1:0]                 valid_q;
   logic [PAIRS-1:0]                 age_q;
   logic [DEPTH-1:0][SLICE_W-1:0]    slice_q;
@@ -55,6 +63,10 @@ module sf_dispatch
   logic [NUM_SLICES-1:0][DEPTH-1:0] offer_q;
   logic [NUM_SLICES-1:0][DEPTH-1:0] member;
   logic [DEPTH-1:0]                 waiting;
+  logic [DEPTH-1:0]                 offered_entry_q;
+  logic [DEPTH-1:0]                 offered_entry_next;
+  logic [DEPTH-1:0]                 slice_picked;
+  logic                             write_offered;
   logic [DEPTH-1:0]                 next_oldest;
   logic [NUM_SLICES-1:0][DEPTH-1:0] second;
   logic [NUM_SLICES-1:0]            write_to;
@@ -129,14 +141,7 @@ module sf_dispatch
   // It is the oldest of the entries that are not offered now, compared
   // within their own slice only.
   always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      logic offered_entry;
-      offered_entry = 1'b0;
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        offered_entry = offered_entry | offer_q[s][e];
-      end
-      waiting[e] = valid_q[e] && !offered_entry;
-    end
+    waiting = valid_q & ~offered_entry_q;
     for (int e = 0; e < DEPTH; e++) begin
       next_oldest[e] = waiting[e];
       for (int f = 0; f < DEPTH; f++) begin
@@ -149,8 +154,8 @@ module sf_dispatch
       for (int e = 0; e < DEPTH; e++) begin
         second[s][e] = next_oldest[e] && (slice_q[e] == SLICE_W'(s));
       end
-      write_to[s] = write_valid && (write_slice == SLICE_W'(s));
     end
+    write_to = write_valid ? write_slice_onehot : '0;
   end
 
   // next offers, with the entry leaving now or without
@@ -169,16 +174,34 @@ module sf_dispatch
     end
   end
 
+  // Entries offered next, as a flop of its own so that the second-oldest
+  // search starts from a register. The allocator's outcome enters last: an
+  // offered entry stays until it is picked, the second-oldest entry of the
+  // picked slice moves up, and a new entry is offered at once when its slice
+  // has no other.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      slice_picked[e] = pick_slice[slice_q[e]];
+    end
+    write_offered = 1'b0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      write_offered = write_offered | (write_slice_onehot[s] & (pick_slice[s] ? !(|second[s]) : !offered_q[s]));
+    end
+    offered_entry_next = (offered_entry_q & ~pick) | (next_oldest & slice_picked) | (write_offered ? load : '0);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_q <= '0;
       offered_q <= '0;
+      offered_entry_q <= '0;
       pick_q <= '0;
     end else begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         offer_q[s] <= pick_slice[s] ? offer_moved[s] : offer_kept[s];
         offered_q[s] <= pick_slice[s] ? offered_moved[s] : offered_kept[s];
       end
+      offered_entry_q <= offered_entry_next;
       pick_q <= pick;
     end
   end
@@ -223,6 +246,8 @@ module sf_dispatch
   end
 
   dispatch_offer_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offer_q == oldest);
+  dispatch_offered_entries: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    offered_entry_q == offered_anywhere(offer_q));
   dispatch_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offered_q == oldest_any);
   dispatch_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> room);
   dispatch_pick_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -115,13 +115,13 @@ module sf_evict_queue
   end
 
   // checks
-  no_record_dropped : assert property (@(posedge clk) disable iff (!rst_n) push |-> !record_valid[tail])
+  no_record_dropped : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !record_valid[tail])
     else $error("eviction record pushed into a full queue");
 
-  done_for_held_record : assert property (@(posedge clk) disable iff (!rst_n) freed |-> record_valid[head])
+  done_for_held_record : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) freed |-> record_valid[head])
     else $error("back-invalidation reported with no record held");
 
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit_return |-> credits != CREDIT_W'(EVICT_LANDING))
     else $error("more eviction credits returned than sent");
 

@@ -6,40 +6,33 @@
 module sf_ingress
   import sf_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               init_done,
-  input  logic               port_valid,
-  output logic               port_ready,
-  input  logic [ADDR_W-1:0]  port_addr,
-  input  logic [CORE_W-1:0]  port_core,
-  input  logic [OP_W-1:0]    port_op,
-  input  logic               dispatch_room,
-  output logic               write_valid,
-  output logic [SLICE_W-1:0] write_slice,
-  output logic [SET_W-1:0]   write_set,
-  output logic [TAG_W-1:0]   write_tag,
-  output logic [CORE_W-1:0]  write_core,
-  output logic [OP_W-1:0]    write_op,
-  output logic               opcode_error
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  init_done,
+  input  logic                  port_valid,
+  output logic                  port_ready,
+  input  logic [ADDR_W-1:0]     port_addr,
+  input  logic [CORE_W-1:0]     port_core,
+  input  logic [OP_W-1:0]       port_op,
+  input  logic                  dispatch_room,
+  output logic                  write_valid,
+  output logic [SLICE_W-1:0]    write_slice,
+  output logic [NUM_SLICES-1:0] write_slice_onehot,
+  output logic [SET_W-1:0]      write_set,
+  output logic [TAG_W-1:0]      write_tag,
+  output logic [CORE_W-1:0]     write_core,
+  output logic [OP_W-1:0]       write_op,
+  output logic                  opcode_error
 );
 
   localparam int LINE_W = SET_W + TAG_W;
-  localparam int REQUEST_W = SLICE_W + LINE_W + CORE_W + OP_W;
+  localparam int REQUEST_W = NUM_SLICES + SLICE_W + LINE_W + CORE_W + OP_W;
   localparam int FIELD_OP = 0;
   localparam int FIELD_CORE = FIELD_OP + OP_W;
   localparam int FIELD_LINE = FIELD_CORE + CORE_W;
   localparam int FIELD_SLICE = FIELD_LINE + LINE_W;
-
-  function automatic logic [SLICE_W-1:0] fold(input logic [ADDR_W-1:0] addr);
-    logic [SLICE_W-1:0] folded;
-    folded = '0;
-    for (int i = SLICE_W; i < ADDR_W; i++) begin
-      folded[(i - SLICE_W) % SLICE_W] = folded[(i - SLICE_W) % SLICE_W] ^ addr[i];
-    end
-    return folded;
-  endfunction
+  localparam int FIELD_ONEHOT = FIELD_SLICE + SLICE_W;
 
   logic                 accept;
   logic                 head_move;
@@ -55,10 +48,14 @@ module sf_ingress
   logic [REQUEST_W-1:0] head_q;
   logic [REQUEST_W-1:0] skid_q;
   logic [LINE_W-1:0]    head_line;
+  logic [SLICE_W-1:0]   port_slice;
 
-  // slice hash on the way in
+  // Slice hash on the way in. The slice is also kept one-hot, because the
+  // dispatch buffer decodes it on its critical path.
+  assign port_slice = port_addr[SLICE_W-1:0] ^ address_fold(port_addr[ADDR_W-1:SLICE_W]);
   assign port_request = {
-    port_addr[SLICE_W-1:0] ^ fold(port_addr),
+    NUM_SLICES'(1) << port_slice,
+    port_slice,
     port_addr[ADDR_W-1:SLICE_W],
     port_core,
     port_op
@@ -112,6 +109,7 @@ module sf_ingress
   assign head_line = head_q[FIELD_LINE +: LINE_W];
   assign write_valid = head_move;
   assign write_slice = head_q[FIELD_SLICE +: SLICE_W];
+  assign write_slice_onehot = head_q[FIELD_ONEHOT +: NUM_SLICES];
   assign write_set = head_line[0 +: SET_W];
   assign write_tag = head_line[SET_W +: TAG_W];
   assign write_core = head_q[FIELD_CORE +: CORE_W];

@@ -33,48 +33,43 @@ module sf_merge
 
   localparam int RESULT_W = CORES + 1 + ADDR_W + CORE_W + OP_W;
   localparam int LINE_W = TAG_W + SET_W;
-
-  function automatic logic [SLICE_W-1:0] fold(input logic [LINE_W-1:0] line);
-    logic [SLICE_W-1:0] folded;
-    folded = '0;
-    for (int i = 0; i < LINE_W; i++) begin
-      folded[i % SLICE_W] = folded[i % SLICE_W] ^ line[i];
-    end
-    return folded;
-  endfunction
+  localparam int SELECT_COPIES = 8;
 
   function automatic logic [NUM_SLICES-1:0] lowest(input logic [NUM_SLICES-1:0] bits);
     return bits & (~bits + NUM_SLICES'(1));
   endfunction
 
-  logic [NUM_SLICES-1:0] candidate;
-  logic [NUM_SLICES-1:0] chosen;
-  logic [NUM_SLICES-1:0] priority_q;
-  logic                  push;
-  logic                  chosen_hit;
-  logic [SHARERS_W-1:0]  chosen_sharers;
-  logic [SET_W-1:0]      chosen_set;
-  logic [TAG_W-1:0]      chosen_tag;
-  logic [CORE_W-1:0]     chosen_core;
-  logic [OP_W-1:0]       chosen_op;
-  logic [SLICE_W-1:0]    chosen_slice;
-  logic [LINE_W-1:0]     chosen_line;
-  logic [CORES-1:0]      expanded;
-  logic [RESULT_W-1:0]   result;
-  logic                  out_valid_q;
-  logic                  skid_valid_q;
-  logic                  taken;
-  logic                  out_load;
-  logic                  skid_load;
-  logic                  out_clk;
-  logic                  skid_clk;
-  logic [RESULT_W-1:0]   out_q;
-  logic [RESULT_W-1:0]   skid_q;
+  logic [NUM_SLICES-1:0]    candidate;
+  logic [NUM_SLICES-1:0]    chosen;
+  logic [NUM_SLICES-1:0]    priority_q;
+  logic                     push;
+  logic                     chosen_hit;
+  logic [SHARERS_W-1:0]     chosen_sharers;
+  logic [SET_W-1:0]         chosen_set;
+  logic [TAG_W-1:0]         chosen_tag;
+  logic [CORE_W-1:0]        chosen_core;
+  logic [OP_W-1:0]          chosen_op;
+  logic [SLICE_W-1:0]       chosen_slice;
+  logic [LINE_W-1:0]        chosen_line;
+  logic [CORES-1:0]         expanded;
+  logic [RESULT_W-1:0]      result;
+  logic                     out_valid_q;
+  logic                     skid_valid_q;
+  logic                     taken;
+  logic                     out_load;
+  logic                     skid_load;
+  logic                     out_clk;
+  logic                     skid_clk;
+  logic                     skid_valid_next;
+  logic [SELECT_COPIES-1:0] skid_select_q;
+  logic [RESULT_W-1:0]      out_next;
+  logic [RESULT_W-1:0]      out_q;
+  logic [RESULT_W-1:0]      skid_q;
 
   // round robin over landing heads for this port
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      candidate[s] = head_valid[s] && (head_port[s] == PORT_W'(PORT)) && !skid_valid_q;
+      candidate[s] = head_valid[s] && (head_port[s] == PORT_W'(PORT));
     end
     if (|(candidate & priority_q)) begin
       chosen = lowest(candidate & priority_q);
@@ -83,8 +78,10 @@ module sf_merge
     end
   end
 
-  assign push = |candidate;
-  assign pop = chosen;
+  // A full skid entry holds the merge back at the push and the pops only, so
+  // that it stays out of the choice that selects the result word.
+  assign push = (|candidate) && !skid_valid_q;
+  assign pop = skid_valid_q ? '0 : chosen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +124,7 @@ module sf_merge
     track_en ? expanded : {CORES{1'b1}},
     chosen_hit || !track_en,
     chosen_line,
-    chosen_slice ^ fold(chosen_line),
+    chosen_slice ^ address_fold(chosen_line),
     chosen_core,
     chosen_op
   };
@@ -151,21 +148,32 @@ module sf_merge
     .gated_clk (skid_clk)
   );
 
+  // The skid flag has copies that select the output word a few bits each.
+  always_comb begin
+    for (int b = 0; b < RESULT_W; b++) begin
+      out_next[b] = skid_select_q[b * SELECT_COPIES / RESULT_W] ? skid_q[b] : result[b];
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    out_q <= skid_valid_q ? skid_q : result;
+    out_q <= out_next;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_q <= result;
   end
 
+  assign skid_valid_next = skid_load || (skid_valid_q && !taken);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
+      skid_select_q <= '0;
     end else begin
       out_valid_q <= out_load || (out_valid_q && !taken);
-      skid_valid_q <= skid_load || (skid_valid_q && !taken);
+      skid_valid_q <= skid_valid_next;
+      skid_select_q <= {SELECT_COPIES{skid_valid_next}};
     end
   end
 
@@ -174,5 +182,7 @@ module sf_merge
 
   merge_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pop & ~head_valid) == '0);
   merge_skid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_load |-> !skid_valid_q);
+  merge_skid_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    skid_select_q == {SELECT_COPIES{skid_valid_q}});
 
 endmodule

@@ -42,7 +42,10 @@ package sf_pkg;
   localparam int TOP_SCAN_CHAINS = 34;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
 
+  // opcodes, LOOKUP named though no logic tests for it
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [OP_W-1:0] OP_LOOKUP = 3'd0;
+  /* verilator lint_on UNUSEDPARAM */
   localparam logic [OP_W-1:0] OP_ADD = 3'd1;
   localparam logic [OP_W-1:0] OP_REMOVE = 3'd2;
   localparam logic [OP_W-1:0] OP_REMOVE_LAST = 3'd3;
@@ -50,5 +53,17 @@ package sf_pkg;
   localparam logic [OP_W-1:0] OP_FLUSH = 3'd5;
 
   localparam logic [31:0] BLOCK_ID = 32'h5346_0001;
+
+  // Address fold of the slice hash. The line address above the slice bits,
+  // addr[39:3], is XORed three bits at a time, so the slice is addr[2:0] XOR
+  // the fold, and addr[2:0] is the slice XOR the fold of {tag, set}.
+  function automatic logic [SLICE_W-1:0] address_fold(input logic [ADDR_W-SLICE_W-1:0] line);
+    logic [SLICE_W-1:0] folded;
+    folded = '0;
+    for (int i = 0; i < ADDR_W - SLICE_W; i++) begin
+      folded[i % SLICE_W] = folded[i % SLICE_W] ^ line[i];
+    end
+    return folded;
+  endfunction
 
 endpackage

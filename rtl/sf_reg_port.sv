@@ -3,8 +3,8 @@
 // write data cross beside it as held data, because they are captured when the
 // request rises and stay still while it is high. The acknowledge returns the
 // same way with the read data and error held. The clk side resets from
-// cfg_rst_n, so an access survives a reset of rst_n alone and is performed
-// once the register file is out of reset.
+// cfg_rst_n only, so a reset of rst_n alone never breaks a handshake, and an
+// access that finds the register file in reset is refused with an error.
 module sf_reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -34,6 +34,7 @@ module sf_reg_port (
   logic        start;
   logic        busy_q;
   logic        settle_q;
+  logic        strobe;
   logic        ack_q;
   logic [31:0] rdata_q;
   logic        error_q;
@@ -67,8 +68,19 @@ module sf_reg_port (
 
   assign start = request_seen && !busy_q && !ack_q;
 
-  // The register file decodes the held address one cycle before the access.
-  assign access = busy_q && !settle_q && logic_rst_n;
+  // The register file decodes the held address one cycle before the access,
+  // so the strobe comes two cycles after the start.
+  //
+  // Refusal is judged in the strobe cycle. Say rst_n rises between clk edges
+  // E0 and E1. Its synchronizer releases at E2, or at E3 if its first stage
+  // goes metastable, and the register file's own reset flop one edge later,
+  // so logic_rst_n is high from E4 on at the latest. A reg_req that rises
+  // after rst_n is captured on cfg_clk after rst_n has risen too, so the
+  // request synchronizer shows it at E2 at the earliest: start in the cycle
+  // after E2, settle after E3, strobe after E4. Such an access is always
+  // performed.
+  assign strobe = busy_q && !settle_q;
+  assign access = strobe && logic_rst_n;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -78,7 +90,6 @@ module sf_reg_port (
     end
   end
 
-  // The access waits here while the register file is in reset.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       busy_q <= 1'b0;
@@ -91,11 +102,11 @@ module sf_reg_port (
       if (start) begin
         busy_q <= 1'b1;
       end
-      if (access) begin
+      if (strobe) begin
         busy_q <= 1'b0;
         ack_q <= 1'b1;
-        rdata_q <= access_rdata;
-        error_q <= access_error;
+        rdata_q <= logic_rst_n ? access_rdata : '0;
+        error_q <= !logic_rst_n || access_error;
       end
       if (ack_q && !request_seen) begin
         ack_q <= 1'b0;

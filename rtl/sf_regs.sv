@@ -30,7 +30,11 @@ module sf_regs
   localparam logic [15:0] ADDR_PARITY_ERRORS = 16'h0010;
   localparam logic [10:0] ADDR_POOL_FREE = 11'h001;
 
-  function automatic logic [31:0] saturate(input logic [32:0] sum);
+  // A counter adds from its own flops, and a clearing write, which comes late
+  // from the register port, only picks the result.
+  function automatic logic [31:0] add_events(input logic [31:0] count, input logic [3:0] events);
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'(events);
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
@@ -55,8 +59,8 @@ module sf_regs
   logic [3:0]  ctrl_q;
   logic [31:0] opcode_errors_q;
   logic [31:0] parity_errors_q;
-  logic [31:0] opcode_base;
-  logic [31:0] parity_base;
+  logic        clear_opcode_errors;
+  logic        clear_parity_errors;
   logic [2:0]  opcode_events_q;
   logic [3:0]  parity_events_q;
   logic        select_id_q;
@@ -113,8 +117,8 @@ module sf_regs
   assign rdata = (write || !known) ? '0 : value;
 
   // A write clears a counter. Events counted in the same cycle are kept.
-  assign opcode_base = (access && write && select_opcode_errors_q) ? '0 : opcode_errors_q;
-  assign parity_base = (access && write && select_parity_errors_q) ? '0 : parity_errors_q;
+  assign clear_opcode_errors = access && write && select_opcode_errors_q;
+  assign clear_parity_errors = access && write && select_parity_errors_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,8 +133,8 @@ module sf_regs
       end
       opcode_events_q <= count_ports(opcode_error);
       parity_events_q <= count_slices(parity_error);
-      opcode_errors_q <= saturate({1'b0, opcode_base} + 33'(opcode_events_q));
-      parity_errors_q <= saturate({1'b0, parity_base} + 33'(parity_events_q));
+      opcode_errors_q <= clear_opcode_errors ? 32'(opcode_events_q) : add_events(opcode_errors_q, 4'(opcode_events_q));
+      parity_errors_q <= clear_parity_errors ? 32'(parity_events_q) : add_events(parity_errors_q, parity_events_q);
     end
   end
 

@@ -97,10 +97,10 @@ module sf_result_queue
   end
 
   // checks
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> count < COUNT_W'(RESULT_DEPTH))
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < COUNT_W'(RESULT_DEPTH))
     else $error("result queue overflow");
 
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit_return |-> credits != CREDIT_W'(RESULT_LANDING))
     else $error("more result credits returned than sent");
 

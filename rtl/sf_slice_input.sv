@@ -177,21 +177,21 @@ module sf_slice_input
   end
 
   // checks
-  no_request_before_init : assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> init_done)
+  no_request_before_init : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> init_done)
     else $error("request arrived before initialization finished");
 
-  issue_every_other_cycle : assert property (@(posedge clk) disable iff (!rst_n) issue |=> !issue)
+  issue_every_other_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |=> !issue)
     else $error("two issues in consecutive cycles");
 
-  fifo_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       push |-> fifo_count < (INDEX_W + 1)'(INPUT_DEPTH))
     else $error("input FIFO overflow");
 
-  result_reservation_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  result_reservation_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       result_used <= RESULT_COUNT_W'(RESULT_DEPTH))
     else $error("result reservations exceed the queue");
 
-  evict_reservation_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  evict_reservation_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       evict_used <= EVICT_COUNT_W'(EVICT_DEPTH))
     else $error("eviction reservations exceed the queue");
 

@@ -99,6 +99,14 @@ module snoop_filter
   logic cfg_gate_n;
   logic cfg_rst_clk_n;
 
+  // reset tree
+  logic [NUM_PORTS-1:0] ingress_rst_n_q;
+  logic [NUM_PORTS-1:0] dispatch_rst_n_q;
+  logic [NUM_PORTS-1:0] merge_rst_n_q;
+  logic                 allocator_rst_n_q;
+  logic                 binv_rst_n_q;
+  logic                 regs_rst_n_q;
+
   // request side
   logic [NUM_PORTS-1:0]                                       req_valid;
   logic [NUM_PORTS-1:0]                                       req_ready;
@@ -108,6 +116,7 @@ module snoop_filter
   logic [NUM_PORTS-1:0]                                       dispatch_room;
   logic [NUM_PORTS-1:0]                                       dispatch_write;
   logic [NUM_PORTS-1:0][SLICE_W-1:0]                          dispatch_slice;
+  logic [NUM_PORTS-1:0][NUM_SLICES-1:0]                       dispatch_slice_onehot;
   logic [NUM_PORTS-1:0][SET_W-1:0]                            dispatch_set;
   logic [NUM_PORTS-1:0][TAG_W-1:0]                            dispatch_tag;
   logic [NUM_PORTS-1:0][CORE_W-1:0]                           dispatch_core;
@@ -226,6 +235,18 @@ module snoop_filter
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Each unit takes the synchronized reset from a flop of its own, one cycle
+  // later, so that no one net reaches every flop of the hub. The per-slice
+  // flops of the links and landing buffers are reset with their slice.
+  always_ff @(posedge clk) begin
+    ingress_rst_n_q <= {NUM_PORTS{rst_sync_n}};
+    dispatch_rst_n_q <= {NUM_PORTS{rst_sync_n}};
+    merge_rst_n_q <= {NUM_PORTS{rst_sync_n}};
+    allocator_rst_n_q <= rst_sync_n;
+    binv_rst_n_q <= rst_sync_n;
+    regs_rst_n_q <= rst_sync_n;
+  end
+
   // request pins
   assign req_valid = {req3_valid, req2_valid, req1_valid, req0_valid};
   assign req_addr = {req3_addr, req2_addr, req1_addr, req0_addr};
@@ -242,51 +263,53 @@ module snoop_filter
   // request path
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     sf_ingress u_ingress (
-      .clk           (clk),
-      .rst_n         (rst_sync_n),
-      .scan_en       (scan_en),
-      .init_done     (init_all_q),
-      .port_valid    (req_valid[p]),
-      .port_ready    (req_ready[p]),
-      .port_addr     (req_addr[p]),
-      .port_core     (req_core[p]),
-      .port_op       (req_op[p]),
-      .dispatch_room (dispatch_room[p]),
-      .write_valid   (dispatch_write[p]),
-      .write_slice   (dispatch_slice[p]),
-      .write_set     (dispatch_set[p]),
-      .write_tag     (dispatch_tag[p]),
-      .write_core    (dispatch_core[p]),
-      .write_op      (dispatch_op[p]),
-      .opcode_error  (opcode_error[p])
+      .clk                (clk),
+      .rst_n              (ingress_rst_n_q[p]),
+      .scan_en            (scan_en),
+      .init_done          (init_all_q),
+      .port_valid         (req_valid[p]),
+      .port_ready         (req_ready[p]),
+      .port_addr          (req_addr[p]),
+      .port_core          (req_core[p]),
+      .port_op            (req_op[p]),
+      .dispatch_room      (dispatch_room[p]),
+      .write_valid        (dispatch_write[p]),
+      .write_slice        (dispatch_slice[p]),
+      .write_slice_onehot (dispatch_slice_onehot[p]),
+      .write_set          (dispatch_set[p]),
+      .write_tag          (dispatch_tag[p]),
+      .write_core         (dispatch_core[p]),
+      .write_op           (dispatch_op[p]),
+      .opcode_error       (opcode_error[p])
     );
 
     sf_dispatch u_dispatch (
-      .clk         (clk),
-      .rst_n       (rst_sync_n),
-      .scan_en     (scan_en),
-      .room        (dispatch_room[p]),
-      .write_valid (dispatch_write[p]),
-      .write_slice (dispatch_slice[p]),
-      .write_set   (dispatch_set[p]),
-      .write_tag   (dispatch_tag[p]),
-      .write_core  (dispatch_core[p]),
-      .write_op    (dispatch_op[p]),
-      .offered     (offered[p]),
-      .offer       (offer[p]),
-      .older       (older[p]),
-      .pick        (pick[p]),
-      .pick_slice  (port_issue[p]),
-      .issue_set   (issue_set[p]),
-      .issue_tag   (issue_tag[p]),
-      .issue_core  (issue_core[p]),
-      .issue_op    (issue_op[p])
+      .clk                (clk),
+      .rst_n              (dispatch_rst_n_q[p]),
+      .scan_en            (scan_en),
+      .room               (dispatch_room[p]),
+      .write_valid        (dispatch_write[p]),
+      .write_slice        (dispatch_slice[p]),
+      .write_slice_onehot (dispatch_slice_onehot[p]),
+      .write_set          (dispatch_set[p]),
+      .write_tag          (dispatch_tag[p]),
+      .write_core         (dispatch_core[p]),
+      .write_op           (dispatch_op[p]),
+      .offered            (offered[p]),
+      .offer              (offer[p]),
+      .older              (older[p]),
+      .pick               (pick[p]),
+      .pick_slice         (port_issue[p]),
+      .issue_set          (issue_set[p]),
+      .issue_tag          (issue_tag[p]),
+      .issue_core         (issue_core[p]),
+      .issue_op           (issue_op[p])
     );
   end
 
   sf_allocator u_allocator (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (allocator_rst_n_q),
     .offered       (offered),
     .offer         (offer),
     .older         (older),
@@ -300,7 +323,7 @@ module snoop_filter
   // The allocation is registered and the payload follows a cycle later,
   // because the two rounds leave no time for the entry select in one cycle.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!allocator_rst_n_q) begin
       issue_q <= '0;
     end else begin
       issue_q <= issue;
@@ -347,7 +370,7 @@ module snoop_filter
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
+      if (!link_rst_n_q[s]) begin
         link_valid_q[s] <= 1'b0;
         link_inject_q[s] <= '0;
         rsp_credit_q[s] <= 1'b0;
@@ -413,7 +436,7 @@ module snoop_filter
       .WIDTH (RESULT_W)
     ) u_result_landing (
       .clk        (clk),
-      .rst_n      (rst_sync_n),
+      .rst_n      (link_rst_n_q[s]),
       .scan_en    (scan_en),
       .link_valid (slice_rsp_valid[s]),
       .link_data  ({slice_rsp_hit[s], slice_rsp_sharers[s], slice_rsp_set[s], slice_rsp_tag[s],
@@ -431,7 +454,7 @@ module snoop_filter
       .WIDTH (EVICT_W)
     ) u_evict_landing (
       .clk        (clk),
-      .rst_n      (rst_sync_n),
+      .rst_n      (link_rst_n_q[s]),
       .scan_en    (scan_en),
       .link_valid (slice_ev_valid[s]),
       .link_data  ({slice_ev_set[s], slice_ev_tag[s], slice_ev_sharers[s]}),
@@ -444,7 +467,7 @@ module snoop_filter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!allocator_rst_n_q) begin
       init_all_q <= 1'b0;
     end else begin
       init_all_q <= &init_done_q;
@@ -459,7 +482,7 @@ module snoop_filter
       .PORT (p)
     ) u_merge (
       .clk          (clk),
-      .rst_n        (rst_sync_n),
+      .rst_n        (merge_rst_n_q[p]),
       .scan_en      (scan_en),
       .track_en     (track_en),
       .head_valid   (result_head_valid),
@@ -501,7 +524,7 @@ module snoop_filter
   // back-invalidation port
   sf_binv u_binv (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (binv_rst_n_q),
     .scan_en      (scan_en),
     .head_valid   (evict_head_valid),
     .head_set     (evict_set),
@@ -523,7 +546,7 @@ module snoop_filter
     .cfg_rst_n    (cfg_sync_n),
     .clk          (clk),
     .port_rst_n   (cfg_rst_clk_n),
-    .logic_rst_n  (rst_sync_n),
+    .logic_rst_n  (regs_rst_n_q),
     .reg_req      (reg_req),
     .reg_ack      (reg_ack_q),
     .reg_write    (reg_write),
@@ -543,7 +566,7 @@ module snoop_filter
 
   sf_regs u_regs (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (regs_rst_n_q),
     .access       (access),
     .write        (access_write),
     .addr         (access_addr),
