@@ -1,0 +1,18 @@
+# Tools of the flow, and how make calls them
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Synthesis of a level from its top, folder, constraints, black boxes and sources
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# Layout stages are OpenROAD scripts run by the router's own program.
+LAYOUT = laypnr -no_splash -exit
+
+# Pictures are drawn by OpenROAD itself, off screen.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
+
+# Equivalence of a layout netlist to the RTL, from the top, netlist, folder and sources
+EQUIVALENCE = tools/equivalence.sh
+
+# Settings of the router's own for every layout stage
+export LAYOUT_TOOL_SETTINGS = tools/layout_settings.tcl
