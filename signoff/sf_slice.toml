@@ -26,3 +26,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout"
+
+# Slice port budgets, derived from the links in the specification, section Floorplan
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

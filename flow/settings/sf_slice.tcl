@@ -1,0 +1,48 @@
+# Slice layout settings, by stage
+
+# every stage
+set DESIGN_NAME sf_slice
+set NUM_CORES 4
+set ADDITIONAL_LEFS {fakeram_256x64 fakeram_256x128}
+set BLOCKS {}
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M5
+set DONT_USE_CELLS {DFFHQNx* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
+
+# floorplan
+set CORE_UTILIZATION 53
+set CORE_HEIGHT_MACROS 3
+set CORE_TOP_BAND 2.0
+set PLACE_SITE asap7sc7p5t
+set TAG_MACROS {*tag*}
+set VECTOR_MACROS {*vec*}
+set POOL_MACROS {*pool*}
+set MACRO_PIN_CHANNEL 5.0
+set MACRO_ROWS_HALO_X 1.0
+set MACRO_ROWS_HALO_Y 0.54
+set PIN_EDGES {bottom}
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
+set TAPCELL_DISTANCE 25
+
+# power grid
+set PDN_PIN_LAYER M5
+set PDN_STRAP_WIDTH 0.12
+set PDN_STRAP_SPACING 0.072
+set PDN_STRAP_PITCH 2.976
+
+# scan
+set SCAN_CHAINS_PARAMETER SLICE_SCAN_CHAINS
+set SCAN_MAX_CHAIN_LENGTH 450
+set SCAN_ENABLE_PORT scan_en
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set ASYNC_PORTS {}
+set SCAN_CLOCK_CHAINS {}
+
+# global placement
+set PLACE_DENSITY 0.62
+
+# repair and detailed placement
+set SETUP_SLACK_MARGIN 0

@@ -1,0 +1,50 @@
+# Top layout settings, by stage
+
+# every stage
+set DESIGN_NAME snoop_filter
+set NUM_CORES 4
+set ADDITIONAL_LEFS {}
+set BLOCKS {sf_slice}
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set DONT_USE_CELLS {DFFHQNx* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
+
+# floorplan
+set CORE_WIDTH 165
+set REGISTER_BAND 15
+set HUB_BAND 70
+set SLICE_CHANNEL 10
+set SLICES_NORTH 4
+set PLACE_SITE asap7sc7p5t
+set MACRO_ROWS_HALO_X 1.0
+set MACRO_ROWS_HALO_Y 0.54
+set HOME_PINS {req* rsp* clk rst_n}
+set BINV_PINS {binv_*}
+set REGISTER_PINS {reg_* cfg_clk cfg_rst_n scan_en}
+set IO_PLACER_H {M4 M6}
+set IO_PLACER_V {M5 M7}
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
+set TAPCELL_DISTANCE 25
+
+# power grid
+set PDN_STRAP_LAYER M5
+set PDN_STRAP_WIDTH 0.12
+set PDN_STRAP_SPACING 0.072
+set PDN_STRAP_PITCH 5.4
+set PDN_MESH_WIDTH 1.6
+set PDN_MESH_PITCH 20.0
+
+# scan
+set SCAN_CHAINS_PARAMETER TOP_SCAN_CHAINS
+set SCAN_MAX_CHAIN_LENGTH 450
+set SCAN_ENABLE_PORT scan_en
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set ASYNC_PORTS {rst_n cfg_rst_n}
+set SCAN_CLOCK_CHAINS {cfg_clk 0}
+
+# global placement
+set PLACE_DENSITY 0.62
+
+# repair and detailed placement
+set SETUP_SLACK_MARGIN 0
