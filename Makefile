@@ -129,3 +129,31 @@ check-floorplan-bad: sf_slice-repair
 # unconstrained endpoint, a constraint that matches nothing, an illegal array
 # or a loose supply, and proves its last netlist equal to the RTL.
 ci-flow: sf_slice-stitch sf_slice-equivalence
+
+# Pictures committed under runs/, at a resolution that keeps them small
+runs-pictures: sf_slice-picture snoop_filter-picture
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/placed.def PICTURE=runs/slice-placed.png RESOLUTION=0.2 \
+	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture.log 2>&1
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/placed.def PICTURE=runs/top-placed.png RESOLUTION=0.12 \
+	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter/logs/runs_picture.log 2>&1
+.PHONY: runs-pictures
+
+# Tests: the testbench and its mutants on each level, the depth sweep and
+# the cycle model's own check
+SIGNOFF_TEST := lock,design,bench,mutants
+.PHONY: test model signoff-early ci
+test:
+	signoff run signoff/sf_slice.toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice.test
+	signoff run signoff/snoop_filter.toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/snoop_filter.test
+	tests/run_depths.sh
+	python3 model/sf_cycle_model.py --check
+
+# Model checking, outside CI
+model:
+	$(MAKE) -C model
+
+# Constraints and taps of every placed level
+signoff-early: sf_slice snoop_filter
+	signoff run signoff/sf_slice.toml --early $(B)/sf_slice/placed.def --out $(B)/signoff/sf_slice.early
+	signoff run signoff/snoop_filter.toml --early $(B)/snoop_filter/placed.def --out $(B)/signoff/snoop_filter.early
+

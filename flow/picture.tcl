@@ -15,5 +15,6 @@ foreach block $BLOCKS {
 read_def $::env(DEF)
 
 # Cells and arrays over the grid's rails and straps
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} $::env(PICTURE)
