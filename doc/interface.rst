@@ -363,6 +363,26 @@ Where requests meet
    * - Requests with tracking off
      - Applied as usual (entries are allocated and evicted), and reported with all cores.
 
+Rules for the home agent
+------------------------
+
+The filter's promise that it never reports fewer sharers than hold a line rests on these rules for
+its user. The protocol model (model/sf_protocol.m) fails when any one of them is dropped.
+
+- Send REMOVE_LAST only when no other core of the cluster holds the line or has a read or claim of
+  it in progress. Otherwise send REMOVE.
+- Keep the requests of one line on one port, or wait for a line's result before sending its next
+  request on another port.
+- After a CLAIM or FLUSH, invalidate every core that the result names, the claimer aside, before
+  granting the line.
+- From the ``binv_`` transfer until its invalidations are done, send no request for that line, drops
+  included, and merge the outstanding back-invalidation mask into every result for the line.
+  Invalidate every core in the mask, including one whose own read or claim of the line is still in
+  flight: that core must not keep the fill, or its request is sent again afterwards.
+- Take back-invalidations without waiting for any request or result.
+- After a reset of ``rst_n`` alone, send again every request that has no result, and set
+  ``TRACK_EN`` only after the caches have been flushed.
+
 Timing budgets
 --------------
 

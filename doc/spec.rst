@@ -138,6 +138,33 @@ Each new line that evicts a fine victim takes over the victim's pool block, so t
 most once per request. Free and used blocks always add up to 512, and ``POOL_FREE`` shows the free count
 of each slice.
 
+Model checking
+--------------
+
+Coherence tracking is the block's main job, so the protocol was model-checked before the slice RTL
+was written, with two Murphi models run by ``make model``. model/README.rst gives their sizes, run
+times and what they leave out.
+
+The message model (model/sf_protocol.m) has the home agent, one slice with one set of one way, and
+two clusters of two cores, with one slot a block so that a second cluster turns an entry coarse. It
+checks that every result and every state names at least the cores that hold a line, that one line's
+results come in request order, and that nothing deadlocks. It found that CLAIM must keep the claimer
+(R14), that the ``binv_`` receiver must own the line after the transfer (R15) and invalidate a core
+whose own fill is still in flight, that REMOVE_LAST is safe only when no other core of the cluster is
+being given the line, and that results in flight at a reset of ``rst_n`` must not come out after it.
+The last three became rules for the home agent in the interface specification.
+
+The pipeline model (model/sf_pipeline.m) steps the slice one cycle at a time with its tag, vector and
+pool tables, free map, PLRU, reservations and the credit-limited links. It checks that no eviction
+record or result is dropped, that free and used blocks add up, that the free map changes at most once
+a request, and the sharer rule. It settled three points of this document. The free-block candidate
+must be read by S1 in its own cycle, because a copy taken at issue gives one block to two entries. A
+record must stay in the pending compare until its handshake is reported, wherever it is on the way.
+The slice applies its requests strictly in order, so nothing passes a request that waits for an
+eviction entry.
+
+Each case that a model showed failing under a weaker rule is a directed case in the testbench.
+
 Memories
 --------
 
