@@ -405,3 +405,76 @@ Scan chains hold at most 450 flops. The chain count of each level is set from it
 count with 15% margin, and the scan ports are fixed before pins are placed, because pins stay fixed
 through the kit-update ECO. Slice chains come out to top-level scan ports. No chain ends on a
 synchronizer's first stage.
+
+Floorplan
+---------
+
+The slice is laid out from its data flow. Ways 0 to 3 live in tag macros T0 and T1 and vector macro
+V0, ways 4 to 7 in T2, T3 and V1. T0, T1 and the pool macro P0 stand in a column on the west edge,
+mirrored so that their pins face east, and T2, T3 and P1 in a column on the east edge facing west.
+V0 and V1 stand back to back in the middle, V0 facing west and V1 facing east. The west logic band
+between the west column and V0 then holds the compare and merge of ways 0 to 3, the east band those
+of ways 4 to 7, and only the final two-way select crosses below the vector pair, where the PLRU, free
+map and queues sit. The pools sit at the south end of the columns, next to the result queue, and every
+slice pin is on the south edge, which faces the hub.
+
+Each column stacks three 42 um macros, so the slice is at least 126 um tall. The outline was set from
+the first synthesis at 53% utilization, counting cells and macros: 2,826 um2 of cells (with taps) and
+7,022 um2 of macros give 18,580 um2, which is 144.9 x 128.3 um with a 2 um band of rows above the
+columns. That band lets the grid's straps reach the columns' tops. Each macro has a 1.0 um hard halo
+with rows cut (0.54 um above and below), and a 5 um soft channel in front of its pin edge, where the
+hold buffers of its inputs go (the macros need about 50 ps of hold at every corner).
+
+The top is a strip of 165.0 x 1171.3 um between the mesh column and the memory-controller column.
+From north to south it holds a 15 um register band under the register pins, slices 0 to 3, a 70 um
+hub band for the top's logic, then slices 4 to 7 mirrored top to bottom, so that every slice's pin edge
+faces the hub. The slices are 10 um apart (at most 12 um allowed), and these channels carry only the
+top's repeaters, the links and power. The home-agent pins, ``clk`` and ``rst_n`` sit on the west edge
+of the hub, the ``binv_`` pins on its east edge, and the register pins, ``cfg_clk``, ``cfg_rst_n`` and
+``scan_en`` on the north edge. Each slice's scan pins go to the end of the strip on its own side. The
+heights add up as 15 um of register band, eight slices of 128.25 um, the 70 um hub and six channels of
+10 um between neighbouring slices, 1,171 um in all. The slices abut the register band and the hub.
+
+The top has 41,477 cells against the plan's 24,500, so the hub band is packed after placement and
+cells stand beside slices 3 and 4. Routing decides whether it grows towards 90 um.
+
+Power grid
+----------
+
+The slice's supply pins are its M5 straps, 0.12 um wide at a 2.976 um pitch, which also reach the
+SRAMs' M4 stripes. Cells take their supply from M1 and M2 rails. The top's grid is an M8 and M9 mesh
+of 1.6 um straps at a 20 um pitch, dropped through M5 to M8 vias onto the slices' straps, with M1 and
+M2 rails and M5 straps of its own where the top's cells stand. The requirement's 3% static drop per
+rail is shared out as 1% inside the slice and 2% in the top, because the two drops add. The SRAM power
+for that analysis is taken as 1.2 mW for each 256x64 macro and 2.0 mW for each 256x128 macro.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at the slow corner with 5% derates
+   * - S1 loop
+     - SRAM clock to output (218 ps typical, 240 ps with the derate and slow wires), 29-bit compare,
+       one-hot select of 8 x 32 bits, vector update, write-data merge, 50 ps SRAM setup, within
+       1,176 ps less 35 ps uncertainty. About 800 ps are left for logic and wire.
+   * - Slice link, hub side
+     - Hub register clock to output (85 ps) and up to 600 um of M7 in six repeated stages (315 ps),
+       about 400 ps. The hub side gets 800 ps because its repeaters sit in 10 um channels and a link
+       can cross three slices.
+   * - Slice link, slice side
+     - The remaining 341 ps of the 1,141 ps, for the slice's own pin-to-register wire and setup (about
+       75 ps estimated). The slice's port budgets are therefore 800 ps input and output delay, with a
+       minimum input delay of 25 ps (the hub register's clock to output at the fast corner).
+   * - Top ports
+     - 530 ps outside delay on ``req*`` and ``rsp*``, 590 ps on ``binv_*``, 4 ns on ``reg_*`` against
+       ``cfg_clk``, and 4 ns on every port in shift mode, counted from the mean clock arrival at the
+       port registers. Every port is registered right behind its pin.
+
+The kit update after sign-off bans the xp33 drive of cells that come in a larger drive and raises M1
+to M4 capacitance by 10%. The design is built with the kit as installed. Setup margin and free row
+space are kept at both levels, spread through the rows, because some swaps more than double a cell's
+width.
