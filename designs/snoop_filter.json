@@ -71,7 +71,8 @@
       "+test=reset_cfg",
       "+test=binv_stall",
       "+test=rsp_stall",
-      "+test=regs"
+      "+test=regs",
+      "+test=exact"
     ]
   },
   "spec": "doc/spec.rst",

@@ -219,7 +219,7 @@ raises ``reg_req`` on a later edge. The block performs the access in the ``clk``
 ``reg_ack`` with ``reg_rdata`` and ``reg_error``. The requester drops ``reg_req``, then the block
 drops ``reg_ack``. A new access may start once ``reg_ack`` is low. The inputs must stay stable from
 the rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four ``cfg_clk`` cycles from
-request to acknowledge. A write returns read data 0.
+request to acknowledge. A write returns read data 0. ``reg_ack`` never rises while ``reg_req`` is low.
 
 A write clears a counter, and events of the same cycle are counted after the clear. A change of
 ``TRACK_EN`` applies to results as they enter the result port stage, so results already there, at most
@@ -298,8 +298,14 @@ Resets
 
 ``rst_n`` alone resets the filter and the register file. From the first edge at which ``rst_n`` is low,
 no port completes a transfer, because every ``ready`` and ``valid`` output is forced low at the pin
-while the reset is asserted. After release the slices clear their arrays in about 260 cycles, and the
-request ports stay not ready until every slice has finished (``STATUS.INIT_DONE``). The filter then holds no lines, so
+while the reset is asserted. After release the slices clear their arrays, and the request ports stay not
+ready until every slice has finished. Counting as edge 1 the first rising ``clk`` edge after ``rst_n``
+rises, every ``reqN_ready`` is low at edges 1 to 263, and all four rise together at edge 264, the first
+edge at which a request can transfer. ``STATUS.INIT_DONE`` comes five edges earlier: a read whose
+request reaches the ``clk`` side (the first ``clk`` edge after the first ``cfg_clk`` edge that sees
+``reg_req`` high) at edge 259 or later reads 1. Since an access takes about four ``cfg_clk`` cycles,
+software never sees ``INIT_DONE`` before the ports are ready. In silicon a synchronizer can add one edge
+when a pin changes close to an edge. The filter then holds no lines, so
 tracking is off and every result reports all cores until software sets ``TRACK_EN``. Back-invalidations
 and results in flight at the reset are lost, which is safe for the home agent only because it flushes
 the caches before setting ``TRACK_EN`` again.

@@ -6,18 +6,33 @@ package sf_ref_model;
 
   typedef bit [SHARERS_W-1:0] sharers_t;
 
+  // matching records a request can see at once, far above any real case
+  localparam int MATCH_LIMIT = 8;
+
   typedef struct {
     bit [7:0]  set;
     bit [28:0] tag;
     sharers_t  sharers;
+    int        serial;
   } record_t;
 
+  // The result is given twice: as the model sees it with every record that
+  // is pending when the request is taken, and as its parts, because a record
+  // whose handshake comes while the request is inside the filter may or may
+  // not still be seen.
   typedef struct {
-    bit       hit;
-    sharers_t sharers;
-    bit       evicted;
-    record_t  victim;
-    bit       parity_seen;
+    bit        hit;
+    sharers_t  sharers;
+    bit        evicted;
+    record_t   victim;
+    bit        parity_seen;
+    bit        all_cores;
+    bit        entry_hit;
+    sharers_t  entry_sharers;
+    bit [15:0] entry_cv;
+    int        match_count;
+    int        match_serial [MATCH_LIMIT];
+    bit [15:0] match_cv [MATCH_LIMIT];
   } outcome_t;
 
   // address hash
@@ -103,6 +118,9 @@ package sf_ref_model;
     int        free_count;
 
     record_t   records [$];
+
+    // Record numbers run on across resets, so that none is used twice.
+    int        record_serial = 0;
 
     bit        parity_flag;
     int        parity_events;
@@ -267,6 +285,16 @@ package sf_ref_model;
       outcome.victim.set = set;
       outcome.victim.tag = '0;
       outcome.victim.sharers = '0;
+      outcome.victim.serial = 0;
+      outcome.all_cores = 1'b0;
+      outcome.entry_hit = 1'b0;
+      outcome.entry_sharers = '0;
+      outcome.entry_cv = '0;
+      outcome.match_count = 0;
+      for (int i = 0; i < MATCH_LIMIT; i++) begin
+        outcome.match_serial[i] = 0;
+        outcome.match_cv[i] = '0;
+      end
 
       // lookup and parity
       error = 1'b0;
@@ -288,6 +316,11 @@ package sf_ref_model;
         if (records[i].set == set && records[i].tag == tag) begin
           matched = 1'b1;
           matched_cv |= records[i].sharers[SH_CV +: 16];
+          if (outcome.match_count < MATCH_LIMIT) begin
+            outcome.match_serial[outcome.match_count] = records[i].serial;
+            outcome.match_cv[outcome.match_count] = records[i].sharers[SH_CV +: 16];
+          end
+          outcome.match_count++;
         end
       end
 
@@ -308,6 +341,10 @@ package sf_ref_model;
       end
 
       // result
+      outcome.entry_hit = (hit_way >= 0);
+      outcome.entry_sharers = entry;
+      outcome.entry_cv = (hit_way >= 0) ? way_cv[set][hit_way] : 16'd0;
+      outcome.all_cores = parity_flag || error;
       if (parity_flag || error) begin
         outcome.hit = 1'b1;
         outcome.sharers = all_cores();
@@ -426,10 +463,21 @@ package sf_ref_model;
         write_tag(set, victim);
         write_vector(set, victim);
         touch(set, victim);
-        if (outcome.evicted) records.push_back(outcome.victim);
+        if (outcome.evicted) begin
+          outcome.victim.serial = record_serial;
+          record_serial++;
+          records.push_back(outcome.victim);
+        end
       end
 
       return outcome;
+    endfunction
+
+    function int find_way(int set, bit [28:0] tag);
+      for (int way = 0; way < WAYS; way++) begin
+        if (way_valid[set][way] && way_tag[set][way] == tag) return way;
+      end
+      return -1;
     endfunction
 
     function int used_blocks();
@@ -501,15 +549,17 @@ package sf_ref_model;
     endfunction
 
     // Takes the oldest record of the address's slice, which must be this line.
-    function bit take_record(bit [39:0] addr, output bit [127:0] mask);
+    function bit take_record(bit [39:0] addr, output bit [127:0] mask, output int serial);
       record_t record;
       int      slice;
       slice = slice_of(addr);
       mask = '0;
+      serial = -1;
       if (slices[slice].records.size() == 0) return 1'b0;
       record = slices[slice].records[0];
       if (line_address(slice, record.set, record.tag) != addr) return 1'b0;
       mask = expand(record.sharers);
+      serial = record.serial;
       void'(slices[slice].records.pop_front());
       return 1'b1;
     endfunction

@@ -19,14 +19,34 @@ module sf_tb;
   localparam int DRIVE_IDLE = 0;
   localparam int DRIVE_QUEUE = 1;
   localparam int DRIVE_RANDOM = 2;
+  localparam int DRIVE_EXACT = 3;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_MOSTLY = 3;
 
   // Cores added less than this many cycles before a back-invalidation may
   // have joined after the eviction, so the random runs do not require them
   // in its mask.
   localparam longint BINV_WINDOW = 256;
+
+  // Edges of clk from the rst_n rise (the first rising edge after it is edge
+  // 1) to the first edge at which every reqN_ready is high.
+  localparam int READY_EDGES = 264;
+
+  // A read of STATUS shows INIT_DONE when the first clk edge after the
+  // cfg_clk edge that takes its reg_req is this edge or later.
+  localparam int INIT_DONE_EDGES = 259;
+
+  // the specification's sustained rate
+  localparam real REQUIRED_RATE = 3.5;
+
+  // exact run: lines of every set, sets worked on at once in a slice,
+  // victim decisions and requests before a set is left
+  localparam int EXACT_LINES = 12;
+  localparam int EXACT_WINDOW = 4;
+  localparam int EXACT_EVICTIONS = 3;
+  localparam int EXACT_REQUESTS = 16;
 
   typedef struct {
     bit [39:0]  addr;
@@ -52,6 +72,7 @@ module sf_tb;
     bit         stated_hit;
     bit [127:0] stated_mask;
     bit [127:0] added;
+    outcome_t   outcome;
   } flight_t;
 
   // clocks, resets, ports
@@ -198,6 +219,22 @@ module sf_tb;
   longint      held_since [bit [46:0]];
   bit          tracked = 1'b0;
 
+  // exact run
+  bit [28:0]   exact_tags [NUM_SLICES][SETS][EXACT_LINES];
+  int          exact_waiting [NUM_SLICES][$];
+  int          exact_active [NUM_SLICES][$];
+  int          set_evictions [NUM_SLICES][SETS];
+  int          set_requests [NUM_SLICES][SETS];
+  longint      record_taken [longint];
+  longint      exact_fine_results = 0;
+  longint      exact_coarse_results = 0;
+  longint      exact_either_results = 0;
+  longint      exact_late_records = 0;
+
+  // reset release seen at the request ports
+  int          edges_since_release = -1;
+  bit          ready_seen [PORTS];
+
   // statistics
   longint      accepted_total = 0;
   longint      accepted_port [PORTS];
@@ -263,7 +300,7 @@ module sf_tb;
     forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
   end
 
-  // mask helpers
+  // mask functions
   function automatic bit [127:0] core_mask(bit [6:0] core);
     return 128'b1 << core;
   endfunction
@@ -340,6 +377,8 @@ module sf_tb;
       outcome = model.request(flight.addr, flight.core, flight.op);
       flight.expect_hit = outcome.hit;
       flight.expect_mask = expand(outcome.sharers);
+      flight.outcome = outcome;
+      if (outcome.evicted) set_evictions[slice_of(flight.addr)][set_of(flight.addr)]++;
     end
     if (flight.addr == trace_addr) begin
       $display("trace cycle %0d: port %0d takes %s, holders %h", cycle, port,
@@ -358,6 +397,61 @@ module sf_tb;
                      port, cycle - release_cycle));
     end
     presenting[port] = 1'b0;
+  endfunction
+
+  // A record whose handshake came after the request was taken may or may not
+  // have been seen by it; every other record counts exactly as the model says.
+  function automatic bit exact_result_allowed(flight_t flight, bit hit, bit [127:0] mask);
+    outcome_t  outcome;
+    longint    key;
+    bit        required;
+    bit [15:0] required_cv;
+    bit [15:0] either_cv [MATCH_LIMIT];
+    int        either;
+    bit        matched;
+    bit [15:0] cv;
+    bit        expect_hit;
+    bit [127:0] expect_mask;
+    outcome = flight.outcome;
+    if (outcome.all_cores) return hit && mask == ALL_MASK;
+    if (outcome.match_count > MATCH_LIMIT) begin
+      fail($sformatf("%s matches %0d records, more than the bench follows",
+                     describe(flight.addr, flight.core, flight.op), outcome.match_count));
+      return 1'b0;
+    end
+    required = 1'b0;
+    required_cv = '0;
+    either = 0;
+    for (int i = 0; i < outcome.match_count; i++) begin
+      key = (longint'(slice_of(flight.addr)) << 32) | longint'(outcome.match_serial[i]);
+      if (record_taken.exists(key) && record_taken[key] >= flight.accept_cycle) begin
+        either_cv[either] = outcome.match_cv[i];
+        either++;
+      end else begin
+        required = 1'b1;
+        required_cv |= outcome.match_cv[i];
+      end
+    end
+    if (either > 0) exact_either_results++;
+    for (int subset = 0; subset < (1 << either); subset++) begin
+      matched = required;
+      cv = required_cv;
+      for (int j = 0; j < either; j++) begin
+        if (subset[j]) begin
+          matched = 1'b1;
+          cv |= either_cv[j];
+        end
+      end
+      if (matched) begin
+        expect_hit = 1'b1;
+        expect_mask = expand(coarse_sharers(cv | outcome.entry_cv));
+      end else begin
+        expect_hit = outcome.entry_hit;
+        expect_mask = expand(outcome.entry_sharers);
+      end
+      if (hit == expect_hit && mask == expect_mask) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // result handshake
@@ -406,10 +500,19 @@ module sf_tb;
                        describe(addr, flight.core, flight.op), hit, mask));
       end
     end else if (flight.exact) begin
-      if (hit != flight.expect_hit || mask != flight.expect_mask) begin
+      if (!exact_result_allowed(flight, hit, mask)) begin
         fail($sformatf("port %0d: %s gave hit %0d mask %h, model hit %0d mask %h", port,
                        describe(addr, flight.core, flight.op), hit, mask, flight.expect_hit,
                        flight.expect_mask));
+      end else if (hit != flight.expect_hit || mask != flight.expect_mask) begin
+        exact_late_records++;
+      end
+      if (flight.outcome.entry_hit && !flight.outcome.all_cores) begin
+        if (flight.outcome.entry_sharers[SH_COARSE]) begin
+          exact_coarse_results++;
+        end else begin
+          exact_fine_results++;
+        end
       end
     end else begin
       tracked_results++;
@@ -444,16 +547,18 @@ module sf_tb;
     bit [127:0] expected;
     bit [127:0] required;
     int         line;
+    int         serial;
     addr = binv_addr;
     mask = binv_mask;
     binv_total++;
     if (addr == trace_addr) $display("trace cycle %0d: back-invalidation mask %h", cycle, mask);
     if (exact) begin
-      if (!model.take_record(addr, expected)) begin
+      if (!model.take_record(addr, expected, serial)) begin
         fail($sformatf("back-invalidation of %h (slice %0d) is not the slice's oldest pending eviction %h",
                        addr, slice_of(addr), model.oldest_record(slice_of(addr))));
-      end else if (mask != expected) begin
-        fail($sformatf("back-invalidation of %h has mask %h, model %h", addr, mask, expected));
+      end else begin
+        record_taken[(longint'(slice_of(addr)) << 32) | longint'(serial)] = cycle;
+        if (mask != expected) fail($sformatf("back-invalidation of %h has mask %h, model %h", addr, mask, expected));
       end
     end
     if (!line_of.exists(addr)) begin
@@ -571,6 +676,121 @@ module sf_tb;
     return 1'b1;
   endfunction
 
+  // Every request port rises exactly READY_EDGES edges after the rst_n rise.
+  always @(posedge rst_n) begin
+    edges_since_release = 0;
+    for (int p = 0; p < PORTS; p++) ready_seen[p] = 1'b0;
+  end
+
+  always @(negedge rst_n) edges_since_release = -1;
+
+  function automatic void count_ready_edges();
+    edges_since_release++;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ready_seen[p] && req_ready[p] === 1'b1) begin
+        ready_seen[p] = 1'b1;
+        if (p == 0) $display("req0_ready rose at edge %0d after the rst_n rise", edges_since_release);
+        if (edges_since_release != READY_EDGES) begin
+          fail($sformatf("req%0d_ready rose at edge %0d after the rst_n rise, not %0d", p, edges_since_release,
+                         READY_EDGES));
+        end
+      end
+      if (!ready_seen[p] && edges_since_release == READY_EDGES) begin
+        ready_seen[p] = 1'b1;
+        fail($sformatf("req%0d_ready still low at edge %0d after the rst_n rise", p, READY_EDGES));
+      end
+    end
+    if (edges_since_release > READY_EDGES) edges_since_release = -1;
+  endfunction
+
+  // Exact traffic: port p sends only to slices 2p and 2p+1, so the order at
+  // every slice is the port's order. A slice works on a few of its sets at a
+  // time and leaves a set once its pseudo-LRU has chosen enough victims.
+  function automatic bit exact_request(int port, output request_t request);
+    int        slice;
+    int        pick;
+    int        set;
+    int        line;
+    int        way;
+    int        roll;
+    int        present [$];
+    int        absent [$];
+    bit [15:0] clusters;
+    bit [3:0]  cluster;
+    request.stated = 1'b0;
+    request.stated_hit = 1'b0;
+    request.stated_mask = '0;
+
+    // slice and set
+    while (1) begin
+      slice = 2 * port + below(2);
+      if (exact_active[slice].size() == 0) slice = slice ^ 1;
+      if (exact_active[slice].size() == 0) return 1'b0;
+      pick = below(exact_active[slice].size());
+      set = exact_active[slice][pick];
+      if (set_evictions[slice][set] < EXACT_EVICTIONS || set_requests[slice][set] < EXACT_REQUESTS) break;
+      exact_active[slice].delete(pick);
+      if (exact_waiting[slice].size() > 0) exact_active[slice].push_back(exact_waiting[slice].pop_front());
+    end
+
+    // lines held by the set now
+    for (int i = 0; i < EXACT_LINES; i++) begin
+      if (model.slices[slice].find_way(set, exact_tags[slice][set][i]) >= 0) begin
+        present.push_back(i);
+      end else begin
+        absent.push_back(i);
+      end
+    end
+
+    request.core = 7'(below(CORES));
+    roll = below(100);
+    if (present.size() == 0 || (absent.size() > 0 && roll < ((present.size() < WAYS) ? 70 : 35))) begin
+      // allocation, a victim decision once the set is full
+      line = absent[below(absent.size())];
+      request.op = (below(5) == 0) ? OP_CLAIM : OP_ADD;
+    end else begin
+      // Half of these go to the set's first two lines, so that some lines
+      // gather clusters and turn coarse.
+      line = present[below(present.size())];
+      pick = below(4);
+      if (pick < 2 && model.slices[slice].find_way(set, exact_tags[slice][set][pick]) >= 0) line = pick;
+      way = model.slices[slice].find_way(set, exact_tags[slice][set][line]);
+      clusters = model.slices[slice].way_cv[set][way];
+      pick = below(count_ones16(clusters)) + 1;
+      cluster = '0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (clusters[c]) begin
+          pick--;
+          if (pick == 0) cluster = 4'(c);
+        end
+      end
+      roll = below(100);
+      if (roll < 20) begin
+        request.op = OP_LOOKUP;
+      end else if (roll < 50) begin
+        request.op = OP_ADD;
+        if (below(2) == 0) request.core = {cluster, 3'(below(8))};
+      end else if (roll < 60) begin
+        request.op = OP_REMOVE;
+        request.core = {cluster, 3'(below(8))};
+      end else if (roll < 72) begin
+        request.op = OP_REMOVE_LAST;
+        if (below(6) != 0) request.core = {cluster, 3'(below(8))};
+      end else if (roll < 82) begin
+        request.op = OP_CLAIM;
+      end else if (roll < 86) begin
+        request.op = OP_FLUSH;
+      end else if (roll < 90) begin
+        request.op = 3'(6 + below(2));
+      end else begin
+        request.op = OP_ADD;
+      end
+    end
+    request.addr = line_address(3'(slice), 8'(set), exact_tags[slice][set][line]);
+    set_requests[slice][set]++;
+    return 1'b1;
+  endfunction
+
   // clock edge: handshakes, checks, then the next inputs
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -588,6 +808,7 @@ module sf_tb;
       return;
     end
     if (!cfg_rst_n && reg_ack !== 1'b0) fail("reg_ack not low while cfg_rst_n is asserted");
+    if (rst_n && edges_since_release >= 0) count_ready_edges();
 
     // no transfer while rst_n is low
     if (!rst_n) begin
@@ -649,6 +870,12 @@ module sf_tb;
             presented_line[p] = line;
             presenting[p] = 1'b1;
           end
+        end else if (drive_mode[p] == DRIVE_EXACT) begin
+          if (exact_request(p, request)) begin
+            presented[p] = request;
+            presented_line[p] = -1;
+            presenting[p] = 1'b1;
+          end
         end
       end
       req_valid[p] <= presenting[p];
@@ -662,6 +889,7 @@ module sf_tb;
       case (rsp_ready_mode[p])
         READY_HIGH: ready = 1'b1;
         READY_RANDOM: ready = (below(4) != 0);
+        READY_MOSTLY: ready = (below(8) != 0);
         default: ready = 1'b0;
       endcase
       rsp_ready[p] <= ready;
@@ -688,7 +916,11 @@ module sf_tb;
     reg_req_before <= reg_req;
   end
 
-  // sequencing helpers; the sequence moves on falling edges to stay clear of
+  always @(posedge reg_ack) begin
+    if (reg_ack === 1'b1 && reg_req !== 1'b1) fail("reg_ack rose while reg_req was low");
+  end
+
+  // sequencing tasks; the sequence moves on falling edges to stay clear of
   // the handshakes on rising ones
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -943,6 +1175,80 @@ module sf_tb;
              accepted_total - start_count, cycle - start_cycle, binv_total, accepted_port[0], accepted_port[1],
              accepted_port[2], accepted_port[3]);
     $display("FIGURE requests_per_cycle %0.3f", rate);
+    if (rate < REQUIRED_RATE) fail($sformatf("%0.3f requests per cycle, below %0.1f", rate, REQUIRED_RATE));
+  endtask
+
+  // every result and back-invalidation exact, on all four ports, with every
+  // set of every slice choosing victims
+  task automatic test_exact();
+    int     swap;
+    int     other;
+    int     order [SETS];
+    int     victims;
+    int     fewest;
+    longint start_cycle;
+    bit     fresh;
+    exact = 1'b1;
+    set_rsp_ready(READY_MOSTLY);
+    binv_ready_mode = READY_RANDOM;
+
+    // lines of every set, and the order in which each slice takes its sets
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int set = 0; set < SETS; set++) begin
+        set_evictions[s][set] = 0;
+        set_requests[s][set] = 0;
+        for (int i = 0; i < EXACT_LINES; i++) begin
+          do begin
+            exact_tags[s][set][i] = 29'(next_random());
+            fresh = 1'b1;
+            for (int j = 0; j < i; j++) begin
+              if (exact_tags[s][set][j] == exact_tags[s][set][i]) fresh = 1'b0;
+            end
+          end while (!fresh);
+        end
+      end
+      for (int set = 0; set < SETS; set++) order[set] = set;
+      for (int set = SETS - 1; set > 0; set--) begin
+        other = below(set + 1);
+        swap = order[set];
+        order[set] = order[other];
+        order[other] = swap;
+      end
+      exact_waiting[s].delete();
+      exact_active[s].delete();
+      for (int set = 0; set < SETS; set++) begin
+        if (set < EXACT_WINDOW) begin
+          exact_active[s].push_back(order[set]);
+        end else begin
+          exact_waiting[s].push_back(order[set]);
+        end
+      end
+    end
+
+    start_cycle = cycle;
+    set_drive(DRIVE_EXACT);
+    wait_cycles(2);
+    wait_idle(watchdog_cycles, "exact");
+    drain_binv("exact");
+
+    // every pseudo-LRU row chose victims
+    victims = 0;
+    fewest = 1000;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int set = 0; set < SETS; set++) begin
+        victims += set_evictions[s][set];
+        if (set_evictions[s][set] < fewest) fewest = set_evictions[s][set];
+      end
+    end
+    if (fewest < EXACT_EVICTIONS) fail($sformatf("a set chose only %0d victims", fewest));
+    for (int s = 0; s < NUM_SLICES; s++) check_pool_free(s, "exact");
+    reg_expect(REG_OPCODE_ERRORS, 32'(model.opcode_errors), "OPCODE_ERRORS after the exact run");
+    $display("exact: %0d requests in %0d cycles, %0d victims (at least %0d a set), %0d back-invalidations",
+             accepted_total, cycle - start_cycle, victims, fewest, binv_total);
+    $display("exact: results by port %0d %0d %0d %0d; %0d fine and %0d coarse hits", results_port[0],
+             results_port[1], results_port[2], results_port[3], exact_fine_results, exact_coarse_results);
+    $display("exact: %0d results could see a record or not, %0d did not see one the model held", exact_either_results,
+             exact_late_records);
   endtask
 
   // latency: one request at a time
@@ -1042,6 +1348,54 @@ module sf_tb;
              accepted_total);
   endtask
 
+  // cfg_rst_n asserted delay_ns after reg_req rises, or after reg_ack rises,
+  // for hold_ns. The requester drops reg_req in the reset, early or just
+  // before the release, so reg_ack must stay low after the release until the
+  // next access, which must complete.
+  task automatic cfg_reset_during_access(bit write, bit after_ack, real delay_ns, real hold_ns, bit drop_late);
+    int waited;
+    @(negedge cfg_clk);
+    reg_write = write;
+    reg_addr = write ? REG_CTRL : REG_ID;
+    reg_wdata = 32'h1;
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    if (after_ack) begin
+      waited = 0;
+      while (reg_ack !== 1'b1 && waited < 64) begin
+        @(negedge cfg_clk);
+        waited++;
+      end
+      if (reg_ack !== 1'b1) fail("access before cfg_rst_n never acknowledged");
+    end
+    #(delay_ns);
+    cfg_rst_n = 1'b0;
+    if (drop_late) begin
+      #(hold_ns - 0.5);
+      reg_req = 1'b0;
+      #(0.5);
+    end else begin
+      #(cfg_period_ns / 4.0);
+      reg_req = 1'b0;
+      #(hold_ns - cfg_period_ns / 4.0);
+    end
+    cfg_rst_n = 1'b1;
+
+    // quiet after the release
+    repeat (6) begin
+      @(negedge cfg_clk);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack %b with reg_req low after cfg_rst_n (asserted %0.1f ns after %s)", reg_ack,
+                       delay_ns, after_ack ? "reg_ack" : "reg_req"));
+      end
+    end
+    if (write) begin
+      reg_expect(REG_ID, BLOCK_ID, "ID after cfg_rst_n during an access");
+    end else begin
+      reg_expect(REG_CTRL, 32'h1, "CTRL after cfg_rst_n during an access");
+    end
+  endtask
+
   // cfg_rst_n alone in mid-traffic
   task automatic test_reset_cfg();
     bit [31:0] rdata;
@@ -1069,6 +1423,17 @@ module sf_tb;
     if (error || rdata !== 32'h1) fail($sformatf("first CTRL read after cfg_rst_n gave %h error %0d", rdata, error));
     reg_write_ok(REG_OPCODE_ERRORS, '0);
     reg_expect(REG_ID, BLOCK_ID, "ID after cfg_rst_n");
+
+    // cfg_rst_n at points through an access, held for the two cycles
+    // allowed and a little longer, so that the release falls at every
+    // quarter of a cfg_clk cycle
+    for (int step = 0; step < 16; step++) begin
+      cfg_reset_during_access(step / 8, 1'b0, 0.7 + 2.5 * step, 20.3 + 2.5 * ((step / 2) % 4), step % 2);
+    end
+    for (int step = 0; step < 4; step++) begin
+      cfg_reset_during_access(step % 2, 1'b1, 0.7 + 3.0 * step, 20.3 + 2.5 * step, step % 2);
+    end
+    cfg_reset_during_access(1'b0, 1'b0, 13.1, 47.9, 1'b1);
     wait_cycles(500);
     stop_random(3000, "reset_cfg");
   endtask
@@ -1185,10 +1550,73 @@ module sf_tb;
     stop_random(3000, "rsp_stall");
   endtask
 
+  // Resets the filter and releases rst_n so that the STATUS read that follows
+  // takes its reg_req at the cfg_clk edge just before clk edge edge_number,
+  // counted from the rst_n rise.
+  task automatic init_done_probe(int edge_number, output bit done);
+    longint    period_ps;
+    longint    cfg_period_ps;
+    longint    take_ps;
+    longint    first_edge;
+    longint    release_ps;
+    longint    now_ps;
+    real       now;
+    bit [31:0] rdata;
+    bit        error;
+    period_ps = longint'(period_ns * 1000.0);
+    cfg_period_ps = longint'(cfg_period_ns * 1000.0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    forget_flights();
+    wait_cycles(4);
+
+    // a cfg_clk rising edge far enough ahead and clear of the clk edges,
+    // which rise at period/2 + k * period
+    @(negedge cfg_clk);
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    take_ps = now_ps + cfg_period_ps / 2 + cfg_period_ps * ((edge_number * period_ps) / cfg_period_ps + 2);
+    first_edge = (take_ps - period_ps / 2) / period_ps + 1;
+    while (period_ps / 2 + first_edge * period_ps - take_ps < 100 ||
+           take_ps - (period_ps / 2 + (first_edge - 1) * period_ps) < 100) begin
+      take_ps += cfg_period_ps;
+      first_edge = (take_ps - period_ps / 2) / period_ps + 1;
+    end
+
+    // rst_n rises at the falling edge before clk edge first_edge - edge_number + 1
+    release_ps = (first_edge - edge_number + 1) * period_ps;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    #((release_ps - now_ps) / 1000.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    first_accept_after_release = -1;
+
+    // reg_req rises at the falling cfg_clk edge before take_ps
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    #((take_ps - cfg_period_ps / 2 - 1000 - now_ps) / 1000.0);
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    fork
+      reg_issue(rdata, error);
+      begin
+        #((cfg_period_ps / 2 + 1001) / 1000.0);
+        if (cycle - release_cycle != edge_number - 1) begin
+          fail($sformatf("STATUS probe: reg_req taken after clk edge %0d, not %0d", cycle - release_cycle,
+                         edge_number - 1));
+        end
+      end
+    join
+    if (error) fail("STATUS read after rst_n refused");
+    done = rdata[0];
+  endtask
+
   // registers
   task automatic test_regs();
     bit [31:0] rdata;
     bit        error;
+    bit        done;
     bit [39:0] addr;
     int        reserved;
 
@@ -1262,6 +1690,12 @@ module sf_tb;
     reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS after write");
     for (int s = 0; s < NUM_SLICES; s++) check_pool_free(s, "regs");
     reg_expect(REG_STATUS, 32'h1, "STATUS at the end");
+
+    // INIT_DONE seen from edge INIT_DONE_EDGES on, and not one edge before
+    init_done_probe(INIT_DONE_EDGES - 1, done);
+    if (done) fail($sformatf("STATUS read at edge %0d after the rst_n rise shows INIT_DONE", INIT_DONE_EDGES - 1));
+    init_done_probe(INIT_DONE_EDGES, done);
+    if (!done) fail($sformatf("STATUS read at edge %0d after the rst_n rise lacks INIT_DONE", INIT_DONE_EDGES));
   endtask
 
   // directed: exact results against the model on one port
@@ -1438,6 +1872,7 @@ module sf_tb;
   endtask
 
   task automatic test_parity();
+    int        cleared_at;
     bit [39:0] a5;
     bit [39:0] b5;
     bit [39:0] a6;
@@ -1490,7 +1925,7 @@ module sf_tb;
     send_stated(0, b7, 7'd1, OP_LOOKUP, 1'b1, ALL_MASK);
     sync("pool error");
 
-    reg_expect(REG_PARITY_ERRORS, 32'(model.parity_events()), "PARITY_ERRORS");
+    parity_count_holds(model.parity_events(), "PARITY_ERRORS");
     reg_expect(REG_STATUS, {16'd0, model.parity_flags(), 8'h01}, "STATUS parity flags");
     if (model.parity_flags() != 8'hE0) fail($sformatf("model parity flags %h, expected e0", model.parity_flags()));
 
@@ -1501,7 +1936,41 @@ module sf_tb;
     reg_write_ok(REG_PARITY_ERRORS, 32'h0);
     reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS after write");
     reg_expect(REG_STATUS, {16'd0, model.parity_flags(), 8'h01}, "STATUS flags stay");
+
+    // counting again from the write, on requests that read the bad words
+    cleared_at = model.parity_events();
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS read again after write");
+    send(0, a5, 7'd2, OP_LOOKUP);
+    send(0, a5, 7'd3, OP_LOOKUP);
+    send(0, b6, 7'd2, OP_LOOKUP);
+    send(0, a7, 7'd2, OP_LOOKUP);
+    send(0, b7, 7'd2, OP_LOOKUP);
+    sync("parity errors after the clear");
+    if (model.parity_events() - cleared_at < 3) fail("too few parity errors after the clear");
+    parity_count_holds(model.parity_events() - cleared_at, "PARITY_ERRORS after the clear");
+    reg_write_ok(REG_PARITY_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS after the second write");
+    wait_cycles(100);
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS idle after the second write");
     for (int s = 0; s < NUM_SLICES; s++) check_pool_free(s, "after parity");
+  endtask
+
+  // The count stays as it is through other accesses and idle cycles.
+  task automatic parity_count_holds(int count, string what);
+    reg_expect(REG_PARITY_ERRORS, 32'(count), what);
+    reg_expect(REG_PARITY_ERRORS, 32'(count), {what, ", read again"});
+    reg_expect(REG_CTRL, 32'h1, {what, ", CTRL"});
+    reg_expect(REG_PARITY_ERRORS, 32'(count), {what, ", after a CTRL read"});
+    reg_write_ok(REG_CTRL, 32'h1);
+    wait_cycles(100);
+    reg_expect(REG_PARITY_ERRORS, 32'(count), {what, ", after a CTRL write and idle cycles"});
+    reg_write_ok(REG_OPCODE_ERRORS, 32'h0);
+    model.opcode_errors = 0;
+    reg_expect(REG_OPCODE_ERRORS, 32'h0, {what, ", OPCODE_ERRORS cleared"});
+    reg_expect(REG_PARITY_ERRORS, 32'(count), {what, ", after OPCODE_ERRORS was cleared"});
+    reg_expect(REG_ID, BLOCK_ID, {what, ", ID"});
+    wait_cycles(100);
+    reg_expect(REG_PARITY_ERRORS, 32'(count), {what, ", after a read and idle cycles"});
   endtask
 
   initial begin
@@ -1535,6 +2004,7 @@ module sf_tb;
       "rsp_stall": watchdog_cycles = 20000;
       "regs": watchdog_cycles = 30000;
       "directed": watchdog_cycles = 60000;
+      "exact": watchdog_cycles = 60000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1551,6 +2021,7 @@ module sf_tb;
       "rsp_stall": test_rsp_stall();
       "regs": test_regs();
       "directed": test_directed();
+      "exact": test_exact();
       default: ;
     endcase
     wait_cycles(20);
