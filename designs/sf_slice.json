@@ -53,7 +53,15 @@
     "seconds": 40,
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=reset_main",
+      "+test=reset_cfg",
+      "+test=binv_stall",
+      "+test=rsp_stall",
+      "+test=regs",
+      "+test=exact"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,7 +20,7 @@ Bench runs are named by their plusargs in tb/sf_tb.sv.
        or 16 and limited a slice to one result every four cycles.
      - serious
      - Slices push results on credits into 3-entry landing buffers, and the merge decides in the hub.
-     - ``test=latency`` (latency figure), ``test=workload`` (throughput figure)
+     - ``test=latency`` (13 cycles), ``test=workload`` (3.582 requests a cycle)
    * - R2
      - Each port offered only its oldest entry, so four offers reached at most 3.31 slices a cycle.
      - serious
@@ -36,25 +36,25 @@ Bench runs are named by their plusargs in tb/sf_tb.sv.
      - A line evicted but not yet back-invalidated missed on a later LOOKUP or CLAIM, with no sharers.
      - serious
      - Eviction records stay in the slice until the handshake and are compared against every request.
-     - ``test=binv_stall``, model/sf_protocol.m
+     - ``test=binv_stall``, ``test=exact``, model/sf_protocol.m (protocol 3.0)
    * - R5
      - With ``binv_ready`` low, the eviction queue filled and the next ADD miss lost its victim's record.
      - serious
      - S0 issues an ADD or CLAIM only with a free eviction entry.
-     - ``test=binv_stall`` with the overflow assertion in the slice, model/sf_pipeline.m
+     - ``test=binv_stall`` with the overflow assertion in the slice, model/sf_pipeline.m (pipeline 1.0)
    * - R6
      - After ``rst_n`` alone every entry was cleared, and a LOOKUP of a line still cached reported no
        sharers.
      - serious
      - Tracking-enable bit, off after reset. Results report all cores until software sets it.
-     - ``test=reset_main``, model/sf_protocol.m
+     - ``test=reset_main``, model/sf_protocol.m (protocol 4.0)
    * - R7
      - A registered ``ready`` stayed high through the first edge of reset, so a transfer counted by the
        home agent was dropped. A register acknowledge could carry data cleared by the ``clk`` reset.
      - serious
      - ``ready`` and ``valid`` outputs gated at the pin by the reset. The ``clk``-side register handshake
        resets from ``cfg_rst_n`` only.
-     - ``test=reset_main``, ``test=reset_cfg``
+     - ``test=reset_main``, ``test=reset_cfg``, ``test=regs`` (the exact edge of ``reqN_ready``)
    * - R8
      - Counting only the named registers, the chains were too few for the flops.
      - serious
@@ -69,8 +69,8 @@ Bench runs are named by their plusargs in tb/sf_tb.sv.
      - An ADD that evicted a fine victim released one block and allocated another in one request.
      - minor
      - The new line takes over the victim's block.
-     - slice assertion on the free count, ``test=directed`` (``POOL_FREE`` against the model),
-       model/sf_pipeline.m
+     - slice assertion on the free count, ``test=directed`` and ``test=exact`` (``POOL_FREE``
+       against the model), model/sf_pipeline.m (pipeline 3.0)
    * - R11
      - The strip's bands and slices added up to 1,169 um, not 1,120 um.
      - minor
@@ -91,14 +91,14 @@ Bench runs are named by their plusargs in tb/sf_tb.sv.
        entry without it, and a second CLAIM left the claimer's copy stale.
      - serious
      - CLAIM leaves an entry with only the claiming core, and allocates on a miss like ADD.
-     - ``test=directed`` (CLAIM, ADD, CLAIM case), model/sf_protocol.m
+     - ``test=directed`` (CLAIM, ADD, CLAIM case), model/sf_protocol.m (protocol 1.0)
    * - R15
      - After the ``binv_`` handshake the record was dropped while the cores still held the line, so a
        CLAIM could miss and be granted.
      - serious
      - The receiver of ``binv_`` owns the line from the handshake until every named core has
        invalidated, as the interface specification states.
-     - model/sf_protocol.m (with a variant that shows the failure without the rule)
+     - model/sf_protocol.m (protocol 2.0 shows the failure without the rule, 7.0 the in-flight fill)
    * - R16
      - It was not stated whether slices update their arrays while tracking is off.
      - serious
@@ -109,7 +109,7 @@ Bench runs are named by their plusargs in tb/sf_tb.sv.
        the slice behind an ADD waiting for an eviction entry.
      - serious
      - The interface specification forbids making ``binv_`` depend on requests or results.
-     - model/sf_protocol.m (deadlock check)
+     - model/sf_protocol.m (deadlock check, protocol 5.0)
    * - R18
      - No response to a parity error was defined, so a flipped tag or vector bit could hide sharers.
      - serious
