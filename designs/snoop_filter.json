@@ -72,7 +72,8 @@
       "+test=binv_stall",
       "+test=rsp_stall",
       "+test=regs",
-      "+test=exact"
+      "+test=exact",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/spec.rst",

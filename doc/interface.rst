@@ -387,7 +387,9 @@ its user. The protocol model (model/sf_protocol.m) fails when any one of them is
   flight: that core must not keep the fill, or its request is sent again afterwards.
 - Take back-invalidations without waiting for any request or result.
 - After a reset of ``rst_n`` alone, send again every request that has no result, and set
-  ``TRACK_EN`` only after the caches have been flushed.
+  ``TRACK_EN`` only after the caches have been flushed. The flush sends no requests to the filter,
+  which holds no lines after the reset. A line read or sent again before ``TRACK_EN`` is set stays
+  listed, which can only over-report.
 
 Timing budgets
 --------------

@@ -231,6 +231,15 @@ module sf_tb;
   longint      exact_either_results = 0;
   longint      exact_late_records = 0;
 
+  // model cases: hand-worked back-invalidations, handshake and result times
+  string       case_label = "";
+  int          case_errors = 0;
+  int          cases_run = 0;
+  bit          track_sent = 1'b0;
+  bit [127:0]  stated_binv [bit [39:0]];
+  longint      binv_cycle [bit [39:0]];
+  longint      result_cycle [bit [49:0]];
+
   // reset release seen at the request ports
   int          edges_since_release = -1;
   bit          ready_seen [PORTS];
@@ -273,7 +282,13 @@ module sf_tb;
   // reporting
   function void fail(string message);
     errors++;
-    if (errors <= 30) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors <= 30) begin
+      if (case_label != "") begin
+        $display("ERROR cycle %0d (model case %s): %s", cycle, case_label, message);
+      end else begin
+        $display("ERROR cycle %0d: %s", cycle, message);
+      end
+    end
   endfunction
 
   task automatic finish_run();
@@ -507,6 +522,10 @@ module sf_tb;
       end else if (hit != flight.expect_hit || mask != flight.expect_mask) begin
         exact_late_records++;
       end
+      if (flight.line >= 0 && (flight.required & ~mask) != '0) begin
+        fail($sformatf("port %0d: %s mask %h lacks holders %h", port,
+                       describe(addr, flight.core, flight.op), mask, flight.required & ~mask));
+      end
       if (flight.outcome.entry_hit && !flight.outcome.all_cores) begin
         if (flight.outcome.entry_sharers[SH_COARSE]) begin
           exact_coarse_results++;
@@ -527,7 +546,8 @@ module sf_tb;
       end
     end
 
-    if (tracked && flight.stated && (hit != flight.stated_hit || mask != flight.stated_mask)) begin
+    result_cycle[{addr, flight.core, flight.op}] = cycle;
+    if (flight.stated && (hit != flight.stated_hit || mask != flight.stated_mask)) begin
       fail($sformatf("port %0d: %s gave hit %0d mask %h, the specification gives hit %0d mask %h", port,
                      describe(addr, flight.core, flight.op), hit, mask, flight.stated_hit, flight.stated_mask));
     end
@@ -552,6 +572,14 @@ module sf_tb;
     mask = binv_mask;
     binv_total++;
     if (addr == trace_addr) $display("trace cycle %0d: back-invalidation mask %h", cycle, mask);
+    binv_cycle[addr] = cycle;
+    if (stated_binv.exists(addr)) begin
+      if (mask != stated_binv[addr]) begin
+        fail($sformatf("back-invalidation of %h has mask %h, the specification gives %h", addr, mask,
+                       stated_binv[addr]));
+      end
+      stated_binv.delete(addr);
+    end
     if (exact) begin
       if (!model.take_record(addr, expected, serial)) begin
         fail($sformatf("back-invalidation of %h (slice %0d) is not the slice's oldest pending eviction %h",
@@ -617,6 +645,19 @@ module sf_tb;
     footprint_lines = lines;
     owned_lines = owned;
     busy_limit = limit;
+  endfunction
+
+  // A line of a directed run whose true holders are followed as well
+  function automatic void track_line(bit [39:0] addr);
+    if (line_of.exists(addr)) return;
+    footprint = new[footprint_lines + 1](footprint);
+    line_busy = new[footprint_lines + 1](line_busy);
+    holders = new[footprint_lines + 1](holders);
+    footprint[footprint_lines] = addr;
+    line_busy[footprint_lines] = 0;
+    holders[footprint_lines] = '0;
+    line_of[addr] = footprint_lines;
+    footprint_lines++;
   endfunction
 
   function automatic bit random_request(int port, output request_t request, output int line);
@@ -977,6 +1018,7 @@ module sf_tb;
 
   task automatic send(int port, bit [39:0] addr, bit [6:0] core, bit [2:0] op);
     request_t request;
+    if (track_sent) track_line(addr);
     request.addr = addr;
     request.core = core;
     request.op = op;
@@ -991,6 +1033,7 @@ module sf_tb;
   task automatic send_stated(int port, bit [39:0] addr, bit [6:0] core, bit [2:0] op, bit hit,
                              bit [127:0] mask);
     request_t request;
+    if (track_sent) track_line(addr);
     request.addr = addr;
     request.core = core;
     request.op = op;
@@ -1124,6 +1167,7 @@ module sf_tb;
       if (presenting[p] && presented_line[p] >= 0) line_busy[presented_line[p]]++;
     end
     tracked = 1'b0;
+    stated_binv.delete();
     model.reset();
   endfunction
 
@@ -1281,8 +1325,8 @@ module sf_tb;
             req_ready[3], req_ready[2], req_ready[1], req_ready[0]};
     rst_n = 1'b0;
     forget_flights();
-    $display("reset_main: %s, rst_n asserted at cycle %0d with binv_valid, rsp_valid[3:0], req_ready[3:0] at %b",
-             what, cycle, live);
+    $display("%s: %s, rst_n asserted at cycle %0d with binv_valid, rsp_valid[3:0], req_ready[3:0] at %b",
+             test_name, what, cycle, live);
     if (live == '0) fail("no valid or ready output was high when rst_n fell, so the gate went untested");
     wait_cycles(12);
   endtask
@@ -1973,6 +2017,602 @@ module sf_tb;
     reg_expect(REG_PARITY_ERRORS, 32'(count), {what, ", after a read and idle cycles"});
   endtask
 
+  // Model cases: every counterexample run of the protocol and pipeline
+  // models, on a set of eight ways. Results are checked against the
+  // reference model, against the true holders and, where the run names them,
+  // against values worked out by hand.
+
+  bit [39:0] way_line [WAYS];
+
+  function automatic bit [6:0] filler_core(int way);
+    return 7'(32 + 9 * way);
+  endfunction
+
+  // coarse fillers also hold clusters 12 to 15
+  function automatic bit [127:0] filler_mask(int way, bit coarse);
+    if (coarse) return cluster_mask(filler_core(way)) | {32'hFFFF_FFFF, 96'd0};
+    return core_mask(filler_core(way));
+  endfunction
+
+  // Allocates ways first to 7 of an empty set in way order, so that the
+  // next victims, with no other touch, are ways 0, 4, 2, 6 and 1.
+  task automatic fill_ways(int port, int slice, int set, int first, bit [7:0] coarse);
+    for (int way = first; way < WAYS; way++) begin
+      way_line[way] = fresh_line(slice, set);
+      send(port, way_line[way], filler_core(way), OP_ADD);
+      if (coarse[way]) begin
+        for (int cluster = 12; cluster < 16; cluster++) send(port, way_line[way], 7'(8 * cluster + 2), OP_ADD);
+      end
+    end
+  endtask
+
+  task automatic begin_case(string run, string what);
+    case_label = run;
+    case_errors = errors;
+    cases_run++;
+    $display("model case %s: %s", run, what);
+  endtask
+
+  task automatic end_case();
+    foreach (stated_binv[addr]) fail($sformatf("no back-invalidation of %h came out", addr));
+    stated_binv.delete();
+    set_rsp_ready(READY_HIGH);
+    binv_ready_mode = READY_LOW;
+    $display("model case %s: done at cycle %0d, %0d errors", case_label, cycle, errors - case_errors);
+    case_label = "";
+  endtask
+
+  // taken by its port and not answered yet
+  function automatic void expect_waiting(bit [39:0] addr, bit [6:0] core, bit [2:0] op);
+    bit found;
+    found = 1'b0;
+    if (flights.exists(addr)) begin
+      for (int i = 0; i < flights[addr].size(); i++) begin
+        if (flights[addr][i].core == core && flights[addr][i].op == op) found = 1'b1;
+      end
+    end
+    if (!found) fail($sformatf("%s is not waiting inside the filter", describe(addr, core, op)));
+  endfunction
+
+  function automatic longint result_time(bit [39:0] addr, bit [6:0] core, bit [2:0] op);
+    if (!result_cycle.exists({addr, core, op})) return -1;
+    return result_cycle[{addr, core, op}];
+  endfunction
+
+  function automatic longint binv_time(bit [39:0] addr);
+    if (!binv_cycle.exists(addr)) return -1;
+    return binv_cycle[addr];
+  endfunction
+
+  function automatic void expect_binv_offered(bit [39:0] addr);
+    if (binv_valid !== 1'b1 || binv_addr !== addr) begin
+      fail($sformatf("binv_ offers %h (valid %b), not the pending eviction of %h", binv_addr, binv_valid, addr));
+    end
+  endfunction
+
+  task automatic pool_free_is(int slice, int expected, string what);
+    if (model.slices[slice].free_count != expected) begin
+      fail($sformatf("%s: model POOL_FREE[%0d] is %0d, worked out as %0d", what, slice,
+                     model.slices[slice].free_count, expected));
+    end
+    reg_expect(REG_POOL_FREE + 16'(4 * slice), 32'(expected), $sformatf("%s, POOL_FREE[%0d]", what, slice));
+  endtask
+
+  // software flush of every cache
+  function automatic void software_flush();
+    for (int i = 0; i < footprint_lines; i++) holders[i] = '0;
+    held_since.delete();
+  endfunction
+
+  task automatic case_protocol_1();
+    bit [39:0] x;
+    begin_case("protocol 1.0", "CLAIM of a line the filter does not hold keeps the claimer (also protocol 1.1 and 1.2)");
+    binv_ready_mode = READY_HIGH;
+    fill_ways(0, 1, 10, 0, 8'h00);
+    x = fresh_line(1, 10);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b0);
+    send_stated(0, x, 7'd9, OP_CLAIM, 1'b0, '0);
+    send_stated(0, x, 7'd1, OP_LOOKUP, 1'b1, core_mask(7'd9));
+    send_stated(0, x, 7'd0, OP_ADD, 1'b1, core_mask(7'd9));
+    send_stated(0, x, 7'd0, OP_CLAIM, 1'b1, core_mask(7'd0) | core_mask(7'd9));
+    send_stated(0, x, 7'd1, OP_LOOKUP, 1'b1, core_mask(7'd0));
+    sync("protocol 1.0");
+    drain_binv("protocol 1.0");
+    end_case();
+  endtask
+
+  task automatic case_protocol_2();
+    bit [39:0] x;
+    bit [39:0] y;
+    begin_case("protocol 2.0", "an evicted line is visible until its handshake and gone after it");
+    binv_ready_mode = READY_LOW;
+    y = fresh_line(2, 20);
+    x = fresh_line(2, 20);
+    send_stated(0, y, 7'd9, OP_ADD, 1'b0, '0);
+    fill_ways(0, 2, 20, 1, 8'h00);
+    send_stated(0, x, 7'd8, OP_ADD, 1'b0, '0);
+    sync("protocol 2.0 eviction");
+    wait_cycles(30);
+    expect_binv_offered(y);
+    send_stated(1, y, 7'd0, OP_LOOKUP, 1'b1, cluster_mask(7'd9));
+    sync("protocol 2.0 before the handshake");
+    stated_binv[y] = core_mask(7'd9);
+    drain_binv("protocol 2.0");
+    send_stated(1, y, 7'd0, OP_LOOKUP, 1'b0, '0);
+    sync("protocol 2.0 after the handshake");
+    end_case();
+  endtask
+
+  task automatic case_protocol_3();
+    bit [39:0] x;
+    bit [39:0] y;
+    begin_case("protocol 3.0", "LOOKUP and CLAIM of a line whose back-invalidation waits");
+    binv_ready_mode = READY_LOW;
+    y = fresh_line(3, 30);
+    x = fresh_line(3, 30);
+    send_stated(0, y, 7'd9, OP_ADD, 1'b0, '0);
+    fill_ways(0, 3, 30, 1, 8'h00);
+    send_stated(0, x, 7'd8, OP_ADD, 1'b0, '0);
+    send_stated(0, y, 7'd0, OP_LOOKUP, 1'b1, cluster_mask(7'd9));
+    send_stated(0, y, 7'd0, OP_CLAIM, 1'b1, cluster_mask(7'd9));
+
+    // The CLAIM allocates way 4 for Y. The entry and the record both count.
+    send_stated(0, y, 7'd1, OP_LOOKUP, 1'b1, cluster_mask(7'd0) | cluster_mask(7'd9));
+    sync("protocol 3.0 before the handshakes");
+    stated_binv[y] = core_mask(7'd9);
+    stated_binv[way_line[4]] = filler_mask(4, 1'b0);
+    drain_binv("protocol 3.0");
+    send_stated(0, y, 7'd1, OP_LOOKUP, 1'b1, core_mask(7'd0));
+    sync("protocol 3.0 after the handshakes");
+    end_case();
+  endtask
+
+  task automatic case_protocol_4();
+    bit [39:0] y;
+    bit [39:0] z;
+    begin_case("protocol 4.0", "after rst_n alone every result names all cores until TRACK_EN is set");
+    binv_ready_mode = READY_HIGH;
+    fill_ways(0, 4, 40, 0, 8'h00);
+    y = fresh_line(4, 40);
+    z = fresh_line(4, 41);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b0);
+    send_stated(0, y, 7'd9, OP_ADD, 1'b0, '0);
+    send_stated(0, y, 7'd1, OP_LOOKUP, 1'b1, core_mask(7'd9));
+    sync("protocol 4.0 before the reset");
+    drain_binv("protocol 4.0");
+    pulse_rst_n("protocol 4.0, core 9 holds Y");
+    release_rst_n();
+    wait_init_done();
+    send_stated(0, y, 7'd1, OP_LOOKUP, 1'b1, ALL_MASK);
+    sync("protocol 4.0 after the reset");
+
+    // Z is read after the cache flush and before TRACK_EN is set, so the
+    // filter must hold it.
+    software_flush();
+    send_stated(0, z, 7'd20, OP_ADD, 1'b1, ALL_MASK);
+    wait_cycles(100);
+    send_stated(0, y, 7'd2, OP_LOOKUP, 1'b1, ALL_MASK);
+    sync("protocol 4.0 with tracking off");
+    set_tracking();
+    send_stated(0, y, 7'd1, OP_LOOKUP, 1'b0, '0);
+    send_stated(0, z, 7'd1, OP_LOOKUP, 1'b1, core_mask(7'd20));
+    sync("protocol 4.0 with tracking on");
+    end_case();
+  endtask
+
+  // Fills the eviction queue of a slice. X evicts Y from way 0, and three
+  // more lines evict ways 4, 2 and 6.
+  task automatic evict_four(int slice, int set, bit [39:0] y, bit [39:0] x, bit [6:0] x_core);
+    send_stated(0, y, 7'd9, OP_ADD, 1'b0, '0);
+    fill_ways(0, slice, set, 1, 8'h00);
+    send_stated(0, x, x_core, OP_ADD, 1'b0, '0);
+    for (int i = 0; i < 3; i++) send_stated(0, fresh_line(slice, set), 7'(16 + i), OP_ADD, 1'b0, '0);
+    sync("eviction queue filled");
+    stated_binv[y] = core_mask(7'd9);
+    stated_binv[way_line[4]] = filler_mask(4, 1'b0);
+    stated_binv[way_line[2]] = filler_mask(2, 1'b0);
+    stated_binv[way_line[6]] = filler_mask(6, 1'b0);
+  endtask
+
+  task automatic case_protocol_5();
+    bit [39:0] x;
+    bit [39:0] y;
+    bit [39:0] other;
+    begin_case("protocol 5.0", "an ADD that hits waits for an eviction entry, and the handshake frees it");
+    binv_ready_mode = READY_LOW;
+    y = fresh_line(5, 50);
+    x = fresh_line(5, 50);
+    other = fresh_line(6, 50);
+    evict_four(5, 50, y, x, 7'd9);
+    send_stated(0, x, 7'd8, OP_ADD, 1'b1, core_mask(7'd9));
+    send(0, y, 7'd8, OP_LOOKUP);
+    send_stated(0, other, 7'd8, OP_LOOKUP, 1'b0, '0);
+    wait_cycles(200);
+    expect_waiting(x, 7'd8, OP_ADD);
+    expect_waiting(y, 7'd8, OP_LOOKUP);
+    if (result_time(other, 7'd8, OP_LOOKUP) < 0) fail("a LOOKUP of another slice behind them on port 0 waits too");
+    expect_binv_offered(y);
+
+    // back-invalidations taken without waiting
+    drain_binv("protocol 5.0");
+    sync("protocol 5.0 after the handshakes");
+    if (!(binv_time(y) < result_time(x, 7'd8, OP_ADD) &&
+          result_time(x, 7'd8, OP_ADD) < result_time(y, 7'd8, OP_LOOKUP))) begin
+      fail($sformatf("handshake of Y at cycle %0d, ADD X result at %0d, LOOKUP Y result at %0d", binv_time(y),
+                     result_time(x, 7'd8, OP_ADD), result_time(y, 7'd8, OP_LOOKUP)));
+    end
+    end_case();
+  endtask
+
+  task automatic case_protocol_6();
+    bit [39:0] x;
+    bit [39:0] y;
+    begin_case("protocol 6.0", "a REMOVE behind an ADD that waits for an eviction entry stays behind it");
+    binv_ready_mode = READY_LOW;
+    y = fresh_line(6, 60);
+    x = fresh_line(6, 60);
+    evict_four(6, 60, y, x, 7'd8);
+    send(0, y, 7'd8, OP_ADD);
+    send_stated(0, y, 7'd9, OP_REMOVE, 1'b1, core_mask(7'd8));
+    wait_cycles(200);
+    expect_waiting(y, 7'd8, OP_ADD);
+    expect_waiting(y, 7'd9, OP_REMOVE);
+
+    // ADD Y evicts way 1
+    stated_binv[way_line[1]] = filler_mask(1, 1'b0);
+    drain_binv("protocol 6.0");
+    sync("protocol 6.0 after the handshakes");
+    if (!(binv_time(y) < result_time(y, 7'd8, OP_ADD) &&
+          result_time(y, 7'd8, OP_ADD) < result_time(y, 7'd9, OP_REMOVE))) begin
+      fail($sformatf("handshake of Y at cycle %0d, ADD Y result at %0d, REMOVE Y result at %0d", binv_time(y),
+                     result_time(y, 7'd8, OP_ADD), result_time(y, 7'd9, OP_REMOVE)));
+    end
+    end_case();
+  endtask
+
+  task automatic case_protocol_7();
+    bit [39:0] x;
+    bit [39:0] y;
+    int        waited;
+    begin_case("protocol 7.0", "the eviction of a line claimed by core 8 names core 8, whose grant is still held");
+    binv_ready_mode = READY_HIGH;
+    y = fresh_line(1, 70);
+    x = fresh_line(1, 70);
+    send_stated(1, y, 7'd9, OP_ADD, 1'b0, '0);
+    sync("protocol 7.0 ADD");
+
+    // Core 8's grant is the CLAIM's result, held at rsp1 while Y is evicted.
+    rsp_ready_mode[1] = READY_LOW;
+    send_stated(1, y, 7'd8, OP_CLAIM, 1'b1, core_mask(7'd9));
+    waited = 0;
+    while (!(rsp_valid[1] === 1'b1 && rsp_addr[1] === y) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 200) fail("the CLAIM of Y never reached rsp1");
+    fill_ways(0, 1, 70, 1, 8'h00);
+    stated_binv[y] = core_mask(7'd8);
+    send_stated(0, x, 7'd9, OP_ADD, 1'b0, '0);
+    waited = 0;
+    while (binv_time(y) < 0 && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    expect_waiting(y, 7'd8, OP_CLAIM);
+    rsp_ready_mode[1] = READY_HIGH;
+    sync("protocol 7.0 eviction");
+    if (!(binv_time(y) >= 0 && binv_time(y) < result_time(y, 7'd8, OP_CLAIM))) begin
+      fail($sformatf("handshake of Y at cycle %0d, CLAIM result at %0d", binv_time(y),
+                     result_time(y, 7'd8, OP_CLAIM)));
+    end
+
+    // Core 8 was invalidated before its fill, so the home agent claims again.
+    stated_binv[way_line[4]] = filler_mask(4, 1'b0);
+    send_stated(1, y, 7'd8, OP_CLAIM, 1'b0, '0);
+    send_stated(1, y, 7'd1, OP_LOOKUP, 1'b1, core_mask(7'd8));
+    sync("protocol 7.0 CLAIM again");
+    drain_binv("protocol 7.0");
+    end_case();
+  endtask
+
+  task automatic case_protocol_8();
+    bit [39:0] y;
+    bit [39:0] lines [4];
+    longint    results_before;
+    begin_case("protocol 8.0", "results held at rsp0 across rst_n alone never come out");
+    binv_ready_mode = READY_HIGH;
+    fill_ways(1, 2, 80, 0, 8'h00);
+    sync("protocol 8.0 fill");
+    y = fresh_line(2, 80);
+    for (int i = 0; i < 4; i++) lines[i] = fresh_line(3 + i, 80);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b0);
+    rsp_ready_mode[0] = READY_LOW;
+    send(0, y, 7'd9, OP_ADD);
+    send(0, y, 7'd1, OP_LOOKUP);
+    for (int i = 0; i < 4; i++) send(0, lines[i], 7'(40 + i), OP_ADD);
+    wait_cycles(60);
+    if (!drivers_idle() || outstanding != 6) fail($sformatf("%0d of 6 requests taken before the reset", outstanding));
+    if (rsp_valid[0] !== 1'b1) fail("no result waits at rsp0 before the reset");
+    results_before = results_port[0];
+    pulse_rst_n("protocol 8.0, six results held at rsp0");
+    rsp_ready_mode[0] = READY_HIGH;
+    release_rst_n();
+    wait_init_done();
+    wait_cycles(50);
+    if (results_port[0] != results_before) fail("a result of a request taken before the reset came out after it");
+
+    // requests without a result sent again
+    send_stated(0, y, 7'd9, OP_ADD, 1'b1, ALL_MASK);
+    send_stated(0, y, 7'd1, OP_LOOKUP, 1'b1, ALL_MASK);
+    for (int i = 0; i < 4; i++) send_stated(0, lines[i], 7'(40 + i), OP_ADD, 1'b1, ALL_MASK);
+    sync("protocol 8.0 sent again");
+    if (results_port[0] - results_before != 6) begin
+      fail($sformatf("%0d results for 6 requests sent again", results_port[0] - results_before));
+    end
+    software_flush();
+    set_tracking();
+    send_stated(0, y, 7'd2, OP_LOOKUP, 1'b1, core_mask(7'd9));
+    sync("protocol 8.0 with tracking on");
+    end_case();
+  endtask
+
+  task automatic case_protocol_9();
+    bit [39:0] y;
+    bit [39:0] z;
+    begin_case("protocol 9.0", "REMOVE_LAST only when no other core of the cluster holds the line");
+    binv_ready_mode = READY_HIGH;
+    fill_ways(0, 3, 90, 0, 8'h00);
+    y = fresh_line(3, 90);
+    z = fresh_line(3, 90);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b0);
+
+    // As the model run has it, a REMOVE_LAST from core 9 drops core 8 too.
+    send_stated(0, y, 7'd9, OP_ADD, 1'b0, '0);
+    send_stated(0, y, 7'd8, OP_ADD, 1'b1, core_mask(7'd9));
+    send_stated(0, y, 7'd9, OP_REMOVE_LAST, 1'b1, core_mask(7'd8) | core_mask(7'd9));
+    send_stated(0, y, 7'd1, OP_LOOKUP, 1'b0, '0);
+    sync("protocol 9.0 as the model run has it");
+
+    // As the rule has it, core 9 sends REMOVE while core 8 holds the line.
+    send_stated(0, z, 7'd9, OP_ADD, 1'b0, '0);
+    send_stated(0, z, 7'd8, OP_ADD, 1'b1, core_mask(7'd9));
+    send_stated(0, z, 7'd9, OP_REMOVE, 1'b1, core_mask(7'd8) | core_mask(7'd9));
+    send_stated(0, z, 7'd1, OP_LOOKUP, 1'b1, core_mask(7'd8));
+    send_stated(0, z, 7'd8, OP_REMOVE_LAST, 1'b1, core_mask(7'd8));
+    send_stated(0, z, 7'd1, OP_LOOKUP, 1'b0, '0);
+    sync("protocol 9.0 as the rule has it");
+    drain_binv("protocol 9.0");
+    end_case();
+  endtask
+
+  task automatic case_pipeline_1();
+    bit [39:0] lines [4];
+    begin_case("pipeline 1.0", "an ADD miss with the eviction queue full waits, and no record is lost");
+    binv_ready_mode = READY_LOW;
+    fill_ways(0, 0, 100, 0, 8'h10);
+    for (int i = 0; i < 4; i++) lines[i] = fresh_line(0, 100);
+    send_stated(0, lines[0], 7'd0, OP_ADD, 1'b0, '0);
+    send_stated(0, lines[1], 7'd0, OP_ADD, 1'b0, '0);
+    send_stated(0, lines[2], 7'd8, OP_ADD, 1'b0, '0);
+
+    // way 0's line again while its record waits
+    send_stated(0, way_line[0], 7'd8, OP_ADD, 1'b1, cluster_mask(filler_core(0)));
+    sync("pipeline 1.0 eviction queue filled");
+    send_stated(0, lines[3], 7'd1, OP_ADD, 1'b0, '0);
+    wait_cycles(200);
+    expect_waiting(lines[3], 7'd1, OP_ADD);
+    expect_binv_offered(way_line[0]);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b0);
+    stated_binv[way_line[4]] = filler_mask(4, 1'b1);
+    stated_binv[way_line[2]] = filler_mask(2, 1'b0);
+    stated_binv[way_line[6]] = filler_mask(6, 1'b0);
+    stated_binv[way_line[1]] = filler_mask(1, 1'b0);
+    drain_binv("pipeline 1.0");
+    sync("pipeline 1.0 after the handshakes");
+    if (!(binv_time(way_line[0]) < result_time(lines[3], 7'd1, OP_ADD))) begin
+      fail("the ADD miss was answered before the first handshake");
+    end
+    check_pool_free(0, "pipeline 1.0");
+    end_case();
+  endtask
+
+  task automatic case_pipeline_2();
+    bit [39:0] z;
+    longint    taken_before;
+    longint    results_before;
+    longint    taken;
+    begin_case("pipeline 2.0", "LOOKUPs to one slice with rsp0 held not ready stop the port, and none is lost");
+    binv_ready_mode = READY_HIGH;
+    fill_ways(0, 0, 110, 0, 8'h00);
+    z = fresh_line(0, 110);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b0);
+    send_stated(0, z, 7'd3, OP_ADD, 1'b0, '0);
+    sync("pipeline 2.0 ADD");
+    rsp_ready_mode[0] = READY_LOW;
+    taken_before = accepted_port[0];
+    results_before = results_port[0];
+
+    // each LOOKUP from its own core, so that the echo shows the order
+    for (int i = 0; i < 64; i++) send_stated(0, z, 7'(64 + i), OP_LOOKUP, 1'b1, core_mask(7'd3));
+    wait_cycles(300);
+    taken = accepted_port[0];
+    wait_cycles(100);
+    if (accepted_port[0] != taken) fail("port 0 still takes requests 300 cycles into the stall");
+    if (drivers_idle()) fail("port 0 took all 64 LOOKUPs with rsp0_ready low");
+    if (results_port[0] != results_before) fail("results taken at rsp0 while rsp0_ready was low");
+    $display("model case pipeline 2.0: port 0 stopped after %0d LOOKUPs", taken - taken_before);
+    rsp_ready_mode[0] = READY_HIGH;
+    sync("pipeline 2.0 after the stall");
+    if (results_port[0] - results_before != 64) begin
+      fail($sformatf("%0d results for 64 LOOKUPs", results_port[0] - results_before));
+    end
+    drain_binv("pipeline 2.0");
+    end_case();
+  endtask
+
+  task automatic case_pipeline_3();
+    bit [39:0] y;
+    bit [39:0] w;
+    bit [31:0] free_before;
+    begin_case("pipeline 3.0", "an ADD that evicts a fine victim takes over its block");
+    binv_ready_mode = READY_HIGH;
+    fill_ways(0, 0, 120, 0, 8'h10);
+    y = fresh_line(0, 120);
+    w = fresh_line(0, 120);
+    sync("pipeline 3.0 fill");
+    check_pool_free(0, "pipeline 3.0 fill");
+    reg_read(REG_POOL_FREE, free_before);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b0);
+    send_stated(0, y, 7'd8, OP_ADD, 1'b0, '0);
+    sync("pipeline 3.0 fine victim");
+    reg_expect(REG_POOL_FREE, free_before, "pipeline 3.0 after an ADD that evicts a fine victim");
+    stated_binv[way_line[4]] = filler_mask(4, 1'b1);
+    send_stated(0, w, 7'd9, OP_ADD, 1'b0, '0);
+    sync("pipeline 3.0 coarse victim");
+    reg_expect(REG_POOL_FREE, free_before - 1, "pipeline 3.0 after an ADD that evicts a coarse victim");
+    drain_binv("pipeline 3.0");
+    check_pool_free(0, "pipeline 3.0");
+    end_case();
+  endtask
+
+  task automatic case_pipeline_4();
+    bit [39:0] lines [WAYS];
+    longint    binv_before;
+    begin_case("pipeline 4.0", "ADD and CLAIM that evict nothing return their eviction entries");
+    binv_ready_mode = READY_LOW;
+    binv_before = binv_total;
+    for (int way = 0; way < WAYS; way++) begin
+      lines[way] = fresh_line(0, 130);
+      send_stated(0, lines[way], 7'd0, OP_ADD, 1'b0, '0);
+    end
+    for (int way = 0; way < WAYS; way++) send_stated(0, lines[way], 7'd8, OP_ADD, 1'b1, core_mask(7'd0));
+    for (int way = 0; way < 4; way++) begin
+      send_stated(0, lines[way], 7'd9, OP_CLAIM, 1'b1, core_mask(7'd0) | core_mask(7'd8));
+    end
+    sync("pipeline 4.0");
+    wait_cycles(20);
+    if (binv_total != binv_before || binv_valid !== 1'b0 || model.pending_records() != 0) begin
+      fail("a back-invalidation came from requests that evict nothing");
+    end
+    end_case();
+  endtask
+
+  task automatic case_pipeline_5();
+    bit [39:0] y;
+    bit [39:0] z;
+    begin_case("pipeline 5.0", "a record on its way to binv_ stays visible (also pipeline 5.1)");
+    binv_ready_mode = READY_LOW;
+    z = fresh_line(0, 140);
+    y = fresh_line(0, 140);
+    send_stated(0, z, 7'd0, OP_ADD, 1'b0, '0);
+    fill_ways(0, 0, 140, 1, 8'h00);
+    send_stated(0, y, 7'd8, OP_ADD, 1'b0, '0);
+    sync("pipeline 5.0 eviction");
+    wait_cycles(40);
+
+    // record on its way out, waiting at binv_
+    expect_binv_offered(z);
+    send_stated(1, z, 7'd0, OP_LOOKUP, 1'b1, cluster_mask(7'd0));
+    sync("pipeline 5.0 LOOKUP");
+    stated_binv[z] = core_mask(7'd0);
+    drain_binv("pipeline 5.0");
+    end_case();
+  endtask
+
+  task automatic case_pipeline_6();
+    bit [39:0] z;
+    begin_case("pipeline 6.0", "FLUSH of a fine entry releases its block");
+    binv_ready_mode = READY_HIGH;
+    pool_free_is(7, 512, "pipeline 6.0 at the start");
+    fill_ways(0, 7, 150, 0, 8'hFF);
+    sync("pipeline 6.0 fill");
+    pool_free_is(7, 512, "pipeline 6.0 with eight coarse lines");
+    z = fresh_line(7, 150);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b1);
+    send_stated(0, z, 7'd0, OP_ADD, 1'b0, '0);
+    sync("pipeline 6.0 ADD");
+    pool_free_is(7, 511, "pipeline 6.0 after the ADD");
+    send_stated(0, z, 7'd1, OP_FLUSH, 1'b1, core_mask(7'd0));
+    send_stated(0, z, 7'd1, OP_LOOKUP, 1'b0, '0);
+    sync("pipeline 6.0 FLUSH");
+    pool_free_is(7, 512, "pipeline 6.0 after the FLUSH");
+    drain_binv("pipeline 6.0");
+    way_line[0] = z;
+    end_case();
+  endtask
+
+  // Z comes back to the way that its FLUSH freed in pipeline 6.0.
+  task automatic case_pipeline_7();
+    bit [39:0] z;
+    begin_case("pipeline 7.0", "REMOVE_LAST of the last cluster frees the entry and its block");
+    z = way_line[0];
+    send_stated(0, z, 7'd0, OP_ADD, 1'b0, '0);
+    sync("pipeline 7.0 ADD");
+    pool_free_is(7, 511, "pipeline 7.0 after the ADD");
+    send_stated(0, z, 7'd0, OP_REMOVE_LAST, 1'b1, core_mask(7'd0));
+    send_stated(0, z, 7'd1, OP_LOOKUP, 1'b0, '0);
+    sync("pipeline 7.0 REMOVE_LAST");
+    pool_free_is(7, 512, "pipeline 7.0 after the REMOVE_LAST");
+    end_case();
+  endtask
+
+  task automatic case_pipeline_8();
+    bit [39:0] x;
+    bit [39:0] z;
+    begin_case("pipeline 8.0", "two ADD misses back to back in a slice take two blocks");
+    binv_ready_mode = READY_HIGH;
+    fill_ways(0, 7, 160, 0, 8'hFF);
+    sync("pipeline 8.0 fill");
+    pool_free_is(7, 512, "pipeline 8.0 with eight more coarse lines");
+    z = fresh_line(7, 160);
+    x = fresh_line(7, 160);
+    stated_binv[way_line[0]] = filler_mask(0, 1'b1);
+    stated_binv[way_line[4]] = filler_mask(4, 1'b1);
+
+    // Two misses of another set ahead keep the slice's input busy, so that
+    // the ADDs issue two cycles apart.
+    send_stated(0, fresh_line(7, 161), 7'd5, OP_LOOKUP, 1'b0, '0);
+    send_stated(0, fresh_line(7, 161), 7'd5, OP_LOOKUP, 1'b0, '0);
+    send_stated(0, z, 7'd0, OP_ADD, 1'b0, '0);
+    send_stated(0, x, 7'd0, OP_ADD, 1'b0, '0);
+    send_stated(0, z, 7'd1, OP_ADD, 1'b1, core_mask(7'd0));
+    send_stated(0, x, 7'd2, OP_LOOKUP, 1'b1, core_mask(7'd0));
+    send_stated(0, z, 7'd2, OP_LOOKUP, 1'b1, core_mask(7'd0) | core_mask(7'd1));
+    sync("pipeline 8.0");
+    pool_free_is(7, 510, "pipeline 8.0 after two ADD misses");
+    drain_binv("pipeline 8.0");
+    end_case();
+  endtask
+
+  task automatic test_model_cases();
+    exact = 1'b1;
+    track_sent = 1'b1;
+    set_drive(DRIVE_QUEUE);
+    set_rsp_ready(READY_HIGH);
+    binv_ready_mode = READY_LOW;
+    wait_cycles(4);
+    case_protocol_1();
+    case_protocol_2();
+    case_protocol_3();
+    case_protocol_4();
+    case_protocol_5();
+    case_protocol_6();
+    case_protocol_7();
+    case_protocol_8();
+    case_protocol_9();
+    case_pipeline_1();
+    case_pipeline_2();
+    case_pipeline_3();
+    case_pipeline_4();
+    case_pipeline_5();
+    case_pipeline_6();
+    case_pipeline_7();
+    case_pipeline_8();
+    for (int s = 0; s < NUM_SLICES; s++) check_pool_free(s, "model cases");
+    $display("model cases: %0d of 17 replayed in %0d cycles", cases_run, cycle);
+    if (cases_run != 17) fail($sformatf("%0d model cases replayed, not 17", cases_run));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2005,6 +2645,7 @@ module sf_tb;
       "regs": watchdog_cycles = 30000;
       "directed": watchdog_cycles = 60000;
       "exact": watchdog_cycles = 60000;
+      "model_cases": watchdog_cycles = 15000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2022,6 +2663,7 @@ module sf_tb;
       "regs": test_regs();
       "directed": test_directed();
       "exact": test_exact();
+      "model_cases": test_model_cases();
       default: ;
     endcase
     wait_cycles(20);
