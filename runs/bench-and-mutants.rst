@@ -1,0 +1,62 @@
+Testbench, mutants and coverage
+===============================
+
+The testbench runs ten times (``+test=`` workload, latency, directed, reset_main, reset_cfg,
+binv_stall, rsp_stall, regs, exact, model_cases), 28 s together in the simulator. The sign-off's
+design and bench checks pass on both levels (``make test``): the workload gives 3.582 requests a
+cycle and the latency run 13 cycles. ``tests/run_depths.sh`` gives 3.573, 3.594 and 3.582 requests a
+cycle at ``RESULT_DEPTH`` 4, 8 and 12.
+
+Mutants
+-------
+
+The first mutant run on the top (eight runs) caught 22 of 30 mutants over all modules, short of the
+26 needed. The survivors showed what the bench did not look at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivors
+     - Test added
+   * - PLRU row bits and row clock gates of single sets (six mutants)
+     - ``exact``: each port owns two slices so the order at every slice is known, every set of every
+       slice decides at least three victims, and every result and back-invalidation is checked
+       exactly (44,054 results, 6,320 victims).
+   * - Result port 2's expander ORing every slot into every cluster
+     - ``exact`` checks the masks on all four ports.
+   * - Slice 7's S1 loop adding cluster 2 to the hit entry
+     - ``exact``
+   * - The PARITY_ERRORS counter's base taken on the wrong accesses
+     - ``directed`` reads the counter repeatedly between other accesses.
+   * - The port-side reset synchronizer of the register port stuck released
+     - ``reset_cfg`` asserts ``cfg_rst_n`` in 21 positions around an access.
+
+With these the top catches 27 of 30 over all modules (26 needed) and 20 of 20 in control logic, and
+the slice 29 of 30 and its control mutants (``make test``). The remaining survivors cannot change an
+output under stimulus that the specification allows:
+
+- ``rtl/sf_allocator.sv``, ``first_grant`` stuck at 1 in ``slice_left``: a slice that granted nobody
+  in the first round has no requester in the second either, so the allocation is the same.
+- ``rtl/sf_init_sweep.sv``, bit 6 of slice 3's sweep counter inverted: the sweep visits all 256 sets in
+  another order and still ends after 256 cycles.
+- ``rtl/sf_reset_sync.sv``, the register port's ``cfg_rst_n`` synchronizer stuck released: the
+  ``clk`` side clears itself within a few cycles once the ``cfg_clk`` side drops its request, and
+  the specification requires ``reg_req`` low at release and a reset of two cycles or more.
+- ``rtl/sf_free_map.sv``, the first group of the free map seen empty (slice run): block numbers are
+  not visible at the pins. The slice allocates from the next group, and no test reaches pool
+  exhaustion in a way that tells the two apart.
+
+Coverage
+--------
+
+The sign-off's coverage check passed at the top on the first bench (lines and branches at 90% or
+more). It joins CI at RTL freeze.
+
+Known weakness
+--------------
+
+The RTL's assertions assume a start from reset. With the simulator's all-ones start
+(``+verilator+rand+reset+1``) the hub's credit-counter assertion fires at the first edge, before the
+reset has reached its register. The sign-off's bench check starts from zeros and passes, and the
+netlist simulations carry no assertions.
