@@ -33,7 +33,7 @@ The first mutant run on the top (eight runs) caught 22 of 30 mutants over all mo
      - ``reset_cfg`` asserts ``cfg_rst_n`` in 21 positions around an access.
 
 With these the top catches 27 of 30 over all modules (26 needed) and 20 of 20 in control logic, and
-the slice 29 of 30 and its control mutants (``make test``). The remaining survivors cannot change an
+the slice passes both bars with 29 of 30 over all modules (``make test``). The remaining survivors cannot change an
 output under stimulus that the specification allows:
 
 - ``rtl/sf_allocator.sv``, ``first_grant`` stuck at 1 in ``slice_left``: a slice that granted nobody
