@@ -16,3 +16,6 @@ EQUIVALENCE = tools/equivalence.sh
 
 # Settings of the router's own for every layout stage
 export LAYOUT_TOOL_SETTINGS = tools/layout_settings.tcl
+
+# GDS streaming and merging in KLayout, without a window
+STREAM = klayout -zz -r
