@@ -1,4 +1,4 @@
-# Snoop filter layout, synthesis through placement, by level and stage
+# Snoop filter layout, synthesis through GDS, by level and stage
 
 include tools/tools.mk
 
@@ -27,11 +27,11 @@ define run_layout
 	echo "$(1): $(2), $$(( $$(date +%s) - start )) s"
 endef
 
-# LEVEL, STAGE, SCRIPT, INPUT DATABASE, OUTPUT, FURTHER INPUTS
+# LEVEL, STAGE, SCRIPT, INPUT DATABASE, OUTPUT, FURTHER INPUTS, FURTHER SETTINGS
 define layout_stage
 INPUTS_$(1)/$(2) := $(3) $(B)/$(1)/$(4) $(6) flow/setup.tcl flow/settings/$(1).tcl tools/tools.mk
 $(B)/$(1)/$(5): $(B)/$(1)/$(2).sums
-	$$(call run_layout,$(1),$(2),$(3))
+	$$(call run_layout,$(1),$(2),$(3),$(7))
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(B)/$(1)/$(5)
 endef
@@ -53,7 +53,8 @@ $(1)-units:
 endef
 
 # Stages of both levels
-# LEVEL, FLOORPLAN AND GRID SCRIPTS, FURTHER INPUTS OF THE FLOORPLAN
+# LEVEL, FLOORPLAN AND GRID SCRIPTS, FURTHER INPUTS OF THE FLOORPLAN, LAYOUTS
+# MERGED INTO THE GDS, SETTINGS OF THE GDS
 define level
 $(call layout_stage,$(1),floorplan,$(2),synth/netlist.v,floorplan.odb,$(wildcard constraints/$(1)*.sdc) $(4))
 $(call layout_stage,$(1),pdn,$(3),floorplan.odb,pdn.odb,)
@@ -62,6 +63,23 @@ $(call layout_stage,$(1),place,flow/place.tcl,scan.odb,global_place.odb,$(wildca
 $(call layout_stage,$(1),stitch,flow/scan_stitch.tcl,global_place.odb,stitched.odb,rtl/sf_pkg.sv)
 $(call layout_stage,$(1),repair,flow/repair.tcl,stitched.odb,placed.odb,$(wildcard constraints/$(1)*.sdc))
 
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# the fast one, both in one session.
+$(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
+$(call layout_stage,$(1),global_route,flow/global_route.tcl,cts.odb,global_route.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
+$(call layout_stage,$(1),route,flow/detail_route.tcl,global_route.odb,routed.odb,,CORNERS="SS FF")
+$(call layout_stage,$(1),finish,flow/finish.tcl,routed.odb,final.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
+$(B)/$(1)/final.def $(B)/$(1)/final.v: $(B)/$(1)/final.odb
+
+# GDS, from the final DEF with the layouts of the cells and blocks
+INPUTS_$(1)/gds := flow/stream.py $(B)/$(1)/final.def $(5) tools/tools.mk
+$(B)/$(1)/final.gds: $(B)/$(1)/gds.sums
+	@echo "$(1): gds"
+	@BUILD=$(B)/$(1) DESIGN=$(1) $(6) $(STREAM) flow/stream.py > $(B)/$(1)/logs/gds.log 2>&1 \
+	  || (tail -20 $(B)/$(1)/logs/gds.log; exit 1)
+.PHONY: $(1)-gds
+$(1)-gds: $(B)/$(1)/final.gds
+
 INPUTS_$(1)/picture := flow/picture.tcl flow/settings/$(1).tcl $(B)/$(1)/placed.odb tools/tools.mk
 $(B)/$(1)/placed.png: $(B)/$(1)/picture.sums
 	@echo "$(1): picture"
@@ -69,6 +87,14 @@ $(B)/$(1)/placed.png: $(B)/$(1)/picture.sums
 	  > $(B)/$(1)/logs/picture.log 2>&1 || (tail -20 $(B)/$(1)/logs/picture.log; exit 1)
 .PHONY: $(1)-picture
 $(1)-picture: $(B)/$(1)/placed.png
+
+INPUTS_$(1)/picture_routed := flow/picture.tcl flow/settings/$(1).tcl $(B)/$(1)/final.odb tools/tools.mk
+$(B)/$(1)/routed.png: $(B)/$(1)/picture_routed.sums
+	@echo "$(1): routed picture"
+	@LEVEL=$(1) BUILD=$(B)/$(1) DEF=$(B)/$(1)/final.def PICTURE=$$@ $(PICTURE) flow/picture.tcl \
+	  > $(B)/$(1)/logs/picture_routed.log 2>&1 || (tail -20 $(B)/$(1)/logs/picture_routed.log; exit 1)
+.PHONY: $(1)-picture-routed
+$(1)-picture-routed: $(B)/$(1)/routed.png
 
 INPUTS_$(1)/equivalence := $(RTL) $(B)/$(1)/stitched.odb tools/equivalence.sh tools/tools.mk
 $(B)/$(1)/equivalence/passed: $(B)/$(1)/equivalence.sums
@@ -82,28 +108,37 @@ $(1)-equivalence: $(B)/$(1)/equivalence/passed
 endef
 
 # Slice
+# The kit has no layout for the arrays, so they stay empty cells in the GDS.
+ARRAY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+SLICE_GDS_SETTINGS := MACRO_LEFS="$(ARRAY_LEFS)" EMPTY_ALLOWED="^fakeram_"
 $(eval $(call synthesis,sf_slice,,))
-$(eval $(call level,sf_slice,flow/floorplan_slice.tcl,flow/pdn_slice.tcl,))
+$(eval $(call level,sf_slice,flow/floorplan_slice.tcl,flow/pdn_slice.tcl,,,$(SLICE_GDS_SETTINGS)))
 
+# The views carry the slice's own clock insertion delay, which the top's tree
+# is balanced against, so they come from the routed slice by default.
+# SLICE_VIEW_SOURCE=cts lets the top start from the slice's tree.
+SLICE_VIEW_SOURCE ?= final
 SLICE_VIEWS := $(B)/sf_slice/abstract/sf_slice.lef $(foreach corner,SS TT FF,$(B)/sf_slice/abstract/sf_slice_$(corner).lib)
-INPUTS_sf_slice/abstract := flow/abstract.tcl $(B)/sf_slice/placed.odb $(wildcard constraints/sf_slice*.sdc) \
+INPUTS_sf_slice/abstract := flow/abstract.tcl $(B)/sf_slice/$(SLICE_VIEW_SOURCE).odb $(wildcard $(B)/sf_slice/$(SLICE_VIEW_SOURCE).spef) \
+  $(wildcard constraints/sf_slice*.sdc) \
   flow/setup.tcl flow/settings/sf_slice.tcl tools/tools.mk
 $(B)/sf_slice/abstract/views: $(B)/sf_slice/abstract.sums
-	$(call run_layout,sf_slice,abstract_SS,flow/abstract.tcl,CORNER=SS)
-	$(call run_layout,sf_slice,abstract_TT,flow/abstract.tcl,CORNER=TT)
-	$(call run_layout,sf_slice,abstract_FF,flow/abstract.tcl,CORNER=FF)
+	$(call run_layout,sf_slice,abstract_SS,flow/abstract.tcl,CORNER=SS VIEW_SOURCE=$(SLICE_VIEW_SOURCE))
+	$(call run_layout,sf_slice,abstract_TT,flow/abstract.tcl,CORNER=TT VIEW_SOURCE=$(SLICE_VIEW_SOURCE))
+	$(call run_layout,sf_slice,abstract_FF,flow/abstract.tcl,CORNER=FF VIEW_SOURCE=$(SLICE_VIEW_SOURCE))
 	@touch $@
 $(SLICE_VIEWS): $(B)/sf_slice/abstract/views
 .PHONY: sf_slice-abstract
 sf_slice-abstract: $(B)/sf_slice/abstract/views
 
-sf_slice: sf_slice-abstract sf_slice-picture
+sf_slice: sf_slice-abstract sf_slice-picture sf_slice-gds sf_slice-picture-routed
 
 # Top, with the slices as hardened blocks
 $(eval $(call synthesis,snoop_filter,sf_slice,))
-$(eval $(call level,snoop_filter,flow/floorplan_top.tcl,flow/pdn_top.tcl,$(SLICE_VIEWS)))
+TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice/abstract/sf_slice.lef BLOCK_GDS=$(B)/sf_slice/final.gds EMPTY_ALLOWED="^fakeram_"
+$(eval $(call level,snoop_filter,flow/floorplan_top.tcl,flow/pdn_top.tcl,$(SLICE_VIEWS),$(B)/sf_slice/final.gds,$(TOP_GDS_SETTINGS)))
 
-snoop_filter: snoop_filter-picture
+snoop_filter: snoop_filter-picture snoop_filter-gds snoop_filter-picture-routed
 
 # Placed levels and their settings held to the floorplan and scan targets
 check-floorplan: sf_slice-repair snoop_filter-repair
@@ -153,7 +188,7 @@ model:
 	$(MAKE) -C model
 
 # Constraints and taps of every placed level
-signoff-early: sf_slice snoop_filter
+signoff-early: sf_slice-repair snoop_filter-repair
 	signoff run signoff/sf_slice.toml --early $(B)/sf_slice/placed.def --out $(B)/signoff/sf_slice.early
 	signoff run signoff/snoop_filter.toml --early $(B)/snoop_filter/placed.def --out $(B)/signoff/snoop_filter.early
 

@@ -51,7 +51,8 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set array_height [expr {double([[$t0 getMaster] getHeight]) / $dbu}]
 set array_width [expr {double([[$t0 getMaster] getWidth]) / $dbu}]
-set column_height [expr {$CORE_HEIGHT_MACROS * $array_height}]
+set column_pitch [expr {$array_height + $MACRO_STACK_GAP}]
+set column_height [expr {$CORE_HEIGHT_MACROS * $array_height + ($CORE_HEIGHT_MACROS - 1) * $MACRO_STACK_GAP}]
 set height [expr {ceil(($column_height + $CORE_TOP_BAND) / $row_height) * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
@@ -70,12 +71,15 @@ proc on_pitch {value} {
   expr {floor($value / 0.048) * 0.048}
 }
 set east [on_pitch [expr {$width - $array_width}]]
+# Arrays in a column stand a small gap apart. Abutted, the lowest pin of the
+# upper array lies too close to the obstruction of the lower one for the
+# router to reach it within the spacing rules.
 place_macro -macro_name [$p0 getName] -location "0 0" -orientation MY
-place_macro -macro_name [$t1 getName] -location "0 $array_height" -orientation MY
-place_macro -macro_name [$t0 getName] -location "0 [expr {2 * $array_height}]" -orientation MY
+place_macro -macro_name [$t1 getName] -location "0 $column_pitch" -orientation MY
+place_macro -macro_name [$t0 getName] -location "0 [expr {2 * $column_pitch}]" -orientation MY
 place_macro -macro_name [$p1 getName] -location "$east 0" -orientation R0
-place_macro -macro_name [$t3 getName] -location "$east $array_height" -orientation R0
-place_macro -macro_name [$t2 getName] -location "$east [expr {2 * $array_height}]" -orientation R0
+place_macro -macro_name [$t3 getName] -location "$east $column_pitch" -orientation R0
+place_macro -macro_name [$t2 getName] -location "$east [expr {2 * $column_pitch}]" -orientation R0
 
 # Vector pair, back to back in the middle and level with the tops of the
 # columns, V0 facing the west band and V1 the east band. The band below them

@@ -5,22 +5,34 @@ source flow/settings/$level.tcl
 set_thread_count $NUM_CORES
 
 # Kit views, arrays and hardened blocks
+# A session times one corner, or several where CORNERS names them (the slow
+# corner for setup and the fast one for hold, after the clock tree).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro $ADDITIONAL_LEFS {
   read_lef $platform/lef/$macro.lef
 }
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]
-}
-foreach macro $ADDITIONAL_LEFS {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
 foreach block $BLOCKS {
   read_lef build/$block/abstract/$block.lef
-  read_liberty build/$block/abstract/${block}_$corner.lib
+}
+foreach view_corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty {*}$scene [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${view_corner}_nldm_*.lib*]
+  }
+  foreach macro $ADDITIONAL_LEFS {
+    read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $BLOCKS {
+    read_liberty {*}$scene build/$block/abstract/${block}_$view_corner.lib
+  }
 }
 
 source $platform/setRC.tcl
@@ -91,5 +103,26 @@ proc check_supplies {} {
   }
   if {[llength $loose]} {
     error "supply pins not on their supply: [llength $loose], such as [lrange $loose 0 4]"
+  }
+}
+
+# Stage figures, into build/LEVEL/reports/NAME.rpt
+proc write_reports {name} {
+  file mkdir $::build/reports
+  set report $::build/reports/$name.rpt
+  close [open $report w]
+  foreach command {
+    {report_worst_slack -max}
+    {report_tns -max}
+    {report_worst_slack -min}
+    {report_tns -min}
+    {report_design_area}
+    {report_clock_skew}
+    {report_checks -path_delay max -group_path_count 5 -fields {fanout slew} -digits 1}
+    {report_checks -path_delay min -group_path_count 5 -fields {fanout slew} -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    {report_cell_usage}
+  } {
+    tee -file $report -append $command
   }
 }

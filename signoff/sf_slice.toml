@@ -3,7 +3,8 @@ design = "designs/sf_slice.json"
 
 [files]
 synth = "build/sf_slice/synth/netlist.v"
-def = "build/sf_slice/placed.def"
+def = "build/sf_slice/final.def"
+gds = "build/sf_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -13,6 +13,7 @@ set DONT_USE_CELLS {DFFHQNx* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
 set CORE_UTILIZATION 53
 set CORE_HEIGHT_MACROS 3
 set CORE_TOP_BAND 2.0
+set MACRO_STACK_GAP 0.192
 set PLACE_SITE asap7sc7p5t
 set TAG_MACROS {*tag*}
 set VECTOR_MACROS {*vec*}
@@ -46,3 +47,20 @@ set PLACE_DENSITY 0.62
 
 # repair and detailed placement
 set SETUP_SLACK_MARGIN 0
+
+# clock tree
+# The clock pin slew limit is 60 ps at the typical corner, so the tree aims
+# lower at the slow one. Port registers must stay within 5% of the period of
+# the mean arrival.
+set CLOCK_ROUTING_LAYERS M4-M5
+set CLOCK_WIRE_LAYER M5
+set CTS_MAX_SLEW 45
+set CTS_MAX_SKEW 40
+set HOLD_SLACK_MARGIN 10
+set PORT_BUFFER_CELL BUFx2_ASAP7_75t_L
+
+# global route
+set ROUTING_ADJUSTMENT 0.25
+
+# fill
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

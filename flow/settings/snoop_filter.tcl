@@ -48,3 +48,19 @@ set PLACE_DENSITY 0.62
 
 # repair and detailed placement
 set SETUP_SLACK_MARGIN 0
+
+# clock tree
+# The tree from clk at the hub is balanced against each slice's own insertion
+# delay, which the slice views carry.
+set CLOCK_ROUTING_LAYERS M4-M7
+set CLOCK_WIRE_LAYER M7
+set CTS_MAX_SLEW 45
+set CTS_MAX_SKEW 40
+set HOLD_SLACK_MARGIN 10
+set PORT_BUFFER_CELL BUFx2_ASAP7_75t_L
+
+# global route
+set ROUTING_ADJUSTMENT 0.25
+
+# fill
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,38 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+
+source flow/setup.tcl
+read_db $build/placed.odb
+read_constraints
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
+
+# The platform's clock wire estimate is far more resistive than the layer
+# that carries the trunks, and would make the tree too deep.
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+
+# The arrays stay on the clock net. The tree builder balances their clock
+# pins with the flops (at the slow corner 232 to 247 ps against 212 to 236),
+# where taking them off and joining them to register leaves after the tree
+# put them 320 ps late.
+clock_tree_synthesis -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_reports cts_built
+
+# Every port gets a buffer. Repair after this keeps them, but takes out those
+# that placement put in, which left logic right at some pins.
+buffer_ports -buffer_cell $PORT_BUFFER_CELL
+repair_timing -setup -hold -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+write_reports cts
+
+write_db $build/cts.odb
