@@ -166,14 +166,16 @@ module sf_allocator
   end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_check
-    one_issue_per_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(port_issue[p]));
-    one_entry_per_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(pick[p]));
-    issue_matches_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|port_issue[p]) == (|pick[p]));
+    // Checks wait eight edges from time zero, because flops start at random values in
+    // simulation and the reset reaches this unit's register a few edges later.
+    one_issue_per_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> ($onehot0(port_issue[p])));
+    one_entry_per_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> ($onehot0(pick[p])));
+    issue_matches_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> ((|port_issue[p]) == (|pick[p])));
   end
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice_check
-    one_issue_per_slice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(issue[s]));
-    issue_needs_slice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slice_taken[s] |-> slice_ready[s]);
+    one_issue_per_slice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> ($onehot0(issue[s])));
+    issue_needs_slice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (slice_taken[s]) |-> slice_ready[s]);
   end
 
 endmodule

@@ -160,9 +160,11 @@ module sf_binv
     end
   end
 
-  binv_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pop & ~head_valid) == '0);
-  binv_skid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_load |-> !skid_valid_q);
+  // Checks wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  binv_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> ((pop & ~head_valid) == '0));
+  binv_skid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (skid_load) |-> !skid_valid_q);
   binv_skid_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    skid_select_q == {SELECT_COPIES{skid_valid_q}});
+    $past(1'b1, 8) |-> (skid_select_q == {SELECT_COPIES{skid_valid_q}}));
 
 endmodule

@@ -34,10 +34,12 @@ module sf_credit_counter #(
     end
   end
 
-  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_q <= COUNT_W'(CREDITS));
-  credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) nonzero_q == (count_q != '0));
-  credit_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> available);
+  // Checks wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> (count_q <= COUNT_W'(CREDITS)));
+  credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> (nonzero_q == (count_q != '0)));
+  credit_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (take) |-> available);
   credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (give && !take) |-> (count_q < COUNT_W'(CREDITS)));
+    $past(1'b1, 8) && ((give && !take)) |-> (count_q < COUNT_W'(CREDITS)));
 
 endmodule

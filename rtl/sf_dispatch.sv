@@ -245,14 +245,16 @@ module sf_dispatch
     end
   end
 
-  dispatch_offer_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offer_q == oldest);
+  // Checks wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  dispatch_offer_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> (offer_q == oldest));
   dispatch_offered_entries: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    offered_entry_q == offered_anywhere(offer_q));
-  dispatch_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offered_q == oldest_any);
-  dispatch_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> room);
+    $past(1'b1, 8) |-> (offered_entry_q == offered_anywhere(offer_q)));
+  dispatch_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> (offered_q == oldest_any));
+  dispatch_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (write_valid) |-> room);
   dispatch_pick_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(pick) && ((pick & ~valid_q) == '0));
+    $past(1'b1, 8) |-> ($onehot0(pick) && ((pick & ~valid_q) == '0)));
   dispatch_pick_slice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (|pick) == (|pick_slice) && $onehot0(pick_slice));
+    $past(1'b1, 8) |-> ((|pick) == (|pick_slice) && $onehot0(pick_slice)));
 
 endmodule

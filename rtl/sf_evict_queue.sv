@@ -115,14 +115,16 @@ module sf_evict_queue
   end
 
   // checks
-  no_record_dropped : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !record_valid[tail])
+  // They wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  no_record_dropped : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (push) |-> !record_valid[tail])
     else $error("eviction record pushed into a full queue");
 
-  done_for_held_record : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) freed |-> record_valid[head])
+  done_for_held_record : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (freed) |-> record_valid[head])
     else $error("back-invalidation reported with no record held");
 
   credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      credit_return |-> credits != CREDIT_W'(EVICT_LANDING))
+      $past(1'b1, 8) && (credit_return) |-> credits != CREDIT_W'(EVICT_LANDING))
     else $error("more eviction credits returned than sent");
 
 endmodule

@@ -107,27 +107,29 @@ module sf_free_map
   end
 
   // checks
-  one_change : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && give))
+  // They wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  one_change : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> (!(take && give)))
     else $error("a request both takes and gives a pool block");
 
   take_candidate : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      take |-> candidate_valid && block == candidate)
+      $past(1'b1, 8) && (take) |-> candidate_valid && block == candidate)
     else $error("a request took a block other than the candidate");
 
-  give_used_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) give |-> !free_blocks[block])
+  give_used_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (give) |-> !free_blocks[block])
     else $error("a free pool block was given back");
 
   candidate_lowest : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      candidate_valid == |free_blocks && (!candidate_valid || (free_blocks[candidate]
-      && (free_blocks & ((POOL_BLOCKS'(1) << candidate) - 1'b1)) == '0)))
+      $past(1'b1, 8) |-> (candidate_valid == |free_blocks && (!candidate_valid || (free_blocks[candidate]
+      && (free_blocks & ((POOL_BLOCKS'(1) << candidate) - 1'b1)) == '0))))
     else $error("candidate %0d is not the lowest free block", candidate);
 
   count_matches_map : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      free_count == (PTR_W + 1)'($countones(free_blocks)))
+      $past(1'b1, 8) |-> (free_count == (PTR_W + 1)'($countones(free_blocks))))
     else $error("free count %0d differs from the map", free_count);
 
   count_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(rst_n) |-> (free_count == $past(free_count) || free_count == $past(free_count) + 1'b1
+      $past(1'b1, 8) && ($past(rst_n)) |-> (free_count == $past(free_count) || free_count == $past(free_count) + 1'b1
                         || free_count == $past(free_count) - 1'b1))
     else $error("free count changed by more than one block in a cycle");
 

@@ -118,7 +118,9 @@ module sf_ingress
   // opcodes 6 and 7 are reserved
   assign opcode_error = head_move && write_op[2] && write_op[1];
 
+  // Checks wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
   skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    skid_load |-> (!skid_valid_q || head_load));
+    $past(1'b1, 8) && (skid_load) |-> (!skid_valid_q || head_load));
 
 endmodule

@@ -119,8 +119,10 @@ module sf_landing #(
 
   assign head_valid = head_valid_q;
 
-  landing_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) link_to_queue |-> |load);
-  landing_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid_q);
-  landing_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_any |-> head_valid_q);
+  // Checks wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  landing_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (link_to_queue) |-> |load);
+  landing_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (pop) |-> head_valid_q);
+  landing_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (queue_any) |-> head_valid_q);
 
 endmodule

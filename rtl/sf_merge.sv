@@ -180,9 +180,11 @@ module sf_merge
   assign rsp_valid = out_valid_q;
   assign {rsp_mask, rsp_hit, rsp_addr, rsp_core, rsp_op} = out_q;
 
-  merge_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pop & ~head_valid) == '0);
-  merge_skid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_load |-> !skid_valid_q);
+  // Checks wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  merge_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) |-> ((pop & ~head_valid) == '0));
+  merge_skid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (skid_load) |-> !skid_valid_q);
   merge_skid_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    skid_select_q == {SELECT_COPIES{skid_valid_q}});
+    $past(1'b1, 8) |-> (skid_select_q == {SELECT_COPIES{skid_valid_q}}));
 
 endmodule

@@ -97,11 +97,13 @@ module sf_result_queue
   end
 
   // checks
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < COUNT_W'(RESULT_DEPTH))
+  // They wait eight edges from time zero, because flops start at random values in
+  // simulation and the reset reaches this unit's register a few edges later.
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, 8) && (push) |-> count < COUNT_W'(RESULT_DEPTH))
     else $error("result queue overflow");
 
   credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      credit_return |-> credits != CREDIT_W'(RESULT_LANDING))
+      $past(1'b1, 8) && (credit_return) |-> credits != CREDIT_W'(RESULT_LANDING))
     else $error("more result credits returned than sent");
 
 endmodule

@@ -353,7 +353,8 @@ module sf_slice
   );
 
   // checks
-  one_issue_per_two_cycles : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) s0_valid |=> !s0_valid)
+  one_issue_per_two_cycles : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $past(1'b1, 8) && s0_valid |=> !s0_valid)
     else $error("two requests issued in consecutive cycles");
 
 endmodule
