@@ -166,7 +166,9 @@ check-floorplan-bad: sf_slice-repair
 ci-flow: sf_slice-stitch sf_slice-equivalence
 
 # Pictures committed under runs/, at a resolution that keeps them small
-runs-pictures: sf_slice-picture snoop_filter-picture
+runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/final.def PICTURE=runs/slice-routed.png RESOLUTION=0.2 \
+	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture_routed.log 2>&1
 	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/placed.def PICTURE=runs/slice-placed.png RESOLUTION=0.2 \
 	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture.log 2>&1
 	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/placed.def PICTURE=runs/top-placed.png RESOLUTION=0.12 \

@@ -5,3 +5,10 @@ top-place-2,snoop_filter,placed,-309.7,-4718,not read,not read,not run,,,placeme
 top-place-3,snoop_filter,placed,-88.1,-142.6,not read,not read,not run,,,placement.rst
 slice-place-4,sf_slice,placed,+196.5,0,+16.9,0.099 (placement),not run,10062,54.2,placement.rst
 top-place-4,snoop_filter,placed,-11.3,-21.2,-7.6,0.099 (placement),not run,157216,81,placement.rst
+slice-cts-1,sf_slice,clock tree,not kept,,-215,,not run,,,routing.rst
+slice-cts-2,sf_slice,clock tree,+125,0,+9.0,,not run,,,routing.rst
+slice-groute-1,sf_slice,global route,+134,0,+10.1,0 (81 edges one track over the derated capacity),not run,,,routing.rst
+slice-route-1,sf_slice,detailed route,,,,,6 router violations,,,routing.rst
+slice-final-2,sf_slice,GDS and whole sign-off,+146,0,+8.5,0,0,18579,55.6,routing.rst
+top-groute-1,snoop_filter,global route,-71.6,-397,+10,0 (181 edges one track over the derated capacity),not run,,,routing.rst
+top-route-1,snoop_filter,detailed route (stopped),,,,,6449 router violations,,,routing.rst
