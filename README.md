@@ -20,40 +20,54 @@ the test or run that covers each.
 
 ## Status
 
-Figures come from commit `HEAD` of this README's own commit and the runs named in the table.
-Both levels are synthesized and placed at 850 MHz on their floorplans. Clock trees, routing, GDS
-and the whole sign-off are not run yet, so nothing is signed off.
+Nothing is signed off yet. The slice is routed, streamed to GDS and has had a whole sign-off run,
+which failed only in its netlist simulations (since fixed in the RTL's checks, not yet rerun) and for
+its missing record row. The top is placed and globally routed, but its detailed route does not close
+at the slice pin rows, so it has no GDS and no whole sign-off run. Every open item stands in
+signoff/pending with its figure.
+
+Figures come from the runs named in the table, made at commits 2ecb35a (layout and sign-off) and
+ddcf3c1 (testbench), and the records under runs/ say how each was made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, four ports | at least 3.5 requests a cycle | 3.582 (depth 12); 3.573, 3.594, 3.582 at depths 4, 8, 12 | bench `test=workload`, `tests/run_depths.sh` |
+| Sustained throughput, four ports | at least 3.5 requests a cycle | 3.582 at depth 12; 3.573, 3.594, 3.582 at depths 4, 8, 12 | bench `test=workload`, `tests/run_depths.sh` |
 | Latency without contention | at most 14 cycles | 13 | bench `test=latency` |
-| Slice placed timing, SS, OCV, uncertainty | WNS no worse than -59 ps | +196.5 ps | runs/placement.rst, slice-place-4 |
-| Top placed timing with slice views | WNS no worse than -59 ps | -11.3 ps (-37.4 ps reloaded) | runs/placement.rst, top-place-4 |
-| Slice utilization | 53% | 53.0% outline, 54.2% placed | runs/placement.rst |
+| Slice setup, slow corner, extracted, 5% OCV | slack at least 0 | +146 ps | runs/routing.rst, slice-final-2 |
+| Slice hold, fast corner | slack at least 0 | +8.5 ps | runs/routing.rst, slice-final-2 |
+| Slice static IR drop | 1% of the 3% | 0.85% (SRAM power estimated) | runs/routing.rst, slice-final-2 |
+| Slice clock pin slew, typical | at most 60 ps | 40.6 ps | runs/routing.rst, slice-final-2 |
+| Slice DRC, LVS, routing | clean | 0 judged markers, LVS pass, 0 router violations | runs/routing.rst, slice-final-2 |
+| Top placed timing with slice views | WNS no worse than -59 ps | -11.3 ps placed; -71.6 ps at global route (scan ports only) | runs/placement.rst, runs/routing.rst |
+| Top routing, DRC, LVS, IR drop | clean, 2% | not reached: 6,449 router violations | runs/routing.rst, top-route-1 |
+| Slice utilization | 53% | 53.0% outline, 55.6% routed | runs/routing.rst |
 | Channels between slices | at most 12 um | 10 um | floorplan check |
 | Scan chains | at most 450 flops | 382 (slice, 13 chains), 400 (top, 34 chains) | floorplan check |
 | SLVT share | at most 28% | 0% (LVT only) | synthesis |
-| Slice cells (estimate) | about 28,000 | 16,765 synthesized, 20,808 placed instances with 2,228 taps | runs/first-synthesis.rst |
+| Slice cells (estimate) | about 28,000 | 16,757 synthesized at `RESULT_DEPTH` 12 | runs/first-synthesis.rst |
 | Top cells (estimate) | about 16,000 | 41,477 synthesized | runs/first-synthesis.rst |
-| Static IR drop, setup and hold after routing, DRC, LVS | sign-off | not run | |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 20 of 20; slice 29 of 30 | runs/bench-and-mutants.rst |
 
 ## Closed and open
 
-Closed: the specification and interface, the review table, the RTL of both levels, the
-testbench with its reference model (eight runs passing in the sign-off's design and bench checks on
-both levels), the cycle model of the flow control, constraints for `func` and `shift` at both levels
-(the sign-off's early run passes on both placed levels), and the flow through placement with scan
-stitched, equivalence of the stitched slice to the RTL, and the floorplan and scan check.
+Closed: the specification and interface with the review table, the RTL of both levels, the
+testbench and reference model (ten runs, passing the sign-off's design, bench and mutant checks on
+both levels), the model checking of the protocol and the slice pipeline (`make model`), the cycle
+model of the flow control, constraints for `func` and `shift`, the flow from synthesis to GDS with
+scan, equivalence of the stitched slice to the RTL, the early sign-off of both placed levels, and
+the floorplan and scan check.
 
 Open:
 
-- Mutants: 22 of 30 caught over all modules at the top (26 needed). Survivors are listed in
-  signoff/pending.
-- Clock trees, routing, GDS and the whole sign-off run at both levels.
-- The top's hub band is packed at 41,477 cells; routing will show whether it must grow.
-- Scan ports of slices 3 and 4 miss the functional-mode port budget by up to 37 ps after placement.
-- Coverage is measured (it passes) but joins CI only at RTL freeze.
+- The top's detailed route at the slice pin rows, its GDS and whole sign-off, the top's port
+  registers 80 ps from the mean clock arrival, and the scan ports of slices 3 and 4 against the
+  530 ps functional-mode budget.
+- A whole sign-off run of the slice after the fix of the RTL's checks, and its record row.
+- Flat timing across both levels, the scan shift simulation and the four-state reset simulation.
+- Coverage passes (the top's check on the first bench) but joins CI only at RTL freeze.
+- Three mutants survive at the top and one in the slice; runs/bench-and-mutants.rst says why none
+  of them can change an output under the stimulus the specification allows.
+- The kit-update ECO and the hand-off views.
 
 ## Building and testing
 
@@ -63,8 +77,8 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which also says
 each step. `rumur` is needed for `make model` only.
 
     make test            # testbench and mutants on each level, depth sweep, cycle model check
-    make sf_slice        # slice: synthesis through placement and its views
-    make snoop_filter    # top, with the slice views
+    make sf_slice        # slice: synthesis to GDS, its views and pictures
+    make snoop_filter    # top, with the slice views (stops at detailed route today)
     make ci-flow         # slice through global placement and scan stitch, then equivalence
     make signoff-early   # constraints and taps of both placed levels
     make check-floorplan # placed levels against the floorplan and scan targets
