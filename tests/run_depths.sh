@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 minimum=3.5
 status=0
+declare -a builds
 
 files=(rtl/sf_pkg.sv)
 for file in rtl/*.sv; do
@@ -13,13 +14,19 @@ for file in rtl/*.sv; do
 done
 files+=(tb/models/*.sv model/sf_ref_model.sv tb/*.sv)
 
+# The three builds run side by side.
 for depth in 4 8 12; do
   dir=build/tb/depths/depth$depth
   mkdir -p "$dir"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+    +define+SF_RESULT_DEPTH=$depth --top-module sf_tb -Mdir "$dir/obj" "${files[@]}" \
+    > "$dir/build.log" 2>&1 &
+  builds[$depth]=$!
+done
 
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-      +define+SF_RESULT_DEPTH=$depth --top-module sf_tb -Mdir "$dir/obj" "${files[@]}" \
-      > "$dir/build.log" 2>&1; then
+for depth in 4 8 12; do
+  dir=build/tb/depths/depth$depth
+  if ! wait "${builds[$depth]}"; then
     echo "RESULT_DEPTH $depth: build failed, see $dir/build.log"
     status=1
     continue
