@@ -167,11 +167,11 @@ ci-flow: sf_slice-stitch sf_slice-equivalence
 
 # Pictures committed under runs/, at a resolution that keeps them small
 runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed
-	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/final.def PICTURE=runs/slice-routed.png RESOLUTION=0.2 \
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/final.def PICTURE=runs/pictures/slice-routed.png RESOLUTION=0.2 \
 	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture_routed.log 2>&1
 	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/placed.def PICTURE=runs/slice-placed.png RESOLUTION=0.2 \
 	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture.log 2>&1
-	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/placed.def PICTURE=runs/top-placed.png RESOLUTION=0.12 \
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/placed.def PICTURE=runs/pictures/top-placed.png RESOLUTION=0.12 \
 	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter/logs/runs_picture.log 2>&1
 .PHONY: runs-pictures
 

@@ -52,5 +52,5 @@ Not yet run at this stage: clock trees, hold repair, routing, extraction. Hold i
 .. image:: slice-placed.png
    :width: 45%
 
-.. image:: top-placed.png
+.. image:: pictures/top-placed.png
    :width: 12%

@@ -76,7 +76,7 @@ reset had reached its register. The RTL's checks now wait eight edges from time 
 passes from random and all-ones starts on the RTL. The record row in runs/signoff.csv is written with
 the first passing whole run. No whole run has been made since the fix.
 
-.. image:: slice-routed.png
+.. image:: pictures/slice-routed.png
    :width: 60%
 
 Top

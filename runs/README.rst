@@ -1,0 +1,16 @@
+Runs
+====
+
+Each layout run that decided something has a row in runs.csv (stage reached, WNS, TNS, hold,
+overflow, DRC count, area) and belongs to one of the records below, which give the failing paths or
+report lines, the cause, the fix and the figures before and after. Pictures are written by
+``make runs-pictures`` from the current databases.
+
+.. csv-table:: Runs
+   :file: runs.csv
+   :header-rows: 1
+
+- first-synthesis.rst: cell and flop counts by unit, the result-queue depth and the chain counts
+- placement.rst: placement of both levels at 850 MHz
+- routing.rst: clock trees, routing, the slice's whole sign-off and the top's detailed route
+- bench-and-mutants.rst: testbench runs, mutant survivors and the tests they led to, coverage

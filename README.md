@@ -7,7 +7,7 @@ when it drops a line. It is built on ASAP7 at 850 MHz as eight identical slice p
 (`sf_slice`, 256 sets x 8 ways and eight SRAM macros each) under one top level (`snoop_filter`),
 64 SRAM macros in all.
 
-<img src="runs/top-placed.png" width="90" align="right" alt="placed top level: eight slices and the hub">
+<img src="runs/pictures/top-placed.png" width="90" align="right" alt="placed top level: eight slices and the hub">
 
 The picture shows the placed top level: the 165 x 1171 um strip with slices 0 to 3 above the hub,
 slices 4 to 7 mirrored below it, the home-agent pins on the hub's west edge and the
