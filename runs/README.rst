@@ -4,7 +4,8 @@ Runs
 Each layout run that decided something has a row in runs.csv (stage reached, WNS, TNS, hold,
 overflow, DRC count, area) and belongs to one of the records below, which give the failing paths or
 report lines, the cause, the fix and the figures before and after. Pictures are written by
-``make runs-pictures`` from the current databases.
+``make runs-pictures`` from the current databases. signoff.csv holds the figures of each level's last
+passing whole sign-off run, as the sign-off command writes them with ``--record``.
 
 .. csv-table:: Runs
    :file: runs.csv

@@ -72,9 +72,25 @@ of that day. The second run, on the current database, gave this (excerpt of the 
 
 Gatesim stopped in every run at 1 ns on a check of the hub's RTL, which the slice's netlist runs
 inside. The netlist simulations start every flop at a random value, and the check was live before the
-reset had reached its register. The RTL's checks now wait eight edges from time zero, and the bench
-passes from random and all-ones starts on the RTL. The record row in runs/signoff.csv is written with
-the first passing whole run. No whole run has been made since the fix.
+reset had reached its register. The RTL's checks now wait eight edges from time zero (commit
+40e2f62), which leaves the synthesized netlists unchanged, and the bench passes from random and
+all-ones starts on the RTL.
+
+The third whole run (slice-final-3, ``signoff run signoff/sf_slice.toml -j 8 --record`` at commit
+059fa27 on the same layout, 18.5 minutes) signed the slice off and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  size, structure, design, equiv, electrical, parasitics, slack, placement, corners,
+         crossings, lvs, routing, rtl, exceptions, clocks, constrained, sdc, grid, bench,
+         coverage, macros, power, drc, gatesim, ir, mutants, lock
+   PASS  gatesim      20 of 20 items passed, 1029 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+         faults, record
+
+Its figures are those of the second run. Power and IR drop rest on the SRAMs' typical-only views and
+the specification's macro power, so they are estimates.
 
 .. image:: pictures/slice-routed.png
    :width: 60%

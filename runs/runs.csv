@@ -12,3 +12,4 @@ slice-route-1,sf_slice,detailed route,,,,,6 router violations,,,routing.rst
 slice-final-2,sf_slice,GDS and whole sign-off,+146,0,+8.5,0,0,18579,55.6,routing.rst
 top-groute-1,snoop_filter,global route,-71.6,-397,+10,0 (181 edges one track over the derated capacity),not run,,,routing.rst
 top-route-1,snoop_filter,detailed route (stopped),,,,,6449 router violations,,,routing.rst
+slice-final-3,sf_slice,GDS and whole sign-off (SIGNOFF PASS),+146,0,+8.5,0,0,18579,55.6,routing.rst
