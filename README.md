@@ -20,24 +20,25 @@ the test or run that covers each.
 
 ## Status
 
-Nothing is signed off yet. The slice is routed, streamed to GDS and has had a whole sign-off run,
-which failed only in its netlist simulations (since fixed in the RTL's checks, not yet rerun) and for
-its missing record row. The top is placed and globally routed, but its detailed route does not close
-at the slice pin rows, so it has no GDS and no whole sign-off run. Every open item stands in
-signoff/pending with its figure.
+The slice `sf_slice` is signed off: its whole sign-off run on the routed slice gave SIGNOFF PASS
+(27 checks, runs/routing.rst, slice-final-3, at commit 059fa27, figures in runs/signoff.csv). The
+top is placed and globally routed, but its detailed route does not close at the slice pin rows, so it
+has no GDS and no whole sign-off run, and the block as a whole is not signed off. Every open item
+stands in signoff/pending with its figure.
 
-Figures come from the runs named in the table, made at commits 2ecb35a (layout and sign-off) and
-ddcf3c1 (testbench), and the records under runs/ say how each was made.
+Figures come from the runs named in the table; the testbench figures from commit ddcf3c1 and later,
+the layout figures from the flow at commit 2ecb35a. The records under runs/ say how each was made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, four ports | at least 3.5 requests a cycle | 3.582 at depth 12; 3.573, 3.594, 3.582 at depths 4, 8, 12 | bench `test=workload`, `tests/run_depths.sh` |
 | Latency without contention | at most 14 cycles | 13 | bench `test=latency` |
-| Slice setup, slow corner, extracted, 5% OCV | slack at least 0 | +146 ps | runs/routing.rst, slice-final-2 |
-| Slice hold, fast corner | slack at least 0 | +8.5 ps | runs/routing.rst, slice-final-2 |
-| Slice static IR drop | 1% of the 3% | 0.85% (SRAM power estimated) | runs/routing.rst, slice-final-2 |
-| Slice clock pin slew, typical | at most 60 ps | 40.6 ps | runs/routing.rst, slice-final-2 |
-| Slice DRC, LVS, routing | clean | 0 judged markers, LVS pass, 0 router violations | runs/routing.rst, slice-final-2 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/routing.rst, slice-final-3 |
+| Slice setup, slow corner, extracted, 5% OCV | slack at least 0 | +146 ps | runs/routing.rst, slice-final-3 |
+| Slice hold, fast corner | slack at least 0 | +8.5 ps | runs/routing.rst, slice-final-3 |
+| Slice static IR drop | 1% of the 3% | 0.85% (SRAM power estimated) | runs/routing.rst, slice-final-3 |
+| Slice clock pin slew, typical | at most 60 ps | 40.6 ps | runs/routing.rst, slice-final-3 |
+| Slice DRC, LVS, routing | clean | 0 judged markers, LVS pass, 0 router violations | runs/routing.rst, slice-final-3 |
 | Top placed timing with slice views | WNS no worse than -59 ps | -11.3 ps placed; -71.6 ps at global route (scan ports only) | runs/placement.rst, runs/routing.rst |
 | Top routing, DRC, LVS, IR drop | clean, 2% | not reached: 6,449 router violations | runs/routing.rst, top-route-1 |
 | Slice utilization | 53% | 53.0% outline, 55.6% routed | runs/routing.rst |
@@ -55,14 +56,13 @@ testbench and reference model (ten runs, passing the sign-off's design, bench an
 both levels), the model checking of the protocol and the slice pipeline (`make model`), the cycle
 model of the flow control, constraints for `func` and `shift`, the flow from synthesis to GDS with
 scan, equivalence of the stitched slice to the RTL, the early sign-off of both placed levels, and
-the floorplan and scan check.
+the floorplan and scan check, and the slice's layout and sign-off.
 
 Open:
 
 - The top's detailed route at the slice pin rows, its GDS and whole sign-off, the top's port
   registers 80 ps from the mean clock arrival, and the scan ports of slices 3 and 4 against the
   530 ps functional-mode budget.
-- A whole sign-off run of the slice after the fix of the RTL's checks, and its record row.
 - Flat timing across both levels, the scan shift simulation and the four-state reset simulation.
 - Coverage passes (the top's check on the first bench) but joins CI only at RTL freeze.
 - Three mutants survive at the top and one in the slice; runs/bench-and-mutants.rst says why none
