@@ -47,6 +47,19 @@ the register file's address decode to the register port's read data, 21 stages w
 The hub band of 70 um is packed: the top has 41,477 cells against the plan's 24,500, and cells spill
 beside slices 3 and 4. Routing will show whether the band must grow to about 90 um.
 
+Runs 1 to 4 used the flow at commit 69ab07b. The flow at commit 2ecb35a writes the slice's views
+from the routed slice, with its clock insertion delay, and adds port buffers after the tree. With it
+the placed levels read as follows (slice-place-5, top-place-5, from ``build/*/reports/placed.rpt``):
+
+.. code-block:: text
+
+   sf_slice       worst slack max 186.18   tns max 0.00   worst slack min -6.31
+                  Design area 10077 um^2 54% utilization.
+   snoop_filter   worst slack max 1.02     tns max 0.00   worst slack min 3.70
+                  Design area 157189 um^2 81% utilization.
+
+Hold here is with ideal clocks and is repaired after the tree.
+
 Not yet run at this stage: clock trees, hold repair, routing, extraction. Hold is with ideal clocks.
 
 .. image:: slice-placed.png

@@ -13,3 +13,5 @@ slice-final-2,sf_slice,GDS and whole sign-off,+146,0,+8.5,0,0,18579,55.6,routing
 top-groute-1,snoop_filter,global route,-71.6,-397,+10,0 (181 edges one track over the derated capacity),not run,,,routing.rst
 top-route-1,snoop_filter,detailed route (stopped),,,,,6449 router violations,,,routing.rst
 slice-final-3,sf_slice,GDS and whole sign-off (SIGNOFF PASS),+146,0,+8.5,0,0,18579,55.6,routing.rst
+slice-place-5,sf_slice,placed (flow of 2ecb35a),+186.2,0,-6.3 (ideal clocks),not read,not run,10077,54,placement.rst
+top-place-5,snoop_filter,placed (flow of 2ecb35a),+1.0,0,+3.7 (ideal clocks),not read,not run,157189,81,placement.rst

@@ -26,8 +26,11 @@ top is placed and globally routed, but its detailed route does not close at the 
 has no GDS and no whole sign-off run, and the block as a whole is not signed off. Every open item
 stands in signoff/pending with its figure.
 
-Figures come from the runs named in the table; the testbench figures from commit ddcf3c1 and later,
-the layout figures from the flow at commit 2ecb35a. The records under runs/ say how each was made.
+Figures come from the runs named in the table. Testbench, mutant and depth-sweep figures were
+measured at commit ddcf3c1 and again by CI on a clean clone of eff1b9b. Placement runs 1 to 4 used the
+flow at commit 69ab07b, placement run 5, routing and the top's global route the flow at 2ecb35a, and
+the slice's passing sign-off ran at 059fa27 on that layout. runs/runs.csv lists every deciding run,
+and the records under runs/ give the report lines, causes and fixes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,7 +42,7 @@ the layout figures from the flow at commit 2ecb35a. The records under runs/ say 
 | Slice static IR drop | 1% of the 3% | 0.85% (SRAM power estimated) | runs/routing.rst, slice-final-3 |
 | Slice clock pin slew, typical | at most 60 ps | 40.6 ps | runs/routing.rst, slice-final-3 |
 | Slice DRC, LVS, routing | clean | 0 judged markers, LVS pass, 0 router violations | runs/routing.rst, slice-final-3 |
-| Top placed timing with slice views | WNS no worse than -59 ps | -11.3 ps placed; -71.6 ps at global route (scan ports only) | runs/placement.rst, runs/routing.rst |
+| Top placed timing with slice views | WNS no worse than -59 ps | -11.3 ps (run 4), +1.0 ps (run 5); -71.6 ps at global route, scan ports only | runs/placement.rst top-place-4 and 5, runs/routing.rst top-groute-1 |
 | Top routing, DRC, LVS, IR drop | clean, 2% | not reached: 6,449 router violations | runs/routing.rst, top-route-1 |
 | Slice utilization | 53% | 53.0% outline, 55.6% routed | runs/routing.rst |
 | Channels between slices | at most 12 um | 10 um | floorplan check |
