@@ -29,7 +29,7 @@ endef
 
 # LEVEL, STAGE, SCRIPT, INPUT DATABASE, OUTPUT, FURTHER INPUTS, FURTHER SETTINGS
 define layout_stage
-INPUTS_$(1)/$(2) := $(3) $(B)/$(1)/$(4) $(6) flow/setup.tcl flow/settings/$(1).tcl tools/tools.mk
+INPUTS_$(1)/$(2) := $(3) $(B)/$(1)/$(4) $(6) $(BLOCK_VIEWS_$(1)) flow/setup.tcl flow/settings/$(1).tcl tools/tools.mk
 $(B)/$(1)/$(5): $(B)/$(1)/$(2).sums
 	$$(call run_layout,$(1),$(2),$(3),$(7))
 .PHONY: $(1)-$(2)
@@ -133,7 +133,8 @@ sf_slice-abstract: $(B)/sf_slice/abstract/views
 
 sf_slice: sf_slice-abstract sf_slice-picture sf_slice-gds sf_slice-picture-routed
 
-# Top, with the slices as hardened blocks
+# Top, with the slices as hardened blocks, whose views every stage reads
+BLOCK_VIEWS_snoop_filter := $(SLICE_VIEWS)
 $(eval $(call synthesis,snoop_filter,sf_slice,))
 TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice/abstract/sf_slice.lef BLOCK_GDS=$(B)/sf_slice/final.gds EMPTY_ALLOWED="^fakeram_"
 $(eval $(call level,snoop_filter,flow/floorplan_top.tcl,flow/pdn_top.tcl,$(SLICE_VIEWS),$(B)/sf_slice/final.gds,$(TOP_GDS_SETTINGS)))
@@ -177,7 +178,7 @@ runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed
 
 # Tests: the testbench and its mutants on each level, the depth sweep and
 # the cycle model's own check
-SIGNOFF_TEST := lock,design,bench,mutants
+SIGNOFF_TEST := lock,design,bench,mutants,coverage
 .PHONY: test model signoff-early ci
 test:
 	signoff run signoff/sf_slice.toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice.test

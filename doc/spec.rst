@@ -416,7 +416,8 @@ V0 and V1 stand back to back in the middle, V0 facing west and V1 facing east. T
 between the west column and V0 then holds the compare and merge of ways 0 to 3, the east band those
 of ways 4 to 7, and only the final two-way select crosses below the vector pair, where the PLRU, free
 map and queues sit. The pools sit at the south end of the columns, next to the result queue, and every
-slice pin is on the south edge, which faces the hub.
+slice pin is on the south edge, which faces the hub. The pins are on M5, 0.6 um long and at least four
+tracks (0.192 um) apart, so that the top's wires can land on them from M6 at staggered heights.
 
 Each column stacks three 42 um macros, so the slice is at least 126 um tall. The outline was set from
 the first synthesis at 53% utilization, counting cells and macros: 2,826 um2 of cells (with taps) and
@@ -431,8 +432,10 @@ hub band for the top's logic, then slices 4 to 7 mirrored top to bottom, so that
 faces the hub. The slices are 10 um apart (at most 12 um allowed), and these channels carry only the
 top's repeaters, the links and power. The home-agent pins, ``clk`` and ``rst_n`` sit on the west edge
 of the hub, the ``binv_`` pins on its east edge, and the register pins, ``cfg_clk``, ``cfg_rst_n`` and
-``scan_en`` on the north edge. Each slice's scan pins go to the end of the strip on its own side. The
-heights add up as 15 um of register band, eight slices of 128.25 um, the 70 um hub and six channels of
+``scan_en`` on the north edge. Each slice's scan pins stand on the west edge beside the half of that
+slice which holds its pins, since in functional mode they are held to the home-agent budget; the
+top's own scan pins are divided between the two short edges. The
+heights add up as 15 um of register band, eight slices of 128.52 um, the 70 um hub and six channels of
 10 um between neighbouring slices, 1,171 um in all. The slices abut the register band and the hub.
 
 The top has 41,477 cells against the plan's 24,500, so the hub band is packed after placement and

@@ -117,7 +117,7 @@ if {$level eq "sf_slice"} {
   check_side {req* rsp* clk rst_n} {left} $hub_bottom $hub_top
   check_side {binv_*} {right} $hub_bottom $hub_top
   check_side {reg_* cfg_clk cfg_rst_n} {top}
-  check_side {scan_*} {top bottom}
+  check_side {scan_*} {top bottom left}
 }
 
 # Macro orientation and keep-outs

@@ -39,6 +39,11 @@ foreach edge {top bottom left right} {
     lappend excluded -exclude $edge:*
   }
 }
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V {*}$excluded
+# The top reaches each pin from its M6 wires through a via, so a pin is long
+# enough for those vias to stand at different heights, and pins keep a few
+# tracks apart, so that the top's M6 landings and their line ends fit.
+set_pin_length -ver_length $PIN_LENGTH
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V {*}$excluded \
+  -min_distance $PIN_MIN_TRACKS -min_distance_in_tracks
 
 write_db $build/pdn.odb

@@ -65,21 +65,40 @@ set_io_pin_constraint -pin_names [ports $HOME_PINS] -region left:$hub_edge
 set_io_pin_constraint -pin_names [ports $BINV_PINS] -region right:$hub_edge
 set_io_pin_constraint -pin_names [ports $REGISTER_PINS] -region top:*
 
+# A slice's scan ports stand on the west edge beside the half of the slice
+# that holds its pins, so that their wires stay short in functional mode,
+# where they are held to the home-agent budget. The top's own chains are
+# divided between the short edges.
+proc pin_half {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  set middle [expr {($y0 + $y1) / 2}]
+  if {[$inst getOrient] eq "MX"} {
+    return [format "%.3f-%.3f" $middle $y1]
+  }
+  return [format "%.3f-%.3f" $y0 $middle]
+}
+set beside {}
 set north {}
 set south {}
 foreach port [concat [get_ports $SCAN_IN_PORT*] [get_ports $SCAN_OUT_PORT*]] {
-  set side ""
+  set slice ""
   foreach iterm [[$block findNet [get_full_name $port]] getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst isBlock]} {
-      set side [expr {[lsearch $slices $inst] < $SLICES_NORTH ? "north" : "south"}]
+    if {[[$iterm getInst] isBlock]} {
+      set slice [$iterm getInst]
     }
   }
-  if {$side eq ""} {
-    regexp {\[(\d+)\]} [get_full_name $port] -> index
-    set side [expr {$index % 2 ? "south" : "north"}]
+  if {$slice ne ""} {
+    dict lappend beside $slice [get_full_name $port]
+    continue
   }
-  lappend $side [get_full_name $port]
+  regexp {\[(\d+)\]} [get_full_name $port] -> index
+  lappend [expr {$index % 2 ? "south" : "north"}] [get_full_name $port]
+}
+dict for {slice names} $beside {
+  set_io_pin_constraint -pin_names $names -region left:[pin_half $slice]
 }
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*

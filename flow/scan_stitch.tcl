@@ -199,39 +199,48 @@ proc chain_order {members start} {
   concat [rows [lmap pair $first { lindex $pair 1 }] $upward] [rows [lmap pair $second { lindex $pair 1 }] [expr {!$upward}]]
 }
 
-# Port pairs go to the groups nearest them, among the clock's own if it has any
+# Port pairs go to the groups nearest them, among the clock's own if it has
+# any. The nearest pair of all is taken first, so that a group at the end of
+# the strip is not left with a port at the other end.
 set free {}
 foreach index [dict keys $ports] {
   if {$index ni [concat {*}[dict values $reserved]]} {
     lappend free $index
   }
 }
-set chain_list {}
+set groups {}
 dict for {clock members} $flops {
-  set candidates [expr {[dict exists $reserved $clock] ? [dict get $reserved $clock] : $free}]
   foreach group [split_up $members [dict get $shares $clock]] {
     if {[llength $group] > $SCAN_MAX_CHAIN_LENGTH} {
       error "scan: a chain of [llength $group] flops on $clock, over $SCAN_MAX_CHAIN_LENGTH"
     }
     set xs [lmap inst $group { lindex [inst_place $inst] 0 }]
     set ys [lmap inst $group { lindex [inst_place $inst] 1 }]
-    set gx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set gy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set best ""
-    foreach index $candidates {
-      lassign [pin_place [dict get $ports $index in]] px py
-      set distance [expr {hypot($px - $gx, $py - $gy)}]
-      if {$best eq "" || $distance < $nearest} {
-        set best $index
-        set nearest $distance
-      }
-    }
-    set candidates [lsearch -all -inline -not -exact $candidates $best]
-    lappend chain_list [list $best $clock $group]
+    lappend groups [list $clock $group [mean $xs] [mean $ys]]
   }
-  if {![dict exists $reserved $clock]} {
-    set free $candidates
+}
+set pairs {}
+foreach entry $groups {
+  lassign $entry clock group gx gy
+  set candidates [expr {[dict exists $reserved $clock] ? [dict get $reserved $clock] : $free}]
+  foreach index $candidates {
+    lassign [pin_place [dict get $ports $index in]] px py
+    lappend pairs [list [expr {hypot($px - $gx, $py - $gy)}] $index [lsearch -exact $groups $entry]]
   }
+}
+set chain_list {}
+set taken_ports {}
+set taken_groups {}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance index position
+  if {$index in $taken_ports || $position in $taken_groups} continue
+  lappend taken_ports $index
+  lappend taken_groups $position
+  lassign [lindex $groups $position] clock group
+  lappend chain_list [list $index $clock $group]
+}
+if {[llength $chain_list] != [llength $groups]} {
+  error "scan: [llength $groups] chains, [llength $chain_list] with ports"
 }
 
 # Each chain starts at its scan input, each flop's output drives the next

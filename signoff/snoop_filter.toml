@@ -3,7 +3,8 @@ design = "designs/snoop_filter.json"
 
 [files]
 synth = "build/snoop_filter/synth/netlist.v"
-def = "build/snoop_filter/placed.def"
+def = "build/snoop_filter/final.def"
+gds = "build/snoop_filter/final.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +25,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "sf_slice"
 lef = "build/sf_slice/abstract/sf_slice.lef"
+gds = "build/sf_slice/final.gds"
 lib = { slow = "build/sf_slice/abstract/sf_slice_SS.lib", typical = "build/sf_slice/abstract/sf_slice_TT.lib", fast = "build/sf_slice/abstract/sf_slice_FF.lib" }
 
 [[inserted]]
