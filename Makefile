@@ -150,7 +150,8 @@ check-floorplan: sf_slice-repair snoop_filter-repair
 	done
 
 # The check must fail on a copy of the slice's settings with its pins on
-# the wrong side.
+# the wrong side, and on a copy of the placed slice with half of its logic
+# cells in SLVT.
 check-floorplan-bad: sf_slice-repair
 	@mkdir -p $(B)/flow_scratch
 	@sed 's/^set PIN_EDGES .*/set PIN_EDGES {top}/' flow/settings/sf_slice.tcl > $(B)/flow_scratch/sf_slice_pins_north.tcl
@@ -160,6 +161,14 @@ check-floorplan-bad: sf_slice-repair
 	else \
 	  grep -E '^(MISS|FAILED)' $(B)/sf_slice/logs/check_bad.log; \
 	fi
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice SDC=constraints/sf_slice_layout.sdc COPY=$(B)/flow_scratch/slvt.odb \
+	  $(LAYOUT) flow/slvt_copy.tcl > $(B)/sf_slice/logs/slvt_copy.log 2>&1 || { tail -20 $(B)/sf_slice/logs/slvt_copy.log; exit 1; }
+	@if DATABASE=$(B)/flow_scratch/slvt.odb LEVEL=sf_slice BUILD=$(B)/sf_slice \
+	    $(LAYOUT) flow/check_floorplan.tcl > $(B)/sf_slice/logs/check_slvt.log 2>&1; then \
+	  echo "the check passed a slice with half of its cells in SLVT"; exit 1; \
+	else \
+	  grep -E '^(MISS|FAILED)' $(B)/sf_slice/logs/check_slvt.log; \
+	fi
 
 # The CI flow takes the slice through global placement, which stops on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal array
@@ -167,16 +176,86 @@ check-floorplan-bad: sf_slice-repair
 ci-flow: sf_slice-stitch sf_slice-equivalence
 
 # Pictures committed under runs/, at a resolution that keeps them small
-runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed
+runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed snoop_filter-picture-routed
 	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/final.def PICTURE=runs/pictures/slice-routed.png RESOLUTION=0.2 \
 	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture_routed.log 2>&1
 	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/placed.def PICTURE=runs/slice-placed.png RESOLUTION=0.2 \
 	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture.log 2>&1
-	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/placed.def PICTURE=runs/pictures/top-placed.png RESOLUTION=0.12 \
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/placed.def PICTURE=runs/pictures/top-placed.png RESOLUTION=0.4 \
 	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter/logs/runs_picture.log 2>&1
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/final.def PICTURE=runs/pictures/top-routed.png RESOLUTION=0.4 \
+	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter/logs/runs_picture_routed.log 2>&1
 .PHONY: runs-pictures
 
-# Tests: the testbench and its mutants on each level, the depth sweep and
+# Flat timing across both levels, each mode and corner in a session of its own
+# The check builds nothing. It times the routed netlists and parasitics that
+# stand in the build folder, and fails when one is missing. Until the top is
+# routed, FLAT_TOP_NETLIST and FLAT_TOP_SPEF can name provisional ones.
+FLAT_TOP_NETLIST ?= $(B)/snoop_filter/final.v
+FLAT_TOP_SPEF ?= $(B)/snoop_filter/final.spef
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(B)/sf_slice/final.v $(B)/sf_slice/final.spef
+FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+# One session in the background: FOLDER, MODE_CORNER, FURTHER SETTINGS. Its
+# exit code and time in seconds go to MODE_CORNER.exit beside its log.
+flat_session = ( start=$$(date +%s); \
+  MODE=$(firstword $(subst _, ,$(2))) CORNER=$(lastword $(subst _, ,$(2))) OUT=$(1)/$(2) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  SLICE_NETLIST=$(B)/sf_slice/final.v SLICE_SPEF=$(B)/sf_slice/final.spef $(3) \
+  $(LAYOUT) flow/flat_timing.tcl > $(1)/$(2).log 2>&1; \
+  echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).exit ) &
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@for file in $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "flat timing: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(B)/flat
+	@rm -rf $(foreach session,$(FLAT_SESSIONS),$(B)/flat/$(session) $(B)/flat/$(session).exit)
+	@start=$$(date +%s); \
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(B)/flat,$(session),)) \
+	wait; \
+	echo "flat timing: $(words $(FLAT_SESSIONS)) sessions side by side, $$(( $$(date +%s) - start )) s"
+	@status=0; \
+	: > $(B)/flat/summary.txt; \
+	for session in $(FLAT_SESSIONS); do \
+	  read code seconds < $(B)/flat/$$session.exit; \
+	  if [ -s $(B)/flat/$$session/summary.txt ]; then \
+	    echo "$$(cat $(B)/flat/$$session/summary.txt)  $$seconds s" >> $(B)/flat/summary.txt; \
+	  else \
+	    echo "$$session  no result, exit $$code after $$seconds s, see $(B)/flat/$$session.log" >> $(B)/flat/summary.txt; \
+	    status=1; \
+	  fi; \
+	  [ $$code -eq 0 ] || status=1; \
+	done; \
+	cat $(B)/flat/summary.txt; \
+	exit $$status
+
+# The check must fail on a copy of the slice's parasitics without the net of
+# in_valid, whose part inside the slice the flat design alone would not miss,
+# and on the shift mode with its clocks at 1 ns.
+flat-timing-bad:
+	@for file in $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "flat timing: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(B)/flat/bad
+	@rm -rf $(B)/flat/bad/func_FF $(B)/flat/bad/shift_SS
+	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice/final.spef); \
+	awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
+	  $(B)/sf_slice/final.spef > $(B)/flat/bad/sf_slice_without_in_valid.spef
+	@sed 's/-period 10000 /-period 1000 /' constraints/snoop_filter_shift.sdc > $(B)/flat/bad/snoop_filter_shift_1ns.sdc
+	@$(call flat_session,$(B)/flat/bad,func_FF,SLICE_SPEF=$(B)/flat/bad/sf_slice_without_in_valid.spef) \
+	$(call flat_session,$(B)/flat/bad,shift_SS,SDC=$(B)/flat/bad/snoop_filter_shift_1ns.sdc) \
+	wait
+	@cat $(B)/flat/bad/func_FF/summary.txt $(B)/flat/bad/shift_SS/summary.txt 2>/dev/null || true
+	@read code seconds < $(B)/flat/bad/func_FF.exit; \
+	[ $$code -ne 0 ] && grep -q '^Loaded nets unannotated: slice .*\<in_valid\>' $(B)/flat/bad/func_FF/report.txt \
+	  || { echo "the check passed parasitics without the net of in_valid"; exit 1; }
+	@read code seconds < $(B)/flat/bad/shift_SS.exit; \
+	[ $$code -ne 0 ] && grep -q 'FAIL.*setup slack -' $(B)/flat/bad/shift_SS/summary.txt \
+	  || { echo "the check passed the shift mode at 1 ns"; exit 1; }
+
+# Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
 # the cycle model's own check
 SIGNOFF_TEST := lock,design,bench,mutants,coverage
 .PHONY: test model signoff-early ci

@@ -14,7 +14,7 @@ foreach macro $ADDITIONAL_LEFS {
 foreach block $BLOCKS {
   read_lef build/$block/abstract/$block.lef
 }
-read_db $build/placed.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/placed.odb"}]
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -39,6 +39,7 @@ set targets {
 }
 set target [dict get $targets $level]
 set max_chain 450
+set max_slvt_share 28
 
 # Routing layers
 verdict [expr {$MAX_ROUTING_LAYER eq [dict get $target top_layer]}] \
@@ -293,6 +294,21 @@ verdict [expr {![llength $broken]}] "every chain runs from its scan input to its
 verdict [expr {$traced == $chains}] "$traced chains stitched, the package gives $chains"
 verdict [expr {$chained == $flops}] "$chained of the $flops scan flops in chains"
 verdict [expr {$longest <= $max_chain}] "longest chain $longest flops, at most $max_chain"
+
+# Threshold flavours
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr logic
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+verdict [expr {$logic && $share <= $max_slvt_share}] \
+  [format "%.1f%% of %d logic cells in SLVT, at most %d%%" $share $logic $max_slvt_share]
 
 puts "[expr {$misses ? "FAILED" : "PASSED"}]: $misses misses"
 exit [expr {$misses ? 1 : 0}]

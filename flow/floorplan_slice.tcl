@@ -62,6 +62,15 @@ puts [format "Floorplan: %.2f x %.2f um, cells %.1f um2, arrays %.1f um2, utiliz
   $width $height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 odb::dbDoubleProperty_create $block netlist_area [expr {$cell_area + $macro_area}]
 
+# The rail on the south edge gets no vias up to the straps, since they would
+# stand half outside the die, so the first row is left out. A clock root
+# there once saw 1.4% of drop on VSS.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Array columns
 # Tag ways 0 to 3 and pool 0 stand on the west edge, mirrored so that their
 # pins face the west logic band. Ways 4 to 7 and pool 1 on the east edge face
