@@ -11,6 +11,9 @@ LAYOUT = laypnr -no_splash -exit
 # Pictures are drawn by OpenROAD itself, off screen.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
 
+# Scan shift and reset simulations of a level's netlists, in the simulator
+NETLIST_SIM = tools/netlist_sim.sh
+
 # Equivalence of a layout netlist to the RTL, from the top, netlist, folder and sources
 EQUIVALENCE = tools/equivalence.sh
 
