@@ -187,6 +187,46 @@ runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed sno
 	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter/logs/runs_picture_routed.log 2>&1
 .PHONY: runs-pictures
 
+# Netlist simulations of each level: a scan shift through every chain and a
+# reset from an unknown state. NETSIM_STAGE=stitch runs them on the stitched
+# netlists, before the clock tree.
+NETSIM_STAGE ?= finish
+NETSIM_NETLIST = $(B)/$(1)/$(if $(filter stitch,$(NETSIM_STAGE)),stitched,final).v
+.PHONY: netsim sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x netsim-bad
+netsim: sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x
+
+sf_slice-scan-shift: sf_slice-$(NETSIM_STAGE)
+	$(NETLIST_SIM) scan_shift sf_slice $(B)/netsim/sf_slice-scan-shift $(call NETSIM_NETLIST,sf_slice)
+
+sf_slice-reset-x: sf_slice-$(NETSIM_STAGE)
+	$(NETLIST_SIM) reset_x sf_slice $(B)/netsim/sf_slice-reset-x $(call NETSIM_NETLIST,sf_slice)
+
+snoop_filter-scan-shift: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
+	$(NETLIST_SIM) scan_shift snoop_filter $(B)/netsim/snoop_filter-scan-shift \
+	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
+
+snoop_filter-reset-x: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
+	$(NETLIST_SIM) reset_x snoop_filter $(B)/netsim/snoop_filter-reset-x \
+	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
+
+# Both checks must fail on faulty copies of the slice's netlist: two scan
+# inputs swapped, one scan input cut, and rsp_valid taken over by a flop
+# without reset. The good netlist passes first, so that each failure is
+# the fault's.
+NETSIM_FAULTS := swap:scan_shift cut:scan_shift unreset:reset_x
+netsim-bad: sf_slice-scan-shift sf_slice-reset-x
+	@mkdir -p $(B)/netsim/bad
+	@for pair in $(NETSIM_FAULTS); do \
+	  fault=$${pair%%:*}; check=$${pair##*:}; \
+	  python3 tests/netsim_bad.py $$fault $(call NETSIM_NETLIST,sf_slice) $(B)/netsim/bad/sf_slice_$$fault.v || exit 1; \
+	  if $(NETLIST_SIM) $$check sf_slice $(B)/netsim/bad/$$fault $(B)/netsim/bad/sf_slice_$$fault.v \
+	      > $(B)/netsim/bad/$$fault.log 2>&1; then \
+	    echo "$$check passed the netlist with the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -E 'MISS|^unknown' $(B)/netsim/bad/$$fault.log \
+	    || { echo "$$check failed on the fault $$fault without a miss"; exit 1; }; \
+	done
+
 # Flat timing across both levels, each mode and corner in a session of its own
 # The check builds nothing. It times the routed netlists and parasitics that
 # stand in the build folder, and fails when one is missing. Until the top is
