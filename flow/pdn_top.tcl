@@ -22,13 +22,13 @@ add_pdn_stripe -grid core -layer M9 -width $PDN_MESH_WIDTH -pitch $PDN_MESH_PITC
   -offset [expr {$PDN_MESH_PITCH / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $PDN_STRAP_LAYER]
-add_pdn_connect -grid core -layers [list $PDN_STRAP_LAYER M8]
+add_pdn_connect -grid core -layers [list $PDN_STRAP_LAYER M8] -cut_pitch $PDN_STACK_CUT_PITCH -max_rows $PDN_STACK_ROWS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The mesh reaches down to each slice's own M5 straps.
 define_pdn_grid -name slices -macro -cells {sf_slice} -voltage_domains CORE -grid_over_boundary \
   -halo "$MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y"
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $PDN_STACK_CUT_PITCH -max_rows $PDN_STACK_ROWS
 
 pdngen
 
