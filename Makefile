@@ -295,6 +295,23 @@ flat-timing-bad:
 	[ $$code -ne 0 ] && grep -q 'FAIL.*setup slack -' $(B)/flat/bad/shift_SS/summary.txt \
 	  || { echo "the check passed the shift mode at 1 ns"; exit 1; }
 
+# Sign-off of both levels, rebuilt to GDS from this checkout: the sign-off
+# command's whole run on the slice and then on the top, each recording its
+# figures in runs/signoff.csv, and the project's own checks. Every step
+# runs; the target fails at the end if one did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OWN := check-floorplan check-floorplan-bad netsim netsim-bad flat-timing flat-timing-bad
+.PHONY: signoff
+signoff: sf_slice snoop_filter
+	@failed=""; \
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sf_slice"; \
+	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed snoop_filter"; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
+
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
 # the cycle model's own check
 SIGNOFF_TEST := lock,design,bench,mutants,coverage
