@@ -481,3 +481,12 @@ The kit update after sign-off bans the xp33 drive of cells that come in a larger
 to M4 capacitance by 10%. The design is built with the kit as installed. Setup margin and free row
 space are kept at both levels, spread through the rows, because some swaps more than double a cell's
 width.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40e2f62, the last change to ``rtl/``. The routed runs of both levels
+called for no further RTL change: the slice and the top meet timing with the RTL as it stands, and
+coverage of the bench is 100% of lines and branches in the slice and 100% of lines and 99.6% of
+branches at the top. From the freeze on, a change to the RTL needs a reason from a report, a review
+finding or a failing test, and its commit and the run record under runs/ name that reason.

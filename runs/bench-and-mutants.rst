@@ -50,13 +50,31 @@ output under stimulus that the specification allows:
 Coverage
 --------
 
-The sign-off's coverage check passed at the top on the first bench (lines and branches at 90% or
-more). It joins CI at RTL freeze.
+The sign-off's coverage check (``signoff run ... --only coverage``, at commit 1c1ba86) gives 100% of
+lines (387 of 387) and of branches (124 of 124) in the slice, and 100% of lines (846 of 846) and
+99.6% of branches (275 of 276) at the top, against 90% of each. The one branch not taken is the
+``then`` arm at line 38 of the register file, which no run reaches. The check is part of
+``make test`` and so of CI.
+
+Netlist simulations
+-------------------
+
+``make netsim`` shifts a pattern through every chain of the routed netlists, one clock at a time,
+and starts each level from all X through its resets (tests/scan_shift_tb.sv, tests/reset_x_tb.sv).
+On the layouts of the flow at commit 211c9a2 (slice-final-5, top-final-2): 13 slice chains and 138 top
+chains (34 of the top's own, chain 0 on ``cfg_clk``, and the 104 slice chains through the top's
+ports) shift whole at the lengths of the stitch record; 16 slice and 11 top control output bits are
+known from the first edge after reset, and the top's request ports become ready together at edge
+264. ``make netsim-bad`` shows both checks failing on slice copies with two chains crossed, one chain
+cut and ``rsp_valid`` driven from a flop without reset. The reset check releases ``cfg_rst_n`` three
+``cfg_clk`` cycles after both resets start and ``rst_n`` four ``clk`` cycles later; with a reset
+shorter than one ``cfg_clk`` cycle the register port's outputs stay unknown until its first edge.
+The slice chains at the top are taken from the package's port numbering, not traced through the
+netlist.
 
 Known weakness
 --------------
 
-The RTL's assertions assume a start from reset. With the simulator's all-ones start
-(``+verilator+rand+reset+1``) the hub's credit-counter assertion fires at the first edge, before the
-reset has reached its register. The sign-off's bench check starts from zeros and passes, and the
-netlist simulations carry no assertions.
+The RTL's assertions wait eight clock edges from time zero before they judge, so that simulations
+from a random start pass (commit 40e2f62). A fault in the first eight cycles after time zero is
+therefore not caught by them.

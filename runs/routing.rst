@@ -110,12 +110,48 @@ registers sit about 80 ps from the mean arrival, against 58.8 ps allowed, so the
 fail at sign-off until the tree is balanced at the ports.
 
 Detailed routing did not converge and was stopped after seven rounds with 6,449 violations
-(top-route-1), all in 10 um bands along the eight slices' pin edges: about 4,400 M6 end-of-line, 711
-M6 spacing, 652 M5 shorts and 549 V6 cut spacing. The likely causes are the slice abstract's
-obstruction on M1 to M5, which reaches right up to the pins, and the 326 M5 pins standing in one row
-at about 0.3 um pitch, so that their M6 and V6 access collides. A grid with stacked, on-track vias
-left 3,233 violations on the same layers, so the grid is not the cause. The next run spreads the slice
-pins over M4 and M5 at a wider pitch and cuts the abstract's obstruction back from the pin edge.
+(top-route-1), all at the eight slices' pin edges: about 4,400 M6 end-of-line, 711 M6 spacing, 652 M5
+shorts and 549 V6 cut spacing. The report put every marker 0.04 to 0.07 um inside a slice, on its pin
+row. The top reached each 0.084 um M5 pin from M6 through a via, and with pins two tracks apart the M6
+landings stood side by side on one track, where their line ends collide; the M5 shorts were the
+landing pads running past the pin's end into the slice's obstruction. A grid with stacked, on-track
+vias had left 3,233 violations on the same layers, so the grid was not the cause.
 
-Not run yet: the top's detailed route to completion, its GDS (the merge was checked only on the placed
-DEF), its whole sign-off, and flat timing across both levels.
+The slice pins are now 0.6 um long and at least four tracks (0.192 um) apart, so that the top's
+landings can stand at different heights along a pin. The top then routed with no violation in 34 s
+(top-route-2). Two more changes went into that run. Each slice's scan ports now stand on the west
+edge beside the half of the slice that holds its pins, where they had gone to the end of the strip;
+in functional mode they are held to the 530 ps home-agent budget, and those of slices 3 and 4 had
+missed it by 71.6 ps. And the stitch gives ports to chains nearest pair first: a top chain of
+register-band flops had been left with a port at the south end (-3.0 ps on ``scan_out[11]``). Global
+route then met at +10 ps hold, and the final layout reads +40.2 ps setup and +7.9 ps hold in the
+flow.
+
+The whole sign-off run on that top (top-final-1, ``signoff run signoff/snoop_filter.toml -j 6`` at
+commit 1c1ba86, 91 minutes) passed every timing, layout, simulation and equivalence check. Three
+items stayed open or failed:
+
+.. code-block:: text
+
+   PASS  slack, clocks, electrical, corners, parasitics, sdc, constrained, exceptions
+   PASS  placement, macros, grid, routing, power, ir, lvs, gatesim, equiv, rtl, bench, mutants
+   OPEN  drc          3 of 6 items passed, 5441 s
+         fail rule/M6.W.2: 1080 of 'Max. vertical width of M6 : 640nm' at (148.69, 580.00)
+         fail rule/M6.W.3: 42 of 'M6 vertical width may not be an even integer multiple of its
+              minimum width' at (51.43, 1022.68)
+         fail rule/V6.S.1-2-3: 71048 of 'Min. spacing between V6 : 45nm' at (154.06, 580.00)
+   OPEN  levels       fail sf_slice: build/signoff/sf_slice/report.json says FAIL
+   figures: synth_cells=41469 die_area_um2=1.9364e+05 cell_area_um2=10173 power_mw=304.25
+   setup_slack_ns=0.045633 hold_slack_ns=0.006251
+
+All three DRC rules are in the stacked vias from the slices' and the top's M5 straps to the M8 mesh:
+M6 pads 1.55 um tall where an M8 strap crosses, 0.384 um pads (12 times the M6 width) over the
+slices, and V6 cuts at a 66 nm pitch. The stacks now have one column of six cuts at a 78 nm pitch,
+which gives M6 pads of 0.42 to 0.44 um and 46 nm between cuts. The top's port registers, which had
+read 80 ps from the mean clock arrival after the first tree, now pass the clock check.
+
+The slice's whole run on its new pins (slice-final-4, at 1c1ba86) passed 26 checks and failed one:
+VSS drop 1.436% (limit 1%) at the clock root buffer on the bottom row. Only the rail on the die's
+south edge dropped more than 1 mV, from x = 92 to 127 um: pdngen puts no vias on a rail that lies on
+the die's edge, since they would stand half outside it, so that rail reaches the straps only far
+away. The slice's first row is now left out, and no cell stands on that rail.

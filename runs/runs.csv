@@ -15,3 +15,7 @@ top-route-1,snoop_filter,detailed route (stopped),,,,,6449 router violations,,,r
 slice-final-3,sf_slice,GDS and whole sign-off (SIGNOFF PASS),+146,0,+8.5,0,0,18579,55.6,routing.rst
 slice-place-5,sf_slice,placed (flow of 2ecb35a),+186.2,0,-6.3 (ideal clocks),not read,not run,10077,54,placement.rst
 top-place-5,snoop_filter,placed (flow of 2ecb35a),+1.0,0,+3.7 (ideal clocks),not read,not run,157189,81,placement.rst
+top-groute-2,snoop_filter,global route (flow of 1c1ba86),-3.0,-3.0,+10.1,0 (116 edges one track over the derated capacity),not run,159349,82,routing.rst
+top-route-2,snoop_filter,detailed route (flow of 1c1ba86),,,,,0 router violations,,,routing.rst
+slice-final-4,sf_slice,GDS and whole sign-off (SIGNOFF FAIL: VSS drop),+109.4,0,+8.2,0,0,18579,55.6,routing.rst
+top-final-1,snoop_filter,GDS and whole sign-off (3 DRC rules in the grid vias),+45.6,0,+6.3,0,0 router violations; 3 DRC rules,193640,,routing.rst

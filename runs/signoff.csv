@@ -1,15 +1,15 @@
 name,figure,value
 sf_slice,bench_latency_cycles,13
 sf_slice,bench_requests_per_cycle,3.582
-sf_slice,cell_area_um2,3237.74
-sf_slice,core_area_um2,18578.6
+sf_slice,cell_area_um2,3248.93
+sf_slice,core_area_um2,18539.6
 sf_slice,die_area_um2,18578.6
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,2
-sf_slice,hold_slack_ns,0.008505
+sf_slice,hold_slack_ns,0.00838
 sf_slice,period_ns,1.176
-sf_slice,power_mw,35.5088
-sf_slice,setup_slack_ns,0.14618
+sf_slice,power_mw,35.5011
+sf_slice,setup_slack_ns,0.134544
 sf_slice,synth_cells,16757
 sf_slice,timed_endpoints,22318
-sf_slice,wire_length_um,223649
+sf_slice,wire_length_um,223757
