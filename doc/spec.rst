@@ -447,7 +447,10 @@ Power grid
 The slice's supply pins are its M5 straps, 0.12 um wide at a 2.976 um pitch, which also reach the
 SRAMs' M4 stripes. Cells take their supply from M1 and M2 rails. The top's grid is an M8 and M9 mesh
 of 1.6 um straps at a 20 um pitch, dropped through M5 to M8 vias onto the slices' straps, with M1 and
-M2 rails and M5 straps of its own where the top's cells stand. The requirement's 3% static drop per
+M2 rails and M5 straps of its own where the top's cells stand. Each M5 to M8 stack is one column of
+six cuts at a 78 nm pitch, which keeps its M6 pads under the 0.64 um width limit and its V6 cuts
+45 nm apart. The slice's first row is left empty, because the rail on the die's south edge gets no
+vias to the straps. The requirement's 3% static drop per
 rail is shared out as 1% inside the slice and 2% in the top, because the two drops add. The SRAM power
 for that analysis is taken as 1.2 mW for each 256x64 macro and 2.0 mW for each 256x128 macro.
 

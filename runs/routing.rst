@@ -155,3 +155,72 @@ VSS drop 1.436% (limit 1%) at the clock root buffer on the bottom row. Only the 
 south edge dropped more than 1 mV, from x = 92 to 127 um: pdngen puts no vias on a rail that lies on
 the die's edge, since they would stand half outside it, so that rail reaches the straps only far
 away. The slice's first row is now left out, and no cell stands on that rail.
+
+Second whole runs and flat timing
+---------------------------------
+
+With the slice's first row left out and the top's grid vias on the new pitch, both levels were
+rebuilt with the flow of commit 211c9a2. The slice (slice-final-5, ``signoff run
+signoff/sf_slice.toml -j 8 --record`` at commit 2417b93, 17 minutes) gave SIGNOFF PASS on all 27
+checks: setup +134.5 ps at the slow corner, hold +8.4 ps at the fast corner, drop 0.15% on VDD and
+0.13% on VSS, clock pin slew 33.0 ps at the typical corner, port registers within 10.4 ps of the
+mean arrival, no DRC marker judged and no router violation.
+
+The project's own checks ran on the same layouts (``make check-floorplan netsim flat-timing`` and
+their failing copies, all passing). Flat timing links the top's netlist with the slice netlist in
+each of the eight places and reads each level's extracted parasitics, one session per mode and
+corner:
+
+.. list-table:: Flat timing, layouts of the flow at 211c9a2
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Links, setup (ps)
+     - Links, hold (ps)
+   * - func
+     - SS
+     - +55.0
+     - +18.4
+     - +161.8
+     - +45.7
+   * - func
+     - TT
+     - +215.2
+     - +15.1
+     - +449.8
+     - +26.0
+   * - func
+     - FF
+     - +294.8
+     - +6.9
+     - +611.6
+     - +13.5
+   * - shift
+     - SS
+     - +5,280.3
+     - +18.4
+     - +8,985.8
+     - +45.7
+   * - shift
+     - TT
+     - +5,494.9
+     - +15.1
+     - +9,273.8
+     - +26.0
+   * - shift
+     - FF
+     - +5,608.7
+     - +6.9
+     - +9,435.6
+     - +13.5
+
+The links are the paths between the hub's registers and each slice's. Read flat, they agree with
+the top timed through the slice views to within 1 ps, and the paths inside a slice read as in the
+slice alone. Port paths read 15 to 35 ps apart from the top alone, because the port budgets count
+from the mean clock arrival, which flat timing takes over the slices' registers too. On an earlier
+top layout this made one port path miss hold flat (``binv_ready`` to a register of the eviction
+queue, -3.8 ps at the fast corner) where the top alone read +2.7 ps; on this layout it meets.
