@@ -17,8 +17,9 @@ NETLIST_SIM = tools/netlist_sim.sh
 # Equivalence of a layout netlist to the RTL, from the top, netlist, folder and sources
 EQUIVALENCE = tools/equivalence.sh
 
-# Settings of the router's own for every layout stage
+# Settings of the router's own for every layout stage, and for the ECO
 export LAYOUT_TOOL_SETTINGS = tools/layout_settings.tcl
+export ECO_TOOL_SETTINGS = tools/eco_settings.tcl
 
 # GDS streaming and merging in KLayout, without a window
 STREAM = klayout -zz -r

@@ -1,0 +1,9 @@
+# Settings of the router's own for the kit-update ECO
+
+# Estimates follow the updated extraction rules, with the new M1 to M4
+# capacitance.
+set_extraction_rules_file $::env(KIT_UPDATE)/rcx_patterns.rules
+
+# Setup repair changes only the cells of failing paths, because every other
+# change counts against the ECO's limit on changed instances.
+set ECO_REPAIR_OPTIONS {-few_cells}
