@@ -69,7 +69,7 @@ $(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constrai
 $(call layout_stage,$(1),global_route,flow/global_route.tcl,cts.odb,global_route.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
 $(call layout_stage,$(1),route,flow/detail_route.tcl,global_route.odb,routed.odb,,CORNERS="SS FF")
 $(call layout_stage,$(1),finish,flow/finish.tcl,routed.odb,final.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
-$(B)/$(1)/final.def $(B)/$(1)/final.v: $(B)/$(1)/final.odb
+$(B)/$(1)/final.def $(B)/$(1)/final.v $(B)/$(1)/final.spef: $(B)/$(1)/final.odb
 
 # GDS, from the final DEF with the layouts of the cells and blocks
 INPUTS_$(1)/gds := flow/stream.py $(B)/$(1)/final.def $(5) tools/tools.mk
@@ -119,7 +119,7 @@ $(eval $(call level,sf_slice,flow/floorplan_slice.tcl,flow/pdn_slice.tcl,,,$(SLI
 # SLICE_VIEW_SOURCE=cts lets the top start from the slice's tree.
 SLICE_VIEW_SOURCE ?= final
 SLICE_VIEWS := $(B)/sf_slice/abstract/sf_slice.lef $(foreach corner,SS TT FF,$(B)/sf_slice/abstract/sf_slice_$(corner).lib)
-INPUTS_sf_slice/abstract := flow/abstract.tcl $(B)/sf_slice/$(SLICE_VIEW_SOURCE).odb $(wildcard $(B)/sf_slice/$(SLICE_VIEW_SOURCE).spef) \
+INPUTS_sf_slice/abstract := flow/abstract.tcl $(B)/sf_slice/$(SLICE_VIEW_SOURCE).odb $(if $(filter final,$(SLICE_VIEW_SOURCE)),$(B)/sf_slice/final.spef) \
   $(wildcard constraints/sf_slice*.sdc) \
   flow/setup.tcl flow/settings/sf_slice.tcl tools/tools.mk
 $(B)/sf_slice/abstract/views: $(B)/sf_slice/abstract.sums
@@ -140,6 +140,94 @@ TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice/abstract/sf_slice.lef BLOCK_GDS=$(B
 $(eval $(call level,snoop_filter,flow/floorplan_top.tcl,flow/pdn_top.tcl,$(SLICE_VIEWS),$(B)/sf_slice/final.gds,$(TOP_GDS_SETTINGS)))
 
 snoop_filter: snoop_filter-picture snoop_filter-gds snoop_filter-picture-routed
+
+# Kit-update ECO
+# The update is derived from the installed kit. Each level's ECO starts from
+# its signed-off database and goes to a folder of its own, so that the
+# signed-off layout stays as it is. The top's ECO reads the slice views of
+# the slice's ECO and merges its GDS.
+KIT_UPDATE := $(B)/kit_update
+INPUTS_kit_update := eco/kit_update.py
+$(KIT_UPDATE)/banned_cells.txt: $(B)/kit_update.sums
+	@mkdir -p $(KIT_UPDATE)
+	python3 eco/kit_update.py --kit $(FLOW_HOME)/platforms/asap7 --out $(KIT_UPDATE)
+.PHONY: kit-update
+kit-update: $(KIT_UPDATE)/banned_cells.txt
+
+# LEVEL, FURTHER INPUTS, FURTHER SETTINGS, LAYOUTS MERGED INTO THE GDS,
+# SETTINGS OF THE GDS
+define eco_level
+INPUTS_$(1)_eco/eco := eco/eco.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt constraints/$(1)_layout.sdc \
+  flow/settings/$(1).tcl tools/eco_settings.tcl tools/tools.mk $(2)
+$(B)/$(1)_eco/final.odb: $(B)/$(1)_eco/eco.sums
+	@mkdir -p $(B)/$(1)_eco/logs
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) BUILD=$(B)/$(1)_eco START=$(B)/$(1)/final.odb KIT_UPDATE=$(KIT_UPDATE) SDC=constraints/$(1)_layout.sdc $(3) \
+	  $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
+	grep '^ECO:' $(B)/$(1)_eco/logs/eco.log; \
+	echo "$(1): eco, $$$$(( $$$$(date +%s) - start )) s"
+$(B)/$(1)_eco/final.def $(B)/$(1)_eco/final.v $(B)/$(1)_eco/final.spef: $(B)/$(1)_eco/final.odb
+
+INPUTS_$(1)_eco/gds := flow/stream.py $(B)/$(1)_eco/final.def $(4) tools/tools.mk
+$(B)/$(1)_eco/final.gds: $(B)/$(1)_eco/gds.sums
+	@echo "$(1): eco gds"
+	@BUILD=$(B)/$(1)_eco DESIGN=$(1) $(5) $(STREAM) flow/stream.py > $(B)/$(1)_eco/logs/gds.log 2>&1 \
+	  || (tail -20 $(B)/$(1)_eco/logs/gds.log; exit 1)
+.PHONY: $(1)-eco
+$(1)-eco: $(B)/$(1)_eco/final.gds
+endef
+
+$(eval $(call eco_level,sf_slice,,,,$(SLICE_GDS_SETTINGS)))
+
+# Slice views of the ECO, each corner in a session of its own as for the
+# signed-off slice. The views read the ECO's parasitics, which were extracted
+# with the new capacitance.
+ECO_SLICE_VIEWS := $(B)/sf_slice_eco/abstract/sf_slice.lef $(foreach corner,SS TT FF,$(B)/sf_slice_eco/abstract/sf_slice_$(corner).lib)
+INPUTS_sf_slice_eco/abstract := flow/abstract.tcl $(B)/sf_slice_eco/final.odb $(B)/sf_slice_eco/final.spef \
+  $(wildcard constraints/sf_slice*.sdc) flow/setup.tcl flow/settings/sf_slice.tcl tools/eco_settings.tcl tools/tools.mk
+$(B)/sf_slice_eco/abstract/views: $(B)/sf_slice_eco/abstract.sums
+	@for corner in SS TT FF; do \
+	  LEVEL=sf_slice BUILD=$(B)/sf_slice_eco SDC=constraints/sf_slice_layout.sdc CORNER=$$corner VIEW_SOURCE=final \
+	    LAYOUT_TOOL_SETTINGS=tools/eco_settings.tcl KIT_UPDATE=$(KIT_UPDATE) \
+	    $(LAYOUT) flow/abstract.tcl > $(B)/sf_slice_eco/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/sf_slice_eco/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	@echo "sf_slice: eco views"
+	@touch $@
+$(ECO_SLICE_VIEWS): $(B)/sf_slice_eco/abstract/views
+.PHONY: sf_slice-eco-abstract
+sf_slice-eco-abstract: $(B)/sf_slice_eco/abstract/views
+
+ECO_TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice_eco/abstract/sf_slice.lef BLOCK_GDS=$(B)/sf_slice_eco/final.gds EMPTY_ALLOWED="^fakeram_"
+$(eval $(call eco_level,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract,$(B)/sf_slice_eco/final.gds,$(ECO_TOP_GDS_SETTINGS)))
+
+.PHONY: eco eco-check eco-check-bad
+eco: sf_slice-eco sf_slice-eco-abstract snoop_filter-eco
+
+# Each level's ECO against its signed-off layout: no banned cell left,
+# outline, pins and macros unchanged, and under 5% of the instances changed
+# beyond the banned ones
+eco-check: eco
+	@for level in sf_slice snoop_filter; do \
+	  echo "$$level: eco check"; \
+	  python3 eco/eco_check.py --start $(B)/$$level/final.def --eco $(B)/$${level}_eco/final.def \
+	    --banned $(KIT_UPDATE)/banned_cells.txt || exit 1; \
+	done
+
+# The check must fail on copies of the slice's ECO layout with one banned
+# cell put back, and with one array moved by a row.
+eco-check-bad: sf_slice-eco
+	@mkdir -p $(B)/eco_scratch
+	@for copy in banned_back macro_moved; do \
+	  python3 tests/eco_bad.py $$copy $(KIT_UPDATE)/banned_cells.txt $(B)/sf_slice_eco/final.def $(B)/eco_scratch/$$copy.def || exit 1; \
+	done
+	@for copy in banned_back macro_moved; do \
+	  if python3 eco/eco_check.py --start $(B)/sf_slice/final.def --eco $(B)/eco_scratch/$$copy.def \
+	      --banned $(KIT_UPDATE)/banned_cells.txt > $(B)/eco_scratch/$$copy.log 2>&1; then \
+	    echo "the eco check passed the copy $$copy"; exit 1; \
+	  fi; \
+	  grep '^MISS' $(B)/eco_scratch/$$copy.log || { echo "the eco check failed $$copy without a miss"; exit 1; }; \
+	done
 
 # Placed levels and their settings held to the floorplan and scan targets
 check-floorplan: sf_slice-repair snoop_filter-repair
@@ -189,24 +277,25 @@ runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed sno
 
 # Netlist simulations of each level: a scan shift through every chain and a
 # reset from an unknown state. NETSIM_STAGE=stitch runs them on the stitched
-# netlists, before the clock tree.
+# netlists, before the clock tree, and NETSIM_STAGE=eco on those of the ECO.
 NETSIM_STAGE ?= finish
-NETSIM_NETLIST = $(B)/$(1)/$(if $(filter stitch,$(NETSIM_STAGE)),stitched,final).v
+NETSIM_NETLIST = $(if $(filter eco,$(NETSIM_STAGE)),$(B)/$(1)_eco/final.v,$(B)/$(1)/$(if $(filter stitch,$(NETSIM_STAGE)),stitched,final).v)
+NETSIM_OUT := $(B)/netsim$(if $(filter finish,$(NETSIM_STAGE)),,-$(NETSIM_STAGE))
 .PHONY: netsim sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x netsim-bad
 netsim: sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x
 
 sf_slice-scan-shift: sf_slice-$(NETSIM_STAGE)
-	$(NETLIST_SIM) scan_shift sf_slice $(B)/netsim/sf_slice-scan-shift $(call NETSIM_NETLIST,sf_slice)
+	$(NETLIST_SIM) scan_shift sf_slice $(NETSIM_OUT)/sf_slice-scan-shift $(call NETSIM_NETLIST,sf_slice)
 
 sf_slice-reset-x: sf_slice-$(NETSIM_STAGE)
-	$(NETLIST_SIM) reset_x sf_slice $(B)/netsim/sf_slice-reset-x $(call NETSIM_NETLIST,sf_slice)
+	$(NETLIST_SIM) reset_x sf_slice $(NETSIM_OUT)/sf_slice-reset-x $(call NETSIM_NETLIST,sf_slice)
 
 snoop_filter-scan-shift: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
-	$(NETLIST_SIM) scan_shift snoop_filter $(B)/netsim/snoop_filter-scan-shift \
+	$(NETLIST_SIM) scan_shift snoop_filter $(NETSIM_OUT)/snoop_filter-scan-shift \
 	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
 
 snoop_filter-reset-x: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
-	$(NETLIST_SIM) reset_x snoop_filter $(B)/netsim/snoop_filter-reset-x \
+	$(NETLIST_SIM) reset_x snoop_filter $(NETSIM_OUT)/snoop_filter-reset-x \
 	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
 
 # Both checks must fail on faulty copies of the slice's netlist: two scan
@@ -233,7 +322,16 @@ netsim-bad: sf_slice-scan-shift sf_slice-reset-x
 # routed, FLAT_TOP_NETLIST and FLAT_TOP_SPEF can name provisional ones.
 FLAT_TOP_NETLIST ?= $(B)/snoop_filter/final.v
 FLAT_TOP_SPEF ?= $(B)/snoop_filter/final.spef
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(B)/sf_slice/final.v $(B)/sf_slice/final.spef
+FLAT_SLICE_NETLIST ?= $(B)/sf_slice/final.v
+FLAT_SLICE_SPEF ?= $(B)/sf_slice/final.spef
+FLAT_OUT ?= $(B)/flat
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+
+# The ECO's flat timing: both levels' ECO netlists and parasitics, the slice
+# views of its ECO and the kit update's Liberty
+FLAT_ECO_SETTINGS := FLAT_TOP_NETLIST=$(B)/snoop_filter_eco/final.v FLAT_TOP_SPEF=$(B)/snoop_filter_eco/final.spef \
+  FLAT_SLICE_NETLIST=$(B)/sf_slice_eco/final.v FLAT_SLICE_SPEF=$(B)/sf_slice_eco/final.spef FLAT_OUT=$(B)/flat-eco \
+  FLAT_EXTRA="SLICE_VIEW_DIR=$(B)/sf_slice_eco/abstract LIBRARY_DIR=$(KIT_UPDATE)/lib"
 FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 # One session in the background: FOLDER, MODE_CORNER, FURTHER SETTINGS. Its
@@ -241,7 +339,7 @@ FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 flat_session = ( start=$$(date +%s); \
   MODE=$(firstword $(subst _, ,$(2))) CORNER=$(lastword $(subst _, ,$(2))) OUT=$(1)/$(2) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-  SLICE_NETLIST=$(B)/sf_slice/final.v SLICE_SPEF=$(B)/sf_slice/final.spef $(3) \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) $(FLAT_EXTRA) $(3) \
   $(LAYOUT) flow/flat_timing.tcl > $(1)/$(2).log 2>&1; \
   echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).exit ) &
 
@@ -250,25 +348,25 @@ flat-timing:
 	@for file in $(FLAT_INPUTS); do \
 	  test -f $$file || { echo "flat timing: $$file is missing"; exit 1; }; \
 	done
-	@mkdir -p $(B)/flat
-	@rm -rf $(foreach session,$(FLAT_SESSIONS),$(B)/flat/$(session) $(B)/flat/$(session).exit)
+	@mkdir -p $(FLAT_OUT)
+	@rm -rf $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session) $(FLAT_OUT)/$(session).exit)
 	@start=$$(date +%s); \
-	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(B)/flat,$(session),)) \
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(FLAT_OUT),$(session),)) \
 	wait; \
 	echo "flat timing: $(words $(FLAT_SESSIONS)) sessions side by side, $$(( $$(date +%s) - start )) s"
 	@status=0; \
-	: > $(B)/flat/summary.txt; \
+	: > $(FLAT_OUT)/summary.txt; \
 	for session in $(FLAT_SESSIONS); do \
-	  read code seconds < $(B)/flat/$$session.exit; \
-	  if [ -s $(B)/flat/$$session/summary.txt ]; then \
-	    echo "$$(cat $(B)/flat/$$session/summary.txt)  $$seconds s" >> $(B)/flat/summary.txt; \
+	  read code seconds < $(FLAT_OUT)/$$session.exit; \
+	  if [ -s $(FLAT_OUT)/$$session/summary.txt ]; then \
+	    echo "$$(cat $(FLAT_OUT)/$$session/summary.txt)  $$seconds s" >> $(FLAT_OUT)/summary.txt; \
 	  else \
-	    echo "$$session  no result, exit $$code after $$seconds s, see $(B)/flat/$$session.log" >> $(B)/flat/summary.txt; \
+	    echo "$$session  no result, exit $$code after $$seconds s, see $(FLAT_OUT)/$$session.log" >> $(FLAT_OUT)/summary.txt; \
 	    status=1; \
 	  fi; \
 	  [ $$code -eq 0 ] || status=1; \
 	done; \
-	cat $(B)/flat/summary.txt; \
+	cat $(FLAT_OUT)/summary.txt; \
 	exit $$status
 
 # The check must fail on a copy of the slice's parasitics without the net of
@@ -295,22 +393,36 @@ flat-timing-bad:
 	[ $$code -ne 0 ] && grep -q 'FAIL.*setup slack -' $(B)/flat/bad/shift_SS/summary.txt \
 	  || { echo "the check passed the shift mode at 1 ns"; exit 1; }
 
-# Sign-off of both levels, rebuilt to GDS from this checkout: the sign-off
-# command's whole run on the slice and then on the top, each recording its
-# figures in runs/signoff.csv, and the project's own checks. Every step
-# runs; the target fails at the end if one did.
+# Sign-off of both levels and their ECOs, rebuilt to GDS from this checkout:
+# the sign-off command's whole run on the slice and then on the top, each
+# recording its figures in runs/signoff.csv, the same for each level's ECO,
+# and the project's own checks. Every step runs; the target fails at the end
+# if one did.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_OWN := check-floorplan check-floorplan-bad netsim netsim-bad flat-timing flat-timing-bad
-.PHONY: signoff
+SIGNOFF_OWN := check-floorplan check-floorplan-bad netsim netsim-bad flat-timing flat-timing-bad \
+  eco-check eco-check-bad netsim-eco flat-timing-eco
+.PHONY: signoff netsim-eco flat-timing-eco
 signoff: sf_slice snoop_filter
 	@failed=""; \
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sf_slice"; \
 	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed snoop_filter"; \
+	if $(MAKE) --no-print-directory eco; then \
+	  signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sf_slice_eco"; \
+	  signoff run signoff/snoop_filter_eco.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed snoop_filter_eco"; \
+	else \
+	  failed="$$failed eco"; \
+	fi; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and every own check passed"
+	echo "signoff: both levels, their ECOs and every own check passed"
+
+netsim-eco: eco
+	@$(MAKE) --no-print-directory netsim NETSIM_STAGE=eco
+
+flat-timing-eco: eco
+	@$(MAKE) --no-print-directory flat-timing $(FLAT_ECO_SETTINGS)
 
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
 # the cycle model's own check

@@ -12,7 +12,7 @@ set top_netlist [setting TOP_NETLIST build/$DESIGN_NAME/final.v]
 set top_spef [setting TOP_SPEF build/$DESIGN_NAME/final.spef]
 set slice_netlist [setting SLICE_NETLIST build/$block/final.v]
 set slice_spef [setting SLICE_SPEF build/$block/final.spef]
-set slice_view build/$block/abstract/${block}_$corner.lib
+set slice_view [setting SLICE_VIEW_DIR build/$block/abstract]/${block}_$corner.lib
 set sdc [setting SDC constraints/${DESIGN_NAME}_$mode.sdc]
 set slice_sdc constraints/${block}_$mode.sdc
 set out [setting OUT build/flat/${mode}_$corner]
@@ -24,10 +24,11 @@ foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $slice_view
   }
 }
 
-# Kit views and arrays
+# Kit views, or those of the kit update, and arrays
 set platform $::env(FLOW_HOME)/platforms/asap7
+set library_dir [setting LIBRARY_DIR $platform/lib/NLDM]
 foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]
+  read_liberty [glob $library_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]
 }
 foreach array {fakeram_256x64 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$array.lib

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Faulty copies of an ECO layout's DEF, which the ECO check must fail."""
+
+import argparse
+import re
+import sys
+
+
+def banned_back(lines, banned):
+    """The first replaced cell gets its banned master again."""
+    back = {replacement: cell for cell, replacement in banned}
+    for index, line in enumerate(lines):
+        found = re.match(r"^(\s*-\s+\S+\s+)(\S+)(.*)$", line, re.S)
+        if found and found.group(2) in back:
+            lines[index] = found.group(1) + back[found.group(2)] + found.group(3)
+            return lines
+    sys.exit("eco_bad: no replacement cell found")
+
+
+def macro_moved(lines, banned):
+    """The first array moves up by one row."""
+    for index, line in enumerate(lines):
+        found = re.match(r"^(\s*-\s+\S+\s+fakeram_\S+.*\( )(\d+) (\d+)( \).*)$", line, re.S)
+        if found:
+            lines[index] = f"{found.group(1)}{found.group(2)} {int(found.group(3)) + 270}{found.group(4)}"
+            return lines
+    sys.exit("eco_bad: no array found")
+
+
+FAULTS = {"banned_back": banned_back, "macro_moved": macro_moved}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("banned")
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    arguments = parser.parse_args()
+    with open(arguments.banned) as handle:
+        banned = [tuple(line.split()) for line in handle if line.strip()]
+    with open(arguments.source) as handle:
+        lines = handle.readlines()
+    lines = FAULTS[arguments.fault](lines, banned)
+    with open(arguments.copy, "w") as handle:
+        handle.writelines(lines)
+
+
+if __name__ == "__main__":
+    main()
