@@ -180,16 +180,14 @@ endef
 $(eval $(call eco_level,sf_slice,,,,$(SLICE_GDS_SETTINGS)))
 
 # Slice views of the ECO, each corner in a session of its own as for the
-# signed-off slice. The views read the ECO's parasitics, which were extracted
-# with the new capacitance.
+# signed-off slice, from the ECO's parasitics and the kit update's Liberty
 ECO_SLICE_VIEWS := $(B)/sf_slice_eco/abstract/sf_slice.lef $(foreach corner,SS TT FF,$(B)/sf_slice_eco/abstract/sf_slice_$(corner).lib)
-INPUTS_sf_slice_eco/abstract := flow/abstract.tcl $(B)/sf_slice_eco/final.odb $(B)/sf_slice_eco/final.spef \
-  $(wildcard constraints/sf_slice*.sdc) flow/setup.tcl flow/settings/sf_slice.tcl tools/eco_settings.tcl tools/tools.mk
+INPUTS_sf_slice_eco/abstract := eco/views.tcl $(B)/sf_slice_eco/final.odb $(B)/sf_slice_eco/final.spef \
+  $(wildcard constraints/sf_slice*.sdc) flow/settings/sf_slice.tcl $(KIT_UPDATE)/banned_cells.txt tools/tools.mk
 $(B)/sf_slice_eco/abstract/views: $(B)/sf_slice_eco/abstract.sums
 	@for corner in SS TT FF; do \
-	  LEVEL=sf_slice BUILD=$(B)/sf_slice_eco SDC=constraints/sf_slice_layout.sdc CORNER=$$corner VIEW_SOURCE=final \
-	    LAYOUT_TOOL_SETTINGS=tools/eco_settings.tcl KIT_UPDATE=$(KIT_UPDATE) \
-	    $(LAYOUT) flow/abstract.tcl > $(B)/sf_slice_eco/logs/abstract_$$corner.log 2>&1 \
+	  LEVEL=sf_slice BUILD=$(B)/sf_slice_eco SDC=constraints/sf_slice_layout.sdc CORNER=$$corner KIT_UPDATE=$(KIT_UPDATE) \
+	    $(LAYOUT) eco/views.tcl > $(B)/sf_slice_eco/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(B)/sf_slice_eco/logs/abstract_$$corner.log; exit 1; }; \
 	done
 	@echo "sf_slice: eco views"
@@ -228,6 +226,47 @@ eco-check-bad: sf_slice-eco
 	  fi; \
 	  grep '^MISS' $(B)/eco_scratch/$$copy.log || { echo "the eco check failed $$copy without a miss"; exit 1; }; \
 	done
+
+# Hand-off to chip integration, from the ECO'd levels: GDS with the slices
+# merged, netlists, parasitics, constraints of every mode, the slice views,
+# the top's abstract, the pin order of both levels and the interface
+# specification with the register map. MANIFEST.txt gives the commit, the
+# ECO sign-off verdicts as their reports state them, and a sum of each file.
+HANDOFF := $(B)/handoff
+INPUTS_snoop_filter_eco/abstract := eco/views.tcl $(B)/snoop_filter_eco/final.odb flow/settings/snoop_filter.tcl tools/tools.mk
+$(B)/snoop_filter_eco/abstract/snoop_filter.lef: $(B)/snoop_filter_eco/abstract.sums
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter_eco KIT_UPDATE=$(KIT_UPDATE) $(LAYOUT) eco/views.tcl \
+	  > $(B)/snoop_filter_eco/logs/abstract.log 2>&1 || { tail -20 $(B)/snoop_filter_eco/logs/abstract.log; exit 1; }
+	@echo "snoop_filter: eco abstract"
+
+.PHONY: handoff
+handoff: eco $(B)/snoop_filter_eco/abstract/snoop_filter.lef
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/doc
+	@for level in snoop_filter sf_slice; do \
+	  cp $(B)/$${level}_eco/final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $(B)/$${level}_eco/final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp $(B)/$${level}_eco/final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp $(B)/$${level}_eco/abstract/$$level.lef $(HANDOFF)/lef/; \
+	  python3 flow/pin_order.py $(B)/$${level}_eco/final.def $(HANDOFF)/$${level}_pins.csv || exit 1; \
+	done
+	@cp $(B)/sf_slice_eco/abstract/sf_slice_*.lib $(HANDOFF)/lib/
+	@cp -r constraints $(HANDOFF)/constraints
+	@cp doc/interface.rst doc/spec.rst $(HANDOFF)/doc/
+	@{ echo "Pyrenees-SF hand-off, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
+	  for level in sf_slice_eco snoop_filter_eco; do \
+	    report=$(B)/signoff/$$level/report.json; \
+	    if [ -f $$report ]; then \
+	      echo "$$level sign-off: $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1])).get("verdict", "no verdict"))' $$report)"; \
+	    else \
+	      echo "$$level sign-off: not run"; \
+	    fi; \
+	  done; \
+	  echo; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; \
+	} > $(HANDOFF)/MANIFEST.txt
+	@head -3 $(HANDOFF)/MANIFEST.txt
+	@echo "handoff: $$(grep -c . $(HANDOFF)/MANIFEST.txt) lines in $(HANDOFF)/MANIFEST.txt"
 
 # Placed levels and their settings held to the floorplan and scan targets
 check-floorplan: sf_slice-repair snoop_filter-repair
@@ -396,7 +435,7 @@ flat-timing-bad:
 # Sign-off of both levels and their ECOs, rebuilt to GDS from this checkout:
 # the sign-off command's whole run on the slice and then on the top, each
 # recording its figures in runs/signoff.csv, the same for each level's ECO,
-# and the project's own checks. Every step runs; the target fails at the end
+# the project's own checks, and last the hand-off. Every step runs; the target fails at the end
 # if one did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN := check-floorplan check-floorplan-bad netsim netsim-bad flat-timing flat-timing-bad \
@@ -415,8 +454,9 @@ signoff: sf_slice snoop_filter
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels, their ECOs and every own check passed"
+	echo "signoff: both levels, their ECOs and every own check passed, hand-off written"
 
 netsim-eco: eco
 	@$(MAKE) --no-print-directory netsim NETSIM_STAGE=eco

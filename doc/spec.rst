@@ -493,3 +493,37 @@ called for no further RTL change: the slice and the top meet timing with the RTL
 coverage of the bench is 100% of lines and branches in the slice and 100% of lines and 99.6% of
 branches at the top. From the freeze on, a change to the RTL needs a reason from a report, a review
 finding or a failing test, and its commit and the run record under runs/ name that reason.
+
+Kit-update ECO
+--------------
+
+The kit update is derived from the installed kit by ``make kit-update``. It bans 12 xp33 cells
+that also come in a larger drive (AOI21, AOI22, AOI31, INV, NAND2, NAND3, NOR2, NOR3, O2A1O1I,
+OAI21, OAI22 and OAI31), in each of the three Vt flavors, and scales the coupling and fringe
+capacitance of M1 to M4 in the extraction rules, and the M1 to M4 layer values of placement
+estimates, by 1.1. The other xp33 cells (AOI32xp33, for example) come in no larger drive and stay
+allowed. The update's LEFs and Liberty leave the banned cells out.
+
+The ECO (``make eco``) is a script on each level's signed-off database, written to a build folder
+of its own, so the signed-off layout stays as it is and make can rebuild it. The slice goes first,
+and the top's ECO reads the views of the ECO'd slice and merges its GDS. Each level's ECO does the
+following:
+
+- every banned instance takes the next larger drive of its function, with the same pins (NAND2xp33
+  becomes NAND2xp5 in place, NAND3xp33 becomes NAND3x1, which is 0.324 um wider);
+- the fill is removed, and only changed cells are legalized, with every other cell locked, so no
+  unchanged cell moves;
+- the new capacitance is read from the signed-off wires, extracted with the updated rules, and
+  only what it breaks is repaired (slew, capacitance and fanout, then setup to a 10 ps margin, then
+  hold), with setup repair limited to the cells of failing paths;
+- the nets of every changed cell lose their wires and are routed again; a marker that the router
+  leaves at a pin moves the changed cell next to it one site aside, and that net is routed once
+  more;
+- the rows are filled again and the final views are written.
+
+Outline, pins, macros and the clock tree do not change. The banned instances may change in any
+way; every other changed instance counts against the specification's limit of 5% of each level's
+instances (fill left out). The ECO check (``make eco-check``) holds each ECO layout to that, to
+no banned instance, and to unchanged outline, pins and macros. Each level's ECO is signed off by its
+own configuration, with the level's limits, the updated kit and a frozen table that keeps the
+ports, the logic structure, the clock tree, the pins and the outline of the signed-off database.
