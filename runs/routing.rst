@@ -224,3 +224,35 @@ slice alone. Port paths read 15 to 35 ps apart from the top alone, because the p
 from the mean clock arrival, which flat timing takes over the slices' registers too. On an earlier
 top layout this made one port path miss hold flat (``binv_ready`` to a register of the eviction
 queue, -3.8 ps at the fast corner) where the top alone read +2.7 ps; on this layout it meets.
+
+Both levels signed off
+----------------------
+
+``make signoff`` rebuilt both levels from an empty build folder with the flow of commit 211c9a2
+(unchanged through 405a605) and ran the whole sign-off of each, the slice first. The layouts came
+out equal to those of the earlier runs, and the slice repeated slice-final-5 figure for figure
+(slice-final-6, 17 minutes). The top passed every check on its new grid vias (top-final-2,
+``signoff run signoff/snoop_filter.toml -j 6 --record`` at commit 405a605, 70 minutes):
+
+.. code-block:: text
+
+   PASS  equiv, crossings, bench, rtl, coverage, gatesim, mutants, lvs, grid, power, macros
+   PASS  placement, electrical, parasitics, slack, corners, ir, routing, exceptions, clocks
+   PASS  constrained, sdc
+   PASS  drc          3 of 3 items passed, 4195 s
+         note: the deck ran on 402 of the die's 2006 windows; --seed draws others
+         note: 187916 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: synth_cells=41469 die_area_um2=1.9364e+05 cell_area_um2=10026 power_mw=304.13
+   setup_slack_ns=0.041921 hold_slack_ns=0.006386
+   SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +41.9 ps at the slow corner and hold +6.4 ps at the fast one. The static drop is 1.93% of
+the 2% that the top may take (13.5 mV, fed over its 24 M9 pin shapes), clock pin slew 35.7 ps at the
+typical corner, and the port registers lie within 34.3 ps of the mean clock arrival. Power is
+304.1 mW, of which 284.0 mW are the 64 SRAMs at the specification's estimates, so power and drop are
+estimates. The DRC deck ran on a fifth of the die's windows, as the sign-off command draws them, so
+DRC is clean on those windows only. The project's own checks ran after it in the same ``make
+signoff`` and passed: the floorplan check and its two failing copies, the netlist simulations
+(13 slice chains and 138 top chains shift, no control output unknown after reset) and their three
+faulty netlists, and flat timing of all six sessions with its two failing copies.

@@ -19,3 +19,6 @@ top-groute-2,snoop_filter,global route (flow of 1c1ba86),-3.0,-3.0,+10.1,0 (116 
 top-route-2,snoop_filter,detailed route (flow of 1c1ba86),,,,,0 router violations,,,routing.rst
 slice-final-4,sf_slice,GDS and whole sign-off (SIGNOFF FAIL: VSS drop),+109.4,0,+8.2,0,0,18579,55.6,routing.rst
 top-final-1,snoop_filter,GDS and whole sign-off (3 DRC rules in the grid vias),+45.6,0,+6.3,0,0 router violations; 3 DRC rules,193640,,routing.rst
+slice-final-5,sf_slice,GDS and whole sign-off (SIGNOFF PASS; flow of 211c9a2),+134.5,0,+8.4,0,0,18579,55.8,routing.rst
+slice-final-6,sf_slice,GDS and whole sign-off in make signoff (SIGNOFF PASS; flow of 211c9a2),+134.5,0,+8.4,0,0,18579,55.8,routing.rst
+top-final-2,snoop_filter,GDS and whole sign-off in make signoff (SIGNOFF PASS; flow of 211c9a2),+41.9,0,+6.4,0,0,193642,82.2,routing.rst

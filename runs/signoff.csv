@@ -13,3 +13,18 @@ sf_slice,setup_slack_ns,0.134544
 sf_slice,synth_cells,16757
 sf_slice,timed_endpoints,22318
 sf_slice,wire_length_um,223757
+snoop_filter,bench_latency_cycles,13
+snoop_filter,bench_requests_per_cycle,3.582
+snoop_filter,cell_area_um2,10025.9
+snoop_filter,core_area_um2,193642
+snoop_filter,die_area_um2,193642
+snoop_filter,excepted_endpoints,280
+snoop_filter,exceptions,12
+snoop_filter,hold_slack_ns,0.006386
+snoop_filter,max_delays_ns,52.884
+snoop_filter,period_ns,1.176
+snoop_filter,power_mw,304.127
+snoop_filter,setup_slack_ns,0.041921
+snoop_filter,synth_cells,41469
+snoop_filter,timed_endpoints,56562
+snoop_filter,wire_length_um,1.20471e+06
