@@ -77,12 +77,13 @@ python3 tests/netsim_prepare.py --level "$level" --netlist "$work/in/$level.v" "
 # timing checks are off. With -nospecify the top's run slowed to seconds a
 # cycle after some hundred cycles of shift and grew past 16 GB.
 start=$(date +%s)
+# NETSIM_PLUSARGS passes plusargs to the bench, such as +rst_n_first.
 timeout --foreground 600 poppy sim -f "$work/files.f" +incdir+"$work" --top "$bench" --seed 1 \
-  --timescale 1ns/1ps -notimingchecks --threads 4 --build-threads 4 > "$work/sim.log" 2>&1
+  --timescale 1ns/1ps -notimingchecks --threads 4 --build-threads 4 ${NETSIM_PLUSARGS:-} > "$work/sim.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 
-grep -E '^(chain |checked |ready |unknown |RESET X |SCAN SHIFT )' "$work/sim.log"
+grep -E '^(chain |checked |reset order|ready |unknown |RESET X |SCAN SHIFT )' "$work/sim.log"
 if [ $status -ne 0 ] || ! grep -q "^$verdict PASS" "$work/sim.log" || grep -q "^$verdict FAIL" "$work/sim.log"; then
   grep -q "^$verdict " "$work/sim.log" || tail -20 "$work/sim.log"
   echo "$level: $check FAILED (exit $status, $seconds s), see $work/sim.log"
