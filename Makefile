@@ -320,8 +320,8 @@ runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed sno
 NETSIM_STAGE ?= finish
 NETSIM_NETLIST = $(if $(filter eco,$(NETSIM_STAGE)),$(B)/$(1)_eco/final.v,$(B)/$(1)/$(if $(filter stitch,$(NETSIM_STAGE)),stitched,final).v)
 NETSIM_OUT := $(B)/netsim$(if $(filter finish,$(NETSIM_STAGE)),,-$(NETSIM_STAGE))
-.PHONY: netsim sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x netsim-bad
-netsim: sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x
+.PHONY: netsim sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x snoop_filter-reset-x-rst-first netsim-bad
+netsim: sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x snoop_filter-reset-x-rst-first
 
 sf_slice-scan-shift: sf_slice-$(NETSIM_STAGE)
 	$(NETLIST_SIM) scan_shift sf_slice $(NETSIM_OUT)/sf_slice-scan-shift $(call NETSIM_NETLIST,sf_slice)
@@ -335,6 +335,11 @@ snoop_filter-scan-shift: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
 
 snoop_filter-reset-x: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
 	$(NETLIST_SIM) reset_x snoop_filter $(NETSIM_OUT)/snoop_filter-reset-x \
+	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
+
+# The top again with rst_n released before cfg_rst_n
+snoop_filter-reset-x-rst-first: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
+	NETSIM_PLUSARGS=+rst_n_first $(NETLIST_SIM) reset_x snoop_filter $(NETSIM_OUT)/snoop_filter-reset-x-rst-first \
 	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
 
 # Both checks must fail on faulty copies of the slice's netlist: two scan

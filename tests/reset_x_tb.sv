@@ -14,6 +14,7 @@ module reset_x_tb;
 
   int edge_number;
   int ready_edge;
+  int first_checked;
   int misses;
   int unknown_edges [CONTROL_BITS];
   int first_unknown [CONTROL_BITS];
@@ -44,20 +45,41 @@ module reset_x_tb;
     end
     $display("checked outputs: %s", CONTROL_OUTPUTS);
 
-    // Both resets start together. cfg_rst_n is released first, so that the
-    // register side has left reset by the time rst_n does.
-    repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
-    @(negedge cfg_clk);
-    cfg_rst_n = 1'b1;
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
+    // Both resets start together. By default cfg_rst_n is released first,
+    // so that the register side has left reset by the time rst_n does;
+    // +rst_n_first releases rst_n first and cfg_rst_n three cfg_clk cycles
+    // later, while the slices initialize.
+    if ($test$plusargs("rst_n_first")) begin
+      $display("reset order: rst_n, then cfg_rst_n");
+      repeat (RESET_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      fork
+        begin
+          repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+          @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+        end
+      join_none
+    end else begin
+      $display("reset order: cfg_rst_n, then rst_n");
+      repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      repeat (RESET_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
 
     // Edge 1 is the first rising clk edge after rst_n rises. The value of an
     // output at edge N is the one it holds half a cycle before that edge.
     edge_number = 1;
+    // Outputs are checked from the first edge at which both resets are
+    // released.
+    first_checked = 0;
     while (edge_number <= READY_LIMIT && (ready_edge == 0 || edge_number < ready_edge + HOLD_CYCLES)) begin
-      for (int bit_number = 0; bit_number < CONTROL_BITS; bit_number++) begin
+      if (first_checked == 0 && rst_n === 1'b1 && cfg_rst_n === 1'b1) first_checked = edge_number;
+      for (int bit_number = 0; bit_number < CONTROL_BITS && first_checked != 0; bit_number++) begin
         if ($isunknown(control[bit_number])) begin
           if (unknown_edges[bit_number] == 0) first_unknown[bit_number] = edge_number;
           unknown_edges[bit_number]++;
@@ -94,9 +116,14 @@ module reset_x_tb;
       $display("ready at edge %0d: %s", ready_edge, READY_OUTPUTS);
     end
 
+    if (first_checked == 0) begin
+      misses++;
+      $display("the resets were never both released");
+    end
+
     if (misses == 0) begin
-      $display("RESET X PASS: %0d control output bits known from edge 1 to edge %0d", CONTROL_BITS,
-               edge_number - 1);
+      $display("RESET X PASS: %0d control output bits known from edge %0d to edge %0d", CONTROL_BITS,
+               first_checked, edge_number - 1);
     end else begin
       $display("RESET X FAIL: %0d misses", misses);
       $error("reset check failed");
