@@ -13,5 +13,6 @@ passing whole sign-off run, as the sign-off command writes them with ``--record`
 
 - first-synthesis.rst: cell and flop counts by unit, the result-queue depth and the chain counts
 - placement.rst: placement of both levels at 850 MHz
-- routing.rst: clock trees, routing, the slice's whole sign-off and the top's detailed route
+- routing.rst: clock trees, routing, both levels' whole sign-off and flat timing
 - bench-and-mutants.rst: testbench runs, mutant survivors and the tests they led to, coverage
+- eco.rst: the kit-update ECO of both levels and its sign-off

@@ -67,8 +67,13 @@ ports) shift whole at the lengths of the stitch record; 16 slice and 11 top cont
 known from the first edge after reset, and the top's request ports become ready together at edge
 264. ``make netsim-bad`` shows both checks failing on slice copies with two chains crossed, one chain
 cut and ``rsp_valid`` driven from a flop without reset. The reset check releases ``cfg_rst_n`` three
-``cfg_clk`` cycles after both resets start and ``rst_n`` four ``clk`` cycles later; with a reset
-shorter than one ``cfg_clk`` cycle the register port's outputs stay unknown until its first edge.
+``cfg_clk`` cycles after both resets start and ``rst_n`` four ``clk`` cycles later, and at the top
+once more in the other order (``snoop_filter-reset-x-rst-first``, commit 40b8356): ``rst_n`` after
+four ``clk`` cycles and ``cfg_rst_n`` three ``cfg_clk`` cycles after that. Outputs are judged from
+the first edge at which both resets are released, edge 23 in the second order. There
+``reg_error`` read unknown for edges 1 to 18, while ``cfg_rst_n`` was still low and ``cfg_clk``
+had not yet clocked the register port's synchronous reset; ``reg_ack`` stayed low throughout, so
+no register transfer could be seen. The request ports became ready at edge 264 in both orders.
 The slice chains at the top are taken from the package's port numbering, not traced through the
 netlist.
 

@@ -13,6 +13,20 @@ sf_slice,setup_slack_ns,0.134544
 sf_slice,synth_cells,16757
 sf_slice,timed_endpoints,22318
 sf_slice,wire_length_um,223757
+sf_slice_eco,bench_latency_cycles,13
+sf_slice_eco,bench_requests_per_cycle,3.582
+sf_slice_eco,cell_area_um2,3331.81
+sf_slice_eco,core_area_um2,18539.6
+sf_slice_eco,die_area_um2,18578.6
+sf_slice_eco,excepted_endpoints,0
+sf_slice_eco,exceptions,2
+sf_slice_eco,hold_slack_ns,0.008783
+sf_slice_eco,period_ns,1.176
+sf_slice_eco,power_mw,35.6765
+sf_slice_eco,setup_slack_ns,0.130585
+sf_slice_eco,synth_cells,16757
+sf_slice_eco,timed_endpoints,22318
+sf_slice_eco,wire_length_um,223332
 snoop_filter,bench_latency_cycles,13
 snoop_filter,bench_requests_per_cycle,3.582
 snoop_filter,cell_area_um2,10025.9
