@@ -229,8 +229,8 @@ eco-check-bad: sf_slice-eco
 
 # Hand-off to chip integration, from the ECO'd levels: GDS with the slices
 # merged, netlists, parasitics, constraints of every mode, the slice views,
-# the top's abstract, the pin order of both levels and the interface
-# specification with the register map. MANIFEST.txt gives the commit, the
+# the top's abstract, the pin order and the traced scan chains of both
+# levels, and the interface specification with the register map. MANIFEST.txt gives the commit, the
 # ECO sign-off verdicts as their reports state them, and a sum of each file.
 HANDOFF := $(B)/handoff
 INPUTS_snoop_filter_eco/abstract := eco/views.tcl $(B)/snoop_filter_eco/final.odb flow/settings/snoop_filter.tcl tools/tools.mk
@@ -250,6 +250,12 @@ handoff: eco $(B)/snoop_filter_eco/abstract/snoop_filter.lef
 	  cp $(B)/$${level}_eco/abstract/$$level.lef $(HANDOFF)/lef/; \
 	  python3 flow/pin_order.py $(B)/$${level}_eco/final.def $(HANDOFF)/$${level}_pins.csv || exit 1; \
 	done
+	@LEVEL=sf_slice DATABASE=$(B)/sf_slice_eco/final.odb OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl \
+	  > $(B)/sf_slice_eco/logs/scan_chains.log 2>&1 || { grep -E '^(MISS|Error)' $(B)/sf_slice_eco/logs/scan_chains.log; exit 1; }
+	@LEVEL=snoop_filter DATABASE=$(B)/snoop_filter_eco/final.odb BLOCK_CHAINS=$(HANDOFF)/scan/sf_slice_scan_chains.csv \
+	  OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl > $(B)/snoop_filter_eco/logs/scan_chains.log 2>&1 \
+	  || { grep -E '^(MISS|Error)' $(B)/snoop_filter_eco/logs/scan_chains.log; exit 1; }
+	@grep -h '^scan chains' $(B)/sf_slice_eco/logs/scan_chains.log $(B)/snoop_filter_eco/logs/scan_chains.log
 	@cp $(B)/sf_slice_eco/abstract/sf_slice_*.lib $(HANDOFF)/lib/
 	@cp -r constraints $(HANDOFF)/constraints
 	@cp doc/interface.rst doc/spec.rst $(HANDOFF)/doc/
@@ -267,6 +273,18 @@ handoff: eco $(B)/snoop_filter_eco/abstract/snoop_filter.lef
 	} > $(HANDOFF)/MANIFEST.txt
 	@head -3 $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: $$(grep -c . $(HANDOFF)/MANIFEST.txt) lines in $(HANDOFF)/MANIFEST.txt"
+
+# The chain trace of the hand-off must fail on a copy of the slice's netlist
+# with one scan input cut.
+.PHONY: handoff-bad
+handoff-bad: sf_slice-finish
+	@mkdir -p $(B)/handoff_scratch
+	@python3 tests/netsim_bad.py cut $(B)/sf_slice/final.v $(B)/handoff_scratch/sf_slice_cut.v
+	@if LEVEL=sf_slice NETLIST=$(B)/handoff_scratch/sf_slice_cut.v OUT=$(B)/handoff_scratch $(LAYOUT) flow/scan_chains.tcl \
+	    > $(B)/handoff_scratch/scan_chains.log 2>&1; then \
+	  echo "the chain trace passed a netlist with a cut chain"; exit 1; \
+	fi
+	@grep '^MISS' $(B)/handoff_scratch/scan_chains.log || { echo "the chain trace failed without a miss"; exit 1; }
 
 # Placed levels and their settings held to the floorplan and scan targets
 check-floorplan: sf_slice-repair snoop_filter-repair
@@ -460,6 +478,7 @@ signoff: sf_slice snoop_filter
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-bad || failed="$$failed handoff-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels, their ECOs and every own check passed, hand-off written"
 

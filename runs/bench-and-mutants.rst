@@ -74,8 +74,11 @@ the first edge at which both resets are released, edge 23 in the second order. T
 ``reg_error`` read unknown for edges 1 to 18, while ``cfg_rst_n`` was still low and ``cfg_clk``
 had not yet clocked the register port's synchronous reset; ``reg_ack`` stayed low throughout, so
 no register transfer could be seen. The request ports became ready at edge 264 in both orders.
-The slice chains at the top are taken from the package's port numbering, not traced through the
-netlist.
+The slice chains at the top are taken from the package's port numbering. ``make handoff`` traces
+every chain through the routed ECO layouts (flow/scan_chains.tcl): 13 slice chains of 381 and 382
+flops, and 138 top chains, 34 of the top's own (60 flops on ``cfg_clk`` and 33 of 400) and 104 that
+run from a top port through one slice's chain pins back to a top port. ``make handoff-bad`` shows
+the trace failing on the slice netlist with one chain cut.
 
 Known weakness
 --------------

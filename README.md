@@ -80,8 +80,9 @@ Open:
   of them can change an output under the stimulus the specification allows.
 - The top has 41,469 synthesized cells against the plan's estimate of 16,000, most of them buffers
   that the throughput and the 600 um links need (runs/first-synthesis.rst).
-- The expected lengths of the slice chains at the top come from the port numbering of the package,
-  not from a trace of the top's netlist.
+- The scan shift simulation takes the expected lengths of the slice chains at the top from the
+  port numbering of the package. The hand-off's chain trace follows every top chain through the
+  routed top and each slice's chain pins, but the two are not compared by a script.
 - The sign-off command's routing check reads the ECO layouts with the banned cells' old LEF among
   the updated kit's, because its frozen check must read the signed-off start; a banned cell left in
   an ECO layout is therefore caught by `make eco-check`, not by the command (doc/spec.rst, section
@@ -100,7 +101,7 @@ each step. `rumur` is needed for `make model` only.
     make signoff         # both levels and their ECOs to GDS, the whole sign-off of each, the own checks, the hand-off
     make eco             # kit update and the ECO of both signed-off levels (build/LEVEL_eco)
     make eco-check       # ECO layouts against the signed-off ones: banned cells, changes, outline, pins, macros
-    make handoff         # build/handoff: GDS, LEF, Liberty, netlists, SPEF, constraints, pin order, manifest
+    make handoff         # build/handoff: GDS, LEF, Liberty, netlists, SPEF, constraints, pin order, scan chains, manifest
     make netsim          # scan shift through every chain and reset from X, routed netlists (netsim-eco: the ECO's)
     make flat-timing     # both levels' netlists and parasitics, every mode and corner (flat-timing-eco: the ECO's)
     make check-floorplan # placed levels against the floorplan, scan and SLVT targets
