@@ -439,7 +439,7 @@ heights add up as 15 um of register band, eight slices of 128.52 um, the 70 um h
 10 um between neighbouring slices, 1,171 um in all. The slices abut the register band and the hub.
 
 The top has 41,477 cells against the plan's 24,500, so the hub band is packed after placement and
-cells stand beside slices 3 and 4. Routing decides whether it grows towards 90 um.
+cells stand beside slices 3 and 4. The top routed clean with the hub band at 70 um.
 
 Power grid
 ----------
