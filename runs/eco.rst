@@ -132,4 +132,55 @@ The netlist simulations passed on the ECO's netlists too (``make netsim-eco``: 1
 shift, no control output unknown after reset, ready at edge 264), and the ECO check counted 30
 instances changed beyond the banned ones, 0.03% of the top.
 
-The whole sign-off run of the top's ECO has not been recorded yet.
+The whole sign-off of the top's ECO (top-eco-1, ``signoff run signoff/snoop_filter_eco.toml -j 6
+--record`` at commit afb7957, 70 minutes) passed every check, the frozen table and the levels
+check on the slice's ECO too:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 457 s
+   PASS  slack        36 of 36 items passed, 1330 s
+   PASS  ir           2 of 2 items passed, 3291 s
+   PASS  drc          3 of 3 items passed, 4211 s
+         note: the deck ran on 402 of the die's 2006 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: cell_area_um2=10123 power_mw=305.97 setup_slack_ns=0.031022 hold_slack_ns=0.006805
+   SIGNOFF PASS snoop_filter_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Top before and after the ECO, whole sign-off runs
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure
+     - top-final-2
+     - top-eco-1
+   * - Setup, SS (ps)
+     - +41.9
+     - +31.0
+   * - Hold, FF (ps)
+     - +6.4
+     - +6.8
+   * - Cell area (um2)
+     - 10,025.9
+     - 10,123.0
+   * - Power (mW)
+     - 304.1
+     - 306.0
+   * - Static drop
+     - 1.93%
+     - 1.94%
+   * - Clock pin slew, TT (ps)
+     - 35.7
+     - 35.9
+   * - Port registers from the mean arrival (ps)
+     - 34.3
+     - 34.8
+
+The frozen check counted 15,315 resized cells (the 15,285 banned ones and the 30 repaired), 1,511
+moved, none added or removed, and 24,950 nets routed again.
+
+The sign-off's worst setup path is ``scan_in[15]`` into the dispatch of port 0 (+31.0 ps), and its
+worst register path the dispatch of port 2 (+36.2 ps). The flow and flat timing read +13.9 ps on
+the dispatch of port 1. Before the ECO the two stood the other way round (flow +55.0 ps, sign-off
++41.9 ps). The two timers differ in their own extraction and in how they count port budgets, and
+the gap was not analysed further; both are above zero.

@@ -23,4 +23,4 @@ slice-final-5,sf_slice,GDS and whole sign-off (SIGNOFF PASS; flow of 211c9a2),+1
 slice-final-6,sf_slice,GDS and whole sign-off in make signoff (SIGNOFF PASS; flow of 211c9a2),+134.5,0,+8.4,0,0,18579,55.8,routing.rst
 top-final-2,snoop_filter,GDS and whole sign-off in make signoff (SIGNOFF PASS; flow of 211c9a2),+41.9,0,+6.4,0,0,193642,82.2,routing.rst
 slice-eco-1,sf_slice,kit-update ECO and whole sign-off (SIGNOFF PASS),+130.6,0,+8.8,0,0,18579,56.2,eco.rst
-top-eco-1,snoop_filter,kit-update ECO (flow figures; 5 router markers cleared in a second round),+13.9,0,+7.3,0,0 router violations,193642,82.2,eco.rst
+top-eco-1,snoop_filter,kit-update ECO and whole sign-off (SIGNOFF PASS; flow +13.9 ps),+31.0,0,+6.8,0,0,193642,82.3,eco.rst

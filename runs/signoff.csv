@@ -42,3 +42,18 @@ snoop_filter,setup_slack_ns,0.041921
 snoop_filter,synth_cells,41469
 snoop_filter,timed_endpoints,56562
 snoop_filter,wire_length_um,1.20471e+06
+snoop_filter_eco,bench_latency_cycles,13
+snoop_filter_eco,bench_requests_per_cycle,3.582
+snoop_filter_eco,cell_area_um2,10123
+snoop_filter_eco,core_area_um2,193642
+snoop_filter_eco,die_area_um2,193642
+snoop_filter_eco,excepted_endpoints,280
+snoop_filter_eco,exceptions,12
+snoop_filter_eco,hold_slack_ns,0.006805
+snoop_filter_eco,max_delays_ns,52.884
+snoop_filter_eco,period_ns,1.176
+snoop_filter_eco,power_mw,305.973
+snoop_filter_eco,setup_slack_ns,0.031022
+snoop_filter_eco,synth_cells,41469
+snoop_filter_eco,timed_endpoints,56562
+snoop_filter_eco,wire_length_um,1.20708e+06

@@ -25,7 +25,10 @@ Both levels are signed off. `make signoff` rebuilt them from an empty build fold
 checks, slice-final-6) and on the top (29 checks, top-final-2), in `func` and `shift` at the slow
 and fast corners. The project's own checks passed in the same run. The kit-update ECO was then run
 on both signed-off databases: the slice's ECO gave SIGNOFF PASS (28 checks with its frozen table,
-slice-eco-1, at commit afb7957), and the top's ECO has passed its own checks (flat timing, netlist simulations, ECO check) but has no recorded whole sign-off run yet, so the ECO of the top is not signed off.
+slice-eco-1) and the top's ECO gave SIGNOFF PASS (30 checks with its frozen table, top-eco-1), both
+at commit afb7957. The ECO's own checks (ECO check, flat timing, netlist simulations) passed on
+the same layouts. `make signoff` now runs the ECO and its sign-off too, but this release of figures comes
+from the two steps above, not from one `make signoff` run that includes the ECO.
 
 The RTL is frozen at commit 40e2f62 (doc/spec.rst, section RTL freeze).
 
@@ -41,12 +44,12 @@ ddcf3c1 and again by CI; coverage at commit 1c1ba86 and again in each sign-off r
 | Sustained throughput, four ports | at least 3.5 requests a cycle | 3.582 at depth 12; 3.573, 3.594, 3.582 at depths 4, 8, 12 | same RTL | bench `test=workload`, `tests/run_depths.sh` |
 | Latency without contention | at most 14 cycles | 13 | same RTL | bench `test=latency` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | slice-final-6, slice-eco-1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not run | top-final-2, top-eco-1 |
-| Setup, slow corner, extracted, 5% OCV | slack at least 0 | slice +134.5 ps, top +41.9 ps, flat +55.0 ps | slice +130.6 ps, top +13.9 ps in the flow, flat +13.9 ps | as above, flat timing |
-| Hold, fast corner | slack at least 0 | slice +8.4 ps, top +6.4 ps, flat +6.9 ps | slice +8.8 ps, top +7.3 ps in the flow, flat +7.3 ps | as above, flat timing |
-| Static IR drop (SRAM power estimated) | 1% in the slice, 2% in the top | slice 0.15%, top 1.93% | slice 0.15%, top not run | as above |
-| Clock pin slew, typical | at most 60 ps | slice 33.0 ps, top 35.7 ps | slice 35.6 ps, top not run | as above |
-| DRC, LVS, routing | clean | clean at both levels | clean at the slice, 0 router violations, DRC and LVS not run at the top | as above |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | top-final-2, top-eco-1 |
+| Setup, slow corner, extracted, 5% OCV | slack at least 0 | slice +134.5 ps, top +41.9 ps, flat +55.0 ps | slice +130.6 ps, top +31.0 ps, flat +13.9 ps | as above, flat timing |
+| Hold, fast corner | slack at least 0 | slice +8.4 ps, top +6.4 ps, flat +6.9 ps | slice +8.8 ps, top +6.8 ps, flat +7.3 ps | as above, flat timing |
+| Static IR drop (SRAM power estimated) | 1% in the slice, 2% in the top | slice 0.15%, top 1.93% | slice 0.15%, top 1.94% | as above |
+| Clock pin slew, typical | at most 60 ps | slice 33.0 ps, top 35.7 ps | slice 35.6 ps, top 35.9 ps | as above |
+| DRC, LVS, routing | clean | clean at both levels | clean at both levels | as above |
 | Banned cells after the ECO | none | | none at either level (6,123 and 15,285 replaced) | `make eco-check` |
 | Instances changed beyond the banned ones | under 5% of each level | | slice 0, top 30 (0.03%) | `make eco-check` |
 | Outline, pins, macro places | unchanged by the ECO | | unchanged | `make eco-check`, frozen check |
@@ -68,11 +71,13 @@ pipeline (`make model`), the cycle model of the flow control, constraints for `f
 the flow from synthesis to GDS at both levels with scan, clock trees and the slice GDS merged into
 the top's, the sign-off of both levels, flat timing across both levels, the scan shift and reset
 simulations of the routed netlists, coverage in CI, `make signoff`, the kit update derived from the
-installed kit, the ECO of both levels with its check, the slice's ECO sign-off, and `make handoff`.
+installed kit, the ECO of both levels with its check and its sign-off, and `make handoff`.
 
 Open:
 
-- The whole sign-off run of the top's ECO (signoff/snoop_filter_eco.toml).
+- `make signoff` has not yet run whole with the ECO in it: the levels' sign-off came from one
+  `make signoff` at 405a605, and the ECO's from `make eco` and the two ECO configurations run one
+  after the other at afb7957 (ECO scripts and configurations unchanged since 5fc45fc).
 - The DRC deck of the sign-off command runs on a sample of each die's windows (402 of 2,006 at the
   top, 39 of 195 in the slice), so DRC is clean on those windows. Power and IR drop rest on the
   specification's SRAM power and the SRAMs' typical-only views, so they are estimates.
