@@ -184,3 +184,12 @@ worst register path the dispatch of port 2 (+36.2 ps). The flow and flat timing 
 the dispatch of port 1. Before the ECO the two stood the other way round (flow +55.0 ps, sign-off
 +41.9 ps). The two timers differ in their own extraction and in how they count port budgets, and
 the gap was not analysed further; both are above zero.
+
+Release run
+-----------
+
+``make signoff`` on a clean clone of commit 1c56403, with an empty HOME and ``SIGNOFF_JOBS=10``,
+rebuilt both levels and both ECOs and ran the four whole sign-off runs one after the other in 136
+minutes. Each gave SIGNOFF PASS with every recorded figure equal to runs/signoff.csv, so the
+layouts and the ECO repeat exactly. Every own check passed, and the hand-off's manifest names
+commit 1c56403 and both ECO verdicts as PASS.

@@ -24,3 +24,4 @@ slice-final-6,sf_slice,GDS and whole sign-off in make signoff (SIGNOFF PASS; flo
 top-final-2,snoop_filter,GDS and whole sign-off in make signoff (SIGNOFF PASS; flow of 211c9a2),+41.9,0,+6.4,0,0,193642,82.2,routing.rst
 slice-eco-1,sf_slice,kit-update ECO and whole sign-off (SIGNOFF PASS),+130.6,0,+8.8,0,0,18579,56.2,eco.rst
 top-eco-1,snoop_filter,kit-update ECO and whole sign-off (SIGNOFF PASS; flow +13.9 ps),+31.0,0,+6.8,0,0,193642,82.3,eco.rst
+release-1,both levels and ECOs,make signoff on a clean clone of 1c56403 (four SIGNOFF PASS; figures equal to slice-final-6 top-final-2 slice-eco-1 top-eco-1),+31.0 (top ECO),0,+6.8 (top ECO),0,0,,,eco.rst

@@ -27,8 +27,10 @@ and fast corners. The project's own checks passed in the same run. The kit-updat
 on both signed-off databases: the slice's ECO gave SIGNOFF PASS (28 checks with its frozen table,
 slice-eco-1) and the top's ECO gave SIGNOFF PASS (30 checks with its frozen table, top-eco-1), both
 at commit afb7957. The ECO's own checks (ECO check, flat timing, netlist simulations) passed on
-the same layouts. `make signoff` now runs the ECO and its sign-off too, but this release of figures comes
-from the two steps above, not from one `make signoff` run that includes the ECO.
+the same layouts. A release run of `make signoff` then rebuilt everything from a clean clone of
+commit 1c56403 with an empty HOME (`SIGNOFF_JOBS=10`, 136 minutes): both levels, both ECOs, the four
+whole sign-off runs (each SIGNOFF PASS, every recorded figure equal to runs/signoff.csv), every own
+check and the hand-off, whose manifest states both ECO verdicts as PASS.
 
 The RTL is frozen at commit 40e2f62 (doc/spec.rst, section RTL freeze).
 
@@ -75,9 +77,6 @@ installed kit, the ECO of both levels with its check and its sign-off, and `make
 
 Open:
 
-- `make signoff` has not yet run whole with the ECO in it: the levels' sign-off came from one
-  `make signoff` at 405a605, and the ECO's from `make eco` and the two ECO configurations run one
-  after the other at afb7957 (ECO scripts and configurations unchanged since 5fc45fc).
 - The DRC deck of the sign-off command runs on a sample of each die's windows (402 of 2,006 at the
   top, 39 of 195 in the slice), so DRC is clean on those windows. Power and IR drop rest on the
   specification's SRAM power and the SRAMs' typical-only views, so they are estimates.
