@@ -91,6 +91,11 @@ Open:
   the updated kit's, because its frozen check must read the signed-off start; a banned cell left in
   an ECO layout is therefore caught by `make eco-check`, not by the command (doc/spec.rst, section
   Kit-update ECO).
+- After the ECO, the flow and flat timing read +13.9 ps of setup at the top where the sign-off
+  reads +31.0 ps (before it, +55.0 against +41.9). Both are positive, and the gap between the two
+  timers was not analysed (runs/eco.rst).
+- CI takes about 28 minutes (clean clone of 176ec1d), over the 20 minutes aimed at, because its
+  own checks build both levels to GDS.
 
 ## Building and testing
 
