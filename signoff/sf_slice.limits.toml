@@ -1,7 +1,8 @@
 # Slice partition: targets of the specification
 kind = "block"
 kit = "asap7"
-cells = 56000
+# Planned size from the first synthesis at RESULT_DEPTH 12 (about 16,800 cells)
+cells = 17000
 
 [[timing.clock]]
 name = "clk"
@@ -28,3 +29,8 @@ top_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 1.2
 macro_mw.fakeram_256x128 = 2.0
+
+# Outline at RTL freeze: 53% utilization of cells, taps and macros
+[[goal]]
+figure = "die_area_um2"
+max = 18600

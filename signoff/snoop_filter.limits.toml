@@ -1,7 +1,9 @@
 # Snoop filter top level: targets of the specification
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size from the first synthesis (about 41,500 cells, most of them the
+# dispatch, landing and merge buffers that the throughput needs)
+cells = 42000
 
 # Functional clocks
 [[timing.clock]]
@@ -88,3 +90,14 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 3.5
+
+# Latency without contention
+[[goal]]
+figure = "bench_latency_cycles"
+max = 14
+
+# Outline at RTL freeze: the 165 um strip of eight slices, six channels,
+# the hub band and the register band
+[[goal]]
+figure = "die_area_um2"
+max = 193700
