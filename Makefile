@@ -179,25 +179,48 @@ endef
 
 $(eval $(call eco_level,sf_slice,,,,$(SLICE_GDS_SETTINGS)))
 
-# Slice views of the ECO, each corner in a session of its own as for the
-# signed-off slice, from the ECO's parasitics and the kit update's Liberty
-ECO_SLICE_VIEWS := $(B)/sf_slice_eco/abstract/sf_slice.lef $(foreach corner,SS TT FF,$(B)/sf_slice_eco/abstract/sf_slice_$(corner).lib)
-INPUTS_sf_slice_eco/abstract := eco/views.tcl $(B)/sf_slice_eco/final.odb $(B)/sf_slice_eco/final.spef \
-  $(wildcard constraints/sf_slice*.sdc) flow/settings/sf_slice.tcl $(KIT_UPDATE)/banned_cells.txt tools/tools.mk
-$(B)/sf_slice_eco/abstract/views: $(B)/sf_slice_eco/abstract.sums
+# Views of a level's ECO, each corner in a session of its own as for the
+# signed-off slice, from the ECO's parasitics and the kit update's Liberty.
+# Beside them, the constraints of each mode as the timer writes them once the
+# port delays are resolved against the ECO's mean clock arrival at the slow
+# corner, with the slacks that the source constraints give there.
+# LEVEL, FURTHER INPUTS, FURTHER SETTINGS
+define eco_views
+ECO_VIEWS_$(1) := $(B)/$(1)_eco/abstract/$(1).lef $(foreach corner,SS TT FF,$(B)/$(1)_eco/abstract/$(1)_$(corner).lib)
+INPUTS_$(1)_eco/abstract := eco/views.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
+  $(wildcard constraints/$(1)*.sdc) flow/settings/$(1).tcl $(KIT_UPDATE)/banned_cells.txt tools/tools.mk $(2)
+$(B)/$(1)_eco/abstract/views: $(B)/$(1)_eco/abstract.sums
 	@for corner in SS TT FF; do \
-	  LEVEL=sf_slice BUILD=$(B)/sf_slice_eco SDC=constraints/sf_slice_layout.sdc CORNER=$$corner KIT_UPDATE=$(KIT_UPDATE) \
-	    $(LAYOUT) eco/views.tcl > $(B)/sf_slice_eco/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(B)/sf_slice_eco/logs/abstract_$$corner.log; exit 1; }; \
+	  LEVEL=$(1) BUILD=$(B)/$(1)_eco SDC=constraints/$(1)_layout.sdc CORNER=$$$$corner KIT_UPDATE=$(KIT_UPDATE) $(3) \
+	    $(LAYOUT) eco/views.tcl > $(B)/$(1)_eco/logs/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(B)/$(1)_eco/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
-	@echo "sf_slice: eco views"
-	@touch $@
-$(ECO_SLICE_VIEWS): $(B)/sf_slice_eco/abstract/views
-.PHONY: sf_slice-eco-abstract
-sf_slice-eco-abstract: $(B)/sf_slice_eco/abstract/views
+	@echo "$(1): eco views"
+	@touch $$@
+$$(ECO_VIEWS_$(1)): $(B)/$(1)_eco/abstract/views
+.PHONY: $(1)-eco-abstract
+$(1)-eco-abstract: $(B)/$(1)_eco/abstract/views
+
+INPUTS_$(1)_eco/constraints := eco/write_sdc.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
+  $(wildcard constraints/$(1)*.sdc) /opt/signoff/sdc.tcl flow/settings/$(1).tcl $(KIT_UPDATE)/banned_cells.txt tools/tools.mk $(2)
+$(B)/$(1)_eco/constraints/written: $(B)/$(1)_eco/constraints.sums
+	@for mode in func shift; do \
+	  LEVEL=$(1) BUILD=$(B)/$(1)_eco MODE=$$$$mode OUT=$(B)/$(1)_eco/constraints KIT_UPDATE=$(KIT_UPDATE) $(3) \
+	    $(LAYOUT) eco/write_sdc.tcl > $(B)/$(1)_eco/logs/write_sdc_$$$$mode.log 2>&1 \
+	    || { tail -20 $(B)/$(1)_eco/logs/write_sdc_$$$$mode.log; exit 1; }; \
+	done
+	@echo "$(1): eco constraints written"
+	@touch $$@
+.PHONY: $(1)-eco-constraints
+$(1)-eco-constraints: $(B)/$(1)_eco/constraints/written
+endef
+
+$(eval $(call eco_views,sf_slice,,))
+ECO_SLICE_VIEWS := $(ECO_VIEWS_sf_slice)
 
 ECO_TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice_eco/abstract/sf_slice.lef BLOCK_GDS=$(B)/sf_slice_eco/final.gds EMPTY_ALLOWED="^fakeram_"
 $(eval $(call eco_level,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract,$(B)/sf_slice_eco/final.gds,$(ECO_TOP_GDS_SETTINGS)))
+$(eval $(call eco_views,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract))
 
 .PHONY: eco eco-check eco-check-bad
 eco: sf_slice-eco sf_slice-eco-abstract snoop_filter-eco
@@ -228,19 +251,31 @@ eco-check-bad: sf_slice-eco
 	done
 
 # Hand-off to chip integration, from the ECO'd levels: GDS with the slices
-# merged, netlists, parasitics, constraints of every mode, the slice views,
-# the top's abstract, the pin order and the traced scan chains of both
-# levels, and the interface specification with the register map. MANIFEST.txt gives the commit, the
-# ECO sign-off verdicts as their reports state them, and a sum of each file.
+# merged, netlists, parasitics, abstracts and timing views of both levels,
+# constraints of every mode as sources and as written by the timer, the pin
+# order and the traced scan chains of both levels, and the interface
+# specification with the register map. MANIFEST.txt gives the commit, or the
+# release named by RELEASE, the ECO sign-off verdicts as their reports state
+# them, the contents by folder and a sum of each file.
 HANDOFF := $(B)/handoff
-INPUTS_snoop_filter_eco/abstract := eco/views.tcl $(B)/snoop_filter_eco/final.odb flow/settings/snoop_filter.tcl tools/tools.mk
-$(B)/snoop_filter_eco/abstract/snoop_filter.lef: $(B)/snoop_filter_eco/abstract.sums
-	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter_eco KIT_UPDATE=$(KIT_UPDATE) $(LAYOUT) eco/views.tcl \
-	  > $(B)/snoop_filter_eco/logs/abstract.log 2>&1 || { tail -20 $(B)/snoop_filter_eco/logs/abstract.log; exit 1; }
-	@echo "snoop_filter: eco abstract"
+RELEASE ?=
+
+# Ports whose arcs are read back from each level's views
+VIEW_SAMPLES_sf_slice := in_valid in_tag[0] rsp_credit rsp_valid ev_valid rsp_sharers[68]
+VIEW_SAMPLES_snoop_filter := req0_valid req0_addr[0] rsp0_ready binv_ready reg_req \
+  req0_ready rsp0_valid rsp0_mask[127] binv_valid reg_ack
+
+# A written SDC against its source: LEVEL, MODE, SDC, LOG
+check_sdc = LEVEL=$(1) SDC=$(3) SLACKS=$(B)/$(1)_eco/constraints/$(1)_$(2).slacks \
+  NETLIST=$(B)/$(1)_eco/final.v SPEF=$(B)/$(1)_eco/final.spef KIT_UPDATE=$(KIT_UPDATE) \
+  BLOCK_VIEWS=$(B)/sf_slice_eco/abstract $(LAYOUT) eco/check_sdc.tcl > $(4) 2>&1
+
+# The views of a level read back: LEVEL, FOLDER, LOG
+check_views = DESIGN=$(1) VIEWS=$(2) OUT=$(B)/$(1)_eco/view_check PORTS="$(VIEW_SAMPLES_$(1))" \
+  $(LAYOUT) eco/check_views.tcl > $(3) 2>&1
 
 .PHONY: handoff
-handoff: eco $(B)/snoop_filter_eco/abstract/snoop_filter.lef
+handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco-constraints
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/doc
 	@for level in snoop_filter sf_slice; do \
@@ -248,6 +283,8 @@ handoff: eco $(B)/snoop_filter_eco/abstract/snoop_filter.lef
 	  cp $(B)/$${level}_eco/final.v $(HANDOFF)/netlist/$$level.v; \
 	  cp $(B)/$${level}_eco/final.spef $(HANDOFF)/spef/$$level.spef; \
 	  cp $(B)/$${level}_eco/abstract/$$level.lef $(HANDOFF)/lef/; \
+	  cp $(B)/$${level}_eco/abstract/$${level}_SS.lib $(B)/$${level}_eco/abstract/$${level}_TT.lib \
+	    $(B)/$${level}_eco/abstract/$${level}_FF.lib $(HANDOFF)/lib/; \
 	  python3 flow/pin_order.py $(B)/$${level}_eco/final.def $(HANDOFF)/$${level}_pins.csv || exit 1; \
 	done
 	@LEVEL=sf_slice DATABASE=$(B)/sf_slice_eco/final.odb OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl \
@@ -256,10 +293,30 @@ handoff: eco $(B)/snoop_filter_eco/abstract/snoop_filter.lef
 	  OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl > $(B)/snoop_filter_eco/logs/scan_chains.log 2>&1 \
 	  || { grep -E '^(MISS|Error)' $(B)/snoop_filter_eco/logs/scan_chains.log; exit 1; }
 	@grep -h '^scan chains' $(B)/sf_slice_eco/logs/scan_chains.log $(B)/snoop_filter_eco/logs/scan_chains.log
-	@cp $(B)/sf_slice_eco/abstract/sf_slice_*.lib $(HANDOFF)/lib/
+
+# Timing views read back at the three corners
+	@$(foreach level,sf_slice snoop_filter, \
+	  $(call check_views,$(level),$(HANDOFF)/lib,$(B)/$(level)_eco/logs/check_views.log) \
+	    || { grep -E '^(MISS|Error)' $(B)/$(level)_eco/logs/check_views.log; exit 1; }; \
+	  sed -n '/^port  *arc/,/ views: /p' $(B)/$(level)_eco/logs/check_views.log;)
+
+# Constraints as sources and as written, each written one checked against
+# its source
 	@cp -r constraints $(HANDOFF)/constraints
+	@mkdir -p $(HANDOFF)/constraints/written
+	@for level in sf_slice snoop_filter; do \
+	  for mode in func shift; do \
+	    cp $(B)/$${level}_eco/constraints/$${level}_$$mode.sdc $(HANDOFF)/constraints/written/; \
+	    $(call check_sdc,$${level},$$mode,$(HANDOFF)/constraints/written/$${level}_$$mode.sdc,$(B)/$${level}_eco/logs/check_sdc_$$mode.log) \
+	      || { grep -E '^(MISS|Error)' $(B)/$${level}_eco/logs/check_sdc_$$mode.log; exit 1; }; \
+	    grep "^$${level}_$$mode.sdc:" $(B)/$${level}_eco/logs/check_sdc_$$mode.log; \
+	  done; \
+	done
 	@cp doc/interface.rst doc/spec.rst $(HANDOFF)/doc/
-	@{ echo "Pyrenees-SF hand-off, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
+
+# Manifest
+	@{ commit="commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
+	  echo "Pyrenees-SF $(if $(RELEASE),release $(RELEASE),hand-off), $$commit"; \
 	  for level in sf_slice_eco snoop_filter_eco; do \
 	    report=$(B)/signoff/$$level/report.json; \
 	    if [ -f $$report ]; then \
@@ -269,15 +326,33 @@ handoff: eco $(B)/snoop_filter_eco/abstract/snoop_filter.lef
 	    fi; \
 	  done; \
 	  echo; \
+	  echo "Contents"; \
+	  echo "gds/                  GDS of the top with the slices merged, and of the slice"; \
+	  echo "lef/                  abstracts of the top and the slice"; \
+	  echo "lib/                  timing views of the top (snoop_filter_SS, _TT, _FF) and the slice (sf_slice_SS, _TT, _FF)"; \
+	  echo "netlist/              netlists of the top and the slice"; \
+	  echo "spef/                 parasitics of the top and the slice"; \
+	  echo "constraints/          source SDCs of each level and mode (LEVEL_func.sdc, LEVEL_shift.sdc and the files"; \
+	  echo "                      they source), which read the sign-off's port budget helper"; \
+	  echo "constraints/written/  the same as the timer writes them (LEVEL_MODE.sdc), reading no other file, with the"; \
+	  echo "                      port delays resolved against the mean clock arrival of the ECO layout at SS (the kit"; \
+	  echo "                      update's Liberty and the ECO's parasitics)"; \
+	  echo "scan/                 traced scan chains of both levels"; \
+	  echo "LEVEL_pins.csv        pin order of each level"; \
+	  echo "doc/                  interface specification with the register map, and the specification"; \
+	  echo; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; \
 	} > $(HANDOFF)/MANIFEST.txt
 	@head -3 $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: $$(grep -c . $(HANDOFF)/MANIFEST.txt) lines in $(HANDOFF)/MANIFEST.txt"
 
 # The chain trace of the hand-off must fail on a copy of the slice's netlist
-# with one scan input cut.
+# with one scan input cut, the check of the written constraints on copies of
+# the slice's functional SDC with the clock at 1000 ps and without the input
+# delay of in_valid, and the check of the views on the top's with SS and FF
+# swapped.
 .PHONY: handoff-bad
-handoff-bad: sf_slice-finish
+handoff-bad: sf_slice-finish sf_slice-eco-constraints snoop_filter-eco-abstract
 	@mkdir -p $(B)/handoff_scratch
 	@python3 tests/netsim_bad.py cut $(B)/sf_slice/final.v $(B)/handoff_scratch/sf_slice_cut.v
 	@if LEVEL=sf_slice NETLIST=$(B)/handoff_scratch/sf_slice_cut.v OUT=$(B)/handoff_scratch $(LAYOUT) flow/scan_chains.tcl \
@@ -285,6 +360,28 @@ handoff-bad: sf_slice-finish
 	  echo "the chain trace passed a netlist with a cut chain"; exit 1; \
 	fi
 	@grep '^MISS' $(B)/handoff_scratch/scan_chains.log || { echo "the chain trace failed without a miss"; exit 1; }
+	@written=$(B)/sf_slice_eco/constraints/sf_slice_func.sdc; \
+	sed 's/^create_clock -name clk -period 1176.0000 /create_clock -name clk -period 1000.0000 /' $$written \
+	  > $(B)/handoff_scratch/sf_slice_func_1000ps.sdc; \
+	grep -v '^set_input_delay .*\[get_ports {in_valid}\]$$' $$written > $(B)/handoff_scratch/sf_slice_func_no_in_valid.sdc; \
+	for copy in 1000ps no_in_valid; do \
+	  sdc=$(B)/handoff_scratch/sf_slice_func_$$copy.sdc; \
+	  if cmp -s $$sdc $$written; then echo "the copy $$copy is unchanged"; exit 1; fi; \
+	  if $(call check_sdc,sf_slice,func,$$sdc,$(B)/handoff_scratch/check_sdc_$$copy.log); then \
+	    echo "the constraint check passed the copy $$copy"; exit 1; \
+	  fi; \
+	  grep -m 3 '^MISS' $(B)/handoff_scratch/check_sdc_$$copy.log || { echo "the constraint check failed $$copy without a miss"; exit 1; }; \
+	done
+	@rm -rf $(B)/handoff_scratch/views_swapped
+	@mkdir -p $(B)/handoff_scratch/views_swapped
+	@views=$(B)/snoop_filter_eco/abstract; \
+	sed 's/^library (snoop_filter_FF)/library (snoop_filter_SS)/' $$views/snoop_filter_FF.lib > $(B)/handoff_scratch/views_swapped/snoop_filter_SS.lib; \
+	sed 's/^library (snoop_filter_SS)/library (snoop_filter_FF)/' $$views/snoop_filter_SS.lib > $(B)/handoff_scratch/views_swapped/snoop_filter_FF.lib; \
+	cp $$views/snoop_filter_TT.lib $(B)/handoff_scratch/views_swapped/
+	@if $(call check_views,snoop_filter,$(B)/handoff_scratch/views_swapped,$(B)/handoff_scratch/check_views.log); then \
+	  echo "the view check passed the views with SS and FF swapped"; exit 1; \
+	fi
+	@grep -m 3 '^MISS' $(B)/handoff_scratch/check_views.log || { echo "the view check failed the swapped views without a miss"; exit 1; }
 
 # Placed levels and their settings held to the floorplan and scan targets
 check-floorplan: sf_slice-repair snoop_filter-repair
@@ -455,10 +552,57 @@ flat-timing-bad:
 	[ $$code -ne 0 ] && grep -q 'FAIL.*setup slack -' $(B)/flat/bad/shift_SS/summary.txt \
 	  || { echo "the check passed the shift mode at 1 ns"; exit 1; }
 
+# Scan chains of the hand-off's trace against those that the scan shift
+# simulation drives on the ECO netlists: ports, clock and length of every
+# chain, at the top with the lengths of the slice's trace. The check builds
+# nothing and fails when an input is missing.
+SCAN_TRACE ?= $(HANDOFF)/scan
+SCAN_SCRATCH ?= $(B)/scan_compare_scratch
+SCAN_LEVELS := sf_slice snoop_filter
+SCAN_COMPARE_INPUTS = $(foreach level,$(SCAN_LEVELS),$(SCAN_TRACE)/$(level)_scan_chains.csv \
+  $(SCAN_TRACE)/$(level)_scan_order.csv $(B)/$(level)_eco/final.v $(B)/$(level)/logs/stitch.log)
+scan_compare = python3 tests/scan_compare.py --trace $(1) \
+  $(foreach level,$(SCAN_LEVELS),--netlist $(level)=$(B)/$(level)_eco/final.v --stitch-log $(level)=$(B)/$(level)/logs/stitch.log) \
+  $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef),--lef $(lef))
+
+.PHONY: scan-compare scan-compare-bad
+scan-compare:
+	@for file in $(SCAN_COMPARE_INPUTS); do \
+	  test -f $$file || { echo "scan compare: $$file is missing"; exit 1; }; \
+	done
+	@$(call scan_compare,$(SCAN_TRACE))
+
+# The comparison must fail on a copy of the trace with slice chain 3 one
+# flop longer, and on one with the scan outputs of top chains 1 and 2 swapped.
+scan-compare-bad:
+	@for file in $(SCAN_COMPARE_INPUTS); do \
+	  test -f $$file || { echo "scan compare: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(SCAN_SCRATCH)
+	@for copy in longer swapped; do \
+	  mkdir -p $(SCAN_SCRATCH)/$$copy && cp $(SCAN_TRACE)/*_scan_*.csv $(SCAN_SCRATCH)/$$copy/ || exit 1; \
+	done
+	@awk -F, -v OFS=, '$$1 == "scan_in[3]" { $$3 += 1 } 1' $(SCAN_TRACE)/sf_slice_scan_chains.csv \
+	  > $(SCAN_SCRATCH)/longer/sf_slice_scan_chains.csv
+	@awk -F, -v OFS=, '$$1 == "scan_in[1]" { $$2 = "scan_out[2]" } $$1 == "scan_in[2]" { $$2 = "scan_out[1]" } 1' \
+	  $(SCAN_TRACE)/snoop_filter_scan_chains.csv > $(SCAN_SCRATCH)/swapped/snoop_filter_scan_chains.csv
+	@for pair in longer:sf_slice swapped:snoop_filter; do \
+	  copy=$${pair%%:*}; level=$${pair##*:}; \
+	  if cmp -s $(SCAN_TRACE)/$${level}_scan_chains.csv $(SCAN_SCRATCH)/$$copy/$${level}_scan_chains.csv; then \
+	    echo "scan compare: the copy $$copy is unchanged"; exit 1; \
+	  fi; \
+	  if $(call scan_compare,$(SCAN_SCRATCH)/$$copy) > $(SCAN_SCRATCH)/$$copy.log 2>&1; then \
+	    echo "scan compare passed the copy $$copy"; exit 1; \
+	  fi; \
+	  grep '^MISS' $(SCAN_SCRATCH)/$$copy.log \
+	    || { tail -3 $(SCAN_SCRATCH)/$$copy.log; echo "scan compare failed $$copy without a miss"; exit 1; }; \
+	done
+
 # Sign-off of both levels and their ECOs, rebuilt to GDS from this checkout:
 # the sign-off command's whole run on the slice and then on the top, each
 # recording its figures in runs/signoff.csv, the same for each level's ECO,
-# the project's own checks, and last the hand-off. Every step runs; the target fails at the end
+# the project's own checks, and last the hand-off with its scan chains compared
+# to those of the scan shift simulation. Every step runs; the target fails at the end
 # if one did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN := check-floorplan check-floorplan-bad netsim netsim-bad flat-timing flat-timing-bad \
@@ -478,6 +622,8 @@ signoff: sf_slice snoop_filter
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory scan-compare || failed="$$failed scan-compare"; \
+	$(MAKE) --no-print-directory scan-compare-bad || failed="$$failed scan-compare-bad"; \
 	$(MAKE) --no-print-directory handoff-bad || failed="$$failed handoff-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels, their ECOs and every own check passed, hand-off written"

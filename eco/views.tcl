@@ -1,7 +1,7 @@
-# Views of an ECO'd level: its abstract, and for a slice the timing view of
-# the corner of this session, with the kit update's Liberty. Each corner has
-# a session of its own, because with several loaded every view would take
-# the slow clock to output.
+# Views of an ECO'd level: its abstract and the timing view of the corner of
+# this session, with the kit update's Liberty. Each corner has a session of
+# its own, because with several loaded every view would take the slow clock
+# to output.
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -11,21 +11,20 @@ set_thread_count $NUM_CORES
 read_db $build/final.odb
 file mkdir $build/abstract
 
-if {![info exists ::env(CORNER)]} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$DESIGN_NAME.lef
-  exit
-}
-
+# Kit update, arrays and the blocks' own ECO views
 set corner $::env(CORNER)
 foreach group {SEQ INVBUF SIMPLE AO OA} {
   read_liberty [glob $update/lib/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib]
 }
-foreach macro $ADDITIONAL_LEFS {
+foreach macro {fakeram_256x64 fakeram_256x128} {
   read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
 }
+foreach block $BLOCKS {
+  read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+}
 
-# Views are written without the boundary driver, with the built tree and
-# the ECO's extracted wires.
+# Views are written with the built tree and the ECO's extracted wires, and
+# without the boundary driver where the constraints leave it out.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -74,11 +74,24 @@ the first edge at which both resets are released, edge 23 in the second order. T
 ``reg_error`` read unknown for edges 1 to 18, while ``cfg_rst_n`` was still low and ``cfg_clk``
 had not yet clocked the register port's synchronous reset; ``reg_ack`` stayed low throughout, so
 no register transfer could be seen. The request ports became ready at edge 264 in both orders.
-The slice chains at the top are taken from the package's port numbering. ``make handoff`` traces
-every chain through the routed ECO layouts (flow/scan_chains.tcl): 13 slice chains of 381 and 382
-flops, and 138 top chains, 34 of the top's own (60 flops on ``cfg_clk`` and 33 of 400) and 104 that
-run from a top port through one slice's chain pins back to a top port. ``make handoff-bad`` shows
-the trace failing on the slice netlist with one chain cut.
+The simulation places the slice chains at the top by the package's port numbering and takes every
+length from the stitch records. ``make handoff`` traces every chain through the routed ECO layouts
+(flow/scan_chains.tcl): 13 slice chains of 381 and 382 flops, and 138 top chains, 34 of the top's
+own (60 flops on ``cfg_clk``, 32 of 400 and chain 10 of 399) and 104 that run from a top port
+through one slice's chain pins back to a top port. ``make handoff-bad`` shows the trace failing on
+the slice netlist with one chain cut.
+
+``make scan-compare`` (tests/scan_compare.py) holds the trace to the chains that the simulation
+drives on the ECO netlists. For every chain it compares the scan input and output ports, the clock
+and the length. The clock is followed from each traced flop's clock pin back to a clock port of the
+netlist, and a top chain through a slice also has to pass through the slice chain that the
+simulation expects there, counted at that chain's length in the slice's trace. On the ECO layouts
+of commit b2462bf, traced into a scratch folder with the commands of ``make handoff`` and compared
+from a working tree that adds the script to that commit, all 13 slice chains and all 138 top chains
+agree on every field. The 104 slice chains at the top are therefore numbered in the simulation as
+they are wired in the routed top. ``make scan-compare-bad`` shows the comparison failing on a copy
+of the trace with slice chain 3 one flop longer (nine misses, the chain itself and the eight top
+chains through it) and on a copy with the scan outputs of top chains 1 and 2 swapped (two misses).
 
 Known weakness
 --------------

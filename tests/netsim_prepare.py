@@ -66,6 +66,33 @@ def chains_from_log(path):
     return chains
 
 
+def level_chains(level, netlist, blocks, logs):
+    """Ports of a level and its chains in scan port order, as (name, clock, flops)."""
+    text = read(netlist)
+    ports = module_ports(text, level)
+
+    # Chains of the level, then those of each block instance, which the
+    # package places after the level's own on the scan ports.
+    chains = [(f"{level} {index}", clock, flops)
+              for index, (clock, flops) in sorted(chains_from_log(logs[level]).items())]
+    for block in blocks:
+        module = re.search(r"^module\s+(\w+)", read(block), re.M).group(1)
+        block_chains = chains_from_log(logs[module])
+        instances = re.findall(r"^\s*%s\s+\\?(\S+)\s*\(" % module, text, re.M)
+        if not instances:
+            fail(f"no instance of {module} in {netlist}")
+        for instance in sorted(instances, key=lambda name: [int(number) for number in re.findall(r"\d+", name)]):
+            chains += [(f"{instance} {index}", clock, flops)
+                       for index, (clock, flops) in sorted(block_chains.items())]
+    width = {name: width for _, width, name in ports}
+    if width.get("scan_in") != len(chains) or width.get("scan_out") != len(chains):
+        fail(f"{len(chains)} chains in the stitch logs, {width.get('scan_in')} scan ports")
+    for name, clock, _ in chains:
+        if clock not in CLOCKS:
+            fail(f"chain {name} is on {clock}, which the testbenches do not drive")
+    return ports, chains
+
+
 def string_list(values):
     return "'{" + ", ".join(f'"{value}"' for value in values) + "}"
 
@@ -177,28 +204,7 @@ def main():
     args = parser.parse_args()
 
     logs = dict(entry.split("=", 1) for entry in args.stitch_log)
-    text = read(args.netlist)
-    ports = module_ports(text, args.level)
-
-    # Chains of the level, then those of each block instance, which the
-    # package places after the level's own on the scan ports.
-    chains = [(f"{args.level} {index}", clock, flops)
-              for index, (clock, flops) in sorted(chains_from_log(logs[args.level]).items())]
-    for block in args.block:
-        module = re.search(r"^module\s+(\w+)", read(block), re.M).group(1)
-        block_chains = chains_from_log(logs[module])
-        instances = re.findall(r"^\s*%s\s+\\?(\S+)\s*\(" % module, text, re.M)
-        if not instances:
-            fail(f"no instance of {module} in {args.netlist}")
-        for instance in sorted(instances, key=lambda name: [int(number) for number in re.findall(r"\d+", name)]):
-            chains += [(f"{instance} {index}", clock, flops)
-                       for index, (clock, flops) in sorted(block_chains.items())]
-    width = {name: width for _, width, name in ports}
-    if width.get("scan_in") != len(chains) or width.get("scan_out") != len(chains):
-        fail(f"{len(chains)} chains in the stitch logs, {width.get('scan_in')} scan ports")
-    for name, clock, _ in chains:
-        if clock not in CLOCKS:
-            fail(f"chain {name} is on {clock}, which the testbenches do not drive")
+    ports, chains = level_chains(args.level, args.netlist, args.block, logs)
 
     own_models = set()
     for path in glob.glob(os.path.join(args.models, "*.sv")):
