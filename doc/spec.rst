@@ -420,13 +420,15 @@ slice pin is on the south edge, which faces the hub. The pins are on M5, 0.6 um 
 tracks (0.192 um) apart, so that the top's wires can land on them from M6 at staggered heights.
 
 Each column stacks three 42 um macros, so the slice is at least 126 um tall. The outline was set from
-the first synthesis at 53% utilization, counting cells and macros: 2,826 um2 of cells (with taps) and
-7,022 um2 of macros give 18,580 um2, which is 144.9 x 128.3 um with a 2 um band of rows above the
-columns. That band lets the grid's straps reach the columns' tops. Each macro has a 1.0 um hard halo
-with rows cut (0.54 um above and below), and a 5 um soft channel in front of its pin edge, where the
-hold buffers of its inputs go (the macros need about 50 ps of hold at every corner).
+the first synthesis at 53% utilization, counting cells and macros: 2,822 um2 of cells (with taps) and
+7,022 um2 of macros give 18,575 um2. The height is the three macros with two 0.192 um gaps and a 2 um
+band of rows above the columns, 128.38 um, rounded up to 476 rows of 0.27 um (128.52 um). The width
+is the area over that height rounded up to whole sites of 0.054 um, 2,677 sites or 144.558 um, so the
+die is 144.558 x 128.52 um (18,578.6 um2). The band of rows lets the grid's straps reach the columns'
+tops. Each macro has a 1.0 um hard halo with rows cut (0.54 um above and below), and a 5 um soft
+channel in front of its pin edge, where the hold buffers of its inputs go (the macros need about 50 ps of hold at every corner).
 
-The top is a strip of 165.0 x 1171.3 um between the mesh column and the memory-controller column.
+The top is a strip of 165.024 x 1,173.42 um between the mesh column and the memory-controller column.
 From north to south it holds a 15 um register band under the register pins, slices 0 to 3, a 70 um
 hub band for the top's logic, then slices 4 to 7 mirrored top to bottom, so that every slice's pin edge
 faces the hub. The slices are 10 um apart (at most 12 um allowed), and these channels carry only the
@@ -435,11 +437,14 @@ of the hub, the ``binv_`` pins on its east edge, and the register pins, ``cfg_cl
 ``scan_en`` on the north edge. Each slice's scan pins stand on the west edge beside the half of that
 slice which holds its pins, since in functional mode they are held to the home-agent budget; the
 top's own scan pins are divided between the two short edges. The
-heights add up as 15 um of register band, eight slices of 128.52 um, the 70 um hub and six channels of
-10 um between neighbouring slices, 1,171 um in all. The slices abut the register band and the hub.
+heights add up as 15 um of register band, eight slices of 128.52 um (1,028.16 um), the 70 um hub and
+six channels of 10 um between neighbouring slices, 1,173.16 um in all. The floorplan rounds the height
+up to whole rows of 0.27 um, 4,346 rows or 1,173.42 um, and the 165 um width up to whole sites of
+0.054 um, 3,056 sites or 165.024 um, so the die is 193,642 um2. The slices abut the register band and
+the hub.
 
-The top has 41,477 cells against the plan's 24,500, so the hub band is packed after placement and
-cells stand beside slices 3 and 4. The top routed clean with the hub band at 70 um.
+The top has 41,469 synthesized cells against the plan's 24,500, so the hub band is packed after
+placement and cells stand beside slices 3 and 4. The top routed clean with the hub band at 70 um.
 
 Power grid
 ----------
@@ -450,9 +455,11 @@ of 1.6 um straps at a 20 um pitch, dropped through M5 to M8 vias onto the slices
 M2 rails and M5 straps of its own where the top's cells stand. Each M5 to M8 stack is one column of
 six cuts at a 78 nm pitch, which keeps its M6 pads under the 0.64 um width limit and its V6 cuts
 45 nm apart. The slice's first row is left empty, because the rail on the die's south edge gets no
-vias to the straps. The requirement's 3% static drop per
-rail is shared out as 1% inside the slice and 2% in the top, because the two drops add. The SRAM power
-for that analysis is taken as 1.2 mW for each 256x64 macro and 2.0 mW for each 256x128 macro.
+vias to the straps. The requirement's 3% static drop per rail is shared out as 1% inside the slice
+and 2% in the top, because the two drops add. For that analysis each SRAM draws the power of its
+Liberty view at the workload's activity plus an estimate of 1.2 mW for each 256x64 macro and 2.0 mW
+for each 256x128 macro, which the sign-off adds on top. A slice's arrays then draw 31.1 mW of its
+35.5 mW (slice-final-6).
 
 Budgets
 -------
@@ -484,6 +491,49 @@ The kit update after sign-off bans the xp33 drive of cells that come in a larger
 to M4 capacitance by 10%. The design is built with the kit as installed. Setup margin and free row
 space are kept at both levels, spread through the rows, because some swaps more than double a cell's
 width.
+
+Size
+----
+
+The requirement estimates 28,000 cells a slice, 16,000 at the top and about 240,000 placed cells in
+all. The planned sizes of the sign-off limits follow the first synthesis at ``RESULT_DEPTH`` 12, the
+top of its accepted range and so the setting nearest the slice estimate: 17,000 cells a slice and
+42,000 at the top. The table counts the signed-off layouts (slice-final-6 and top-final-2, rebuilt
+unchanged at commit b2462bf). Placed cells are the standard cells of the final layout without taps
+and fillers; the kit-update ECO swaps cells one for one and adds none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Taps
+   * - Slice
+     - 28,000
+     - 16,757
+     - 22,553
+     - 2,230
+   * - Top, without the slices
+     - 16,000
+     - 41,469
+     - 77,302
+     - 17,933
+   * - Whole block
+     - about 240,000
+     - 175,525
+     - 257,726
+     - 35,773
+
+The slice synthesizes to fewer cells than estimated because its state lives in the eight SRAMs and
+its logic is the compare, merge and queue control around them. Placement adds 3,940 hold buffers on
+the SRAM inputs, which need about 50 ps of hold at every corner, and the clock tree and repair
+buffers. The top synthesizes to more than estimated because the dispatch, landing and merge buffers
+that four requests a cycle need hold about 13,000 flops. Placement adds 18,764 buffers, the
+repeaters of the links along the 1.17 mm strip and the repair buffers, and 17,016 hold buffers. The
+whole block comes out 7% above the estimate in placed cells.
 
 RTL freeze
 ----------
