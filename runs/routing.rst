@@ -250,8 +250,16 @@ out equal to those of the earlier runs, and the slice repeated slice-final-5 fig
 Setup is +41.9 ps at the slow corner and hold +6.4 ps at the fast one. The static drop is 1.93% of
 the 2% that the top may take (13.5 mV, fed over its 24 M9 pin shapes), clock pin slew 35.7 ps at the
 typical corner, and the port registers lie within 34.3 ps of the mean clock arrival. Power is
-304.1 mW, of which 284.0 mW are the 64 SRAMs at the specification's estimates, so power and drop are
-estimates. The DRC deck ran on a fifth of the die's windows, as the sign-off command draws them, so
+304.1 mW. The top reads each slice at its own run's 35.50 mW (284.0 mW for eight) and adds 20.1 mW
+of its own logic. Of a slice's 35.50 mW, the power report (``power/instances.tsv`` of a power and IR
+run on the slice, ``--only power,ir``, at commit b2462bf) gives 4.40 mW to the slice's logic and
+19.90 mW to its eight SRAMs from their Liberty, and the sign-off adds the specification's estimates
+of 1.2 mW for each 256x64 macro and 2.0 mW for each 256x128 macro (11.2 mW a slice) on top of that.
+The arrays therefore count 31.1 mW a slice and 248.8 mW at the top, about 2.8 times the
+specification's 89.6 mW for the 64 SRAMs, and the drop figures rest on that. An earlier version of
+this record gave the 284.0 mW as the SRAMs at the specification's estimates, which was wrong. Power
+and drop stay estimates, because the SRAM views are typical-only and their power is not
+characterized. The DRC deck ran on a fifth of the die's windows, as the sign-off command draws them, so
 DRC is clean on those windows only. The project's own checks ran after it in the same ``make
 signoff`` and passed: the floorplan check and its two failing copies, the netlist simulations
 (13 slice chains and 138 top chains shift, no control output unknown after reset) and their three
