@@ -222,6 +222,48 @@ ECO_TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice_eco/abstract/sf_slice.lef BLOCK
 $(eval $(call eco_level,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract,$(B)/sf_slice_eco/final.gds,$(ECO_TOP_GDS_SETTINGS)))
 $(eval $(call eco_views,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract))
 
+# Parasitics of each layout by OpenROAD's own extractor with the kit's via
+# resistances and extraction rules, the extraction that the sign-off times.
+# The router's own extraction of the same layout reads a median 12% more
+# capacitance per net (runs/eco.rst), so the hand-off carries these.
+# LEVEL FOLDER, RULES FOLDER, BLOCK ABSTRACTS
+OPEN_EXTRACT := openroad -no_splash -no_init -threads 4 -exit
+define open_extraction
+INPUTS_$(1)/open_spef := eco/open_extract.tcl $(B)/$(1)/final.def $(2)/rcx_patterns.rules $(2)/setRC.tcl $(3)
+$(B)/$(1)/open.spef: $(B)/$(1)/open_spef.sums
+	@BLOCK_LEFS="$(3)" DEF=$(B)/$(1)/final.def RULES=$(2)/rcx_patterns.rules LAYER_VALUES=$(2)/setRC.tcl SPEF=$$@ \
+	  $(OPEN_EXTRACT) eco/open_extract.tcl > $(B)/$(1)/logs/open_extract.log 2>&1 \
+	  || { tail -20 $(B)/$(1)/logs/open_extract.log; exit 1; }
+	@echo "$(1): open extraction"
+endef
+$(eval $(call open_extraction,sf_slice,$(FLOW_HOME)/platforms/asap7,))
+$(eval $(call open_extraction,snoop_filter,$(FLOW_HOME)/platforms/asap7,$(B)/sf_slice/abstract/sf_slice.lef))
+$(eval $(call open_extraction,sf_slice_eco,$(KIT_UPDATE),))
+$(eval $(call open_extraction,snoop_filter_eco,$(KIT_UPDATE),$(B)/sf_slice_eco/abstract/sf_slice.lef))
+
+# The top's two extractions compared net by net, by layer, and on the worst
+# setup paths of both, each timed at SS in func mode with either
+COMPARED_PATHS := in_credit_q[2]$$_DFF_P_/CLK g_port[2].u_dispatch.offered_entry_q[9]$$_DFF_P_/D \
+  g_port[2].u_dispatch.offered_q[6]$$_DFF_P_/CLK g_port[1].u_dispatch.offered_entry_q[8]$$_DFF_P_/D \
+  scan_in[15] g_port[0].u_dispatch.offered_entry_q[3]$$_DFF_P_/SI
+.PHONY: extraction-compare
+extraction-compare: $(B)/snoop_filter/open.spef $(B)/snoop_filter_eco/open.spef
+	@mkdir -p $(B)/extraction
+	@for level in snoop_filter snoop_filter_eco; do \
+	  if [ $$level = snoop_filter ]; then library=$(FLOW_HOME)/platforms/asap7/lib/NLDM; slice=$(B)/sf_slice; \
+	  else library=$(KIT_UPDATE)/lib; slice=$(B)/sf_slice_eco; fi; \
+	  python3 eco/extraction_compare.py --def $(B)/$$level/final.def --router $(B)/$$level/final.spef \
+	    --open $(B)/$$level/open.spef > $(B)/extraction/$$level.txt || exit 1; \
+	  for spef in final open; do \
+	    LIBRARY_DIR=$$library SLICE_VIEW=$$slice/abstract/sf_slice_SS.lib NETLIST=$(B)/$$level/final.v \
+	      SPEF=$(B)/$$level/$$spef.spef OUT=$(B)/extraction/$${level}_$$spef.txt PATHS='$(COMPARED_PATHS)' \
+	      $(LAYOUT) eco/path_compare.tcl > $(B)/extraction/$${level}_$$spef.log 2>&1 \
+	      || { tail -20 $(B)/extraction/$${level}_$$spef.log; exit 1; }; \
+	  done; \
+	  echo "$$level"; cat $(B)/extraction/$$level.txt; \
+	  grep -h '^\(worst\|named\)' $(B)/extraction/$${level}_final.txt $(B)/extraction/$${level}_open.txt; \
+	done
+
 .PHONY: eco eco-check eco-check-bad
 eco: sf_slice-eco sf_slice-eco-abstract snoop_filter-eco
 
@@ -275,13 +317,14 @@ check_views = DESIGN=$(1) VIEWS=$(2) OUT=$(B)/$(1)_eco/view_check PORTS="$(VIEW_
   $(LAYOUT) eco/check_views.tcl > $(3) 2>&1
 
 .PHONY: handoff
-handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco-constraints
+handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco-constraints \
+  $(B)/sf_slice_eco/open.spef $(B)/snoop_filter_eco/open.spef
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/doc
 	@for level in snoop_filter sf_slice; do \
 	  cp $(B)/$${level}_eco/final.gds $(HANDOFF)/gds/$$level.gds; \
 	  cp $(B)/$${level}_eco/final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp $(B)/$${level}_eco/final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp $(B)/$${level}_eco/open.spef $(HANDOFF)/spef/$$level.spef; \
 	  cp $(B)/$${level}_eco/abstract/$$level.lef $(HANDOFF)/lef/; \
 	  cp $(B)/$${level}_eco/abstract/$${level}_SS.lib $(B)/$${level}_eco/abstract/$${level}_TT.lib \
 	    $(B)/$${level}_eco/abstract/$${level}_FF.lib $(HANDOFF)/lib/; \
@@ -312,7 +355,7 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 	    grep "^$${level}_$$mode.sdc:" $(B)/$${level}_eco/logs/check_sdc_$$mode.log; \
 	  done; \
 	done
-	@cp doc/interface.rst doc/spec.rst $(HANDOFF)/doc/
+	@cp doc/interface.rst doc/spec.rst doc/integration.rst $(HANDOFF)/doc/
 
 # Manifest
 	@{ commit="commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
@@ -331,7 +374,10 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 	  echo "lef/                  abstracts of the top and the slice"; \
 	  echo "lib/                  timing views of the top (snoop_filter_SS, _TT, _FF) and the slice (sf_slice_SS, _TT, _FF)"; \
 	  echo "netlist/              netlists of the top and the slice"; \
-	  echo "spef/                 parasitics of the top and the slice"; \
+	  echo "spef/                 parasitics of the top and the slice, extracted by OpenROAD's own extractor with"; \
+	  echo "                      the kit update's rules and via resistances, as the sign-off extracts them; the"; \
+	  echo "                      timing views and written constraints come from the router's extraction of the"; \
+	  echo "                      same layouts, which reads a median 12% more capacitance per net"; \
 	  echo "constraints/          source SDCs of each level and mode (LEVEL_func.sdc, LEVEL_shift.sdc and the files"; \
 	  echo "                      they source), which read the sign-off's port budget helper"; \
 	  echo "constraints/written/  the same as the timer writes them (LEVEL_MODE.sdc), reading no other file, with the"; \
@@ -339,7 +385,8 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 	  echo "                      update's Liberty and the ECO's parasitics)"; \
 	  echo "scan/                 traced scan chains of both levels"; \
 	  echo "LEVEL_pins.csv        pin order of each level"; \
-	  echo "doc/                  interface specification with the register map, and the specification"; \
+	  echo "doc/                  interface specification with the register map, the specification and the"; \
+	  echo "                      integration notes"; \
 	  echo; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; \
 	} > $(HANDOFF)/MANIFEST.txt
@@ -598,23 +645,48 @@ scan-compare-bad:
 	    || { tail -3 $(SCAN_SCRATCH)/$$copy.log; echo "scan compare failed $$copy without a miss"; exit 1; }; \
 	done
 
+# Clock latency of the top's ECO layout at each corner, at every register of
+# clk and cfg_clk and at the registers behind each group of ports. It is a
+# report, not a check. It builds nothing and stops when an input is missing.
+CLOCK_LATENCY_INPUTS := $(B)/snoop_filter_eco/final.odb $(B)/snoop_filter_eco/final.spef \
+  $(B)/snoop_filter_eco/constraints/snoop_filter_func.sdc $(KIT_UPDATE)/banned_cells.txt \
+  $(foreach corner,SS TT FF,$(B)/sf_slice_eco/abstract/sf_slice_$(corner).lib)
+.PHONY: clock-latency
+clock-latency:
+	@for file in $(CLOCK_LATENCY_INPUTS); do \
+	  test -f $$file || { echo "clock latency: $$file is missing"; exit 1; }; \
+	done
+	@for corner in SS TT FF; do \
+	  BUILD=$(B)/snoop_filter_eco CORNER=$$corner KIT_UPDATE=$(KIT_UPDATE) BLOCK_VIEWS=$(B)/sf_slice_eco/abstract \
+	    WRITTEN=$(B)/snoop_filter_eco/constraints/snoop_filter_func.sdc OUT=$(B)/snoop_filter_eco/clock_latency_$$corner.txt \
+	    $(LAYOUT) eco/clock_latency.tcl \
+	    > $(B)/snoop_filter_eco/logs/clock_latency_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/snoop_filter_eco/logs/clock_latency_$$corner.log; exit 1; }; \
+	  sed -n '1p;/^clock /,/^$$/p' $(B)/snoop_filter_eco/clock_latency_$$corner.txt; \
+	done
+
 # Sign-off of both levels and their ECOs, rebuilt to GDS from this checkout:
-# the sign-off command's whole run on the slice and then on the top, each
-# recording its figures in runs/signoff.csv, the same for each level's ECO,
-# the project's own checks, and last the hand-off with its scan chains compared
-# to those of the scan shift simulation. Every step runs; the target fails at the end
-# if one did.
+# the sign-off command's whole run on the slice and then on the top, the same
+# for each level's ECO, the project's own checks, the hand-off with its scan
+# chains compared to those of the scan shift simulation, and the comparison
+# of the two extractions. A routine run records its figures in
+# runs/signoff.csv. The release form (make signoff RELEASE=1.0) runs each
+# sign-off with the release bars instead, so that every figure is held to the
+# committed runs/signoff.csv and an open item fails, and names the release in
+# the hand-off's manifest. Every step runs; the target fails at the end if one
+# did.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FORM := $(if $(RELEASE),--release,--record)
 SIGNOFF_OWN := check-floorplan check-floorplan-bad netsim netsim-bad flat-timing flat-timing-bad \
   eco-check eco-check-bad netsim-eco flat-timing-eco
 .PHONY: signoff netsim-eco flat-timing-eco
 signoff: sf_slice snoop_filter
 	@failed=""; \
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sf_slice"; \
-	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed snoop_filter"; \
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice"; \
+	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter"; \
 	if $(MAKE) --no-print-directory eco; then \
-	  signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed sf_slice_eco"; \
-	  signoff run signoff/snoop_filter_eco.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed snoop_filter_eco"; \
+	  signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice_eco"; \
+	  signoff run signoff/snoop_filter_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter_eco"; \
 	else \
 	  failed="$$failed eco"; \
 	fi; \
@@ -625,8 +697,9 @@ signoff: sf_slice snoop_filter
 	$(MAKE) --no-print-directory scan-compare || failed="$$failed scan-compare"; \
 	$(MAKE) --no-print-directory scan-compare-bad || failed="$$failed scan-compare-bad"; \
 	$(MAKE) --no-print-directory handoff-bad || failed="$$failed handoff-bad"; \
+	$(MAKE) --no-print-directory extraction-compare || failed="$$failed extraction-compare"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels, their ECOs and every own check passed, hand-off written"
+	echo "signoff: both levels, their ECOs and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 
 netsim-eco: eco
 	@$(MAKE) --no-print-directory netsim NETSIM_STAGE=eco

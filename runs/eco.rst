@@ -181,9 +181,116 @@ moved, none added or removed, and 24,950 nets routed again.
 
 The sign-off's worst setup path is ``scan_in[15]`` into the dispatch of port 0 (+31.0 ps), and its
 worst register path the dispatch of port 2 (+36.2 ps). The flow and flat timing read +13.9 ps on
-the dispatch of port 1. Before the ECO the two stood the other way round (flow +55.0 ps, sign-off
-+41.9 ps). The two timers differ in their own extraction and in how they count port budgets, and
-the gap was not analysed further; both are above zero.
+the dispatch of port 2. Before the ECO the two stood the other way round (flow +55.0 ps, sign-off
++41.9 ps). The next section finds the cause.
+
+Two extractions
+---------------
+
+The flow extracts each layout with the router's own ``extract_parasitics``. The sign-off extracts
+the same DEF with OpenROAD's extractor, with the same rules file, model 0 and the kit's via
+resistances. ``eco/open_extract.tcl`` runs OpenROAD's extractor that way (``make
+build/LEVEL/open.spef``), and on all four layouts its SPEF equals the sign-off's own extraction
+line for line apart from the date (checked against the parasitics folders of ``--only parasitics``
+and ``--only power,ir`` runs on the layouts of commit b2462bf). The router, given the same DEF, the same rules and
+the same ``define_process_corner``, still writes 205.739 pF for the top where OpenROAD writes
+196.139 pF. The database is not the cause either: the router read the sign-off's exported DEF and
+wrote 205.739 pF again. The difference therefore lies in the two extractors themselves, and it
+depends on the layer. ``make extraction-compare`` gives it by the layer that carries most of each
+net (the ECO layout of the top, commit b2462bf):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Layer
+     - Nets
+     - Router (pF)
+     - OpenROAD (pF)
+     - Median OpenROAD / router
+   * - M2
+     - 21,077
+     - 12.610
+     - 10.592
+     - 0.820
+   * - M3
+     - 32,169
+     - 46.783
+     - 42.819
+     - 0.867
+   * - M4
+     - 8,327
+     - 25.962
+     - 23.788
+     - 0.905
+   * - M5
+     - 8,394
+     - 40.527
+     - 38.442
+     - 0.926
+   * - M6
+     - 3,770
+     - 26.227
+     - 25.482
+     - 0.959
+   * - M7
+     - 5,965
+     - 63.176
+     - 63.671
+     - 0.995
+
+The router reads short nets on the low layers 13 to 18% heavier, and long nets on M7 about the same
+on the median but with a wide spread: the six M7 nets of the ``scan_in[15]`` path read 7.4 to 12.4 fF
+in the router's extraction and 9.4 to 13.8 fF in OpenROAD's. The same router timer (SS, func mode,
+the slices' views) then gives these slacks with either extraction, path by path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path (setup, ps)
+     - Signed off, router
+     - Signed off, OpenROAD
+     - ECO, router
+     - ECO, OpenROAD
+   * - ``in_credit_q[2]`` to ``offered_entry_q[9]`` of port 2's dispatch
+     - +71.1
+     - +87.1
+     - +13.9
+     - +32.7
+   * - ``offered_q[6]`` of port 2 to ``offered_entry_q[8]`` of port 1
+     - +55.0
+     - +74.8
+     - +37.2
+     - +56.8
+   * - ``scan_in[15]`` to the scan input of ``offered_entry_q[3]`` of port 0
+     - +89.0
+     - +42.2
+     - +79.3
+     - +32.3
+   * - Worst
+     - +55.0
+     - +42.2
+     - +13.9
+     - +32.3
+
+With OpenROAD's extraction the router's timer comes within 0.3 ps (signed off) and 1.3 ps (ECO) of
+the sign-off's +41.9 and +31.0 ps, so the two timers agree and the gap is the extraction. The
+dispatch paths run through many short M2 and M3 nets, on which the router's extraction is 16 to
+20 ps more pessimistic. The ``scan_in[15]`` path is seven buffers on long M7 wires, on which it is
+47 ps more optimistic. Before the ECO the sign-off's worst path was the scan path, which the flow
+reads 47 ps better, so the flow was the more optimistic of the two. The ECO slows the path from
+``in_credit_q[2]`` by 57 ps in the router's extraction and 54 ps in OpenROAD's (the larger cells'
+input load and 10% more capacitance on M1 to M4, where it runs), and the scan path by 10 ps in both
+(it runs on M7, whose capacitance the update leaves alone). After the ECO the flow's worst path is
+that dispatch path, which it reads 19 ps worse than OpenROAD's extraction does, so the flow is the
+more pessimistic. The flow repaired the ECO on its own extraction, which is the
+pessimistic side for the paths it repaired.
+
+The hand-off now carries OpenROAD's extraction of the ECO layouts, the parasitics that the sign-off
+timed. The timing views of both levels and the written constraints still come from the router's
+extraction, which makes the views pessimistic on local paths and optimistic by up to 47 ps on the
+long M7 paths of the top; the manifest and the integration notes say so. The layout was not changed.
 
 Release run
 -----------
