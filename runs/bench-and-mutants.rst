@@ -7,6 +7,13 @@ design and bench checks pass on both levels (``make test``): the workload gives 
 cycle and the latency run 13 cycles. ``tests/run_depths.sh`` gives 3.573, 3.594 and 3.582 requests a
 cycle at ``RESULT_DEPTH`` 4, 8 and 12.
 
+The directed run also checks, from the specification, the request at which slice 1's pool runs out.
+At that point of the run the slice has 507 free blocks, so the run sends 506 fine ADDs and then the
+next two one at a time, reading ``POOL_FREE[1]`` before and after each. It must read 1 before ADD 506
+and 0 after it, and a LOOKUP of that line must name exactly the adding core. Around ADD 507 it must
+read 0 both times, and a LOOKUP must name the adding core's whole cluster, because the entry started
+coarse. This adds 425 cycles to the run (10,362).
+
 Mutants
 -------
 
@@ -36,16 +43,70 @@ With these the top catches 27 of 30 over all modules (26 needed) and 20 of 20 in
 the slice passes both bars with 29 of 30 over all modules (``make test``). The remaining survivors cannot change an
 output under stimulus that the specification allows:
 
-- ``rtl/sf_allocator.sv``, ``first_grant`` stuck at 1 in ``slice_left``: a slice that granted nobody
-  in the first round has no requester in the second either, so the allocation is the same.
-- ``rtl/sf_init_sweep.sv``, bit 6 of slice 3's sweep counter inverted: the sweep visits all 256 sets in
-  another order and still ends after 256 cycles.
-- ``rtl/sf_reset_sync.sv``, the register port's ``cfg_rst_n`` synchronizer stuck released: the
-  ``clk`` side clears itself within a few cycles once the ``cfg_clk`` side drops its request, and
-  the specification requires ``reg_req`` low at release and a reset of two cycles or more.
-- ``rtl/sf_free_map.sv``, the first group of the free map seen empty (slice run): block numbers are
-  not visible at the pins. The slice allocates from the next group, and no test reaches pool
-  exhaustion in a way that tells the two apart.
+- ``rtl/sf_allocator.sv``, slice 6's ``first_grant`` bit of port 3 stuck at 1 in ``slice_left``: slice
+  6 then takes part in the second round whenever it issued nothing in the first. That differs from the
+  design only when slice 6 granted nobody in the first round, which means that no port offered it an
+  entry or it had no credit or was not initialized. Its second-round requests are the first round's
+  restricted to ports without a grant, so they are empty as well, and slice 6 grants nobody in either
+  design. This holds for every input.
+- ``rtl/sf_init_sweep.sv``, bit 6 of slice 3's sweep counter read inverted at the flop's output: the
+  counter reads 64, 1, 66, 3, 68 and so on, each value the previous one plus one with bit 6 inverted.
+  That order visits each of the 256 sets once and reads 255 in the 256th sweep cycle, as the design
+  does, so every set and PLRU row is cleared and ``INIT_DONE`` and the request ports' ``ready`` come at
+  the same edges. While ``rst_n`` is low the sweep writes set 64 instead of set 0, and clears it again
+  after the release. Once the sweep is done the counter is not read.
+- ``rtl/sf_reset_sync.sv``, first stage of the ``clk`` synchronizer of ``cfg_rst_n`` stuck at 1, so
+  the ``clk`` half of the register port is never reset: that half returns to idle by itself. While
+  ``cfg_rst_n`` is low the ``cfg_clk`` half holds its request flop low, and within six ``clk`` cycles
+  the ``clk`` half has finished or dropped the access and lowered its acknowledge. The request flop can
+  rise again no earlier than two ``cfg_clk`` cycles (17 ``clk`` cycles) later, because the reset lasts
+  two cycles or more and ``reg_req`` must be low at its release. The same holds at power-up from any
+  state. The only difference is that an access in flight at the reset is performed more often, which
+  the interface allows.
+- ``rtl/sf_free_map.sv``, ``group_any[0]`` stuck at 0 (slice run): in the netlist that the sign-off
+  mutates, this net only picks the lowest group of blocks 0 to 63, and the flag that one of those
+  blocks is free is formed from the free bits directly. The mutant passes over free blocks among
+  0 to 7 while any of blocks 8 to 63 is free, and takes them afterwards. The free count, the candidate's
+  valid flag and the request at which the pool runs out stay those of the design. Which block an entry
+  uses is not visible at the pins, because every block is written when it is taken. Every run passes
+  on this mutant, the boundary case of the directed run included.
+
+Forced to 0 in the source, where it also clears that flag, ``group_any[0]`` makes a slice run out with
+seven blocks still free. On a copy of the project with this fault, and without the RTL's assertion on
+the lowest free block because mutants run without assertions, the directed and exact runs fail with
+and without the boundary case. With it, the directed run fails first at the boundary:
+
+.. code-block:: text
+
+   ERROR cycle 4416: before ADD 506 of the pool fill, POOL_FREE[1]: register 0024 reads 00000007, expected 00000001
+   ERROR cycle 4432: port 0: LOOKUP addr 0002840fd4 (slice 1 set 250) core 0 gave hit 1 mask ff000000000000000000000000000000, the specification gives hit 1 mask 04000000000000000000000000000000
+
+The sign-off's design, bench, mutants and coverage checks gave the same figures before the boundary
+case (commit 1aa5532) and after it (the bench of the commit that adds it and this record, run on
+top of 1aa5532).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 16 20 14 14
+
+   * - Level
+     - Mutants caught, all and control
+     - Lines
+     - Branches
+     - Latency
+     - Requests a cycle
+   * - Slice
+     - 29 of 30, 20 of 20
+     - 100% (387)
+     - 100% (124)
+     - 13 cycles
+     - 3.582
+   * - Top
+     - 27 of 30, 20 of 20
+     - 100% (846)
+     - 99.6% (275 of 276)
+     - 13 cycles
+     - 3.582
 
 Coverage
 --------

@@ -1778,6 +1778,7 @@ module sf_tb;
     int        reserved;
     int        slice;
     int        pick;
+    int        last_fine;
     bit [127:0] four;
     exact = 1'b1;
     set_drive(DRIVE_QUEUE);
@@ -1870,10 +1871,28 @@ module sf_tb;
     end
 
     // pool exhaustion in slice 1: more than 512 fine entries
+    // The ADD that takes the last free block and the one after it are sent
+    // alone, with POOL_FREE read on both sides, so that a slice that runs out
+    // early or late is caught at the request where it happens.
+    check_pool_free(1, "before the pool fill");
+    last_fine = model.slices[1].free_count - 1;
+    if (last_fine < 0 || last_fine > 538) fail($sformatf("pool fill starts with %0d free blocks", last_fine + 1));
+    $display("directed: slice 1 has %0d free blocks, so ADD %0d of the pool fill starts coarse", last_fine + 1,
+             last_fine + 1);
     for (int i = 0; i < 540; i++) begin
       addr = fresh_line(1, 128 + (i % 128));
       pool_lines.push_back(addr);
-      send(0, addr, 7'(i % CORES), OP_ADD);
+      if (i == last_fine || i == last_fine + 1) begin
+        sync("pool fill");
+        pool_free_is(1, (i == last_fine) ? 1 : 0, $sformatf("before ADD %0d of the pool fill", i));
+        send_stated(0, addr, 7'(i % CORES), OP_ADD, 1'b0, '0);
+        send_stated(0, addr, 7'd0, OP_LOOKUP, 1'b1,
+                    (i == last_fine) ? core_mask(7'(i % CORES)) : cluster_mask(7'(i % CORES)));
+        sync("pool boundary");
+        pool_free_is(1, 0, $sformatf("after ADD %0d of the pool fill", i));
+      end else begin
+        send(0, addr, 7'(i % CORES), OP_ADD);
+      end
       if (i % 64 == 0) sync("pool fill");
     end
     sync("pool fill");
