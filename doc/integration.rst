@@ -268,7 +268,9 @@ Known limits
 ------------
 
 - DRC is clean on the windows that each sign-off run checks, 402 of the top's 2,006 windows and 39 of
-  the slice's 195, not on the whole die.
+  the slice's 195, not on the whole die. Further draws on the hand-off layouts raise the share that
+  was checked (the run record Kit-update ECO, section DRC on further draws). The sign-off also leaves
+  out markers of the rules that the kit's own stock blocks break.
 - The SRAMs have typical-only views. Their delays carry a derate of 10% instead of 5%, as the
   sign-off requires for such views, and every timing figure that rests on them is an estimate.
 - The SRAM power is estimated (see Power), so power and static drop are estimates too.
