@@ -3,28 +3,50 @@
 import argparse
 import glob
 import math
+import re
 import sys
 
 import klayout.db as db
 
 
-def window_centre(path, largest_x, largest_y):
-    """Centre of the clipped shapes of one window's GDS. Layers whose shapes
-    reach beyond a window and its margin were not clipped, and are left out."""
+def via_layers(path):
+    """GDS layer and datatype of each via layer's drawing, from the kit's layer properties."""
+    with open(path) as properties:
+        found = re.findall(r"<name>\s*(\d+)\s*/\s*(\d+)\s+V\d+ drawing</name>", properties.read())
+    if not found:
+        sys.exit(f"no via layers in {path}")
+    return {(int(layer), int(datatype)) for layer, datatype in found}
+
+
+def window_place(path, vias, step_x, step_y, margin, columns, lines):
+    """Grid place of one window's GDS. Wires and cells that cross a window are
+    kept whole, but vias are small, so each via layer votes, by its count of
+    shapes, for the places whose window and margin hold all its vias."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    clipped = db.DBox()
+    votes = {}
     for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        if (info.layer, info.datatype) not in vias:
+            continue
         region = db.Region(top.begin_shapes_rec(layer))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.width() <= largest_x and box.height() <= largest_y:
-            clipped += box
-    if clipped.empty():
-        sys.exit(f"{path} holds no clipped shapes")
-    return clipped.center()
+        first_column = max(0, math.ceil((box.right - margin) / step_x - 1 - 1e-6))
+        last_column = min(columns - 1, math.floor((box.left + margin) / step_x + 1e-6))
+        first_line = max(0, math.ceil((box.top - margin) / step_y - 1 - 1e-6))
+        last_line = min(lines - 1, math.floor((box.bottom + margin) / step_y + 1e-6))
+        for column in range(first_column, last_column + 1):
+            for line in range(first_line, last_line + 1):
+                votes[(column, line)] = votes.get((column, line), 0) + region.count()
+    if not votes:
+        sys.exit(f"{path}: no layer fits one window")
+    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+        sys.exit(f"{path}: places {ranked[0][0]} and {ranked[1][0]} tie")
+    return ranked[0][0]
 
 
 def main():
@@ -32,13 +54,15 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
-    parser.add_argument("--margin", type=float, default=0.6, help="margin of each window in um")
+    parser.add_argument("--margin", type=float, default=0.6, help="margin of each window in um, which shapes overrun by up to 0.1 um")
+    parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a drc check")
     args = parser.parse_args()
     columns = math.ceil(args.width / args.window)
     lines = math.ceil(args.height / args.window)
     step_x = args.width / columns
     step_y = args.height / lines
+    vias = via_layers(args.layers)
     covered = set()
     for run in args.runs:
         paths = sorted(glob.glob(f"{run}/drc/window*.gds"))
@@ -46,8 +70,7 @@ def main():
             sys.exit(f"no window GDS in {run}/drc")
         drawn = set()
         for path in paths:
-            centre = window_centre(path, args.window + 2 * args.margin + 0.05, args.window + 2 * args.margin + 0.05)
-            drawn.add((int(centre.x // step_x), int(centre.y // step_y)))
+            drawn.add(window_place(path, vias, step_x, step_y, args.margin + 0.1, columns, lines))
         if len(drawn) != len(paths):
             sys.exit(f"{run}: {len(paths)} windows map to {len(drawn)} places")
         covered |= drawn
