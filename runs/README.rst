@@ -15,4 +15,4 @@ passing whole sign-off run, as the sign-off command writes them with ``--record`
 - placement.rst: placement of both levels at 850 MHz
 - routing.rst: clock trees, routing, both levels' whole sign-off and flat timing
 - bench-and-mutants.rst: testbench runs, mutant survivors and the tests they led to, coverage
-- eco.rst: the kit-update ECO of both levels and its sign-off
+- eco.rst: the kit-update ECO of both levels and its sign-off, the flow's and the sign-off's extractions, DRC on further draws and the release runs

@@ -292,6 +292,62 @@ timed. The timing views of both levels and the written constraints still come fr
 extraction, which makes the views pessimistic on local paths and optimistic by up to 47 ps on the
 long M7 paths of the top; the manifest and the integration notes say so. The layout was not changed.
 
+DRC on further draws
+--------------------
+
+The sign-off command runs the kit's DRC deck on a sample of each die's 10 um windows, a fifth of
+them, and ``--seed`` draws another sample. Its draw favours the windows that hold more wires, so
+draws overlap. On the hand-off layouts (the ECO of both levels, the layouts of commit b2462bf, which
+every later commit rebuilds unchanged) the drc
+check ran with four further seeds, each with its own ``--out``
+(``signoff run signoff/LEVEL_eco.toml --only drc --seed N``), beside the default draw of a whole
+sign-off run. ``eco/drc_windows.py`` finds each window from its clipped layout and counts the
+windows covered together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Draw
+     - Slice windows
+     - Slice markers
+     - Top windows
+     - Top markers
+   * - Default (whole sign-off run)
+     - 39, 39 covered
+     - 0
+     - 402, 402 covered
+     - 0
+   * - Seed 2
+     - 39, 63 covered
+     - 0
+     - 402, 606 covered
+     - 0
+   * - Seed 3
+     - 39, 70 covered
+     - 0
+     - 402, 765 covered
+     - 0
+   * - Seed 4
+     - 39, 78 covered
+     - 0
+     - 402, 897 covered
+     - 0
+   * - Seed 5
+     - 39, 80 covered
+     - 0
+     - 402, 1,019 covered
+     - 0
+
+Together the five draws checked 80 of the slice's 195 windows (41.0%) and 1,019 (50.8%) of the top's
+2,006. Every draw passed with no marker. The rest of each die was not checked. In every draw the
+command also set aside the markers of rules that the kit's own stock blocks break, and did not judge
+them: 19,630 to 21,771 markers in 9 to 11 rules in each slice draw, and 190,676 to 196,794 markers
+in 13 or 14 rules in each top draw. The slice's default draw comes from a whole sign-off run of the slice's ECO at commit fc1f5e3
+(SIGNOFF PASS, 30 checks), which the top's drc check also needs as the record of the slice's own
+DRC and LVS, and the top's from the release run below. Each top draw took about two hours on three
+cores.
+
 Release run
 -----------
 
@@ -300,3 +356,30 @@ rebuilt both levels and both ECOs and ran the four whole sign-off runs one after
 minutes. Each gave SIGNOFF PASS with every recorded figure equal to runs/signoff.csv, so the
 layouts and the ECO repeat exactly. Every own check passed, and the hand-off's manifest names
 commit 1c56403 and both ECO verdicts as PASS.
+
+Release 1.0
+-----------
+
+``make signoff RELEASE=1.0 SIGNOFF_JOBS=10`` ran on a clean clone of commit e96b318 with an empty
+HOME, from 12:45 to 15:18 UTC (9,199 s, about 153 minutes, while further DRC draws shared the
+machine at low priority). It rebuilt both levels and both ECOs and ran each whole sign-off with the
+release bars, so that every figure was held to runs/signoff.csv and no item could stand open.
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sf_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: both levels, their ECOs and every own check passed, hand-off written for release 1.0
+
+The goals of the limits passed in all four (die area of both levels, latency at the top), and the
+record check passed every figure. No recorded figure moved: each of the 58 figures in
+runs/signoff.csv equals the release run's to four digits or better. Every own check passed: the
+floorplan check, the netlist simulations and flat timing on the signed-off and the ECO layouts,
+the ECO check, each with its failing copies, the hand-off with its views and written constraints
+checked, the scan chain comparison (13 and 138 chains, 0 misses) and its failing copies, and the
+comparison of the two extractions, which gave the figures of the section Two extractions again.
+The manifest opens with ``Pyrenees-SF release 1.0, commit e96b318`` and both ECO verdicts as PASS.
+The commits after e96b318 change only the window count of the DRC draws, the README and the run
+records.
