@@ -147,9 +147,9 @@ drives on the ECO netlists. For every chain it compares the scan input and outpu
 and the length. The clock is followed from each traced flop's clock pin back to a clock port of the
 netlist, and a top chain through a slice also has to pass through the slice chain that the
 simulation expects there, counted at that chain's length in the slice's trace. On the ECO layouts
-of commit b2462bf, traced into a scratch folder with the commands of ``make handoff`` and compared
-from a working tree that adds the script to that commit, all 13 slice chains and all 138 top chains
-agree on every field. The 104 slice chains at the top are therefore numbered in the simulation as
+of commit b2462bf, traced into a scratch folder with the commands of ``make handoff``, all 13 slice
+chains and all 138 top chains agree on every field, and the release run of commit e96b318 gave the
+same in ``make signoff``. The 104 slice chains at the top are therefore numbered in the simulation as
 they are wired in the routed top. ``make scan-compare-bad`` shows the comparison failing on a copy
 of the trace with slice chain 3 one flop longer (nine misses, the chain itself and the eight top
 chains through it) and on a copy with the scan outputs of top chains 1 and 2 swapped (two misses).
