@@ -95,10 +95,10 @@ comparison of the flow's and the sign-off's extractions, and release 1.0.
 Open:
 
 - The sign-off command's DRC runs on a sample of each die's windows (402 of 2,006 at the top, 39 of
-  195 in the slice). Five draws on the hand-off layouts covered 80 of the 195 (41.0%) of the slice's windows
-  and 1,019 of the 2,006 (50.8%) of the top's, all clean; the rest of each die was not checked. The command also
-  leaves out markers of the rules that the kit's stock blocks break (about 20,000 in each slice
-  draw and 190,000 in each top draw). runs/eco.rst, section DRC on further draws.
+  195 in the slice). Five draws on the hand-off layouts covered 80 of the slice's 195 windows
+  (41.0%) and 1,019 of the top's 2,006 (50.8%), all clean; the rest of each die was not checked.
+  The command also leaves out markers of the rules that the kit's stock blocks break (about 20,000
+  in each slice draw and 190,000 in each top draw). runs/eco.rst, section DRC on further draws.
 - Power and IR drop are estimates. Each SRAM counts its typical-only Liberty power plus the
   specification's estimate on top (31.1 mW of a slice's 35.5 mW); runs/routing.rst.
 - Four mutants survive, three at the top and one in the slice; runs/bench-and-mutants.rst gives for
@@ -118,12 +118,14 @@ Open:
   sign-off and the floorplan check; the test command alone (bench, mutants and coverage of both
   levels, the depth sweep and the cycle model) takes 17 minutes (1,025 s), and a second measurement
   at 1aa5532, beside a whole sign-off, took 20.7 minutes.
+
 ## Building and testing
 
-The project needs the ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), Verilator, Python 3,
-GNU make, the `signoff` command (the project's sign-off), and the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
-each step. `rumur` is needed for `make model` only.
+The project needs the ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), OpenROAD (pictures and
+the hand-off's extraction), KLayout with its Python module (GDS merge, the DRC window count),
+Verilator, Python 3, GNU make, the `signoff` command (the project's sign-off), and the synthesis,
+layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also
+says which tool runs each step. `rumur` is needed for `make model` only.
 
     make test            # testbench, mutants and coverage on each level, depth sweep, cycle model check
     make sf_slice        # slice: synthesis to GDS, its views and pictures
