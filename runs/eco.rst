@@ -239,6 +239,16 @@ net (the ECO layout of the top, commit b2462bf):
      - 63.671
      - 0.995
 
+From ``make extraction-compare`` on the top's ECO layout:
+
+.. code-block:: text
+
+   nets: router 79746, open 79718, in both with capacitance 79718
+   total capacitance (pF): router 215.286, open 204.794
+   median open / router: 0.880
+   worst setup 13.9     (router's extraction)
+   worst setup 32.3     (OpenROAD's extraction)
+
 The router reads short nets on the low layers 13 to 18% heavier, and long nets on M7 about the same
 on the median but with a wide spread: the six M7 nets of the ``scan_in[15]`` path read 7.4 to 12.4 fF
 in the router's extraction and 9.4 to 13.8 fF in OpenROAD's. The same router timer (SS, func mode,
@@ -338,6 +348,15 @@ windows covered together.
      - 0
      - 402, 1,019 covered
      - 0
+
+The top's seed 5 and the slice's seed 5 reported, for example:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7142 s
+           note: the deck ran on 402 of the die's 2006 windows; --seed draws others
+   PASS  drc          3 of 3 items passed, 969 s
+           note: the deck ran on 39 of the die's 195 windows; --seed draws others
 
 Together the five draws checked 80 of the slice's 195 windows (41.0%) and 1,019 (50.8%) of the top's
 2,006. Every draw passed with no marker. The rest of each die was not checked. In every draw the

@@ -26,3 +26,4 @@ slice-eco-1,sf_slice,kit-update ECO and whole sign-off (SIGNOFF PASS),+130.6,0,+
 top-eco-1,snoop_filter,kit-update ECO and whole sign-off (SIGNOFF PASS; flow +13.9 ps),+31.0,0,+6.8,0,0,193642,82.3,eco.rst
 release-1,both levels and ECOs,make signoff on a clean clone of 1c56403 (four SIGNOFF PASS; figures equal to slice-final-6 top-final-2 slice-eco-1 top-eco-1),+31.0 (top ECO),0,+6.8 (top ECO),0,0,,,eco.rst
 release-1.0,both levels and ECOs,make signoff RELEASE=1.0 on a clean clone of e96b318 (four SIGNOFF PASS with the release bars; no figure moved),+31.0 (top ECO),0,+6.8 (top ECO),0,0,,,eco.rst
+drc-draws-1,both ECO levels,drc check with seeds 2 to 5 beside the default draw (layouts of b2462bf; 0 markers; 41.0% of the slice and 50.8% of the top covered),,,,,0,,,eco.rst
