@@ -65,7 +65,7 @@ $(call layout_stage,$(1),repair,flow/repair.tcl,stitched.odb,placed.odb,$(wildca
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one, both in one session.
-$(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
+$(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc) flow/scan_reorder.tcl flow/scan_order.py,CORNERS="SS FF")
 $(call layout_stage,$(1),global_route,flow/global_route.tcl,cts.odb,global_route.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
 $(call layout_stage,$(1),route,flow/detail_route.tcl,global_route.odb,routed.odb,,CORNERS="SS FF")
 $(call layout_stage,$(1),finish,flow/finish.tcl,routed.odb,final.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")

@@ -22,6 +22,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_reports cts_built
 
+# Scan chains ordered again by the tree, before hold repair
+source flow/scan_reorder.tcl
+scan_reorder $build/reports
+estimate_parasitics -placement
+write_reports cts_reordered
+
 # Every port gets a buffer. Repair after this keeps them, but takes out those
 # that placement put in, which left logic right at some pins.
 buffer_ports -buffer_cell $PORT_BUFFER_CELL
