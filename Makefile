@@ -459,6 +459,45 @@ check-floorplan-bad: sf_slice-repair
 	  grep -E '^(MISS|FAILED)' $(B)/sf_slice/logs/check_slvt.log; \
 	fi
 
+# Scan chains of the routed levels and of their ECOs, since the chains can be
+# reordered after placement. The check builds nothing and fails when a
+# database is missing.
+CHAINS_OUT ?= $(B)/chains
+CHAIN_LAYOUTS := sf_slice sf_slice_eco snoop_filter snoop_filter_eco
+.PHONY: check-chains check-chains-bad
+check-chains:
+	@for layout in $(CHAIN_LAYOUTS); do \
+	  test -f $(B)/$$layout/final.odb || { echo "check chains: $(B)/$$layout/final.odb is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHAINS_OUT)
+	@for layout in $(CHAIN_LAYOUTS); do \
+	  echo "$$layout: scan chains"; \
+	  level=$${layout%_eco}; \
+	  SECTIONS=scan LEVEL=$$level BUILD=$(B)/$$level DATABASE=$(B)/$$layout/final.odb \
+	    $(LAYOUT) flow/check_floorplan.tcl > $(CHAINS_OUT)/$$layout.log 2>&1 \
+	    || { grep -E '^(MISS|FAILED)' $(CHAINS_OUT)/$$layout.log || tail -5 $(CHAINS_OUT)/$$layout.log; exit 1; }; \
+	done
+
+# The check must fail on a copy of the top's routed layout with an interior
+# flop of chain 0 (cfg_clk) and one of chain 1 (clk) in each other's places,
+# and on the clock rule alone: both chains still run from port to port. The
+# copy is removed once the check has failed on it.
+check-chains-bad:
+	@test -f $(B)/snoop_filter/final.odb || { echo "check chains: $(B)/snoop_filter/final.odb is missing"; exit 1; }
+	@mkdir -p $(CHAINS_OUT)
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter COPY=$(CHAINS_OUT)/snoop_filter_swapped.odb \
+	  $(LAYOUT) flow/chain_swap.tcl > $(CHAINS_OUT)/chain_swap.log 2>&1 || { tail -20 $(CHAINS_OUT)/chain_swap.log; exit 1; }
+	@grep '^Chain swap' $(CHAINS_OUT)/chain_swap.log
+	@if SECTIONS=scan LEVEL=snoop_filter BUILD=$(B)/snoop_filter DATABASE=$(CHAINS_OUT)/snoop_filter_swapped.odb \
+	    $(LAYOUT) flow/check_floorplan.tcl > $(CHAINS_OUT)/swapped.log 2>&1; then \
+	  echo "the check passed a layout with two chains on two clocks"; exit 1; \
+	fi
+	@grep -Eq '^ok +every chain runs from its scan input' $(CHAINS_OUT)/swapped.log \
+	  || { grep -E '^(MISS|FAILED)' $(CHAINS_OUT)/swapped.log; echo "the check found the swapped chains broken"; exit 1; }
+	@grep -E '^MISS .* chains each on one clock' $(CHAINS_OUT)/swapped.log \
+	  || { echo "the check failed the swapped copy without a clock miss"; exit 1; }
+	@rm -f $(CHAINS_OUT)/snoop_filter_swapped.odb
+
 # The CI flow takes the slice through global placement, which stops on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal array
 # or a loose supply, and proves its last netlist equal to the RTL.
@@ -677,8 +716,8 @@ clock-latency:
 # did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FORM := $(if $(RELEASE),--release,--record)
-SIGNOFF_OWN := check-floorplan check-floorplan-bad netsim netsim-bad flat-timing flat-timing-bad \
-  eco-check eco-check-bad netsim-eco flat-timing-eco
+SIGNOFF_OWN := check-floorplan check-floorplan-bad check-chains check-chains-bad netsim netsim-bad \
+  flat-timing flat-timing-bad eco-check eco-check-bad netsim-eco flat-timing-eco
 .PHONY: signoff netsim-eco flat-timing-eco
 signoff: sf_slice snoop_filter
 	@failed=""; \
