@@ -2,6 +2,10 @@
 
 include tools/tools.mk
 
+# OpenROAD itself, for the extraction that the sign-off times, which the
+# layout stages call from their sessions
+export OPEN_EXTRACT := openroad -no_splash -no_init -threads 4 -exit
+
 B := build
 RTL := rtl/sf_pkg.sv $(sort $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv)))
 
@@ -68,7 +72,7 @@ $(call layout_stage,$(1),repair,flow/repair.tcl,stitched.odb,placed.odb,$(wildca
 $(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc) flow/scan_reorder.tcl flow/scan_order.py,CORNERS="SS FF")
 $(call layout_stage,$(1),global_route,flow/global_route.tcl,cts.odb,global_route.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
 $(call layout_stage,$(1),route,flow/detail_route.tcl,global_route.odb,routed.odb,,CORNERS="SS FF")
-$(call layout_stage,$(1),finish,flow/finish.tcl,routed.odb,final.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
+$(call layout_stage,$(1),finish,flow/finish.tcl,routed.odb,final.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl eco/open_extract.tcl,CORNERS="SS FF")
 $(B)/$(1)/final.def $(B)/$(1)/final.v $(B)/$(1)/final.spef: $(B)/$(1)/final.odb
 
 # GDS, from the final DEF with the layouts of the cells and blocks
@@ -227,7 +231,6 @@ $(eval $(call eco_views,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slic
 # The router's own extraction of the same layout reads a median 12% more
 # capacitance per net (runs/eco.rst), so the hand-off carries these.
 # LEVEL FOLDER, RULES FOLDER, BLOCK ABSTRACTS
-OPEN_EXTRACT := openroad -no_splash -no_init -threads 4 -exit
 define open_extraction
 INPUTS_$(1)/open_spef := eco/open_extract.tcl $(B)/$(1)/final.def $(2)/rcx_patterns.rules $(2)/setRC.tcl $(3)
 $(B)/$(1)/open.spef: $(B)/$(1)/open_spef.sums

@@ -18,12 +18,13 @@ write_verilog $build/final.v
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
 
-# Extracted in a session of two corners, the fast corner's hold read 27 ps
-# worse than in a session of its own. Each corner reads the written
-# parasitics, as sign-off does.
+# Parasitics as the sign-off extracts them, read by each corner as the
+# sign-off does: extracted in a session of two corners, the fast corner's
+# hold once read 27 ps worse than in a session of its own.
+source flow/open_parasitics.tcl
+open_extract $build/final.def $build/final.spef $platform/rcx_patterns.rules $platform/setRC.tcl \
+  [lmap block $BLOCKS {file normalize build/$block/abstract/$block.lef}]
 foreach view_corner $corners {
   read_spef -corner $view_corner $build/final.spef
 }
