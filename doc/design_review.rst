@@ -122,3 +122,59 @@ Bench runs are named by their plusargs in tb/sf_tb.sv.
      - Two allocator rounds a cycle, 16-entry dispatch buffers and 4 result landing entries (3.56 to
        3.60 in the model).
      - model/sf_cycle_model.py ``--table``, ``test=workload``, tests/run_depths.sh
+
+Release 1.1 plan
+----------------
+
+The plan of release 1.1 (hold buffers on scan hops, the top's clock tree and hold margin, a flow
+timed on the sign-off's parasitics) was reviewed against the requirements and release 1.0 by
+reading only, before work began. Its five findings are all of budget or operation class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A scan order by clock arrival alone leaves the top's SI hold buffers: the derates take 5% early
+       and 5% late of the clock path that two flops do not share, and two hub flops of equal arrival
+       whose paths part more than about 136 ps above their leaves fail hold on that alone.
+     - serious
+     - The clock tree stage orders each chain's interior by the tree: flops of one leaf cell follow
+       each other, and leaves follow in the tree's order. The unshared clock path of every hop is
+       reported before and after.
+     - The clock tree stage's hop reports (build/LEVEL/reports/scan_hops_before.tsv and
+       ``_after.tsv``), ``make hold-buffers``; runs/hold-buffers.rst
+   * - P2
+     - A reorder that picks another first or last flop re-times the scan port paths, which were the
+       top's worst setup paths in ``func`` (``scan_in[15]``, +31.0 ps after the ECO).
+     - serious
+     - Each chain keeps its first and last flop, ports and clock; only the interior is reordered.
+       Every ``scan_in`` and ``scan_out`` path is timed in ``func`` at SS and in both modes at FF.
+     - ``make timing-compare`` (scan port section), the sign-off's timing of both modes
+   * - P3
+     - The chain check read only the placed database, so a reorder after the tree escaped the
+       450-flop limit, the chain count and the clock of each chain.
+     - serious
+     - The reorder keeps the stitch's rules; the check's chain section, with one clock per chain,
+       runs on the final and the ECO databases in ``make signoff``.
+     - ``make check-chains``, ``make check-chains-bad``
+   * - P4
+     - The ECO repaired setup to +10 ps and hold only below 0, short of the release's +25 ps and
+       +5 ps, while the kit update adds capacitance on M1 to M4 under a frozen tree.
+     - serious
+     - The ECO repairs to the release's margins plus an allowance for routing, on the sign-off's
+       parasitics extracted again after each round, and prints its changed instances.
+     - The ECO log's rounds, ``make eco-check``, the ECO sign-offs
+   * - P5
+     - A layer-by-layer scale of the router's extraction cannot reach 3 ps: within M7 the two
+       extractors disagree in both directions, so the ``scan_in[15]`` path read 47 ps optimistic
+       while the dispatch paths on M2 and M3 read 16 to 20 ps pessimistic.
+     - serious
+     - The flow's post-route repair, the ECO and the final reports read OpenROAD's own extraction,
+       as the sign-off runs it, extracted again after each repair.
+     - ``make timing-compare`` on all four layouts, both modes
