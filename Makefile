@@ -645,6 +645,52 @@ scan-compare-bad:
 	    || { tail -3 $(SCAN_SCRATCH)/$$copy.log; echo "scan compare failed $$copy without a miss"; exit 1; }; \
 	done
 
+# Hold buffers of both levels, signed off and after the ECO: every cell of the
+# kit's HB masters by the loads at the end of its chain of HB cells and by the
+# repair step that inserted it, and the block's hold buffers and placed cells,
+# with the slice once per instance in the top, held to their limits. The
+# check builds nothing and fails when an input is missing.
+HOLD_BUFFER_LIMIT ?= 24500
+PLACED_CELL_LIMIT ?= 240000
+HOLD_BUFFER_OUT := $(B)/hold_buffers
+HOLD_BUFFER_INPUTS := $(foreach level,sf_slice snoop_filter sf_slice_eco snoop_filter_eco,$(B)/$(level)/final.v) \
+  $(B)/sf_slice/abstract/sf_slice.lef $(B)/sf_slice_eco/abstract/sf_slice.lef
+
+# SLICE ABSTRACT, SLICE NETLIST, TOP NETLIST, FURTHER OPTIONS
+hold_buffers = python3 flow/hold_buffers.py --block --max-hold-buffers $(HOLD_BUFFER_LIMIT) --max-cells $(PLACED_CELL_LIMIT) \
+  $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef),--lef $(lef)) \
+  $(foreach lef,$(ARRAY_LEFS),--array-lef $(lef)) --block-lef $(1) $(2) $(3) $(4)
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers:
+	@for file in $(HOLD_BUFFER_INPUTS); do \
+	  test -f $$file || { echo "hold buffers: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_BUFFER_OUT)
+	@status=0; \
+	$(call hold_buffers,$(B)/sf_slice/abstract/sf_slice.lef,sf_slice=$(B)/sf_slice/final.v,snoop_filter=$(B)/snoop_filter/final.v, \
+	  --csv $(HOLD_BUFFER_OUT)/sf_slice.csv --csv $(HOLD_BUFFER_OUT)/snoop_filter.csv) || status=1; \
+	echo; \
+	$(call hold_buffers,$(B)/sf_slice_eco/abstract/sf_slice.lef,sf_slice_eco=$(B)/sf_slice_eco/final.v, \
+	  snoop_filter_eco=$(B)/snoop_filter_eco/final.v, \
+	  --csv $(HOLD_BUFFER_OUT)/sf_slice_eco.csv --csv $(HOLD_BUFFER_OUT)/snoop_filter_eco.csv) || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the slice's netlist with a chain of 30,000
+# more HB1xp67 cells in front of one scan input.
+hold-buffers-bad:
+	@for file in $(B)/sf_slice/final.v $(B)/snoop_filter/final.v $(B)/sf_slice/abstract/sf_slice.lef; do \
+	  test -f $$file || { echo "hold buffers: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_BUFFER_OUT)/bad
+	@python3 tests/hold_buffers_bad.py --cells 30000 $(B)/sf_slice/final.v $(HOLD_BUFFER_OUT)/bad/sf_slice.v
+	@if $(call hold_buffers,$(B)/sf_slice/abstract/sf_slice.lef,$(HOLD_BUFFER_OUT)/bad/sf_slice.v,$(B)/snoop_filter/final.v,) \
+	    > $(HOLD_BUFFER_OUT)/bad/check.log 2>&1; then \
+	  echo "the hold buffer check passed a slice with 30,000 more hold buffers"; exit 1; \
+	fi
+	@grep '^MISS block hold buffers' $(HOLD_BUFFER_OUT)/bad/check.log \
+	  || { tail -3 $(HOLD_BUFFER_OUT)/bad/check.log; echo "the hold buffer check failed the copy without a miss"; exit 1; }
+
 # Clock latency of the top's ECO layout at each corner, at every register of
 # clk and cfg_clk and at the registers behind each group of ports. It is a
 # report, not a check. It builds nothing and stops when an input is missing.
