@@ -69,10 +69,11 @@ $(call layout_stage,$(1),repair,flow/repair.tcl,stitched.odb,placed.odb,$(wildca
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one, both in one session.
-$(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc) flow/scan_reorder.tcl flow/scan_order.py,CORNERS="SS FF")
+$(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc) flow/scan_reorder.tcl flow/scan_order.py flow/hold_report.tcl,CORNERS="SS FF")
 $(call layout_stage,$(1),global_route,flow/global_route.tcl,cts.odb,global_route.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
 $(call layout_stage,$(1),route,flow/detail_route.tcl,global_route.odb,routed.odb,,CORNERS="SS FF")
-$(call layout_stage,$(1),finish,flow/finish.tcl,routed.odb,final.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl eco/open_extract.tcl,CORNERS="SS FF")
+$(call layout_stage,$(1),post_route,flow/post_route.tcl,routed.odb,repaired.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl flow/route_changes.tcl eco/open_extract.tcl,CORNERS="SS FF")
+$(call layout_stage,$(1),finish,flow/finish.tcl,repaired.odb,final.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl eco/open_extract.tcl,CORNERS="SS FF")
 $(B)/$(1)/final.def $(B)/$(1)/final.v $(B)/$(1)/final.spef: $(B)/$(1)/final.odb
 
 # GDS, from the final DEF with the layouts of the cells and blocks

@@ -1,7 +1,7 @@
 # Filler cells, final database, netlist and timing on extracted wires
 
 source flow/setup.tcl
-read_db $build/routed.odb
+read_db $build/repaired.odb
 
 # Plain fillers only: the kit's decap cells carry M1 shapes that would meet
 # the routed wires.

@@ -61,6 +61,12 @@ set CTS_MAX_SKEW 40
 set HOLD_SLACK_MARGIN 10
 set PORT_BUFFER_CELL BUFx2_ASAP7_75t_L
 
+# post-route repair, on the sign-off's parasitics: the release's +25 ps of
+# setup and +5 ps of hold, with an allowance for routing the changed nets
+set POST_ROUTE_SETUP_MARGIN 30
+set POST_ROUTE_HOLD_MARGIN 7
+set POST_ROUTE_ROUNDS 2
+
 # global route
 set ROUTING_ADJUSTMENT 0.25
 
