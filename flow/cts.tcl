@@ -27,6 +27,8 @@ source flow/scan_reorder.tcl
 scan_reorder $build/reports
 estimate_parasitics -placement
 write_reports cts_reordered
+source flow/hold_report.tcl
+hold_report $build/reports/hold_endpoints.tsv $HOLD_SLACK_MARGIN
 
 # Every port gets a buffer. Repair after this keeps them, but takes out those
 # that placement put in, which left logic right at some pins.
