@@ -767,7 +767,7 @@ clock-latency:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FORM := $(if $(RELEASE),--release,--record)
 SIGNOFF_OWN := check-floorplan check-floorplan-bad check-chains check-chains-bad netsim netsim-bad \
-  flat-timing flat-timing-bad eco-check eco-check-bad netsim-eco flat-timing-eco
+  flat-timing flat-timing-bad eco-check eco-check-bad netsim-eco flat-timing-eco hold-buffers hold-buffers-bad
 .PHONY: signoff netsim-eco flat-timing-eco
 signoff: sf_slice snoop_filter
 	@failed=""; \
