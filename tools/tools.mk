@@ -17,9 +17,11 @@ NETLIST_SIM = tools/netlist_sim.sh
 # Equivalence of a layout netlist to the RTL, from the top, netlist, folder and sources
 EQUIVALENCE = tools/equivalence.sh
 
-# Settings of the router's own for every layout stage, and for the ECO
+# Settings of the router's own for every layout stage, for the ECO and for
+# the final timing
 export LAYOUT_TOOL_SETTINGS = tools/layout_settings.tcl
 export ECO_TOOL_SETTINGS = tools/eco_settings.tcl
+export TIMING_TOOL_SETTINGS = tools/timing_settings.tcl
 
 # GDS streaming and merging in KLayout, without a window
 STREAM = klayout -zz -r
