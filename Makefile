@@ -665,6 +665,83 @@ clock-latency:
 	  sed -n '1p;/^clock /,/^$$/p' $(B)/snoop_filter_eco/clock_latency_$$corner.txt; \
 	done
 
+# Final timing of each layout on OpenROAD's extraction, the parasitics that
+# the sign-off times, against the figures of the sign-off's report of the
+# same layout. Each mode and corner has a session of its own, eight side by
+# side at most. The targets build nothing, and fail when an input, a session
+# or a report is missing.
+SIGNOFF_REPORTS ?= $(B)/signoff
+TIMING_OUT ?= $(B)/timing
+TIMING_SPEF ?= open
+TIMING_LAYOUTS ?= sf_slice snoop_filter sf_slice_eco snoop_filter_eco
+TIMING_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+TIMING_CHECKS := setup:SS hold:FF setup:TT hold:TT setup:FF hold:SS
+TIMING_TOLERANCE_PS ?= 3
+
+# A session's layout, level, Liberty folder and slice views, from LAYOUT/MODE_CORNER
+timing_layout = $(firstword $(subst /, ,$(1)))
+timing_level = $(patsubst %_eco,%,$(call timing_layout,$(1)))
+timing_library = $(if $(filter %_eco,$(call timing_layout,$(1))),$(KIT_UPDATE)/lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM)
+timing_block_views = $(if $(filter snoop_filter%,$(call timing_layout,$(1))),$(B)/sf_slice$(if $(filter %_eco,$(call timing_layout,$(1))),_eco)/abstract)
+timing_files = $(foreach layout,$(1),$(foreach session,$(TIMING_SESSIONS),$(2)/$(layout)/$(session).txt))
+timing_compare = python3 eco/timing_compare.py --tolerance-ps $(TIMING_TOLERANCE_PS) --checks $(TIMING_CHECKS) \
+  $(foreach layout,$(1),--layout $(layout) $(2)/$(layout) $(3)/$(layout)/report.json)
+
+# One session, its time in seconds beside its log
+$(TIMING_OUT)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	LEVEL=$(call timing_level,$*) DATABASE=$(B)/$(call timing_layout,$*)/final.odb \
+	  SPEF=$(B)/$(call timing_layout,$*)/$(TIMING_SPEF).spef \
+	  MODE=$(firstword $(subst _, ,$(notdir $*))) CORNER=$(lastword $(subst _, ,$(notdir $*))) \
+	  LIBRARY_DIR=$(call timing_library,$*) BLOCK_VIEWS=$(call timing_block_views,$*) OUT=$@ \
+	  $(LAYOUT) flow/final_timing.tcl > $(TIMING_OUT)/$*.log 2>&1; \
+	code=$$?; echo "$$(( $$(date +%s) - start ))" > $(TIMING_OUT)/$*.seconds; \
+	if [ $$code -ne 0 ]; then echo "$*: failed, see $(TIMING_OUT)/$*.log"; grep -m 3 '^Error' $(TIMING_OUT)/$*.log; exit 1; fi
+
+# Sessions, side by side: LAYOUTS, FOLDER, FURTHER SETTINGS
+timing_sessions = rm -rf $(addprefix $(2)/,$(1)); \
+  start=$$(date +%s); \
+  $(MAKE) --no-print-directory -k -j 8 TIMING_OUT=$(2) $(3) $(call timing_files,$(1),$(2)) || status=1; \
+  echo "final timing: $(words $(call timing_files,$(1),$(2))) sessions in $$(( $$(date +%s) - start )) s, the longest \
+$$(cat $(2)/*/*.seconds 2>/dev/null | sort -n | tail -1) s"
+
+.PHONY: timing-compare timing-compare-bad
+timing-compare:
+	@status=0; \
+	$(call timing_sessions,$(TIMING_LAYOUTS),$(TIMING_OUT),TIMING_SPEF=$(TIMING_SPEF)); \
+	$(call timing_compare,$(TIMING_LAYOUTS),$(TIMING_OUT),$(SIGNOFF_REPORTS)) || status=1; \
+	exit $$status
+
+# The comparison must fail on the top's layouts timed on the router's own
+# extraction, which reads the long M7 paths tens of ps apart from OpenROAD's,
+# on the slice's figures against a copy of its report with the functional
+# hold at FF moved by 5 ps, and on a report that is missing.
+TIMING_BAD := $(B)/timing_scratch/bad
+timing-compare-bad:
+	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD)/moved/sf_slice
+	@status=0; $(call timing_sessions,snoop_filter snoop_filter_eco,$(TIMING_BAD)/router,TIMING_SPEF=final); \
+	$(call timing_sessions,sf_slice,$(TIMING_BAD)/slice,TIMING_SPEF=open); \
+	exit $$status
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"]["hold_slack_func_FF_ns"] += 0.005; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(SIGNOFF_REPORTS)/sf_slice/report.json $(TIMING_BAD)/moved/sf_slice/report.json
+	@for copy in router moved missing; do \
+	  case $$copy in \
+	    router) $(call timing_compare,snoop_filter snoop_filter_eco,$(TIMING_BAD)/router,$(SIGNOFF_REPORTS)) ;; \
+	    moved) $(call timing_compare,sf_slice,$(TIMING_BAD)/slice,$(TIMING_BAD)/moved) ;; \
+	    missing) $(call timing_compare,sf_slice,$(TIMING_BAD)/slice,$(TIMING_BAD)/missing) ;; \
+	  esac > $(TIMING_BAD)/$$copy.txt 2>&1; \
+	  code=$$?; \
+	  grep '^MISS' $(TIMING_BAD)/$$copy.txt; \
+	  if [ $$code -eq 0 ]; then echo "timing compare passed the case $$copy"; exit 1; fi; \
+	  grep -q '^MISS' $(TIMING_BAD)/$$copy.txt || { tail -3 $(TIMING_BAD)/$$copy.txt; echo "timing compare failed $$copy without a miss"; exit 1; }; \
+	done
+	@grep -q '^MISS snoop_filter.* ps apart$$' $(TIMING_BAD)/router.txt \
+	  || { echo "timing compare found no figure apart on the router's extraction"; exit 1; }
+	@grep -q '^MISS sf_slice func hold FF: flow ' $(TIMING_BAD)/moved.txt \
+	  || { echo "timing compare missed the moved figure"; exit 1; }
+
 # Sign-off of both levels and their ECOs, rebuilt to GDS from this checkout:
 # the sign-off command's whole run on the slice and then on the top, the same
 # for each level's ECO, the project's own checks, the hand-off with its scan
