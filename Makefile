@@ -716,10 +716,25 @@ timing-compare:
 # The comparison must fail on the top's layouts timed on the router's own
 # extraction, which reads the long M7 paths tens of ps apart from OpenROAD's,
 # on the slice's figures against a copy of its report with the functional
-# hold at FF moved by 5 ps, and on a report that is missing.
+# hold at FF moved by 5 ps, and on a report that is missing. The timing
+# itself must stop on a copy of the slice's parasitics without the net of
+# in_valid.
 TIMING_BAD := $(B)/timing_scratch/bad
 timing-compare-bad:
 	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD)/moved/sf_slice
+	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice/open.spef); \
+	awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
+	  $(B)/sf_slice/open.spef > $(TIMING_BAD)/sf_slice_without_in_valid.spef
+	@if cmp -s $(B)/sf_slice/open.spef $(TIMING_BAD)/sf_slice_without_in_valid.spef; then \
+	  echo "the copy without in_valid is unchanged"; exit 1; \
+	fi
+	@if LEVEL=sf_slice DATABASE=$(B)/sf_slice/final.odb SPEF=$(TIMING_BAD)/sf_slice_without_in_valid.spef \
+	    MODE=func CORNER=SS LIBRARY_DIR=$(call timing_library,sf_slice) OUT=$(TIMING_BAD)/unannotated.txt \
+	    $(LAYOUT) flow/final_timing.tcl > $(TIMING_BAD)/unannotated.log 2>&1; then \
+	  echo "final timing passed parasitics without the net of in_valid"; exit 1; \
+	fi
+	@grep -h '^Error.*loaded nets unannotated.*in_valid' $(TIMING_BAD)/unannotated.log \
+	  || { tail -3 $(TIMING_BAD)/unannotated.log; echo "final timing failed without naming in_valid"; exit 1; }
 	@status=0; $(call timing_sessions,snoop_filter snoop_filter_eco,$(TIMING_BAD)/router,TIMING_SPEF=final); \
 	$(call timing_sessions,sf_slice,$(TIMING_BAD)/slice,TIMING_SPEF=open); \
 	exit $$status
