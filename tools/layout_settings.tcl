@@ -3,3 +3,10 @@
 # Estimates follow the kit's extraction rules, so that long top-level wires
 # count with the resistance of the upper layers that carry them.
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Inputs of a gate that one signal drives are timed one at a time, as the
+# sign-off's timer does. Timed as switching together, some complex gates
+# (OAI322, AOI322) came out up to 28 ps faster on hold paths of the top and
+# up to 12 ps on setup paths, so repair padded hold that the sign-off does
+# not see and trusted setup that it does not give.
+set_joint_inputs 0
