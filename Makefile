@@ -227,46 +227,21 @@ ECO_TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice_eco/abstract/sf_slice.lef BLOCK
 $(eval $(call eco_level,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract,$(B)/sf_slice_eco/final.gds,$(ECO_TOP_GDS_SETTINGS)))
 $(eval $(call eco_views,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract))
 
-# Parasitics of each layout by OpenROAD's own extractor with the kit's via
-# resistances and extraction rules, the extraction that the sign-off times.
-# The router's own extraction of the same layout reads a median 12% more
-# capacitance per net (runs/eco.rst), so the hand-off carries these.
-# LEVEL FOLDER, RULES FOLDER, BLOCK ABSTRACTS
-define open_extraction
-INPUTS_$(1)/open_spef := eco/open_extract.tcl $(B)/$(1)/final.def $(2)/rcx_patterns.rules $(2)/setRC.tcl $(3)
-$(B)/$(1)/open.spef: $(B)/$(1)/open_spef.sums
-	@BLOCK_LEFS="$(3)" DEF=$(B)/$(1)/final.def RULES=$(2)/rcx_patterns.rules LAYER_VALUES=$(2)/setRC.tcl SPEF=$$@ \
-	  $(OPEN_EXTRACT) eco/open_extract.tcl > $(B)/$(1)/logs/open_extract.log 2>&1 \
-	  || { tail -20 $(B)/$(1)/logs/open_extract.log; exit 1; }
-	@echo "$(1): open extraction"
-endef
-$(eval $(call open_extraction,sf_slice,$(FLOW_HOME)/platforms/asap7,))
-$(eval $(call open_extraction,snoop_filter,$(FLOW_HOME)/platforms/asap7,$(B)/sf_slice/abstract/sf_slice.lef))
-$(eval $(call open_extraction,sf_slice_eco,$(KIT_UPDATE),))
-$(eval $(call open_extraction,snoop_filter_eco,$(KIT_UPDATE),$(B)/sf_slice_eco/abstract/sf_slice.lef))
-
-# The top's two extractions compared net by net, by layer, and on the worst
-# setup paths of both, each timed at SS in func mode with either
-COMPARED_PATHS := in_credit_q[2]$$_DFF_P_/CLK g_port[2].u_dispatch.offered_entry_q[9]$$_DFF_P_/D \
-  g_port[2].u_dispatch.offered_q[6]$$_DFF_P_/CLK g_port[1].u_dispatch.offered_entry_q[8]$$_DFF_P_/D \
-  scan_in[15] g_port[0].u_dispatch.offered_entry_q[3]$$_DFF_P_/SI
-.PHONY: extraction-compare
-extraction-compare: $(B)/snoop_filter/open.spef $(B)/snoop_filter_eco/open.spef
-	@mkdir -p $(B)/extraction
-	@for level in snoop_filter snoop_filter_eco; do \
-	  if [ $$level = snoop_filter ]; then library=$(FLOW_HOME)/platforms/asap7/lib/NLDM; slice=$(B)/sf_slice; \
-	  else library=$(KIT_UPDATE)/lib; slice=$(B)/sf_slice_eco; fi; \
-	  python3 eco/extraction_compare.py --def $(B)/$$level/final.def --router $(B)/$$level/final.spef \
-	    --open $(B)/$$level/open.spef > $(B)/extraction/$$level.txt || exit 1; \
-	  for spef in final open; do \
-	    LIBRARY_DIR=$$library SLICE_VIEW=$$slice/abstract/sf_slice_SS.lib NETLIST=$(B)/$$level/final.v \
-	      SPEF=$(B)/$$level/$$spef.spef OUT=$(B)/extraction/$${level}_$$spef.txt PATHS='$(COMPARED_PATHS)' \
-	      $(LAYOUT) eco/path_compare.tcl > $(B)/extraction/$${level}_$$spef.log 2>&1 \
-	      || { tail -20 $(B)/extraction/$${level}_$$spef.log; exit 1; }; \
-	  done; \
-	  echo "$$level"; cat $(B)/extraction/$$level.txt; \
-	  grep -h '^\(worst\|named\)' $(B)/extraction/$${level}_final.txt $(B)/extraction/$${level}_open.txt; \
+# The top's two extractions compared net by net and by layer: OpenROAD's, which
+# the flow and the sign-off time, against the router's own, which the final
+# stage writes beside it for this comparison only. The timing of the flow
+# against the sign-off's on all four layouts follows, in timing-compare.
+.PHONY: extraction-compare extraction-compare-bad
+extraction-compare:
+	@for file in $(B)/snoop_filter/final.def $(B)/snoop_filter/final.spef $(B)/snoop_filter/router.spef; do \
+	  test -f $$file || { echo "extraction compare: $$file is missing"; exit 1; }; \
 	done
+	@mkdir -p $(B)/extraction
+	@python3 eco/extraction_compare.py --def $(B)/snoop_filter/final.def --router $(B)/snoop_filter/router.spef \
+	  --open $(B)/snoop_filter/final.spef > $(B)/extraction/snoop_filter.txt || exit 1; \
+	cat $(B)/extraction/snoop_filter.txt
+	@$(MAKE) --no-print-directory timing-compare
+extraction-compare-bad: timing-compare-bad
 
 .PHONY: eco eco-check eco-check-bad
 eco: sf_slice-eco sf_slice-eco-abstract snoop_filter-eco
@@ -321,14 +296,13 @@ check_views = DESIGN=$(1) VIEWS=$(2) OUT=$(B)/$(1)_eco/view_check PORTS="$(VIEW_
   $(LAYOUT) eco/check_views.tcl > $(3) 2>&1
 
 .PHONY: handoff
-handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco-constraints \
-  $(B)/sf_slice_eco/open.spef $(B)/snoop_filter_eco/open.spef
+handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco-constraints
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/doc
 	@for level in snoop_filter sf_slice; do \
 	  cp $(B)/$${level}_eco/final.gds $(HANDOFF)/gds/$$level.gds; \
 	  cp $(B)/$${level}_eco/final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp $(B)/$${level}_eco/open.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp $(B)/$${level}_eco/final.spef $(HANDOFF)/spef/$$level.spef; \
 	  cp $(B)/$${level}_eco/abstract/$$level.lef $(HANDOFF)/lef/; \
 	  cp $(B)/$${level}_eco/abstract/$${level}_SS.lib $(B)/$${level}_eco/abstract/$${level}_TT.lib \
 	    $(B)/$${level}_eco/abstract/$${level}_FF.lib $(HANDOFF)/lib/; \
@@ -380,8 +354,7 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 	  echo "netlist/              netlists of the top and the slice"; \
 	  echo "spef/                 parasitics of the top and the slice, extracted by OpenROAD's own extractor with"; \
 	  echo "                      the kit update's rules and via resistances, as the sign-off extracts them; the"; \
-	  echo "                      timing views and written constraints come from the router's extraction of the"; \
-	  echo "                      same layouts, which reads a median 12% more capacitance per net"; \
+	  echo "                      timing views and written constraints come from the same parasitics"; \
 	  echo "constraints/          source SDCs of each level and mode (LEVEL_func.sdc, LEVEL_shift.sdc and the files"; \
 	  echo "                      they source), which read the sign-off's port budget helper"; \
 	  echo "constraints/written/  the same as the timer writes them (LEVEL_MODE.sdc), reading no other file, with the"; \
@@ -761,7 +734,7 @@ clock-latency:
 # or a report is missing.
 SIGNOFF_REPORTS ?= $(B)/signoff
 TIMING_OUT ?= $(B)/timing
-TIMING_SPEF ?= open
+TIMING_SPEF ?= final
 TIMING_LAYOUTS ?= sf_slice snoop_filter sf_slice_eco snoop_filter_eco
 TIMING_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 TIMING_CHECKS := setup:SS hold:FF setup:TT hold:TT setup:FF hold:SS
@@ -811,10 +784,10 @@ timing-compare:
 TIMING_BAD := $(B)/timing_scratch/bad
 timing-compare-bad:
 	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD)/moved/sf_slice
-	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice/open.spef); \
+	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice/final.spef); \
 	awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
-	  $(B)/sf_slice/open.spef > $(TIMING_BAD)/sf_slice_without_in_valid.spef
-	@if cmp -s $(B)/sf_slice/open.spef $(TIMING_BAD)/sf_slice_without_in_valid.spef; then \
+	  $(B)/sf_slice/final.spef > $(TIMING_BAD)/sf_slice_without_in_valid.spef
+	@if cmp -s $(B)/sf_slice/final.spef $(TIMING_BAD)/sf_slice_without_in_valid.spef; then \
 	  echo "the copy without in_valid is unchanged"; exit 1; \
 	fi
 	@if LEVEL=sf_slice DATABASE=$(B)/sf_slice/final.odb SPEF=$(TIMING_BAD)/sf_slice_without_in_valid.spef \
@@ -824,15 +797,15 @@ timing-compare-bad:
 	fi
 	@grep -h '^Error.*loaded nets unannotated.*in_valid' $(TIMING_BAD)/unannotated.log \
 	  || { tail -3 $(TIMING_BAD)/unannotated.log; echo "final timing failed without naming in_valid"; exit 1; }
-	@status=0; $(call timing_sessions,snoop_filter snoop_filter_eco,$(TIMING_BAD)/router,TIMING_SPEF=final); \
-	$(call timing_sessions,sf_slice,$(TIMING_BAD)/slice,TIMING_SPEF=open); \
+	@status=0; $(call timing_sessions,snoop_filter,$(TIMING_BAD)/router,TIMING_SPEF=router); \
+	$(call timing_sessions,sf_slice,$(TIMING_BAD)/slice,TIMING_SPEF=final); \
 	exit $$status
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  report["figures"]["hold_slack_func_FF_ns"] += 0.005; json.dump(report, open(sys.argv[2], "w"))' \
 	  $(SIGNOFF_REPORTS)/sf_slice/report.json $(TIMING_BAD)/moved/sf_slice/report.json
 	@for copy in router moved missing; do \
 	  case $$copy in \
-	    router) $(call timing_compare,snoop_filter snoop_filter_eco,$(TIMING_BAD)/router,$(SIGNOFF_REPORTS)) ;; \
+	    router) $(call timing_compare,snoop_filter,$(TIMING_BAD)/router,$(SIGNOFF_REPORTS)) ;; \
 	    moved) $(call timing_compare,sf_slice,$(TIMING_BAD)/slice,$(TIMING_BAD)/moved) ;; \
 	    missing) $(call timing_compare,sf_slice,$(TIMING_BAD)/slice,$(TIMING_BAD)/missing) ;; \
 	  esac > $(TIMING_BAD)/$$copy.txt 2>&1; \
@@ -879,6 +852,7 @@ signoff: sf_slice snoop_filter
 	$(MAKE) --no-print-directory scan-compare-bad || failed="$$failed scan-compare-bad"; \
 	$(MAKE) --no-print-directory handoff-bad || failed="$$failed handoff-bad"; \
 	$(MAKE) --no-print-directory extraction-compare || failed="$$failed extraction-compare"; \
+	$(MAKE) --no-print-directory extraction-compare-bad || failed="$$failed extraction-compare-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels, their ECOs and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 

@@ -29,3 +29,8 @@ foreach view_corner $corners {
   read_spef -corner $view_corner $build/final.spef
 }
 write_reports final
+
+# The router's own extraction, kept only to be compared with OpenROAD's
+# (make extraction-compare); nothing else reads it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/router.spef
