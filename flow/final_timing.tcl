@@ -232,8 +232,42 @@ set hold [worst_slack -min]
 if {abs($setup) > 1e20 || abs($hold) > 1e20} {
   error "final timing: no constrained path"
 }
+# Every scan port's paths: from each scan input and to each scan output, the
+# worst setup and hold slack. The chains' ends and ports stay where the
+# stitch put them, and these paths were the top's worst setup in func.
+set scan_worst [dict create max {} min {}]
+set scan_ports 0
+set untimed {}
+foreach port [get_ports -quiet {scan_in[*] scan_out[*]}] {
+  incr scan_ports
+  set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    set paths [find_timing_paths $way $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      lappend untimed "[get_full_name $port] $side"
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set worst [dict get $scan_worst $side]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      dict set scan_worst $side [list $slack [get_full_name $port]]
+    }
+  }
+}
+set scan_line [format "scan ports %s %s: %d ports" $mode $corner $scan_ports]
+foreach {side name} {max setup min hold} {
+  set worst [dict get $scan_worst $side]
+  if {$worst ne ""} {
+    append scan_line [format ", worst %s %.1f ps at %s" $name [lindex $worst 0] [lindex $worst 1]]
+  }
+}
+if {[llength $untimed]} {
+  append scan_line ", [llength $untimed] port sides without a path, such as [lrange $untimed 0 3]"
+}
+
 set channel [open $out w]
 puts $channel [format "%s %s %s setup %.4f hold %.4f" $level $mode $corner [expr {$setup / 1000.0}] [expr {$hold / 1000.0}]]
+puts $channel $scan_line
 puts $channel "\nPath delay exceptions, with the output delays as read\n"
 puts $channel $exception_report
 puts $channel "\nClocked paths, with the output delays moved\n"
@@ -244,3 +278,4 @@ foreach side {max min} {
     -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 2]
 }
 puts [format "%s %s %s setup %.1f ps hold %.1f ps" $level $mode $corner $setup $hold]
+puts $scan_line
