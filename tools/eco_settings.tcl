@@ -7,3 +7,7 @@ set_extraction_rules_file $::env(KIT_UPDATE)/rcx_patterns.rules
 # Setup repair changes only the cells of failing paths, because every other
 # change counts against the ECO's limit on changed instances.
 set ECO_REPAIR_OPTIONS {-few_cells}
+
+# Hold repair pads only the ends that miss its margin, since by default it
+# also pads ends that meet hold narrowly, each one a changed instance.
+set ECO_HOLD_OPTIONS {-hold_missed_only}
