@@ -154,16 +154,20 @@ $(KIT_UPDATE)/banned_cells.txt: $(B)/kit_update.sums
 .PHONY: kit-update
 kit-update: $(KIT_UPDATE)/banned_cells.txt
 
+# Margins of the release at sign-off, setup at SS and hold at FF, to which
+# the ECO repairs on OpenROAD's extraction
+ECO_MARGINS := ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5
+
 # LEVEL, FURTHER INPUTS, FURTHER SETTINGS, LAYOUTS MERGED INTO THE GDS,
 # SETTINGS OF THE GDS
 define eco_level
-INPUTS_$(1)_eco/eco := eco/eco.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt constraints/$(1)_layout.sdc \
-  flow/settings/$(1).tcl tools/eco_settings.tcl tools/tools.mk $(2)
+INPUTS_$(1)_eco/eco := eco/eco.tcl eco/open_extract.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt \
+  constraints/$(1)_layout.sdc flow/settings/$(1).tcl tools/eco_settings.tcl tools/tools.mk $(2)
 $(B)/$(1)_eco/final.odb: $(B)/$(1)_eco/eco.sums
 	@mkdir -p $(B)/$(1)_eco/logs
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) BUILD=$(B)/$(1)_eco START=$(B)/$(1)/final.odb KIT_UPDATE=$(KIT_UPDATE) SDC=constraints/$(1)_layout.sdc $(3) \
-	  $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
+	  $(ECO_MARGINS) OPEN_EXTRACT="$$(OPEN_EXTRACT)" $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
 	grep '^ECO:' $(B)/$(1)_eco/logs/eco.log; \
 	echo "$(1): eco, $$$$(( $$$$(date +%s) - start )) s"
 $(B)/$(1)_eco/final.def $(B)/$(1)_eco/final.v $(B)/$(1)_eco/final.spef: $(B)/$(1)_eco/final.odb

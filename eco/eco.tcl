@@ -1,6 +1,6 @@
 # Kit-update ECO on a signed-off level: banned drives swapped, the grown cells
 # legalized among fixed neighbours, touched nets routed again, timing repaired
-# with the new wire capacitance
+# on the sign-off's extraction until the release's margins hold
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -8,10 +8,25 @@ set update $::env(KIT_UPDATE)
 source flow/settings/$level.tcl
 set_thread_count $NUM_CORES
 
-# Setup margin of the repair, for the wires that routing will change; rounds
-# of routing after the first
-set ECO_SETUP_MARGIN 10
+# Release margins at sign-off, setup at SS and hold at FF
+set SETUP_MARGIN $::env(ECO_SETUP_MARGIN)
+set HOLD_MARGIN $::env(ECO_HOLD_MARGIN)
+
+# The repair aims past the margins by what routing and the new extraction
+# take back. On release 1.0's layouts the first round, which routes the nets
+# of every swapped cell again, cost endpoints within 20 ps of the worst up to
+# 10.4 ps of setup (median 0) and 2.4 ps of hold (4.6 ps with 405 hold
+# buffers added); a second round moved both by under 1 ps. The next round
+# repairs what the allowance leaves.
+set SETUP_ALLOWANCE 12
+set HOLD_ALLOWANCE 3
+
+# Repair rounds, each routed and extracted; routing rounds after the first
+# for markers at pins; share of the instances that may change beyond the
+# banned ones
+set ECO_REPAIR_ROUNDS 3
 set ECO_ROUTE_ROUNDS 2
+set CHANGE_LIMIT 5.0
 
 read_db $::env(START)
 
@@ -32,6 +47,7 @@ foreach view_corner $corners {
 }
 source $update/setRC.tcl
 set ECO_REPAIR_OPTIONS {}
+set ECO_HOLD_OPTIONS {}
 if {[info exists ::env(ECO_TOOL_SETTINGS)]} {
   source $::env(ECO_TOOL_SETTINGS)
 }
@@ -39,12 +55,44 @@ set_dont_use $DONT_USE_CELLS
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-file mkdir $build/reports
+file mkdir $build/reports $build/logs
+
+# Parasitics of the layout as it stands, by OpenROAD's own extractor with the
+# kit update's rules and via resistances, as the sign-off extracts them
+proc open_extraction {name} {
+  global build update corners BLOCKS
+  write_def $build/$name.def
+  set ::env(DEF) $build/$name.def
+  set ::env(SPEF) $build/$name.spef
+  set ::env(RULES) $update/rcx_patterns.rules
+  set ::env(LAYER_VALUES) $update/setRC.tcl
+  set ::env(BLOCK_LEFS) [lmap block $BLOCKS {file join $::env(BLOCK_VIEWS) $block.lef}]
+  set start [clock seconds]
+  if {[catch {exec {*}$::env(OPEN_EXTRACT) eco/open_extract.tcl >& $build/logs/extract_$name.log} message]} {
+    error "eco: extraction of $name failed ($message), see $build/logs/extract_$name.log"
+  }
+  puts "ECO: $name extracted in [expr {[clock seconds] - $start}] s"
+  foreach corner $corners {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+proc slacks {} {
+  format "setup %.1f, hold %.1f" [sta::worst_slack -max] [sta::worst_slack -min]
+}
 
 # The signed-off wires, extracted with the new capacitance before any cell
 # changes, since the replacements' pins would touch those wires
-extract_parasitics -ext_model_file $update/rcx_patterns.rules
-write_spef $build/signed_off.spef
+open_extraction signed_off
+
+# Instances of the start, fill left out, as the ECO check counts them
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match FILLER* $master]} {
+    dict set start_cells [$inst getName] [list $master [$inst getLocation]]
+  }
+}
 
 # Banned cells and their replacements
 set replacement [dict create]
@@ -56,7 +104,7 @@ close $channel
 
 # Swap in place. Every replacement has the banned cell's pins, and half of
 # them its width; the others grow by one to seven sites.
-set swapped {}
+set swapped [dict create]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![dict exists $replacement $name]} continue
@@ -65,17 +113,14 @@ foreach inst [$block getInsts] {
     error "eco: no master [dict get $replacement $name] in the database"
   }
   $inst swapMaster $master
-  lappend swapped $inst
+  dict set swapped [$inst getName] $inst
 }
-puts "ECO: [llength $swapped] banned instances swapped"
+puts "ECO: [dict size $swapped] banned instances swapped"
 
 # Timing of the swapped netlist on the signed-off wires
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-foreach view_corner $corners {
-  read_spef -corner $view_corner $build/signed_off.spef
-}
 set report $build/reports/eco_swapped.rpt
 close [open $report w]
 foreach command {
@@ -90,73 +135,51 @@ foreach command {
   tee -file $report -append $command
 }
 
-# Repair only what the new capacitance breaks, on the extracted wires. Its
-# buffers and resizes are the changes beyond the banned cells.
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
-set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
-remove_fillers
-global_route -start_incremental
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-puts [format "ECO: before repair, setup slack %.1f, hold slack %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-if {$electrical > 0} {
-  repair_design
-}
-if {[sta::worst_slack -max] < $ECO_SETUP_MARGIN} {
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}$ECO_REPAIR_OPTIONS
-}
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 0
-}
-
-set changed [dict create]
-foreach inst $swapped {
-  dict set changed [$inst getName] $inst
-}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-    dict set changed $name $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-    dict set changed $name $inst
+# Changes beyond the banned cells against the start: added, removed, resized
+# and moved instances, fill left out
+proc count_changes {} {
+  global block start_cells swapped CHANGE_LIMIT
+  set added 0
+  set resized 0
+  set moved 0
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} continue
+    dict set present $name 1
+    if {[dict exists $swapped $name]} continue
+    if {![dict exists $start_cells $name]} {
+      incr added
+    } elseif {[lindex [dict get $start_cells $name] 0] ne $master} {
+      incr resized
+    } elseif {[lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  set removed 0
+  dict for {name cell} $start_cells {
+    if {![dict exists $present $name] && ![dict exists $swapped $name]} {
+      incr removed
+    }
+  }
+  set changed [expr {$added + $removed + $resized + $moved}]
+  set share [expr {100.0 * $changed / [dict size $start_cells]}]
+  puts [format "ECO: changed beyond the banned %d of %d instances (%.2f%%; added %d, removed %d, resized %d, moved %d), limit %.1f%%" \
+    $changed [dict size $start_cells] $share $added $removed $resized $moved $CHANGE_LIMIT]
+  if {$share >= $CHANGE_LIMIT} {
+    error "eco: [format %.2f $share]% of the instances changed beyond the banned ones"
   }
 }
-puts "ECO: $electrical electrical violations before repair; repair added $added instances and resized $resized"
 
-# Changed cells are legalized with every other cell locked, so that no
-# unchanged cell moves. Their nets lose their wires and are routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Master and place of every instance, to find what a repair changed
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  return $states
 }
-set before [dict create]
-dict for {name inst} $changed {
-  dict set before $name [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved 0
-dict for {name inst} $changed {
-  if {[dict get $before $name] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-puts "ECO: $moved changed instances moved in legalization"
 
 proc destroy_wires {insts} {
   set nets {}
@@ -175,8 +198,35 @@ proc destroy_wires {insts} {
   }
   return [dict size $nets]
 }
-puts "ECO: [destroy_wires [dict values $changed]] nets of changed instances to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Only the given cells are legalized, with every other cell locked, so that
+# no unchanged cell moves.
+proc legalize {insts {padding 0}} {
+  set block [ord::get_db_block]
+  set movers [dict create]
+  foreach inst $insts {
+    dict set movers [$inst getName] $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {$padding} {
+    set cells [get_cells [dict keys $movers]]
+    set_placement_padding -instances $cells -left $padding -right $padding
+  }
+  detailed_placement
+  if {$padding} {
+    set_placement_padding -instances $cells -left 0 -right 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
 # Violations the router leaves at a pin of an unchanged cell are cleared by
 # routing the nets of that cell and of the markers once more.
@@ -211,71 +261,124 @@ proc marked_objects {report} {
   return [list $insts $nets]
 }
 
-set report $build/reports/eco_route_drc.rpt
-detailed_route -output_drc $report -verbose 1
-for {set round 1} {$round <= $ECO_ROUTE_ROUNDS && [route_violations $report]} {incr round} {
-  lassign [marked_objects $report] insts nets
+# Repair rounds. Each repairs what the last extraction misses, to the margins
+# and the allowances, then legalizes and routes the changed cells, fills the
+# rows and extracts again. The first round also routes the swapped cells.
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
+set setup_target [expr {$SETUP_MARGIN + $SETUP_ALLOWANCE}]
+set hold_target [expr {$HOLD_MARGIN + $HOLD_ALLOWANCE}]
+set changed_so_far $swapped
+set met 0
+for {set round 1} {$round <= $ECO_REPAIR_ROUNDS} {incr round} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts "ECO: round $round, before repair, [slacks]"
+  remove_fillers
   global_route -start_incremental
 
-  # A changed cell on a marked net moves one site clear of its neighbours.
-  set movers {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[dict exists $changed [$inst getName]] && [lsearch -exact $movers $inst] < 0} {
-        lappend movers $inst
-      }
+  set before [cell_states]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {$electrical > 0} {
+    repair_design
+  }
+  if {$setup < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target {*}$ECO_REPAIR_OPTIONS
+  }
+  if {$hold < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target {*}$ECO_HOLD_OPTIONS
+  }
+  puts "ECO: round $round, $electrical electrical violations; after repair, estimated [slacks]"
+
+  set changed [dict create]
+  if {$round == 1} {
+    set changed $swapped
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      dict set changed $name $inst
     }
   }
-  if {[llength $movers]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set cells [get_cells [lmap inst $movers {$inst getName}]]
-    set_placement_padding -instances $cells -left 1 -right 1
-    detailed_placement
-    set_placement_padding -instances $cells -left 0 -right 0
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    lappend insts {*}$movers
+  set changed_so_far [dict merge $changed_so_far $changed]
+  count_changes
+  if {[dict size $changed] == 0} {
+    error "eco: round $round changed no cell, and the margins are still missed"
   }
-  set count [destroy_wires $insts]
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
+
+  # Changed cells legalized; their nets lose their wires and are routed again
+  set locations [dict map {name inst} $changed {$inst getLocation}]
+  legalize [dict values $changed]
+  set moved 0
+  dict for {name inst} $changed {
+    if {[dict get $locations $name] ne [$inst getLocation]} {
+      incr moved
     }
   }
-  puts "ECO: [route_violations $report] routing violations, [llength $movers] cells moved and $count nets routed again in round $round"
-  global_route -end_incremental
+  puts "ECO: round $round, $moved of [dict size $changed] changed instances moved in legalization"
+  puts "ECO: round $round, [destroy_wires [dict values $changed]] nets of changed instances to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+  set report $build/reports/eco_route_drc.rpt
   detailed_route -output_drc $report -verbose 1
+  for {set pass 1} {$pass <= $ECO_ROUTE_ROUNDS && [route_violations $report]} {incr pass} {
+    lassign [marked_objects $report] insts nets
+    global_route -start_incremental
+
+    # A changed cell on a marked net moves one site clear of its neighbours.
+    set movers {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $changed_so_far [$inst getName]] && [lsearch -exact $movers $inst] < 0} {
+          lappend movers $inst
+        }
+      }
+    }
+    if {[llength $movers]} {
+      legalize $movers 1
+      lappend insts {*}$movers
+    }
+    set count [destroy_wires $insts]
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    puts "ECO: round $round, [route_violations $report] routing violations, [llength $movers] cells moved and $count nets routed again in pass $pass"
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
+  set violations [route_violations $report]
+  if {$violations} {
+    write_db $build/eco_violations.odb
+    error "eco: $violations routing violations left in round $round"
+  }
+
+  filler_placement $FILL_CELLS
+  check_placement -verbose
+  global_connect
+  open_extraction routed
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts "ECO: round $round, after routing and extraction, [slacks]"
+  if {$setup >= $SETUP_MARGIN && $hold >= $HOLD_MARGIN} {
+    set met 1
+    break
+  }
 }
-set violations [route_violations $report]
-if {$violations} {
-  write_db $build/eco_violations.odb
-  error "eco: $violations routing violations left"
+if {!$met} {
+  write_db $build/eco_margins.odb
+  error "eco: margins missed after $ECO_REPAIR_ROUNDS rounds, [slacks] against setup $SETUP_MARGIN and hold $HOLD_MARGIN"
 }
 
-# Fill and final views
-filler_placement $FILL_CELLS
-check_placement -verbose
-global_connect
+# Final views. The last extraction is of exactly this layout.
 write_db $build/final.odb
-write_def $build/final.def
+file rename -force $build/routed.def $build/final.def
+file rename -force $build/routed.spef $build/final.spef
 write_verilog $build/final.v
-
-extract_parasitics -ext_model_file $update/rcx_patterns.rules
-write_spef $build/final.spef
-foreach view_corner $corners {
-  read_spef -corner $view_corner $build/final.spef
-}
 set report $build/reports/final.rpt
 close [open $report w]
 foreach command {
