@@ -155,7 +155,7 @@ $(KIT_UPDATE)/banned_cells.txt: $(B)/kit_update.sums
 kit-update: $(KIT_UPDATE)/banned_cells.txt
 
 # Margins of the release at sign-off, setup at SS and hold at FF, to which
-# the ECO repairs on OpenROAD's extraction
+# the ECO repairs on OpenROAD's extraction and which its final timing holds
 ECO_MARGINS := ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5
 
 # LEVEL, FURTHER INPUTS, FURTHER SETTINGS, LAYOUTS MERGED INTO THE GDS,
@@ -172,13 +172,28 @@ $(B)/$(1)_eco/final.odb: $(B)/$(1)_eco/eco.sums
 	echo "$(1): eco, $$$$(( $$$$(date +%s) - start )) s"
 $(B)/$(1)_eco/final.def $(B)/$(1)_eco/final.v $(B)/$(1)_eco/final.spef: $(B)/$(1)_eco/final.odb
 
+# Final timing on the ECO's parasitics, each mode and corner in a session of
+# its own
+INPUTS_$(1)_eco/timing := eco/final_timing.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
+  $(wildcard constraints/$(1)*.sdc) flow/settings/$(1).tcl tools/tools.mk $(2)
+$(B)/$(1)_eco/reports/final_timing.txt: $(B)/$(1)_eco/timing.sums
+	@rm -f $$@ $$@.new
+	@for mode in func shift; do for corner in SS FF; do \
+	  LEVEL=$(1) BUILD=$(B)/$(1)_eco KIT_UPDATE=$(KIT_UPDATE) MODE=$$$$mode CORNER=$$$$corner $(ECO_MARGINS) $(3) \
+	    $(LAYOUT) eco/final_timing.tcl > $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { tail -20 $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  grep -h '^final timing:' $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log >> $$@.new || exit 1; \
+	done; done
+	@mv $$@.new $$@
+	@sed 's/^/$(1): /' $$@
+
 INPUTS_$(1)_eco/gds := flow/stream.py $(B)/$(1)_eco/final.def $(4) tools/tools.mk
 $(B)/$(1)_eco/final.gds: $(B)/$(1)_eco/gds.sums
 	@echo "$(1): eco gds"
 	@BUILD=$(B)/$(1)_eco DESIGN=$(1) $(5) $(STREAM) flow/stream.py > $(B)/$(1)_eco/logs/gds.log 2>&1 \
 	  || (tail -20 $(B)/$(1)_eco/logs/gds.log; exit 1)
 .PHONY: $(1)-eco
-$(1)-eco: $(B)/$(1)_eco/final.gds
+$(1)-eco: $(B)/$(1)_eco/final.gds $(B)/$(1)_eco/reports/final_timing.txt
 endef
 
 $(eval $(call eco_level,sf_slice,,,,$(SLICE_GDS_SETTINGS)))
