@@ -159,19 +159,38 @@ $(KIT_UPDATE)/banned_cells.txt: $(B)/kit_update.sums
 .PHONY: kit-update
 kit-update: $(KIT_UPDATE)/banned_cells.txt
 
+# Margins of the release at sign-off, setup at SS and hold at FF, to which
+# the ECO repairs on OpenROAD's extraction and which its final timing holds
+ECO_MARGINS := ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5
+
 # LEVEL, FURTHER INPUTS, FURTHER SETTINGS, LAYOUTS MERGED INTO THE GDS,
 # SETTINGS OF THE GDS
 define eco_level
-INPUTS_$(1)_eco/eco := eco/eco.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt constraints/$(1)_layout.sdc \
-  flow/settings/$(1).tcl tools/eco_settings.tcl tools/tools.mk $(2)
+INPUTS_$(1)_eco/eco := eco/eco.tcl eco/open_extract.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt \
+  constraints/$(1)_layout.sdc flow/settings/$(1).tcl tools/eco_settings.tcl tools/tools.mk $(2)
 $(B)/$(1)_eco/final.odb: $(B)/$(1)_eco/eco.sums
 	@mkdir -p $(B)/$(1)_eco/logs
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) BUILD=$(B)/$(1)_eco START=$(B)/$(1)/final.odb KIT_UPDATE=$(KIT_UPDATE) SDC=constraints/$(1)_layout.sdc $(3) \
-	  $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
+	  $(ECO_MARGINS) OPEN_EXTRACT="$$(OPEN_EXTRACT)" $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
 	grep '^ECO:' $(B)/$(1)_eco/logs/eco.log; \
 	echo "$(1): eco, $$$$(( $$$$(date +%s) - start )) s"
 $(B)/$(1)_eco/final.def $(B)/$(1)_eco/final.v $(B)/$(1)_eco/final.spef: $(B)/$(1)_eco/final.odb
+
+# Final timing on the ECO's parasitics, each mode and corner in a session of
+# its own
+INPUTS_$(1)_eco/timing := eco/final_timing.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
+  $(wildcard constraints/$(1)*.sdc) flow/settings/$(1).tcl tools/tools.mk $(2)
+$(B)/$(1)_eco/reports/final_timing.txt: $(B)/$(1)_eco/timing.sums
+	@rm -f $$@ $$@.new
+	@for mode in func shift; do for corner in SS FF; do \
+	  LEVEL=$(1) BUILD=$(B)/$(1)_eco KIT_UPDATE=$(KIT_UPDATE) MODE=$$$$mode CORNER=$$$$corner $(ECO_MARGINS) $(3) \
+	    $(LAYOUT) eco/final_timing.tcl > $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { tail -20 $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  grep -h '^final timing:' $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log >> $$@.new || exit 1; \
+	done; done
+	@mv $$@.new $$@
+	@sed 's/^/$(1): /' $$@
 
 INPUTS_$(1)_eco/gds := flow/stream.py $(B)/$(1)_eco/final.def $(4) tools/tools.mk
 $(B)/$(1)_eco/final.gds: $(B)/$(1)_eco/gds.sums
@@ -179,7 +198,7 @@ $(B)/$(1)_eco/final.gds: $(B)/$(1)_eco/gds.sums
 	@BUILD=$(B)/$(1)_eco DESIGN=$(1) $(5) $(STREAM) flow/stream.py > $(B)/$(1)_eco/logs/gds.log 2>&1 \
 	  || (tail -20 $(B)/$(1)_eco/logs/gds.log; exit 1)
 .PHONY: $(1)-eco
-$(1)-eco: $(B)/$(1)_eco/final.gds
+$(1)-eco: $(B)/$(1)_eco/final.gds $(B)/$(1)_eco/reports/final_timing.txt
 endef
 
 $(eval $(call eco_level,sf_slice,,,,$(SLICE_GDS_SETTINGS)))
