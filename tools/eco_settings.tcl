@@ -11,3 +11,7 @@ set ECO_REPAIR_OPTIONS {-few_cells}
 # Hold repair pads only the ends that miss its margin, since by default it
 # also pads ends that meet hold narrowly, each one a changed instance.
 set ECO_HOLD_OPTIONS {-hold_missed_only}
+
+# Inputs of a gate that one signal drives are timed one at a time, as the
+# sign-off's timer does (layout_settings.tcl says why).
+set_joint_inputs 0
