@@ -161,36 +161,44 @@ kit-update: $(KIT_UPDATE)/banned_cells.txt
 
 # Margins of the release at sign-off, setup at SS and hold at FF, to which
 # the ECO repairs on OpenROAD's extraction and which its final timing holds
-ECO_MARGINS := ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5
+ECO_SETUP_MARGIN := 25
+ECO_HOLD_MARGIN := 5
+ECO_MARGINS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 # LEVEL, FURTHER INPUTS, FURTHER SETTINGS, LAYOUTS MERGED INTO THE GDS,
 # SETTINGS OF THE GDS
 define eco_level
-INPUTS_$(1)_eco/eco := eco/eco.tcl eco/open_extract.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt \
+INPUTS_$(1)_eco/eco := eco/eco.tcl eco/open_extract.tcl flow/open_parasitics.tcl flow/route_changes.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt \
   constraints/$(1)_layout.sdc flow/settings/$(1).tcl tools/eco_settings.tcl tools/tools.mk $(2)
 $(B)/$(1)_eco/final.odb: $(B)/$(1)_eco/eco.sums
 	@mkdir -p $(B)/$(1)_eco/logs
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) BUILD=$(B)/$(1)_eco START=$(B)/$(1)/final.odb KIT_UPDATE=$(KIT_UPDATE) SDC=constraints/$(1)_layout.sdc $(3) \
-	  $(ECO_MARGINS) OPEN_EXTRACT="$$(OPEN_EXTRACT)" $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
+	  $(ECO_MARGINS) $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
 	grep '^ECO:' $(B)/$(1)_eco/logs/eco.log; \
 	echo "$(1): eco, $$$$(( $$$$(date +%s) - start )) s"
 $(B)/$(1)_eco/final.def $(B)/$(1)_eco/final.v $(B)/$(1)_eco/final.spef: $(B)/$(1)_eco/final.odb
 
 # Final timing on the ECO's parasitics, each mode and corner in a session of
-# its own
-INPUTS_$(1)_eco/timing := eco/final_timing.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
-  $(wildcard constraints/$(1)*.sdc) flow/settings/$(1).tcl tools/tools.mk $(2)
+# its own as the sign-off times it, held to the release's margins
+INPUTS_$(1)_eco/timing := flow/final_timing.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
+  $(wildcard constraints/$(1)*.sdc) flow/settings/$(1).tcl tools/timing_settings.tcl tools/tools.mk $(2)
 $(B)/$(1)_eco/reports/final_timing.txt: $(B)/$(1)_eco/timing.sums
 	@rm -f $$@ $$@.new
-	@for mode in func shift; do for corner in SS FF; do \
-	  LEVEL=$(1) BUILD=$(B)/$(1)_eco KIT_UPDATE=$(KIT_UPDATE) MODE=$$$$mode CORNER=$$$$corner $(ECO_MARGINS) $(3) \
-	    $(LAYOUT) eco/final_timing.tcl > $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log 2>&1 \
+	@for session in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$$$${session%%:*}; corner=$$$${session##*:}; \
+	  LEVEL=$(1) DATABASE=$(B)/$(1)_eco/final.odb SPEF=$(B)/$(1)_eco/final.spef MODE=$$$$mode CORNER=$$$$corner \
+	    LIBRARY_DIR=$(KIT_UPDATE)/lib OUT=$(B)/$(1)_eco/reports/final_$$$${mode}_$$$$corner.txt $(3) \
+	    $(LAYOUT) flow/final_timing.tcl > $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log 2>&1 \
 	    || { tail -20 $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log; exit 1; }; \
-	  grep -h '^final timing:' $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log >> $$@.new || exit 1; \
-	done; done
+	  head -1 $(B)/$(1)_eco/reports/final_$$$${mode}_$$$$corner.txt >> $$@.new || exit 1; \
+	done
+	@awk -v setup=$(ECO_SETUP_MARGIN) -v hold=$(ECO_HOLD_MARGIN) \
+	  '$$4 != "setup" || $$6 != "hold" { print "MISS unread line: " $$0; bad = 1; next } \
+	   $$5 * 1000 < setup || $$7 * 1000 < hold { print "MISS " $$0 " under the margins of " setup " and " hold " ps"; bad = 1 } \
+	   END { exit bad }' $$@.new || exit 1
 	@mv $$@.new $$@
-	@sed 's/^/$(1): /' $$@
+	@sed 's/^/final timing: /' $$@
 
 INPUTS_$(1)_eco/gds := flow/stream.py $(B)/$(1)_eco/final.def $(4) tools/tools.mk
 $(B)/$(1)_eco/final.gds: $(B)/$(1)_eco/gds.sums

@@ -59,18 +59,13 @@ file mkdir $build/reports $build/logs
 
 # Parasitics of the layout as it stands, by OpenROAD's own extractor with the
 # kit update's rules and via resistances, as the sign-off extracts them
+source flow/open_parasitics.tcl
 proc open_extraction {name} {
   global build update corners BLOCKS
   write_def $build/$name.def
-  set ::env(DEF) $build/$name.def
-  set ::env(SPEF) $build/$name.spef
-  set ::env(RULES) $update/rcx_patterns.rules
-  set ::env(LAYER_VALUES) $update/setRC.tcl
-  set ::env(BLOCK_LEFS) [lmap block $BLOCKS {file join $::env(BLOCK_VIEWS) $block.lef}]
   set start [clock seconds]
-  if {[catch {exec {*}$::env(OPEN_EXTRACT) eco/open_extract.tcl >& $build/logs/extract_$name.log} message]} {
-    error "eco: extraction of $name failed ($message), see $build/logs/extract_$name.log"
-  }
+  open_extract $build/$name.def $build/$name.spef $update/rcx_patterns.rules $update/setRC.tcl \
+    [lmap block $BLOCKS {file join $::env(BLOCK_VIEWS) $block.lef}]
   puts "ECO: $name extracted in [expr {[clock seconds] - $start}] s"
   foreach corner $corners {
     read_spef -corner $corner $build/$name.spef
@@ -181,24 +176,6 @@ proc cell_states {} {
   return $states
 }
 
-proc destroy_wires {insts} {
-  set nets {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] $net
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict size $nets]
-}
-
 # Only the given cells are legalized, with every other cell locked, so that
 # no unchanged cell moves.
 proc legalize {insts {padding 0}} {
@@ -229,37 +206,10 @@ proc legalize {insts {padding 0}} {
 }
 
 # Violations the router leaves at a pin of an unchanged cell are cleared by
-# routing the nets of that cell and of the markers once more.
-proc route_violations {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  return [regexp -all -line {^violation type} $text]
-}
-
-proc marked_objects {report} {
-  set block [ord::get_db_block]
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set insts {}
-  set nets {}
-  foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
-    set name [string map {\\ {}} $name]
-    if {$kind eq "inst"} {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
-        lappend insts $inst
-      }
-    } else {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  }
-  return [list $insts $nets]
-}
+# routing the nets of that cell and of the markers once more
+# (route_violations and marked_objects, with destroy_wires, in
+# flow/route_changes.tcl).
+source flow/route_changes.tcl
 
 # Repair rounds. Each repairs what the last extraction misses, to the margins
 # and the allowances, then legalizes and routes the changed cells, fills the
@@ -320,38 +270,7 @@ for {set round 1} {$round <= $ECO_REPAIR_ROUNDS} {incr round} {
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
   set report $build/reports/eco_route_drc.rpt
-  detailed_route -output_drc $report -verbose 1
-  for {set pass 1} {$pass <= $ECO_ROUTE_ROUNDS && [route_violations $report]} {incr pass} {
-    lassign [marked_objects $report] insts nets
-    global_route -start_incremental
-
-    # A changed cell on a marked net moves one site clear of its neighbours.
-    set movers {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $changed_so_far [$inst getName]] && [lsearch -exact $movers $inst] < 0} {
-          lappend movers $inst
-        }
-      }
-    }
-    if {[llength $movers]} {
-      legalize $movers 1
-      lappend insts {*}$movers
-    }
-    set count [destroy_wires $insts]
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
-      }
-    }
-    puts "ECO: round $round, [route_violations $report] routing violations, [llength $movers] cells moved and $count nets routed again in pass $pass"
-    global_route -end_incremental
-    detailed_route -output_drc $report -verbose 1
-  }
-  set violations [route_violations $report]
+  set violations [route_changes $changed_so_far $report $ECO_ROUTE_ROUNDS "ECO: round $round"]
   if {$violations} {
     write_db $build/eco_violations.odb
     error "eco: $violations routing violations left in round $round"

@@ -98,15 +98,15 @@ proc marked_objects {report} {
   return [list $insts $nets]
 }
 
-# Detailed route of the nets without wires, and rounds that clear what it
+# Detailed route of the nets without wires, and passes that clear what it
 # leaves at the pins of unchanged cells: a changed cell on a marked net moves
 # one site clear of its neighbours, and the nets of the marked cells and the
-# marked nets are routed once more. Stops with an error when violations are
-# left after the last round.
+# marked nets are routed once more. Returns the violations left after the
+# last pass.
 proc route_changes {changed report rounds label} {
   set block [ord::get_db_block]
   detailed_route -output_drc $report -verbose 1
-  for {set round 1} {$round <= $rounds && [route_violations $report]} {incr round} {
+  for {set pass 1} {$pass <= $rounds && [route_violations $report]} {incr pass} {
     lassign [marked_objects $report] insts nets
     global_route -start_incremental
     set movers {}
@@ -144,7 +144,7 @@ proc route_changes {changed report rounds label} {
         incr count
       }
     }
-    puts "$label: [route_violations $report] routing violations, [llength $movers] cells moved and $count nets routed again in round $round"
+    puts "$label: [route_violations $report] routing violations, [llength $movers] cells moved and $count nets routed again in pass $pass"
     global_route -end_incremental
     detailed_route -output_drc $report -verbose 1
   }
