@@ -194,8 +194,8 @@ $(B)/$(1)_eco/reports/final_timing.txt: $(B)/$(1)_eco/timing.sums
 	  head -1 $(B)/$(1)_eco/reports/final_$$$${mode}_$$$$corner.txt >> $$@.new || exit 1; \
 	done
 	@awk -v setup=$(ECO_SETUP_MARGIN) -v hold=$(ECO_HOLD_MARGIN) \
-	  '$$4 != "setup" || $$6 != "hold" { print "MISS unread line: " $$0; bad = 1; next } \
-	   $$5 * 1000 < setup || $$7 * 1000 < hold { print "MISS " $$0 " under the margins of " setup " and " hold " ps"; bad = 1 } \
+	  '$$$$4 != "setup" || $$$$6 != "hold" { print "MISS unread line: " $$$$0; bad = 1; next } \
+	   $$$$5 * 1000 < setup || $$$$7 * 1000 < hold { print "MISS " $$$$0 " under the margins of " setup " and " hold " ps"; bad = 1 } \
 	   END { exit bad }' $$@.new || exit 1
 	@mv $$@.new $$@
 	@sed 's/^/final timing: /' $$@
