@@ -10,3 +10,9 @@ set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # up to 12 ps on setup paths, so repair padded hold that the sign-off does
 # not see and trusted setup that it does not give.
 set_joint_inputs 0
+
+# Hold repair pads only the ends that miss its margin. By default it also
+# pads ends that meet the margin narrowly, which at the top added hold
+# buffers on D pins that the margin did not ask for; the post-route repair
+# then mends what routing takes back, on the sign-off's parasitics.
+set HOLD_REPAIR_OPTIONS {-hold_missed_only}
