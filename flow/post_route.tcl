@@ -44,7 +44,7 @@ for {set round 1} {$round <= $POST_ROUTE_ROUNDS && ($setup < $POST_ROUTE_SETUP_M
     repair_timing -setup -setup_margin $POST_ROUTE_SETUP_MARGIN
   }
   if {$hold < $POST_ROUTE_HOLD_MARGIN} {
-    repair_timing -hold -hold_margin $POST_ROUTE_HOLD_MARGIN
+    repair_timing -hold -hold_margin $POST_ROUTE_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
   }
   set changed [changed_cells $masters]
   set added 0

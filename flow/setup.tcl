@@ -36,6 +36,8 @@ foreach view_corner $corners {
 }
 
 source $platform/setRC.tcl
+# Options of hold repair that the router's own settings may add
+set HOLD_REPAIR_OPTIONS {}
 if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
   source $::env(LAYOUT_TOOL_SETTINGS)
 }
