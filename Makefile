@@ -159,11 +159,11 @@ $(KIT_UPDATE)/banned_cells.txt: $(B)/kit_update.sums
 .PHONY: kit-update
 kit-update: $(KIT_UPDATE)/banned_cells.txt
 
-# Margins of the release at sign-off, setup at SS and hold at FF, to which
-# the ECO repairs on OpenROAD's extraction and which its final timing holds
-ECO_SETUP_MARGIN := 25
-ECO_HOLD_MARGIN := 5
-ECO_MARGINS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# Margins of the release at sign-off, setup at SS and hold at FF, which the
+# ECO's final timing holds; the ECO itself repairs to those of the level's
+# settings, which add a guard
+RELEASE_SETUP_MARGIN := 25
+RELEASE_HOLD_MARGIN := 5
 
 # LEVEL, FURTHER INPUTS, FURTHER SETTINGS, LAYOUTS MERGED INTO THE GDS,
 # SETTINGS OF THE GDS
@@ -174,7 +174,7 @@ $(B)/$(1)_eco/final.odb: $(B)/$(1)_eco/eco.sums
 	@mkdir -p $(B)/$(1)_eco/logs
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) BUILD=$(B)/$(1)_eco START=$(B)/$(1)/final.odb KIT_UPDATE=$(KIT_UPDATE) SDC=constraints/$(1)_layout.sdc $(3) \
-	  $(ECO_MARGINS) $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
+	  $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
 	grep '^ECO:' $(B)/$(1)_eco/logs/eco.log; \
 	echo "$(1): eco, $$$$(( $$$$(date +%s) - start )) s"
 $(B)/$(1)_eco/final.def $(B)/$(1)_eco/final.v $(B)/$(1)_eco/final.spef: $(B)/$(1)_eco/final.odb
@@ -193,7 +193,7 @@ $(B)/$(1)_eco/reports/final_timing.txt: $(B)/$(1)_eco/timing.sums
 	    || { tail -20 $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log; exit 1; }; \
 	  head -1 $(B)/$(1)_eco/reports/final_$$$${mode}_$$$$corner.txt >> $$@.new || exit 1; \
 	done
-	@awk -v setup=$(ECO_SETUP_MARGIN) -v hold=$(ECO_HOLD_MARGIN) \
+	@awk -v setup=$(RELEASE_SETUP_MARGIN) -v hold=$(RELEASE_HOLD_MARGIN) \
 	  '$$$$4 != "setup" || $$$$6 != "hold" { print "MISS unread line: " $$$$0; bad = 1; next } \
 	   $$$$5 * 1000 < setup || $$$$7 * 1000 < hold { print "MISS " $$$$0 " under the margins of " setup " and " hold " ps"; bad = 1 } \
 	   END { exit bad }' $$@.new || exit 1

@@ -8,9 +8,12 @@ set update $::env(KIT_UPDATE)
 source flow/settings/$level.tcl
 set_thread_count $NUM_CORES
 
-# Release margins at sign-off, setup at SS and hold at FF
-set SETUP_MARGIN $::env(ECO_SETUP_MARGIN)
-set HOLD_MARGIN $::env(ECO_HOLD_MARGIN)
+# Margins that a round must reach on the sign-off's parasitics, setup at SS
+# and hold at FF: the release's +25 ps and +5 ps with a guard for the
+# difference between the flow's timing and the sign-off's (ECO_SETUP_MARGIN
+# and ECO_HOLD_MARGIN in the settings)
+set SETUP_MARGIN $ECO_SETUP_MARGIN
+set HOLD_MARGIN $ECO_HOLD_MARGIN
 
 # The repair aims past the margins by what routing and the new extraction
 # take back. On release 1.0's layouts the first round, which routes the nets

@@ -67,6 +67,12 @@ set POST_ROUTE_SETUP_MARGIN 30
 set POST_ROUTE_HOLD_MARGIN 7
 set POST_ROUTE_ROUNDS 2
 
+# kit-update ECO, on the sign-off's parasitics: the release's margins with a
+# guard of 3 ps of setup and 1 ps of hold, as far as the flow's final timing
+# may lie from the sign-off's
+set ECO_SETUP_MARGIN 28
+set ECO_HOLD_MARGIN 6
+
 # global route
 set ROUTING_ADJUSTMENT 0.25
 
