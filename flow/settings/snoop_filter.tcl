@@ -68,10 +68,11 @@ set POST_ROUTE_HOLD_MARGIN 7
 set POST_ROUTE_ROUNDS 2
 
 # kit-update ECO, on the sign-off's parasitics: the release's margins with a
-# guard of 3 ps of setup and 1 ps of hold, as far as the flow's final timing
-# may lie from the sign-off's
-set ECO_SETUP_MARGIN 28
-set ECO_HOLD_MARGIN 6
+# guard for the 3 ps by which the flow's final timing may lie from the
+# sign-off's, and the 1.5 ps by which the ECO's session of two corners read
+# the top more optimistic than a session a corner
+set ECO_SETUP_MARGIN 30
+set ECO_HOLD_MARGIN 7
 
 # global route
 set ROUTING_ADJUSTMENT 0.25
