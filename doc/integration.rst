@@ -104,41 +104,45 @@ Clocks
    "both, shift mode", "", "10 ns", "scan shift at 100 MHz"
 
 The top's tree balances its own registers against the slices' insertion delay. We measured its
-latency at commit fc1f5e3 on the ECO layout of the hand-off, with ``make clock-latency``, in one timer
-session per corner. Each session reads the ECO database and parasitics, the kit update's Liberty and
-the slice's ECO views of that corner, the functional constraints and propagated clocks. The latency
-of a register is the midpoint of its early and late clock arrival, in ps from the clock pin. The rows
-"every register" count the top's registers on that clock, without those inside the slices, and the
-other rows count the registers that take or drive the ports of one group.
+latency at commit ae346fd, release 1.1, on the ECO layout of the hand-off, with ``make clock-latency``,
+in one timer session per corner. Each session reads the ECO database and parasitics, the kit
+update's Liberty and the slice's ECO views of that corner, the functional constraints and propagated
+clocks. The latency of a register is the midpoint of its early and late clock arrival, in ps from
+the clock pin. The rows "every register" count the top's registers on that clock, without those
+inside the slices, and the other rows count the registers that take or drive the ports of one group.
 
-.. csv-table:: Clock latency, min / mean / max (ps), measured at fc1f5e3
+.. csv-table:: Clock latency, min / mean / max (ps), measured at ae346fd (release 1.1)
    :header: Clock, Registers, Count, SS, TT, FF
    :widths: 10, 30, 8, 17, 17, 17
 
-   "``clk``", "every register", "13,199", "550.5 / 569.9 / 593.9", "414.2 / 434.3 / 450.0", "334.7 / 356.9 / 371.4"
-   "``clk``", "behind ``req*`` and ``rsp*``", "1,233", "564.0 / 568.9 / 574.8", "428.3 / 433.2 / 437.3", "349.4 / 355.8 / 360.6"
-   "``clk``", "behind ``binv_*``", 187, "555.0 / 567.8 / 574.9", "420.1 / 434.8 / 438.9", "340.9 / 359.0 / 361.8"
-   "``clk``", "behind scan chains 1 to 33", 66, "551.4 / 570.0 / 588.7", "417.9 / 434.2 / 445.6", "339.8 / 356.6 / 369.8"
-   "``cfg_clk``", "every register", 60, "230.8 / 241.7 / 245.9", "173.9 / 183.3 / 187.0", "140.9 / 149.9 / 153.4"
-   "``cfg_clk``", "behind ``reg_*``", 57, "230.8 / 241.8 / 245.9", "173.9 / 183.4 / 187.0", "140.9 / 149.9 / 153.4"
-   "``cfg_clk``", "behind scan chain 0", 2, "245.7 / 245.8 / 245.8", "186.4 / 186.4 / 186.4", "152.8 / 152.8 / 152.8"
+   "``clk``", "every register", "13,199", "537.2 / 563.5 / 581.3", "405.7 / 428.4 / 449.8", "329.4 / 350.9 / 372.5"
+   "``clk``", "behind ``req*`` and ``rsp*``", "1,233", "547.4 / 563.8 / 570.5", "417.3 / 427.7 / 432.9", "340.4 / 349.5 / 356.3"
+   "``clk``", "behind ``binv_*``", 187, "547.4 / 575.0 / 578.2", "418.3 / 437.8 / 439.8", "344.1 / 358.4 / 360.2"
+   "``clk``", "behind scan chains 1 to 33", 66, "551.7 / 563.2 / 578.8", "417.9 / 428.3 / 441.2", "340.6 / 350.8 / 364.3"
+   "``cfg_clk``", "every register", 60, "235.2 / 246.4 / 250.8", "181.7 / 187.3 / 189.9", "150.1 / 152.6 / 154.1"
+   "``cfg_clk``", "behind ``reg_*``", 57, "235.2 / 246.5 / 250.8", "181.7 / 187.4 / 189.9", "150.1 / 152.7 / 154.1"
+   "``cfg_clk``", "behind scan chain 0", 2, "249.5 / 249.6 / 249.7", "188.1 / 188.3 / 188.4", "152.2 / 152.3 / 152.4"
 
-In this measurement every port register lies within 18.8 ps of its clock's mean. The sign-off's clock
-check, with its own extraction, put them within 34.8 ps of the mean in top-eco-1, against 58.8 ps
+Release 1.1 moves the mean arrival at the top's ``clk`` registers 6.4 ps earlier at SS, 5.9 ps at TT
+and 6.0 ps at FF than release 1.0 (569.9, 434.3 and 356.9 ps), and that at the ``cfg_clk``
+registers 4.7 ps, 4.0 ps and 2.7 ps later (241.7, 183.3 and 149.9 ps). This is an interface change:
+the chip's clock at the pins is built to these means, and the written constraints carry them.
+
+In this measurement every port register lies within 16.0 ps of its clock's mean, against 58.8 ps
 allowed.
 
 Every port is registered right behind its pin, and the port budgets are counted from the mean clock
 arrival at the top's registers of the port's clock (the row "every register" above), not from the
 clock pin. The source constraints find that mean on the layout. The written constraints in
 constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at SS
-(``g_port[2].u_dispatch.g_entry[13].data_q[9]`` for ``clk`` and ``u_reg_port.reg_rdata[7]`` for
-``cfg_clk``). The timing views carry the insertion delay of both clocks as their minimum and maximum
+(``g_port[2].u_ingress.head_q[43]`` for ``clk`` and ``u_reg_port.request_q`` for ``cfg_clk`` in
+release 1.1). The timing views carry the insertion delay of both clocks as their minimum and maximum
 clock-tree path.
 
 The chip provides the clock at each pin early enough that the chip's flops on the other side of the
-ports are clocked together with the block's mean arrival. That is about 570 ps after the edge at
-``clk`` at SS (434 ps at TT, 357 ps at FF) and about 242 ps after the edge at ``cfg_clk`` (183 ps and
-150 ps). A difference between the two adds to the budget
+ports are clocked together with the block's mean arrival. That is about 564 ps after the edge at
+``clk`` at SS (428 ps at TT, 351 ps at FF) and about 246 ps after the edge at ``cfg_clk`` (187 ps and
+153 ps). A difference between the two adds to the budget
 on one side of a port and takes the same from the other. The outside world then has the budgets of
 the specification's Budgets section, which the constraints set as input and output delay, with a
 minimum delay of 0 on every port.
@@ -256,13 +260,11 @@ Parasitics
 ~~~~~~~~~~
 
 spef/ holds OpenROAD's own extraction of each ECO layout, with the kit update's rules and the kit's
-via resistances. It equals the extraction that the sign-off timed, line for line. The flow's own
-extraction of the same layouts reads a median 12% more capacitance per net, most of it on short
-nets on M2 and M3, and up to a quarter less on some long M7 nets (the run record Kit-update ECO, section
-Two extractions). The timing views in lib/ and the written constraints were made from the flow's
-extraction. On the top's worst paths that makes the views about 19 ps pessimistic on the dispatch
-paths, which run on short low-layer nets, and up to 47 ps optimistic on the ``scan_in`` paths along
-M7. A chip timer that reads the netlists with spef/ times the block as the sign-off did.
+via resistances. It equals the extraction that the sign-off timed, line for line. From release 1.1
+on, the flow's post-route repair, the ECO, the timing views in lib/ and the written constraints are
+made from the same parasitics, and the flow's final timing of each mode and corner lies within 3 ps
+of the sign-off's on all four layouts (``make extraction-compare``). A chip timer that reads the
+netlists with spef/ times the block as the sign-off did.
 
 Known limits
 ------------
@@ -279,9 +281,6 @@ Known limits
   synchronizers and to the gated outputs, are therefore timed in the views as ordinary paths, which
   can be too tight. The written constraints keep them.
 - ``reg_wdata[31:4]`` have no arcs in the top's views, because no logic reads them.
-- The written constraints were resolved at SS. At TT and FF their reference pin for ``clk`` lies
-  2.8 ps and 4.5 ps before the mean, and that for ``cfg_clk`` 0.2 ps and 0.3 ps after it (measured at
-  fc1f5e3).
-- The timing views and the written constraints come from the flow's extraction, not from the one in
-  spef/ (see Parasitics). After the ECO the flow and flat timing read +13.9 ps of setup at the top
-  where the sign-off reads +31.0 ps (top-eco-1).
+- The written constraints were resolved at SS. At TT and FF their reference pin lies a few ps from
+  the mean of that corner (2.8 ps and 4.5 ps before it for ``clk`` at release 1.0, fc1f5e3; not
+  measured again for release 1.1).

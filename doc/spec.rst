@@ -404,7 +404,10 @@ Large flop arrays (PLRU rows, dispatch, landing and queue entries) are clock-gat
 Scan chains hold at most 450 flops. The chain count of each level is set from its synthesized flop
 count with 15% margin, and the scan ports are fixed before pins are placed, because pins stay fixed
 through the kit-update ECO. Slice chains come out to top-level scan ports. No chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. Each chain is stitched by place, and once the clock tree is built its
+interior is ordered again by the tree, leaf by leaf, so that the two flops of a hop share as much of
+their clock path as the chain allows; its first and last flop, its ports and its clock stay. Chain 0
+of the top is the ``cfg_clk`` chain.
 
 Floorplan
 ---------
@@ -498,42 +501,57 @@ Size
 The requirement estimates 28,000 cells a slice, 16,000 at the top and about 240,000 placed cells in
 all. The planned sizes of the sign-off limits follow the first synthesis at ``RESULT_DEPTH`` 12, the
 top of its accepted range and so the setting nearest the slice estimate: 17,000 cells a slice and
-42,000 at the top. The table counts the signed-off layouts (slice-final-6 and top-final-2, rebuilt
-unchanged at commit b2462bf). Placed cells are the standard cells of the final layout without taps
-and fillers; the kit-update ECO swaps cells one for one and adds none.
+42,000 at the top. The table counts the signed-off layouts of release 1.0 (commit e96b318) and of
+release 1.1 (commit ae346fd), with ``make hold-buffers``. Placed cells are the standard cells of the
+final layout without taps and fillers. The kit-update ECO swaps cells one for one and adds a few
+repair cells (7 in a slice and 44 at the top in release 1.1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 16 16 14
 
    * - Level
      - Estimate
      - Synthesized
-     - Placed
+     - Placed, 1.0
+     - Placed, 1.1
      - Taps
    * - Slice
      - 28,000
      - 16,757
      - 22,553
+     - 19,430
      - 2,230
    * - Top, without the slices
      - 16,000
      - 41,469
      - 77,302
+     - 68,013
      - 17,933
    * - Whole block
      - about 240,000
      - 175,525
      - 257,726
+     - 223,453
      - 35,773
 
 The slice synthesizes to fewer cells than estimated because its state lives in the eight SRAMs and
-its logic is the compare, merge and queue control around them. Placement adds 3,940 hold buffers on
-the SRAM inputs, which need about 50 ps of hold at every corner, and the clock tree and repair
-buffers. The top synthesizes to more than estimated because the dispatch, landing and merge buffers
-that four requests a cycle need hold about 13,000 flops. Placement adds 18,764 buffers, the
-repeaters of the links along the 1.17 mm strip and the repair buffers, and 17,016 hold buffers. The
-whole block comes out 7% above the estimate in placed cells.
+its logic is the compare, merge and queue control around them. The top synthesizes to more than
+estimated because the dispatch, landing and merge buffers that four requests a cycle need hold about
+13,000 flops. Layout adds the clock trees, the repeaters of the links along the 1.17 mm strip, the
+repair buffers and the hold buffers.
+
+The hold buffers of release 1.0 did not sit where this section then said. Of a slice's 4,006 cells
+of the kit's hold-buffer masters, 3,075 ended at the scan input of a flop, and only 253 at the SRAM
+pins; at the top 9,795 of 17,016 ended at scan inputs. The stitch ordered each chain by place before
+the clock tree existed, so that neighbours in a chain often hung on branches of the tree that part
+high up, and the derates took 5% early and 5% late of the clock path that the two flops did not
+share. Release 1.1 orders each chain's interior by the tree once it is built, before hold repair,
+and lets hold repair pad only the ends that miss its margin. A slice then has 921 such cells (176
+at scan inputs, 217 at the SRAM pins, 267 inserted by hold repair) and the top 7,446 (631 at scan
+inputs, 1,895 inserted by hold repair); the others are repeaters that repair took from the same
+masters. The whole block has 14,814 hold-buffer cells, within the bound of 24,500, and 223,453
+placed cells, under the estimate of 240,000 (runs/release-1.1.rst).
 
 RTL freeze
 ----------
@@ -563,13 +581,18 @@ following:
   becomes NAND2xp5 in place, NAND3xp33 becomes NAND3x1, which is 0.324 um wider);
 - the fill is removed, and only changed cells are legalized, with every other cell locked, so no
   unchanged cell moves;
-- the new capacitance is read from the signed-off wires, extracted with the updated rules, and
-  only what it breaks is repaired (slew, capacitance and fanout, then setup to a 10 ps margin, then
-  hold), with setup repair limited to the cells of failing paths;
+- the new capacitance is read from the signed-off wires, extracted by OpenROAD's own extractor with
+  the updated rules as the sign-off extracts them, and only what it breaks is repaired (slew,
+  capacitance and fanout, then setup to +28 ps and hold to +7 ps, the release's +25 and +5 ps with
+  a guard), with setup repair limited to the cells of failing paths and hold repair to the ends
+  that miss;
 - the nets of every changed cell lose their wires and are routed again; a marker that the router
   leaves at a pin moves the changed cell next to it one site aside, and that net is routed once
   more;
-- the rows are filled again and the final views are written.
+- the rows are filled again and the layout is extracted again; where a margin is still missed,
+  another round repairs on the new parasitics, at most three rounds in all;
+- the final timing of each mode and corner holds the release's margins, and the final views are
+  written from the last extraction.
 
 Outline, pins, macros and the clock tree do not change. The banned instances may change in any
 way; every other changed instance counts against the specification's limit of 5% of each level's
