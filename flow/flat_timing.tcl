@@ -2,6 +2,14 @@
 
 source flow/settings/snoop_filter.tcl
 set_thread_count $NUM_CORES
+# The router's own settings of the final timing: the inputs of a gate that
+# one signal drives are timed one at a time, as the sign-off's timer does.
+# Timed together, the top's hold path from in_credit_q[5] read +2.7 ps flat
+# where the sign-off reads +8.1 ps.
+if {![info exists ::env(TIMING_TOOL_SETTINGS)]} {
+  error "flat timing: TIMING_TOOL_SETTINGS names no settings"
+}
+source $::env(TIMING_TOOL_SETTINGS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set block [lindex $BLOCKS 0]
