@@ -1,59 +1,59 @@
 name,figure,value
 sf_slice,bench_latency_cycles,13
 sf_slice,bench_requests_per_cycle,3.582
-sf_slice,cell_area_um2,3248.93
+sf_slice,cell_area_um2,3057.83
 sf_slice,core_area_um2,18539.6
 sf_slice,die_area_um2,18578.6
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,2
-sf_slice,hold_slack_ns,0.00838
+sf_slice,hold_slack_ns,0.009168
 sf_slice,period_ns,1.176
-sf_slice,power_mw,35.5011
-sf_slice,setup_slack_ns,0.134544
+sf_slice,power_mw,35.5145
+sf_slice,setup_slack_ns,0.13946
 sf_slice,synth_cells,16757
 sf_slice,timed_endpoints,22318
-sf_slice,wire_length_um,223757
+sf_slice,wire_length_um,206828
 sf_slice_eco,bench_latency_cycles,13
 sf_slice_eco,bench_requests_per_cycle,3.582
-sf_slice_eco,cell_area_um2,3331.81
+sf_slice_eco,cell_area_um2,3141.54
 sf_slice_eco,core_area_um2,18539.6
 sf_slice_eco,die_area_um2,18578.6
 sf_slice_eco,excepted_endpoints,0
 sf_slice_eco,exceptions,2
-sf_slice_eco,hold_slack_ns,0.008783
+sf_slice_eco,hold_slack_ns,0.010133
 sf_slice_eco,period_ns,1.176
-sf_slice_eco,power_mw,35.6765
-sf_slice_eco,setup_slack_ns,0.130585
+sf_slice_eco,power_mw,35.7012
+sf_slice_eco,setup_slack_ns,0.127207
 sf_slice_eco,synth_cells,16757
 sf_slice_eco,timed_endpoints,22318
-sf_slice_eco,wire_length_um,223332
+sf_slice_eco,wire_length_um,205837
 snoop_filter,bench_latency_cycles,13
 snoop_filter,bench_requests_per_cycle,3.582
-snoop_filter,cell_area_um2,10025.9
+snoop_filter,cell_area_um2,9463.99
 snoop_filter,core_area_um2,193642
 snoop_filter,die_area_um2,193642
 snoop_filter,excepted_endpoints,280
 snoop_filter,exceptions,12
-snoop_filter,hold_slack_ns,0.006386
+snoop_filter,hold_slack_ns,0.007404
 snoop_filter,max_delays_ns,52.884
 snoop_filter,period_ns,1.176
 snoop_filter,power_mw,304.127
-snoop_filter,setup_slack_ns,0.041921
+snoop_filter,setup_slack_ns,0.048108
 snoop_filter,synth_cells,41469
 snoop_filter,timed_endpoints,56562
-snoop_filter,wire_length_um,1.20471e+06
+snoop_filter,wire_length_um,1.1442e+06
 snoop_filter_eco,bench_latency_cycles,13
 snoop_filter_eco,bench_requests_per_cycle,3.582
-snoop_filter_eco,cell_area_um2,10123
+snoop_filter_eco,cell_area_um2,9565.49
 snoop_filter_eco,core_area_um2,193642
 snoop_filter_eco,die_area_um2,193642
 snoop_filter_eco,excepted_endpoints,280
 snoop_filter_eco,exceptions,12
-snoop_filter_eco,hold_slack_ns,0.006805
+snoop_filter_eco,hold_slack_ns,0.009858
 snoop_filter_eco,max_delays_ns,52.884
 snoop_filter_eco,period_ns,1.176
 snoop_filter_eco,power_mw,305.973
-snoop_filter_eco,setup_slack_ns,0.031022
+snoop_filter_eco,setup_slack_ns,0.028638
 snoop_filter_eco,synth_cells,41469
 snoop_filter_eco,timed_endpoints,56562
-snoop_filter_eco,wire_length_um,1.20708e+06
+snoop_filter_eco,wire_length_um,1.14655e+06
