@@ -148,7 +148,7 @@ reading only, before work began. Its five findings are all of budget or operatio
        each other, and leaves follow in the tree's order. The unshared clock path of every hop is
        reported before and after.
      - The clock tree stage's hop reports (build/LEVEL/reports/scan_hops_before.tsv and
-       ``_after.tsv``), ``make hold-buffers``; runs/hold-buffers.rst
+       ``_after.tsv``), ``make hold-buffers``; run record Release 1.1
    * - P2
      - A reorder that picks another first or last flop re-times the scan port paths, which were the
        top's worst setup paths in ``func`` (``scan_in[15]``, +31.0 ps after the ECO).

@@ -551,7 +551,8 @@ and lets hold repair pad only the ends that miss its margin. A slice then has 92
 at scan inputs, 217 at the SRAM pins, 267 inserted by hold repair) and the top 7,446 (631 at scan
 inputs, 1,895 inserted by hold repair); the others are repeaters that repair took from the same
 masters. The whole block has 14,814 hold-buffer cells, within the bound of 24,500, and 223,453
-placed cells, under the estimate of 240,000 (runs/release-1.1.rst).
+placed cells, under the estimate of 240,000 (run record Release 1.1, section Hold buffers by
+class).
 
 RTL freeze
 ----------
