@@ -16,3 +16,4 @@ passing whole sign-off run, as the sign-off command writes them with ``--record`
 - routing.rst: clock trees, routing, both levels' whole sign-off and flat timing
 - bench-and-mutants.rst: testbench runs, mutant survivors and the tests they led to, coverage
 - eco.rst: the kit-update ECO of both levels and its sign-off, the flow's and the sign-off's extractions, DRC on further draws and the release runs
+- release-1.1.rst: release 1.1, hold buffers by class and their causes, the scan chains ordered on the clock tree, the flow and the ECO on the sign-off's parasitics, power, clock latency, DRC draws and the release run

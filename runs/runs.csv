@@ -27,3 +27,9 @@ top-eco-1,snoop_filter,kit-update ECO and whole sign-off (SIGNOFF PASS; flow +13
 release-1,both levels and ECOs,make signoff on a clean clone of 1c56403 (four SIGNOFF PASS; figures equal to slice-final-6 top-final-2 slice-eco-1 top-eco-1),+31.0 (top ECO),0,+6.8 (top ECO),0,0,,,eco.rst
 release-1.0,both levels and ECOs,make signoff RELEASE=1.0 on a clean clone of e96b318 (four SIGNOFF PASS with the release bars; no figure moved),+31.0 (top ECO),0,+6.8 (top ECO),0,0,,,eco.rst
 drc-draws-1,both ECO levels,drc check with seeds 2 to 5 beside the default draw (layouts of b2462bf; 0 markers; 41.0% of the slice and 50.8% of the top covered),,,,,0,,,eco.rst
+slice-1.1,sf_slice,routed with the chains ordered on the tree and post-route repair on the sign-off's parasitics; placement routing power and slack checks (record-1.1 at ae346fd),+139.5,0,+9.2,0,not run,18579,54.7,release-1.1.rst
+top-1.1,snoop_filter,the same (record-1.1 at ae346fd),+48.1,0,+7.4,0,not run,193642,81.9,release-1.1.rst
+slice-eco-1.1,sf_slice,kit-update ECO on the sign-off's parasitics; the same checks (record-1.1 at ae346fd),+127.2,0,+10.1,0,not run,18579,55.2,release-1.1.rst
+top-eco-1.1,snoop_filter,kit-update ECO on the sign-off's parasitics; the same checks (record-1.1 at ae346fd),+28.6,0,+9.9,0,not run,193642,82.0,release-1.1.rst
+release-1.1,both levels and ECOs,make signoff RELEASE=1.1 on a clean clone of 154b55e (four SIGNOFF PASS with the release bars; every own check passed; 5646 s),+28.6 (top ECO),0,+7.4 (top),0,0,,,release-1.1.rst
+drc-draws-1.1,both ECO levels,drc check with seeds 2 to 5 beside the release run's default draw (layouts of ae346fd and 154b55e; 0 markers; 41.5% of the slice and 50.5% of the top covered),,,,,0,,,release-1.1.rst
