@@ -128,7 +128,7 @@ run and in CI.
 | Hold buffers | at most 24,500 in the block (this release) | 14,814 | 14,914 | `make hold-buffers` |
 | Cells | about 28,000 a slice, 16,000 at the top, 240,000 placed in all | 16,757 and 41,469 synthesized; 223,453 placed in all | 223,553 placed | doc/spec.rst, section Size |
 | Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 20 of 20; slice 29 of 30 | same | runs/bench-and-mutants.rst |
-| CI | within 20 minutes | 22.1 minutes (1,323 s), 5 steps passed | | clean clone of a882210, empty HOME |
+| CI | within 20 minutes | 15.5 minutes (929 s), 5 steps passed | | clean clone of 1892eb0, empty HOME, machine otherwise idle |
 
 ## Closed and open
 
@@ -173,11 +173,10 @@ Open:
 - The power of the top in runs/signoff.csv is release 1.0's whole-run figure, which counts the eight
   slices; a run of the power check alone gives the top's own cells only (20.5 mW), so that figure
   was not recorded from one. The release run holds it within 2%.
-- CI takes 22.1 minutes (clean clone of a882210, empty HOME, 1,323 s), over the 20 minutes aimed
-  at. It keeps only the test command, the flow through global placement with equivalence, the early
-  sign-off and the floorplan check; the test command alone (bench, mutants and coverage of both
-  levels, the depth sweep and the cycle model) takes 17 minutes (1,025 s), and a second measurement
-  at 1aa5532, beside a whole sign-off, took 20.7 minutes.
+- CI ran in 15.5 minutes (929 s) on a clean clone of 1892eb0 with an empty HOME while the machine
+  was otherwise idle, of which the test command took 12 minutes (725 s). Earlier measurements
+  beside whole sign-off runs took 20.7 and 22.1 minutes, so the 20-minute aim holds only on a
+  machine that CI has to itself.
 
 ## Building and testing
 
