@@ -145,7 +145,8 @@ ordered on the clock tree with their check on the final and ECO layouts, the flo
 written constraints on the sign-off's parasitics within 3 ps of the sign-off, and the ECO repaired
 to the release's margins.
 
-Open:
+Open (none of these is a failing item of the sign-off command, whose checks all passed in the
+release run, so signoff/pending is empty; tb/pending holds the locked testbench's single row):
 
 - The sign-off command's DRC runs on a sample of each die's windows (402 of 2,006 at the top, 39 of
   195 in the slice). Five draws on the release's ECO layouts covered 81 of the slice's 195 windows
