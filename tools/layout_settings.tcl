@@ -1,8 +1,8 @@
 # Settings of the router's own, read by every layout stage after the wire values
 
-# Estimates follow the kit's extraction rules, so that long top-level wires
-# count with the resistance of the upper layers that carry them.
-set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Estimates follow the updated kit's extraction rules, so that long top-level
+# wires count with the resistance of the upper layers that carry them.
+set_extraction_rules_file $::kit_rules
 
 # Inputs of a gate that one signal drives are timed one at a time, as the
 # sign-off's timer does. Timed as switching together, some complex gates

@@ -29,7 +29,7 @@ mkdir -p "$work/in"
 take() {
   local module=$1
   local file=$2
-  local log=build/$module/logs/stitch.log
+  local log=build/$module${BUILD_SUFFIX:-}/logs/stitch.log
   for source in "$file" "$log"; do
     if [ ! -f "$source" ]; then
       echo "netsim: missing file $source"

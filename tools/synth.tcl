@@ -6,17 +6,16 @@ file mkdir $out
 
 set_thread_count 4
 
-# Slow corner, low threshold voltage, arrays last
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
+# Updated kit at the slow corner, in LVT alone, arrays last. SLVT is left to
+# setup repair in layout.
+source flow/kit.tcl
+set kit_flavors LVT
+foreach library [kit_libraries SS {fakeram_256x64 fakeram_256x128}] {
+  read_liberty $library
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+foreach lef [kit_lefs {fakeram_256x64 fakeram_256x128}] {
+  read_lef $lef
+}
 
 # Every flop must have a scan twin (DFFHQN to SDFH) and take the rising edge.
 set_dont_use {DFFHQx4_ASAP7_75t_L DFFL* DFFASR* DHL* DLL* SDF*}
