@@ -7,10 +7,33 @@ include tools/tools.mk
 export OPEN_EXTRACT := openroad -no_splash -no_init -threads 4 -exit
 
 B := build
+
+# The 900 MHz grade, built on the updated kit from synthesis on. Each level
+# builds in build/LEVEL_900, and every session reads the kit from KIT.
+G := _900
+export BUILD_SUFFIX := $(G)
+export KIT := $(B)/kit_update
+KIT_SUMS := $(KIT)/contents.md5
+
+# Views of the slice, which every session of the top reads
+SLICE_VIEW_DIR := $(B)/sf_slice$(G)/abstract
+export BLOCK_VIEWS := $(SLICE_VIEW_DIR)
 RTL := rtl/sf_pkg.sv $(sort $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv)))
 
 .PHONY: all sf_slice snoop_filter ci-flow check-floorplan check-floorplan-bad FORCE
 all: sf_slice snoop_filter
+
+# Updated kit
+# The update is derived from the installed kit: no xp33 drive of a cell that
+# comes in a larger drive, and 10% more capacitance on M1 to M4. The sums of
+# its files are an input of every stage, so a new kit redoes them all.
+INPUTS_kit_update := flow/kit_update.py
+$(KIT_SUMS): $(B)/kit_update.sums
+	@mkdir -p $(KIT)
+	python3 flow/kit_update.py --kit $(FLOW_HOME)/platforms/asap7 --out $(KIT)
+	@cd $(KIT) && find . -type f ! -name contents.md5 | sort | xargs md5sum > contents.md5.new && mv contents.md5.new contents.md5
+.PHONY: kit-update
+kit-update: $(KIT_SUMS)
 
 # Content stamps
 # A stage's .sums file lists the sums of its inputs and is written again only
@@ -24,36 +47,37 @@ FORCE:
 
 # A layout stage: LEVEL, STAGE, SCRIPT, FURTHER SETTINGS
 define run_layout
-	@mkdir -p $(B)/$(1)/logs
+	@mkdir -p $(B)/$(1)$(G)/logs
 	@start=$$(date +%s); \
-	$(4) LEVEL=$(1) BUILD=$(B)/$(1) SDC=constraints/$(1)_layout.sdc $(LAYOUT) $(3) > $(B)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -40 $(B)/$(1)/logs/$(2).log; exit 1; }; \
+	$(4) LEVEL=$(1) BUILD=$(B)/$(1)$(G) BLOCK_VIEWS=$(SLICE_VIEW_DIR) SDC=constraints/$(1)_layout.sdc $(LAYOUT) $(3) \
+	  > $(B)/$(1)$(G)/logs/$(2).log 2>&1 || { tail -40 $(B)/$(1)$(G)/logs/$(2).log; exit 1; }; \
 	echo "$(1): $(2), $$(( $$(date +%s) - start )) s"
 endef
 
 # LEVEL, STAGE, SCRIPT, INPUT DATABASE, OUTPUT, FURTHER INPUTS, FURTHER SETTINGS
 define layout_stage
-INPUTS_$(1)/$(2) := $(3) $(B)/$(1)/$(4) $(6) $(BLOCK_VIEWS_$(1)) flow/setup.tcl flow/settings/$(1).tcl tools/tools.mk
-$(B)/$(1)/$(5): $(B)/$(1)/$(2).sums
+INPUTS_$(1)$(G)/$(2) := $(3) $(B)/$(1)$(G)/$(4) $(6) $(BLOCK_VIEWS_$(1)) flow/setup.tcl flow/kit.tcl $(KIT_SUMS) \
+  flow/settings/$(1).tcl tools/tools.mk
+$(B)/$(1)$(G)/$(5): $(B)/$(1)$(G)/$(2).sums
 	$$(call run_layout,$(1),$(2),$(3),$(7))
 .PHONY: $(1)-$(2)
-$(1)-$(2): $(B)/$(1)/$(5)
+$(1)-$(2): $(B)/$(1)$(G)/$(5)
 endef
 
 # Synthesis: LEVEL, BLACKBOXES, FURTHER INPUTS
 define synthesis
-INPUTS_$(1)/synth := $(RTL) $(wildcard constraints/$(1)*.sdc) tools/synth.tcl tools/tools.mk $(3)
-$(B)/$(1)/synth/netlist.v: $(B)/$(1)/synth.sums
-	@mkdir -p $(B)/$(1)/logs
+INPUTS_$(1)$(G)/synth := $(RTL) $(wildcard constraints/$(1)*.sdc) tools/synth.tcl flow/kit.tcl $(KIT_SUMS) tools/tools.mk $(3)
+$(B)/$(1)$(G)/synth/netlist.v: $(B)/$(1)$(G)/synth.sums
+	@mkdir -p $(B)/$(1)$(G)/logs
 	@start=$$$$(date +%s); \
-	$(SYNTHESIS) $(1) $(B)/$(1)/synth constraints/$(1)_layout.sdc "$(2)" $(RTL) > $(B)/$(1)/logs/synth.log 2>&1 \
-	  || { tail -40 $(B)/$(1)/logs/synth.log; exit 1; }; \
+	$(SYNTHESIS) $(1) $(B)/$(1)$(G)/synth constraints/$(1)_layout.sdc "$(2)" $(RTL) > $(B)/$(1)$(G)/logs/synth.log 2>&1 \
+	  || { tail -40 $(B)/$(1)$(G)/logs/synth.log; exit 1; }; \
 	echo "$(1): synth, $$$$(( $$$$(date +%s) - start )) s"
 .PHONY: $(1)-synth $(1)-units
-$(1)-synth: $(B)/$(1)/synth/netlist.v
+$(1)-synth: $(B)/$(1)$(G)/synth/netlist.v
 $(1)-units:
-	@mkdir -p $(B)/$(1)/logs
-	$(SYNTHESIS) $(1) $(B)/$(1)/units constraints/$(1)_layout.sdc "$(2)" $(RTL) > $(B)/$(1)/logs/units.log 2>&1
+	@mkdir -p $(B)/$(1)$(G)/logs
+	$(SYNTHESIS) $(1) $(B)/$(1)$(G)/units constraints/$(1)_layout.sdc "$(2)" $(RTL) > $(B)/$(1)$(G)/logs/units.log 2>&1
 endef
 
 # Stages of both levels
@@ -61,7 +85,7 @@ endef
 # MERGED INTO THE GDS, SETTINGS OF THE GDS
 define level
 $(call layout_stage,$(1),floorplan,$(2),synth/netlist.v,floorplan.odb,$(wildcard constraints/$(1)*.sdc) $(4))
-$(call layout_stage,$(1),pdn,$(3),floorplan.odb,pdn.odb,)
+$(call layout_stage,$(1),pdn,$(3),floorplan.odb,pdn.odb,flow/slot_pins.tcl designs/$(1)_pins.csv)
 $(call layout_stage,$(1),scan,flow/scan_swap.tcl,pdn.odb,scan.odb,)
 $(call layout_stage,$(1),place,flow/place.tcl,scan.odb,global_place.odb,$(wildcard constraints/$(1)*.sdc))
 $(call layout_stage,$(1),stitch,flow/scan_stitch.tcl,global_place.odb,stitched.odb,rtl/sf_pkg.sv)
@@ -72,44 +96,44 @@ $(call layout_stage,$(1),repair,flow/repair.tcl,stitched.odb,placed.odb,$(wildca
 $(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc) flow/scan_reorder.tcl flow/scan_order.py flow/hold_report.tcl,CORNERS="SS FF")
 $(call layout_stage,$(1),global_route,flow/global_route.tcl,cts.odb,global_route.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
 $(call layout_stage,$(1),route,flow/detail_route.tcl,global_route.odb,routed.odb,,CORNERS="SS FF")
-$(call layout_stage,$(1),post_route,flow/post_route.tcl,routed.odb,repaired.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl flow/route_changes.tcl eco/open_extract.tcl,CORNERS="SS FF")
-$(call layout_stage,$(1),finish,flow/finish.tcl,repaired.odb,final.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl eco/open_extract.tcl,CORNERS="SS FF")
-$(B)/$(1)/final.def $(B)/$(1)/final.v $(B)/$(1)/final.spef: $(B)/$(1)/final.odb
+$(call layout_stage,$(1),post_route,flow/post_route.tcl,routed.odb,repaired.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl flow/route_changes.tcl flow/open_extract.tcl,CORNERS="SS FF")
+$(call layout_stage,$(1),finish,flow/finish.tcl,repaired.odb,final.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl flow/open_extract.tcl,CORNERS="SS FF")
+$(B)/$(1)$(G)/final.def $(B)/$(1)$(G)/final.v $(B)/$(1)$(G)/final.spef: $(B)/$(1)$(G)/final.odb
 
 # GDS, from the final DEF with the layouts of the cells and blocks
-INPUTS_$(1)/gds := flow/stream.py $(B)/$(1)/final.def $(5) tools/tools.mk
-$(B)/$(1)/final.gds: $(B)/$(1)/gds.sums
+INPUTS_$(1)$(G)/gds := flow/stream.py $(B)/$(1)$(G)/final.def $(5) tools/tools.mk
+$(B)/$(1)$(G)/final.gds: $(B)/$(1)$(G)/gds.sums
 	@echo "$(1): gds"
-	@BUILD=$(B)/$(1) DESIGN=$(1) $(6) $(STREAM) flow/stream.py > $(B)/$(1)/logs/gds.log 2>&1 \
-	  || (tail -20 $(B)/$(1)/logs/gds.log; exit 1)
+	@BUILD=$(B)/$(1)$(G) DESIGN=$(1) $(6) $(STREAM) flow/stream.py > $(B)/$(1)$(G)/logs/gds.log 2>&1 \
+	  || (tail -20 $(B)/$(1)$(G)/logs/gds.log; exit 1)
 .PHONY: $(1)-gds
-$(1)-gds: $(B)/$(1)/final.gds
+$(1)-gds: $(B)/$(1)$(G)/final.gds
 
-INPUTS_$(1)/picture := flow/picture.tcl flow/settings/$(1).tcl $(B)/$(1)/placed.odb tools/tools.mk
-$(B)/$(1)/placed.png: $(B)/$(1)/picture.sums
+INPUTS_$(1)$(G)/picture := flow/picture.tcl flow/settings/$(1).tcl $(B)/$(1)$(G)/placed.odb tools/tools.mk
+$(B)/$(1)$(G)/placed.png: $(B)/$(1)$(G)/picture.sums
 	@echo "$(1): picture"
-	@LEVEL=$(1) BUILD=$(B)/$(1) DEF=$(B)/$(1)/placed.def PICTURE=$$@ $(PICTURE) flow/picture.tcl \
-	  > $(B)/$(1)/logs/picture.log 2>&1 || (tail -20 $(B)/$(1)/logs/picture.log; exit 1)
+	@LEVEL=$(1) BUILD=$(B)/$(1)$(G) DEF=$(B)/$(1)$(G)/placed.def PICTURE=$$@ $(PICTURE) flow/picture.tcl \
+	  > $(B)/$(1)$(G)/logs/picture.log 2>&1 || (tail -20 $(B)/$(1)$(G)/logs/picture.log; exit 1)
 .PHONY: $(1)-picture
-$(1)-picture: $(B)/$(1)/placed.png
+$(1)-picture: $(B)/$(1)$(G)/placed.png
 
-INPUTS_$(1)/picture_routed := flow/picture.tcl flow/settings/$(1).tcl $(B)/$(1)/final.odb tools/tools.mk
-$(B)/$(1)/routed.png: $(B)/$(1)/picture_routed.sums
+INPUTS_$(1)$(G)/picture_routed := flow/picture.tcl flow/settings/$(1).tcl $(B)/$(1)$(G)/final.odb tools/tools.mk
+$(B)/$(1)$(G)/routed.png: $(B)/$(1)$(G)/picture_routed.sums
 	@echo "$(1): routed picture"
-	@LEVEL=$(1) BUILD=$(B)/$(1) DEF=$(B)/$(1)/final.def PICTURE=$$@ $(PICTURE) flow/picture.tcl \
-	  > $(B)/$(1)/logs/picture_routed.log 2>&1 || (tail -20 $(B)/$(1)/logs/picture_routed.log; exit 1)
+	@LEVEL=$(1) BUILD=$(B)/$(1)$(G) DEF=$(B)/$(1)$(G)/final.def PICTURE=$$@ $(PICTURE) flow/picture.tcl \
+	  > $(B)/$(1)$(G)/logs/picture_routed.log 2>&1 || (tail -20 $(B)/$(1)$(G)/logs/picture_routed.log; exit 1)
 .PHONY: $(1)-picture-routed
-$(1)-picture-routed: $(B)/$(1)/routed.png
+$(1)-picture-routed: $(B)/$(1)$(G)/routed.png
 
-INPUTS_$(1)/equivalence := $(RTL) $(B)/$(1)/stitched.odb tools/equivalence.sh tools/tools.mk
-$(B)/$(1)/equivalence/passed: $(B)/$(1)/equivalence.sums
+INPUTS_$(1)$(G)/equivalence := $(RTL) $(B)/$(1)$(G)/stitched.odb tools/equivalence.sh tools/tools.mk
+$(B)/$(1)$(G)/equivalence/passed: $(B)/$(1)$(G)/equivalence.sums
 	@echo "$(1): equivalence"
 	@rm -f $$@
-	@$(EQUIVALENCE) $(1) $(B)/$(1)/stitched.v $(B)/$(1)/equivalence $(RTL) > $(B)/$(1)/logs/equivalence.log 2>&1 \
-	  || (tail -30 $(B)/$(1)/logs/equivalence.log; exit 1)
+	@$(EQUIVALENCE) $(1) $(B)/$(1)$(G)/stitched.v $(B)/$(1)$(G)/equivalence $(RTL) > $(B)/$(1)$(G)/logs/equivalence.log 2>&1 \
+	  || (tail -30 $(B)/$(1)$(G)/logs/equivalence.log; exit 1)
 	@touch $$@
 .PHONY: $(1)-equivalence
-$(1)-equivalence: $(B)/$(1)/equivalence/passed
+$(1)-equivalence: $(B)/$(1)$(G)/equivalence/passed
 endef
 
 # Slice
@@ -119,191 +143,80 @@ SLICE_GDS_SETTINGS := MACRO_LEFS="$(ARRAY_LEFS)" EMPTY_ALLOWED="^fakeram_"
 $(eval $(call synthesis,sf_slice,,))
 $(eval $(call level,sf_slice,flow/floorplan_slice.tcl,flow/pdn_slice.tcl,,,$(SLICE_GDS_SETTINGS)))
 
-# The views carry the slice's own clock insertion delay, which the top's tree
-# is balanced against, so they come from the routed slice by default.
-# SLICE_VIEW_SOURCE=cts lets the top start from the slice's tree.
+# Views of a level: its abstract and a timing view for each corner, each
+# corner in a session of its own, because with several loaded every view
+# would take the slow clock to output. The slice's views carry its own clock
+# insertion delay, which the top's tree is balanced against, so they come
+# from the routed slice by default; SLICE_VIEW_SOURCE=cts lets the top start
+# from the slice's tree. Beside them, the constraints of each mode as the
+# timer writes them once the port delays are resolved against the level's
+# mean clock arrival at the slow corner, with the slacks that the source
+# constraints give there.
+# LEVEL, SOURCE DATABASE
+define views
+VIEWS_$(1) := $(B)/$(1)$(G)/abstract/$(1).lef $(foreach corner,SS TT FF,$(B)/$(1)$(G)/abstract/$(1)_$(corner).lib)
+INPUTS_$(1)$(G)/abstract := flow/abstract.tcl $(B)/$(1)$(G)/$(2).odb $(if $(filter final,$(2)),$(B)/$(1)$(G)/final.spef) \
+  $(wildcard constraints/$(1)*.sdc) $(BLOCK_VIEWS_$(1)) flow/setup.tcl flow/kit.tcl $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
+$(B)/$(1)$(G)/abstract/views: $(B)/$(1)$(G)/abstract.sums
+	$$(call run_layout,$(1),abstract_SS,flow/abstract.tcl,CORNER=SS VIEW_SOURCE=$(2))
+	$$(call run_layout,$(1),abstract_TT,flow/abstract.tcl,CORNER=TT VIEW_SOURCE=$(2))
+	$$(call run_layout,$(1),abstract_FF,flow/abstract.tcl,CORNER=FF VIEW_SOURCE=$(2))
+	@touch $$@
+$$(VIEWS_$(1)): $(B)/$(1)$(G)/abstract/views
+.PHONY: $(1)-abstract
+$(1)-abstract: $(B)/$(1)$(G)/abstract/views
+
+INPUTS_$(1)$(G)/constraints := flow/write_sdc.tcl $(B)/$(1)$(G)/final.odb $(B)/$(1)$(G)/final.spef \
+  $(wildcard constraints/$(1)*.sdc) /opt/signoff/sdc.tcl $(BLOCK_VIEWS_$(1)) flow/kit.tcl $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
+$(B)/$(1)$(G)/constraints/written: $(B)/$(1)$(G)/constraints.sums
+	@for mode in func shift; do \
+	  LEVEL=$(1) BUILD=$(B)/$(1)$(G) MODE=$$$$mode OUT=$(B)/$(1)$(G)/constraints BLOCK_VIEWS=$(SLICE_VIEW_DIR) \
+	    $(LAYOUT) flow/write_sdc.tcl > $(B)/$(1)$(G)/logs/write_sdc_$$$$mode.log 2>&1 \
+	    || { tail -20 $(B)/$(1)$(G)/logs/write_sdc_$$$$mode.log; exit 1; }; \
+	done
+	@echo "$(1): constraints written"
+	@touch $$@
+.PHONY: $(1)-constraints
+$(1)-constraints: $(B)/$(1)$(G)/constraints/written
+endef
+
 SLICE_VIEW_SOURCE ?= final
-SLICE_VIEWS := $(B)/sf_slice/abstract/sf_slice.lef $(foreach corner,SS TT FF,$(B)/sf_slice/abstract/sf_slice_$(corner).lib)
-INPUTS_sf_slice/abstract := flow/abstract.tcl $(B)/sf_slice/$(SLICE_VIEW_SOURCE).odb $(if $(filter final,$(SLICE_VIEW_SOURCE)),$(B)/sf_slice/final.spef) \
-  $(wildcard constraints/sf_slice*.sdc) \
-  flow/setup.tcl flow/settings/sf_slice.tcl tools/tools.mk
-$(B)/sf_slice/abstract/views: $(B)/sf_slice/abstract.sums
-	$(call run_layout,sf_slice,abstract_SS,flow/abstract.tcl,CORNER=SS VIEW_SOURCE=$(SLICE_VIEW_SOURCE))
-	$(call run_layout,sf_slice,abstract_TT,flow/abstract.tcl,CORNER=TT VIEW_SOURCE=$(SLICE_VIEW_SOURCE))
-	$(call run_layout,sf_slice,abstract_FF,flow/abstract.tcl,CORNER=FF VIEW_SOURCE=$(SLICE_VIEW_SOURCE))
-	@touch $@
-$(SLICE_VIEWS): $(B)/sf_slice/abstract/views
-.PHONY: sf_slice-abstract
-sf_slice-abstract: $(B)/sf_slice/abstract/views
+$(eval $(call views,sf_slice,$(SLICE_VIEW_SOURCE)))
+SLICE_VIEWS := $(VIEWS_sf_slice)
 
 sf_slice: sf_slice-abstract sf_slice-picture sf_slice-gds sf_slice-picture-routed
 
 # Top, with the slices as hardened blocks, whose views every stage reads
 BLOCK_VIEWS_snoop_filter := $(SLICE_VIEWS)
 $(eval $(call synthesis,snoop_filter,sf_slice,))
-TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice/abstract/sf_slice.lef BLOCK_GDS=$(B)/sf_slice/final.gds EMPTY_ALLOWED="^fakeram_"
-$(eval $(call level,snoop_filter,flow/floorplan_top.tcl,flow/pdn_top.tcl,$(SLICE_VIEWS),$(B)/sf_slice/final.gds,$(TOP_GDS_SETTINGS)))
+TOP_GDS_SETTINGS := MACRO_LEFS=$(SLICE_VIEW_DIR)/sf_slice.lef BLOCK_GDS=$(B)/sf_slice$(G)/final.gds EMPTY_ALLOWED="^fakeram_"
+$(eval $(call level,snoop_filter,flow/floorplan_top.tcl,flow/pdn_top.tcl,$(SLICE_VIEWS),$(B)/sf_slice$(G)/final.gds,$(TOP_GDS_SETTINGS)))
+$(eval $(call views,snoop_filter,final))
 
 snoop_filter: snoop_filter-picture snoop_filter-gds snoop_filter-picture-routed
-
-# Kit-update ECO
-# The update is derived from the installed kit. Each level's ECO starts from
-# its signed-off database and goes to a folder of its own, so that the
-# signed-off layout stays as it is. The top's ECO reads the slice views of
-# the slice's ECO and merges its GDS.
-KIT_UPDATE := $(B)/kit_update
-INPUTS_kit_update := eco/kit_update.py
-$(KIT_UPDATE)/banned_cells.txt: $(B)/kit_update.sums
-	@mkdir -p $(KIT_UPDATE)
-	python3 eco/kit_update.py --kit $(FLOW_HOME)/platforms/asap7 --out $(KIT_UPDATE)
-.PHONY: kit-update
-kit-update: $(KIT_UPDATE)/banned_cells.txt
-
-# Margins of the release at sign-off, setup at SS and hold at FF, which the
-# ECO's final timing holds; the ECO itself repairs to those of the level's
-# settings, which add a guard
-RELEASE_SETUP_MARGIN := 25
-RELEASE_HOLD_MARGIN := 5
-
-# LEVEL, FURTHER INPUTS, FURTHER SETTINGS, LAYOUTS MERGED INTO THE GDS,
-# SETTINGS OF THE GDS
-define eco_level
-INPUTS_$(1)_eco/eco := eco/eco.tcl eco/open_extract.tcl flow/open_parasitics.tcl flow/route_changes.tcl $(B)/$(1)/final.odb $(KIT_UPDATE)/banned_cells.txt \
-  constraints/$(1)_layout.sdc flow/settings/$(1).tcl tools/eco_settings.tcl tools/tools.mk $(2)
-$(B)/$(1)_eco/final.odb: $(B)/$(1)_eco/eco.sums
-	@mkdir -p $(B)/$(1)_eco/logs
-	@start=$$$$(date +%s); \
-	LEVEL=$(1) BUILD=$(B)/$(1)_eco START=$(B)/$(1)/final.odb KIT_UPDATE=$(KIT_UPDATE) SDC=constraints/$(1)_layout.sdc $(3) \
-	  $(LAYOUT) eco/eco.tcl > $(B)/$(1)_eco/logs/eco.log 2>&1 || { tail -40 $(B)/$(1)_eco/logs/eco.log; exit 1; }; \
-	grep '^ECO:' $(B)/$(1)_eco/logs/eco.log; \
-	echo "$(1): eco, $$$$(( $$$$(date +%s) - start )) s"
-$(B)/$(1)_eco/final.def $(B)/$(1)_eco/final.v $(B)/$(1)_eco/final.spef: $(B)/$(1)_eco/final.odb
-
-# Final timing on the ECO's parasitics, each mode and corner in a session of
-# its own as the sign-off times it, held to the release's margins
-INPUTS_$(1)_eco/timing := flow/final_timing.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
-  $(wildcard constraints/$(1)*.sdc) flow/settings/$(1).tcl tools/timing_settings.tcl tools/tools.mk $(2)
-$(B)/$(1)_eco/reports/final_timing.txt: $(B)/$(1)_eco/timing.sums
-	@rm -f $$@ $$@.new
-	@for session in func:SS func:FF shift:SS shift:FF; do \
-	  mode=$$$${session%%:*}; corner=$$$${session##*:}; \
-	  LEVEL=$(1) DATABASE=$(B)/$(1)_eco/final.odb SPEF=$(B)/$(1)_eco/final.spef MODE=$$$$mode CORNER=$$$$corner \
-	    LIBRARY_DIR=$(KIT_UPDATE)/lib OUT=$(B)/$(1)_eco/reports/final_$$$${mode}_$$$$corner.txt $(3) \
-	    $(LAYOUT) flow/final_timing.tcl > $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log 2>&1 \
-	    || { tail -20 $(B)/$(1)_eco/logs/final_timing_$$$${mode}_$$$$corner.log; exit 1; }; \
-	  head -1 $(B)/$(1)_eco/reports/final_$$$${mode}_$$$$corner.txt >> $$@.new || exit 1; \
-	done
-	@awk -v setup=$(RELEASE_SETUP_MARGIN) -v hold=$(RELEASE_HOLD_MARGIN) \
-	  '$$$$4 != "setup" || $$$$6 != "hold" { print "MISS unread line: " $$$$0; bad = 1; next } \
-	   $$$$5 * 1000 < setup || $$$$7 * 1000 < hold { print "MISS " $$$$0 " under the margins of " setup " and " hold " ps"; bad = 1 } \
-	   END { exit bad }' $$@.new || exit 1
-	@mv $$@.new $$@
-	@sed 's/^/final timing: /' $$@
-
-INPUTS_$(1)_eco/gds := flow/stream.py $(B)/$(1)_eco/final.def $(4) tools/tools.mk
-$(B)/$(1)_eco/final.gds: $(B)/$(1)_eco/gds.sums
-	@echo "$(1): eco gds"
-	@BUILD=$(B)/$(1)_eco DESIGN=$(1) $(5) $(STREAM) flow/stream.py > $(B)/$(1)_eco/logs/gds.log 2>&1 \
-	  || (tail -20 $(B)/$(1)_eco/logs/gds.log; exit 1)
-.PHONY: $(1)-eco
-$(1)-eco: $(B)/$(1)_eco/final.gds $(B)/$(1)_eco/reports/final_timing.txt
-endef
-
-$(eval $(call eco_level,sf_slice,,,,$(SLICE_GDS_SETTINGS)))
-
-# Views of a level's ECO, each corner in a session of its own as for the
-# signed-off slice, from the ECO's parasitics and the kit update's Liberty.
-# Beside them, the constraints of each mode as the timer writes them once the
-# port delays are resolved against the ECO's mean clock arrival at the slow
-# corner, with the slacks that the source constraints give there.
-# LEVEL, FURTHER INPUTS, FURTHER SETTINGS
-define eco_views
-ECO_VIEWS_$(1) := $(B)/$(1)_eco/abstract/$(1).lef $(foreach corner,SS TT FF,$(B)/$(1)_eco/abstract/$(1)_$(corner).lib)
-INPUTS_$(1)_eco/abstract := eco/views.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
-  $(wildcard constraints/$(1)*.sdc) flow/settings/$(1).tcl $(KIT_UPDATE)/banned_cells.txt tools/tools.mk $(2)
-$(B)/$(1)_eco/abstract/views: $(B)/$(1)_eco/abstract.sums
-	@for corner in SS TT FF; do \
-	  LEVEL=$(1) BUILD=$(B)/$(1)_eco SDC=constraints/$(1)_layout.sdc CORNER=$$$$corner KIT_UPDATE=$(KIT_UPDATE) $(3) \
-	    $(LAYOUT) eco/views.tcl > $(B)/$(1)_eco/logs/abstract_$$$$corner.log 2>&1 \
-	    || { tail -20 $(B)/$(1)_eco/logs/abstract_$$$$corner.log; exit 1; }; \
-	done
-	@echo "$(1): eco views"
-	@touch $$@
-$$(ECO_VIEWS_$(1)): $(B)/$(1)_eco/abstract/views
-.PHONY: $(1)-eco-abstract
-$(1)-eco-abstract: $(B)/$(1)_eco/abstract/views
-
-INPUTS_$(1)_eco/constraints := eco/write_sdc.tcl $(B)/$(1)_eco/final.odb $(B)/$(1)_eco/final.spef \
-  $(wildcard constraints/$(1)*.sdc) /opt/signoff/sdc.tcl flow/settings/$(1).tcl $(KIT_UPDATE)/banned_cells.txt tools/tools.mk $(2)
-$(B)/$(1)_eco/constraints/written: $(B)/$(1)_eco/constraints.sums
-	@for mode in func shift; do \
-	  LEVEL=$(1) BUILD=$(B)/$(1)_eco MODE=$$$$mode OUT=$(B)/$(1)_eco/constraints KIT_UPDATE=$(KIT_UPDATE) $(3) \
-	    $(LAYOUT) eco/write_sdc.tcl > $(B)/$(1)_eco/logs/write_sdc_$$$$mode.log 2>&1 \
-	    || { tail -20 $(B)/$(1)_eco/logs/write_sdc_$$$$mode.log; exit 1; }; \
-	done
-	@echo "$(1): eco constraints written"
-	@touch $$@
-.PHONY: $(1)-eco-constraints
-$(1)-eco-constraints: $(B)/$(1)_eco/constraints/written
-endef
-
-$(eval $(call eco_views,sf_slice,,))
-ECO_SLICE_VIEWS := $(ECO_VIEWS_sf_slice)
-
-ECO_TOP_GDS_SETTINGS := MACRO_LEFS=$(B)/sf_slice_eco/abstract/sf_slice.lef BLOCK_GDS=$(B)/sf_slice_eco/final.gds EMPTY_ALLOWED="^fakeram_"
-$(eval $(call eco_level,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract,$(B)/sf_slice_eco/final.gds,$(ECO_TOP_GDS_SETTINGS)))
-$(eval $(call eco_views,snoop_filter,$(ECO_SLICE_VIEWS),BLOCK_VIEWS=$(B)/sf_slice_eco/abstract))
 
 # The top's two extractions compared net by net and by layer: OpenROAD's, which
 # the flow and the sign-off time, against the router's own, which the final
 # stage writes beside it for this comparison only. The timing of the flow
-# against the sign-off's on all four layouts follows, in timing-compare.
+# against the sign-off's on both layouts follows, in timing-compare.
 .PHONY: extraction-compare extraction-compare-bad
 extraction-compare:
-	@for file in $(B)/snoop_filter/final.def $(B)/snoop_filter/final.spef $(B)/snoop_filter/router.spef; do \
+	@for file in $(B)/snoop_filter$(G)/final.def $(B)/snoop_filter$(G)/final.spef $(B)/snoop_filter$(G)/router.spef; do \
 	  test -f $$file || { echo "extraction compare: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(B)/extraction
-	@python3 eco/extraction_compare.py --def $(B)/snoop_filter/final.def --router $(B)/snoop_filter/router.spef \
-	  --open $(B)/snoop_filter/final.spef > $(B)/extraction/snoop_filter.txt || exit 1; \
+	@python3 flow/extraction_compare.py --def $(B)/snoop_filter$(G)/final.def --router $(B)/snoop_filter$(G)/router.spef \
+	  --open $(B)/snoop_filter$(G)/final.spef > $(B)/extraction/snoop_filter.txt || exit 1; \
 	cat $(B)/extraction/snoop_filter.txt
 	@$(MAKE) --no-print-directory timing-compare
 extraction-compare-bad: timing-compare-bad
 
-.PHONY: eco eco-check eco-check-bad
-eco: sf_slice-eco sf_slice-eco-abstract snoop_filter-eco
-
-# Each level's ECO against its signed-off layout: no banned cell left,
-# outline, pins and macros unchanged, and under 5% of the instances changed
-# beyond the banned ones
-eco-check: eco
-	@for level in sf_slice snoop_filter; do \
-	  echo "$$level: eco check"; \
-	  python3 eco/eco_check.py --start $(B)/$$level/final.def --eco $(B)/$${level}_eco/final.def \
-	    --banned $(KIT_UPDATE)/banned_cells.txt || exit 1; \
-	done
-
-# The check must fail on copies of the slice's ECO layout with one banned
-# cell put back, and with one array moved by a row.
-eco-check-bad: sf_slice-eco
-	@mkdir -p $(B)/eco_scratch
-	@for copy in banned_back macro_moved; do \
-	  python3 tests/eco_bad.py $$copy $(KIT_UPDATE)/banned_cells.txt $(B)/sf_slice_eco/final.def $(B)/eco_scratch/$$copy.def || exit 1; \
-	done
-	@for copy in banned_back macro_moved; do \
-	  if python3 eco/eco_check.py --start $(B)/sf_slice/final.def --eco $(B)/eco_scratch/$$copy.def \
-	      --banned $(KIT_UPDATE)/banned_cells.txt > $(B)/eco_scratch/$$copy.log 2>&1; then \
-	    echo "the eco check passed the copy $$copy"; exit 1; \
-	  fi; \
-	  grep '^MISS' $(B)/eco_scratch/$$copy.log || { echo "the eco check failed $$copy without a miss"; exit 1; }; \
-	done
-
-# Hand-off to chip integration, from the ECO'd levels: GDS with the slices
+# Hand-off to chip integration, from the final levels: GDS with the slices
 # merged, netlists, parasitics, abstracts and timing views of both levels,
 # constraints of every mode as sources and as written by the timer, the pin
 # order and the traced scan chains of both levels, and the interface
 # specification with the register map. MANIFEST.txt gives the commit, or the
-# release named by RELEASE, the ECO sign-off verdicts as their reports state
+# release named by RELEASE, the sign-off verdicts as their reports state
 # them, the contents by folder and a sum of each file.
 HANDOFF := $(B)/handoff
 RELEASE ?=
@@ -314,39 +227,39 @@ VIEW_SAMPLES_snoop_filter := req0_valid req0_addr[0] rsp0_ready binv_ready reg_r
   req0_ready rsp0_valid rsp0_mask[127] binv_valid reg_ack
 
 # A written SDC against its source: LEVEL, MODE, SDC, LOG
-check_sdc = LEVEL=$(1) SDC=$(3) SLACKS=$(B)/$(1)_eco/constraints/$(1)_$(2).slacks \
-  NETLIST=$(B)/$(1)_eco/final.v SPEF=$(B)/$(1)_eco/final.spef KIT_UPDATE=$(KIT_UPDATE) \
-  BLOCK_VIEWS=$(B)/sf_slice_eco/abstract $(LAYOUT) eco/check_sdc.tcl > $(4) 2>&1
+check_sdc = LEVEL=$(1) SDC=$(3) SLACKS=$(B)/$(1)$(G)/constraints/$(1)_$(2).slacks \
+  NETLIST=$(B)/$(1)$(G)/final.v SPEF=$(B)/$(1)$(G)/final.spef \
+  BLOCK_VIEWS=$(SLICE_VIEW_DIR) $(LAYOUT) flow/check_sdc.tcl > $(4) 2>&1
 
 # The views of a level read back: LEVEL, FOLDER, LOG
-check_views = DESIGN=$(1) VIEWS=$(2) OUT=$(B)/$(1)_eco/view_check PORTS="$(VIEW_SAMPLES_$(1))" \
-  $(LAYOUT) eco/check_views.tcl > $(3) 2>&1
+check_views = DESIGN=$(1) VIEWS=$(2) OUT=$(B)/$(1)$(G)/view_check PORTS="$(VIEW_SAMPLES_$(1))" \
+  $(LAYOUT) flow/check_views.tcl > $(3) 2>&1
 
 .PHONY: handoff
-handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco-constraints
+handoff: sf_slice snoop_filter sf_slice-constraints snoop_filter-abstract snoop_filter-constraints
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/doc
 	@for level in snoop_filter sf_slice; do \
-	  cp $(B)/$${level}_eco/final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp $(B)/$${level}_eco/final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp $(B)/$${level}_eco/final.spef $(HANDOFF)/spef/$$level.spef; \
-	  cp $(B)/$${level}_eco/abstract/$$level.lef $(HANDOFF)/lef/; \
-	  cp $(B)/$${level}_eco/abstract/$${level}_SS.lib $(B)/$${level}_eco/abstract/$${level}_TT.lib \
-	    $(B)/$${level}_eco/abstract/$${level}_FF.lib $(HANDOFF)/lib/; \
-	  python3 flow/pin_order.py $(B)/$${level}_eco/final.def $(HANDOFF)/$${level}_pins.csv || exit 1; \
+	  cp $(B)/$${level}$(G)/final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $(B)/$${level}$(G)/final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp $(B)/$${level}$(G)/final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp $(B)/$${level}$(G)/abstract/$$level.lef $(HANDOFF)/lef/; \
+	  cp $(B)/$${level}$(G)/abstract/$${level}_SS.lib $(B)/$${level}$(G)/abstract/$${level}_TT.lib \
+	    $(B)/$${level}$(G)/abstract/$${level}_FF.lib $(HANDOFF)/lib/; \
+	  python3 flow/pin_order.py $(B)/$${level}$(G)/final.def $(HANDOFF)/$${level}_pins.csv || exit 1; \
 	done
-	@LEVEL=sf_slice DATABASE=$(B)/sf_slice_eco/final.odb OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl \
-	  > $(B)/sf_slice_eco/logs/scan_chains.log 2>&1 || { grep -E '^(MISS|Error)' $(B)/sf_slice_eco/logs/scan_chains.log; exit 1; }
-	@LEVEL=snoop_filter DATABASE=$(B)/snoop_filter_eco/final.odb BLOCK_CHAINS=$(HANDOFF)/scan/sf_slice_scan_chains.csv \
-	  OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl > $(B)/snoop_filter_eco/logs/scan_chains.log 2>&1 \
-	  || { grep -E '^(MISS|Error)' $(B)/snoop_filter_eco/logs/scan_chains.log; exit 1; }
-	@grep -h '^scan chains' $(B)/sf_slice_eco/logs/scan_chains.log $(B)/snoop_filter_eco/logs/scan_chains.log
+	@LEVEL=sf_slice DATABASE=$(B)/sf_slice$(G)/final.odb OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl \
+	  > $(B)/sf_slice$(G)/logs/scan_chains.log 2>&1 || { grep -E '^(MISS|Error)' $(B)/sf_slice$(G)/logs/scan_chains.log; exit 1; }
+	@LEVEL=snoop_filter DATABASE=$(B)/snoop_filter$(G)/final.odb BLOCK_CHAINS=$(HANDOFF)/scan/sf_slice_scan_chains.csv \
+	  OUT=$(HANDOFF)/scan $(LAYOUT) flow/scan_chains.tcl > $(B)/snoop_filter$(G)/logs/scan_chains.log 2>&1 \
+	  || { grep -E '^(MISS|Error)' $(B)/snoop_filter$(G)/logs/scan_chains.log; exit 1; }
+	@grep -h '^scan chains' $(B)/sf_slice$(G)/logs/scan_chains.log $(B)/snoop_filter$(G)/logs/scan_chains.log
 
 # Timing views read back at the three corners
 	@$(foreach level,sf_slice snoop_filter, \
-	  $(call check_views,$(level),$(HANDOFF)/lib,$(B)/$(level)_eco/logs/check_views.log) \
-	    || { grep -E '^(MISS|Error)' $(B)/$(level)_eco/logs/check_views.log; exit 1; }; \
-	  sed -n '/^port  *arc/,/ views: /p' $(B)/$(level)_eco/logs/check_views.log;)
+	  $(call check_views,$(level),$(HANDOFF)/lib,$(B)/$(level)$(G)/logs/check_views.log) \
+	    || { grep -E '^(MISS|Error)' $(B)/$(level)$(G)/logs/check_views.log; exit 1; }; \
+	  sed -n '/^port  *arc/,/ views: /p' $(B)/$(level)$(G)/logs/check_views.log;)
 
 # Constraints as sources and as written, each written one checked against
 # its source
@@ -354,10 +267,10 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 	@mkdir -p $(HANDOFF)/constraints/written
 	@for level in sf_slice snoop_filter; do \
 	  for mode in func shift; do \
-	    cp $(B)/$${level}_eco/constraints/$${level}_$$mode.sdc $(HANDOFF)/constraints/written/; \
-	    $(call check_sdc,$${level},$$mode,$(HANDOFF)/constraints/written/$${level}_$$mode.sdc,$(B)/$${level}_eco/logs/check_sdc_$$mode.log) \
-	      || { grep -E '^(MISS|Error)' $(B)/$${level}_eco/logs/check_sdc_$$mode.log; exit 1; }; \
-	    grep "^$${level}_$$mode.sdc:" $(B)/$${level}_eco/logs/check_sdc_$$mode.log; \
+	    cp $(B)/$${level}$(G)/constraints/$${level}_$$mode.sdc $(HANDOFF)/constraints/written/; \
+	    $(call check_sdc,$${level},$$mode,$(HANDOFF)/constraints/written/$${level}_$$mode.sdc,$(B)/$${level}$(G)/logs/check_sdc_$$mode.log) \
+	      || { grep -E '^(MISS|Error)' $(B)/$${level}$(G)/logs/check_sdc_$$mode.log; exit 1; }; \
+	    grep "^$${level}_$$mode.sdc:" $(B)/$${level}$(G)/logs/check_sdc_$$mode.log; \
 	  done; \
 	done
 	@cp doc/interface.rst doc/spec.rst doc/integration.rst $(HANDOFF)/doc/
@@ -365,7 +278,7 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 # Manifest
 	@{ commit="commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
 	  echo "Pyrenees-SF $(if $(RELEASE),release $(RELEASE),hand-off), $$commit"; \
-	  for level in sf_slice_eco snoop_filter_eco; do \
+	  for level in sf_slice$(G) snoop_filter$(G); do \
 	    report=$(B)/signoff/$$level/report.json; \
 	    if [ -f $$report ]; then \
 	      echo "$$level sign-off: $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1])).get("verdict", "no verdict"))' $$report)"; \
@@ -380,13 +293,13 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 	  echo "lib/                  timing views of the top (snoop_filter_SS, _TT, _FF) and the slice (sf_slice_SS, _TT, _FF)"; \
 	  echo "netlist/              netlists of the top and the slice"; \
 	  echo "spef/                 parasitics of the top and the slice, extracted by OpenROAD's own extractor with"; \
-	  echo "                      the kit update's rules and via resistances, as the sign-off extracts them; the"; \
+	  echo "                      the updated kit's rules and via resistances, as the sign-off extracts them; the"; \
 	  echo "                      timing views and written constraints come from the same parasitics"; \
 	  echo "constraints/          source SDCs of each level and mode (LEVEL_func.sdc, LEVEL_shift.sdc and the files"; \
 	  echo "                      they source), which read the sign-off's port budget helper"; \
 	  echo "constraints/written/  the same as the timer writes them (LEVEL_MODE.sdc), reading no other file, with the"; \
-	  echo "                      port delays resolved against the mean clock arrival of the ECO layout at SS (the kit"; \
-	  echo "                      update's Liberty and the ECO's parasitics)"; \
+	  echo "                      port delays resolved against the mean clock arrival of the final layout at SS (the"; \
+	  echo "                      updated kit's Liberty and the layout's parasitics)"; \
 	  echo "scan/                 traced scan chains of both levels"; \
 	  echo "LEVEL_pins.csv        pin order of each level"; \
 	  echo "doc/                  interface specification with the register map, the specification and the"; \
@@ -403,16 +316,16 @@ handoff: eco sf_slice-eco-constraints snoop_filter-eco-abstract snoop_filter-eco
 # delay of in_valid, and the check of the views on the top's with SS and FF
 # swapped.
 .PHONY: handoff-bad
-handoff-bad: sf_slice-finish sf_slice-eco-constraints snoop_filter-eco-abstract
+handoff-bad: sf_slice-finish sf_slice-constraints snoop_filter-abstract
 	@mkdir -p $(B)/handoff_scratch
-	@python3 tests/netsim_bad.py cut $(B)/sf_slice/final.v $(B)/handoff_scratch/sf_slice_cut.v
+	@python3 tests/netsim_bad.py cut $(B)/sf_slice$(G)/final.v $(B)/handoff_scratch/sf_slice_cut.v
 	@if LEVEL=sf_slice NETLIST=$(B)/handoff_scratch/sf_slice_cut.v OUT=$(B)/handoff_scratch $(LAYOUT) flow/scan_chains.tcl \
 	    > $(B)/handoff_scratch/scan_chains.log 2>&1; then \
 	  echo "the chain trace passed a netlist with a cut chain"; exit 1; \
 	fi
 	@grep '^MISS' $(B)/handoff_scratch/scan_chains.log || { echo "the chain trace failed without a miss"; exit 1; }
-	@written=$(B)/sf_slice_eco/constraints/sf_slice_func.sdc; \
-	sed 's/^create_clock -name clk -period 1176.0000 /create_clock -name clk -period 1000.0000 /' $$written \
+	@written=$(B)/sf_slice$(G)/constraints/sf_slice_func.sdc; \
+	sed 's/^create_clock -name clk -period 1111.0000 /create_clock -name clk -period 1000.0000 /' $$written \
 	  > $(B)/handoff_scratch/sf_slice_func_1000ps.sdc; \
 	grep -v '^set_input_delay .*\[get_ports {in_valid}\]$$' $$written > $(B)/handoff_scratch/sf_slice_func_no_in_valid.sdc; \
 	for copy in 1000ps no_in_valid; do \
@@ -425,7 +338,7 @@ handoff-bad: sf_slice-finish sf_slice-eco-constraints snoop_filter-eco-abstract
 	done
 	@rm -rf $(B)/handoff_scratch/views_swapped
 	@mkdir -p $(B)/handoff_scratch/views_swapped
-	@views=$(B)/snoop_filter_eco/abstract; \
+	@views=$(B)/snoop_filter$(G)/abstract; \
 	sed 's/^library (snoop_filter_FF)/library (snoop_filter_SS)/' $$views/snoop_filter_FF.lib > $(B)/handoff_scratch/views_swapped/snoop_filter_SS.lib; \
 	sed 's/^library (snoop_filter_SS)/library (snoop_filter_FF)/' $$views/snoop_filter_SS.lib > $(B)/handoff_scratch/views_swapped/snoop_filter_FF.lib; \
 	cp $$views/snoop_filter_TT.lib $(B)/handoff_scratch/views_swapped/
@@ -438,8 +351,8 @@ handoff-bad: sf_slice-finish sf_slice-eco-constraints snoop_filter-eco-abstract
 check-floorplan: sf_slice-repair snoop_filter-repair
 	@for level in sf_slice snoop_filter; do \
 	  echo "$$level: check"; \
-	  LEVEL=$$level BUILD=$(B)/$$level $(LAYOUT) flow/check_floorplan.tcl > $(B)/$$level/logs/check.log 2>&1 \
-	    || { grep -E '^(MISS|FAILED)' $(B)/$$level/logs/check.log; exit 1; }; \
+	  LEVEL=$$level BUILD=$(B)/$${level}$(G) $(LAYOUT) flow/check_floorplan.tcl > $(B)/$${level}$(G)/logs/check.log 2>&1 \
+	    || { grep -E '^(MISS|FAILED)' $(B)/$${level}$(G)/logs/check.log; exit 1; }; \
 	done
 
 # The check must fail on a copy of the slice's settings with its pins on
@@ -448,26 +361,25 @@ check-floorplan: sf_slice-repair snoop_filter-repair
 check-floorplan-bad: sf_slice-repair
 	@mkdir -p $(B)/flow_scratch
 	@sed 's/^set PIN_EDGES .*/set PIN_EDGES {top}/' flow/settings/sf_slice.tcl > $(B)/flow_scratch/sf_slice_pins_north.tcl
-	@if SETTINGS=$(B)/flow_scratch/sf_slice_pins_north.tcl LEVEL=sf_slice BUILD=$(B)/sf_slice \
-	    $(LAYOUT) flow/check_floorplan.tcl > $(B)/sf_slice/logs/check_bad.log 2>&1; then \
+	@if SETTINGS=$(B)/flow_scratch/sf_slice_pins_north.tcl LEVEL=sf_slice BUILD=$(B)/sf_slice$(G) \
+	    $(LAYOUT) flow/check_floorplan.tcl > $(B)/sf_slice$(G)/logs/check_bad.log 2>&1; then \
 	  echo "the check passed settings with the pins on the north edge"; exit 1; \
 	else \
-	  grep -E '^(MISS|FAILED)' $(B)/sf_slice/logs/check_bad.log; \
+	  grep -E '^(MISS|FAILED)' $(B)/sf_slice$(G)/logs/check_bad.log; \
 	fi
-	@LEVEL=sf_slice BUILD=$(B)/sf_slice SDC=constraints/sf_slice_layout.sdc COPY=$(B)/flow_scratch/slvt.odb \
-	  $(LAYOUT) flow/slvt_copy.tcl > $(B)/sf_slice/logs/slvt_copy.log 2>&1 || { tail -20 $(B)/sf_slice/logs/slvt_copy.log; exit 1; }
-	@if DATABASE=$(B)/flow_scratch/slvt.odb LEVEL=sf_slice BUILD=$(B)/sf_slice \
-	    $(LAYOUT) flow/check_floorplan.tcl > $(B)/sf_slice/logs/check_slvt.log 2>&1; then \
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice$(G) SDC=constraints/sf_slice_layout.sdc COPY=$(B)/flow_scratch/slvt.odb \
+	  $(LAYOUT) flow/slvt_copy.tcl > $(B)/sf_slice$(G)/logs/slvt_copy.log 2>&1 || { tail -20 $(B)/sf_slice$(G)/logs/slvt_copy.log; exit 1; }
+	@if DATABASE=$(B)/flow_scratch/slvt.odb LEVEL=sf_slice BUILD=$(B)/sf_slice$(G) \
+	    $(LAYOUT) flow/check_floorplan.tcl > $(B)/sf_slice$(G)/logs/check_slvt.log 2>&1; then \
 	  echo "the check passed a slice with half of its cells in SLVT"; exit 1; \
 	else \
-	  grep -E '^(MISS|FAILED)' $(B)/sf_slice/logs/check_slvt.log; \
+	  grep -E '^(MISS|FAILED)' $(B)/sf_slice$(G)/logs/check_slvt.log; \
 	fi
 
-# Scan chains of the routed levels and of their ECOs, since the chains can be
-# reordered after placement. The check builds nothing and fails when a
-# database is missing.
+# Scan chains of the final levels, since the chains are reordered after
+# placement. The check builds nothing and fails when a database is missing.
 CHAINS_OUT ?= $(B)/chains
-CHAIN_LAYOUTS := sf_slice sf_slice_eco snoop_filter snoop_filter_eco
+CHAIN_LAYOUTS := sf_slice$(G) snoop_filter$(G)
 .PHONY: check-chains check-chains-bad
 check-chains:
 	@for layout in $(CHAIN_LAYOUTS); do \
@@ -476,8 +388,8 @@ check-chains:
 	@mkdir -p $(CHAINS_OUT)
 	@for layout in $(CHAIN_LAYOUTS); do \
 	  echo "$$layout: scan chains"; \
-	  level=$${layout%_eco}; \
-	  SECTIONS=scan LEVEL=$$level BUILD=$(B)/$$level DATABASE=$(B)/$$layout/final.odb \
+	  level=$${layout%$(G)}; \
+	  SECTIONS=scan LEVEL=$$level BUILD=$(B)/$${level}$(G) DATABASE=$(B)/$$layout/final.odb \
 	    $(LAYOUT) flow/check_floorplan.tcl > $(CHAINS_OUT)/$$layout.log 2>&1 \
 	    || { grep -E '^(MISS|FAILED)' $(CHAINS_OUT)/$$layout.log || tail -5 $(CHAINS_OUT)/$$layout.log; exit 1; }; \
 	done
@@ -487,12 +399,12 @@ check-chains:
 # and on the clock rule alone: both chains still run from port to port. The
 # copy is removed once the check has failed on it.
 check-chains-bad:
-	@test -f $(B)/snoop_filter/final.odb || { echo "check chains: $(B)/snoop_filter/final.odb is missing"; exit 1; }
+	@test -f $(B)/snoop_filter$(G)/final.odb || { echo "check chains: $(B)/snoop_filter$(G)/final.odb is missing"; exit 1; }
 	@mkdir -p $(CHAINS_OUT)
-	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter COPY=$(CHAINS_OUT)/snoop_filter_swapped.odb \
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter$(G) COPY=$(CHAINS_OUT)/snoop_filter_swapped.odb \
 	  $(LAYOUT) flow/chain_swap.tcl > $(CHAINS_OUT)/chain_swap.log 2>&1 || { tail -20 $(CHAINS_OUT)/chain_swap.log; exit 1; }
 	@grep '^Chain swap' $(CHAINS_OUT)/chain_swap.log
-	@if SECTIONS=scan LEVEL=snoop_filter BUILD=$(B)/snoop_filter DATABASE=$(CHAINS_OUT)/snoop_filter_swapped.odb \
+	@if SECTIONS=scan LEVEL=snoop_filter BUILD=$(B)/snoop_filter$(G) DATABASE=$(CHAINS_OUT)/snoop_filter_swapped.odb \
 	    $(LAYOUT) flow/check_floorplan.tcl > $(CHAINS_OUT)/swapped.log 2>&1; then \
 	  echo "the check passed a layout with two chains on two clocks"; exit 1; \
 	fi
@@ -502,6 +414,60 @@ check-chains-bad:
 	  || { echo "the check failed the swapped copy without a clock miss"; exit 1; }
 	@rm -f $(CHAINS_OUT)/snoop_filter_swapped.odb
 
+# SLVT share of the final levels, since setup repair after placement chooses
+# SLVT cells. The check builds nothing and fails when a database is missing.
+SLVT_OUT ?= $(B)/slvt
+.PHONY: check-slvt check-slvt-bad
+check-slvt:
+	@for level in sf_slice snoop_filter; do \
+	  test -f $(B)/$${level}$(G)/final.odb || { echo "check slvt: $(B)/$${level}$(G)/final.odb is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SLVT_OUT)
+	@for level in sf_slice snoop_filter; do \
+	  SECTIONS=slvt LEVEL=$$level BUILD=$(B)/$${level}$(G) DATABASE=$(B)/$${level}$(G)/final.odb \
+	    $(LAYOUT) flow/check_floorplan.tcl > $(SLVT_OUT)/$$level.log 2>&1 \
+	    || { grep -E '^(MISS|FAILED)' $(SLVT_OUT)/$$level.log || tail -5 $(SLVT_OUT)/$$level.log; exit 1; }; \
+	  echo "$$level: $$(grep -E '^ok .*SLVT' $(SLVT_OUT)/$$level.log)"; \
+	done
+
+# The check must fail on a copy of the final slice with half of its logic
+# cells in SLVT. The copy is removed once the check has failed on it.
+check-slvt-bad:
+	@test -f $(B)/sf_slice$(G)/final.odb || { echo "check slvt: $(B)/sf_slice$(G)/final.odb is missing"; exit 1; }
+	@mkdir -p $(SLVT_OUT)
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice$(G) DATABASE=$(B)/sf_slice$(G)/final.odb COPY=$(SLVT_OUT)/sf_slice_slvt.odb \
+	  $(LAYOUT) flow/slvt_copy.tcl > $(SLVT_OUT)/slvt_copy.log 2>&1 || { tail -20 $(SLVT_OUT)/slvt_copy.log; exit 1; }
+	@grep '^SLVT copy' $(SLVT_OUT)/slvt_copy.log
+	@if SECTIONS=slvt LEVEL=sf_slice BUILD=$(B)/sf_slice$(G) DATABASE=$(SLVT_OUT)/sf_slice_slvt.odb \
+	    $(LAYOUT) flow/check_floorplan.tcl > $(SLVT_OUT)/bad.log 2>&1; then \
+	  echo "the check passed a final slice with half of its cells in SLVT"; exit 1; \
+	fi
+	@grep -E '^MISS .*SLVT' $(SLVT_OUT)/bad.log || { echo "the check failed the copy without an SLVT miss"; exit 1; }
+	@rm -f $(SLVT_OUT)/sf_slice_slvt.odb
+
+# No banned cell of the kit update in either final layout. The check builds
+# nothing and fails when a layout is missing.
+BANNED_LIST := $(KIT)/banned_cells.txt
+.PHONY: banned-cells banned-cells-bad
+banned-cells:
+	@for file in $(BANNED_LIST) $(B)/sf_slice$(G)/final.def $(B)/snoop_filter$(G)/final.def; do \
+	  test -f $$file || { echo "banned cells: $$file is missing"; exit 1; }; \
+	done
+	@python3 flow/banned_cells.py --banned $(BANNED_LIST) \
+	  sf_slice=$(B)/sf_slice$(G)/final.def snoop_filter=$(B)/snoop_filter$(G)/final.def
+
+# The check must fail on a copy of the final slice's DEF with one cell given
+# its banned drive back.
+banned-cells-bad:
+	@test -f $(B)/sf_slice$(G)/final.def || { echo "banned cells: $(B)/sf_slice$(G)/final.def is missing"; exit 1; }
+	@mkdir -p $(B)/banned_scratch
+	@python3 tests/banned_bad.py banned_back $(BANNED_LIST) $(B)/sf_slice$(G)/final.def $(B)/banned_scratch/sf_slice.def
+	@if python3 flow/banned_cells.py --banned $(BANNED_LIST) sf_slice=$(B)/banned_scratch/sf_slice.def \
+	    > $(B)/banned_scratch/check.log 2>&1; then \
+	  echo "the banned-cell check passed a slice with a banned cell"; exit 1; \
+	fi
+	@grep '^MISS' $(B)/banned_scratch/check.log || { echo "the banned-cell check failed the copy without a miss"; exit 1; }
+
 # The CI flow takes the slice through global placement, which stops on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal array
 # or a loose supply, and proves its last netlist equal to the RTL.
@@ -509,21 +475,21 @@ ci-flow: sf_slice-stitch sf_slice-equivalence
 
 # Pictures committed under runs/, at a resolution that keeps them small
 runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed snoop_filter-picture-routed
-	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/final.def PICTURE=runs/pictures/slice-routed.png RESOLUTION=0.2 \
-	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture_routed.log 2>&1
-	@LEVEL=sf_slice BUILD=$(B)/sf_slice DEF=$(B)/sf_slice/placed.def PICTURE=runs/slice-placed.png RESOLUTION=0.2 \
-	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice/logs/runs_picture.log 2>&1
-	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/placed.def PICTURE=runs/pictures/top-placed.png RESOLUTION=0.4 \
-	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter/logs/runs_picture.log 2>&1
-	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter DEF=$(B)/snoop_filter/final.def PICTURE=runs/pictures/top-routed.png RESOLUTION=0.4 \
-	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter/logs/runs_picture_routed.log 2>&1
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice$(G) DEF=$(B)/sf_slice$(G)/final.def PICTURE=runs/pictures/slice-routed.png RESOLUTION=0.2 \
+	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice$(G)/logs/runs_picture_routed.log 2>&1
+	@LEVEL=sf_slice BUILD=$(B)/sf_slice$(G) DEF=$(B)/sf_slice$(G)/placed.def PICTURE=runs/slice-placed.png RESOLUTION=0.2 \
+	  $(PICTURE) flow/picture.tcl > $(B)/sf_slice$(G)/logs/runs_picture.log 2>&1
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter$(G) DEF=$(B)/snoop_filter$(G)/placed.def PICTURE=runs/pictures/top-placed.png RESOLUTION=0.4 \
+	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter$(G)/logs/runs_picture.log 2>&1
+	@LEVEL=snoop_filter BUILD=$(B)/snoop_filter$(G) DEF=$(B)/snoop_filter$(G)/final.def PICTURE=runs/pictures/top-routed.png RESOLUTION=0.4 \
+	  $(PICTURE) flow/picture.tcl > $(B)/snoop_filter$(G)/logs/runs_picture_routed.log 2>&1
 .PHONY: runs-pictures
 
 # Netlist simulations of each level: a scan shift through every chain and a
 # reset from an unknown state. NETSIM_STAGE=stitch runs them on the stitched
-# netlists, before the clock tree, and NETSIM_STAGE=eco on those of the ECO.
+# netlists, before the clock tree.
 NETSIM_STAGE ?= finish
-NETSIM_NETLIST = $(if $(filter eco,$(NETSIM_STAGE)),$(B)/$(1)_eco/final.v,$(B)/$(1)/$(if $(filter stitch,$(NETSIM_STAGE)),stitched,final).v)
+NETSIM_NETLIST = $(B)/$(1)$(G)/$(if $(filter stitch,$(NETSIM_STAGE)),stitched,final).v
 NETSIM_OUT := $(B)/netsim$(if $(filter finish,$(NETSIM_STAGE)),,-$(NETSIM_STAGE))
 .PHONY: netsim sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x snoop_filter-reset-x-rst-first netsim-bad
 netsim: sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x snoop_filter-reset-x-rst-first
@@ -569,18 +535,13 @@ netsim-bad: sf_slice-scan-shift sf_slice-reset-x
 # The check builds nothing. It times the routed netlists and parasitics that
 # stand in the build folder, and fails when one is missing. Until the top is
 # routed, FLAT_TOP_NETLIST and FLAT_TOP_SPEF can name provisional ones.
-FLAT_TOP_NETLIST ?= $(B)/snoop_filter/final.v
-FLAT_TOP_SPEF ?= $(B)/snoop_filter/final.spef
-FLAT_SLICE_NETLIST ?= $(B)/sf_slice/final.v
-FLAT_SLICE_SPEF ?= $(B)/sf_slice/final.spef
+FLAT_TOP_NETLIST ?= $(B)/snoop_filter$(G)/final.v
+FLAT_TOP_SPEF ?= $(B)/snoop_filter$(G)/final.spef
+FLAT_SLICE_NETLIST ?= $(B)/sf_slice$(G)/final.v
+FLAT_SLICE_SPEF ?= $(B)/sf_slice$(G)/final.spef
 FLAT_OUT ?= $(B)/flat
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 
-# The ECO's flat timing: both levels' ECO netlists and parasitics, the slice
-# views of its ECO and the kit update's Liberty
-FLAT_ECO_SETTINGS := FLAT_TOP_NETLIST=$(B)/snoop_filter_eco/final.v FLAT_TOP_SPEF=$(B)/snoop_filter_eco/final.spef \
-  FLAT_SLICE_NETLIST=$(B)/sf_slice_eco/final.v FLAT_SLICE_SPEF=$(B)/sf_slice_eco/final.spef FLAT_OUT=$(B)/flat-eco \
-  FLAT_EXTRA="SLICE_VIEW_DIR=$(B)/sf_slice_eco/abstract LIBRARY_DIR=$(KIT_UPDATE)/lib"
 FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 # One session in the background: FOLDER, MODE_CORNER, FURTHER SETTINGS. Its
@@ -588,7 +549,8 @@ FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 flat_session = ( start=$$(date +%s); \
   MODE=$(firstword $(subst _, ,$(2))) CORNER=$(lastword $(subst _, ,$(2))) OUT=$(1)/$(2) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) $(FLAT_EXTRA) $(3) \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
+  $(if $(filter $(B)/snoop_filter$(G)/final.v,$(FLAT_TOP_NETLIST)),,PROVISIONAL=1) $(3) \
   $(LAYOUT) flow/flat_timing.tcl > $(1)/$(2).log 2>&1; \
   echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).exit ) &
 
@@ -627,9 +589,9 @@ flat-timing-bad:
 	done
 	@mkdir -p $(B)/flat/bad
 	@rm -rf $(B)/flat/bad/func_FF $(B)/flat/bad/shift_SS
-	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice/final.spef); \
+	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice$(G)/final.spef); \
 	awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
-	  $(B)/sf_slice/final.spef > $(B)/flat/bad/sf_slice_without_in_valid.spef
+	  $(B)/sf_slice$(G)/final.spef > $(B)/flat/bad/sf_slice_without_in_valid.spef
 	@sed 's/-period 10000 /-period 1000 /' constraints/snoop_filter_shift.sdc > $(B)/flat/bad/snoop_filter_shift_1ns.sdc
 	@$(call flat_session,$(B)/flat/bad,func_FF,SLICE_SPEF=$(B)/flat/bad/sf_slice_without_in_valid.spef) \
 	$(call flat_session,$(B)/flat/bad,shift_SS,SDC=$(B)/flat/bad/snoop_filter_shift_1ns.sdc) \
@@ -643,16 +605,16 @@ flat-timing-bad:
 	  || { echo "the check passed the shift mode at 1 ns"; exit 1; }
 
 # Scan chains of the hand-off's trace against those that the scan shift
-# simulation drives on the ECO netlists: ports, clock and length of every
+# simulation drives on the final netlists: ports, clock and length of every
 # chain, at the top with the lengths of the slice's trace. The check builds
 # nothing and fails when an input is missing.
 SCAN_TRACE ?= $(HANDOFF)/scan
 SCAN_SCRATCH ?= $(B)/scan_compare_scratch
 SCAN_LEVELS := sf_slice snoop_filter
 SCAN_COMPARE_INPUTS = $(foreach level,$(SCAN_LEVELS),$(SCAN_TRACE)/$(level)_scan_chains.csv \
-  $(SCAN_TRACE)/$(level)_scan_order.csv $(B)/$(level)_eco/final.v $(B)/$(level)/logs/stitch.log)
+  $(SCAN_TRACE)/$(level)_scan_order.csv $(B)/$(level)$(G)/final.v $(B)/$(level)$(G)/logs/stitch.log)
 scan_compare = python3 tests/scan_compare.py --trace $(1) \
-  $(foreach level,$(SCAN_LEVELS),--netlist $(level)=$(B)/$(level)_eco/final.v --stitch-log $(level)=$(B)/$(level)/logs/stitch.log) \
+  $(foreach level,$(SCAN_LEVELS),--netlist $(level)=$(B)/$(level)$(G)/final.v --stitch-log $(level)=$(B)/$(level)$(G)/logs/stitch.log) \
   $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef),--lef $(lef))
 
 .PHONY: scan-compare scan-compare-bad
@@ -688,7 +650,7 @@ scan-compare-bad:
 	    || { tail -3 $(SCAN_SCRATCH)/$$copy.log; echo "scan compare failed $$copy without a miss"; exit 1; }; \
 	done
 
-# Hold buffers of both levels, signed off and after the ECO: every cell of the
+# Hold buffers of both final levels: every cell of the
 # kit's HB masters by the loads at the end of its chain of HB cells and by the
 # repair step that inserted it, and the block's hold buffers and placed cells,
 # with the slice once per instance in the top, held to their limits. The
@@ -696,8 +658,7 @@ scan-compare-bad:
 HOLD_BUFFER_LIMIT ?= 24500
 PLACED_CELL_LIMIT ?= 240000
 HOLD_BUFFER_OUT := $(B)/hold_buffers
-HOLD_BUFFER_INPUTS := $(foreach level,sf_slice snoop_filter sf_slice_eco snoop_filter_eco,$(B)/$(level)/final.v) \
-  $(B)/sf_slice/abstract/sf_slice.lef $(B)/sf_slice_eco/abstract/sf_slice.lef
+HOLD_BUFFER_INPUTS := $(foreach level,sf_slice snoop_filter,$(B)/$(level)$(G)/final.v) $(SLICE_VIEW_DIR)/sf_slice.lef
 
 # SLICE ABSTRACT, SLICE NETLIST, TOP NETLIST, FURTHER OPTIONS
 hold_buffers = python3 flow/hold_buffers.py --block --max-hold-buffers $(HOLD_BUFFER_LIMIT) --max-cells $(PLACED_CELL_LIMIT) \
@@ -711,47 +672,63 @@ hold-buffers:
 	done
 	@mkdir -p $(HOLD_BUFFER_OUT)
 	@status=0; \
-	$(call hold_buffers,$(B)/sf_slice/abstract/sf_slice.lef,sf_slice=$(B)/sf_slice/final.v,snoop_filter=$(B)/snoop_filter/final.v, \
+	$(call hold_buffers,$(B)/sf_slice$(G)/abstract/sf_slice.lef,sf_slice=$(B)/sf_slice$(G)/final.v,snoop_filter=$(B)/snoop_filter$(G)/final.v, \
 	  --csv $(HOLD_BUFFER_OUT)/sf_slice.csv --csv $(HOLD_BUFFER_OUT)/snoop_filter.csv) || status=1; \
-	echo; \
-	$(call hold_buffers,$(B)/sf_slice_eco/abstract/sf_slice.lef,sf_slice_eco=$(B)/sf_slice_eco/final.v, \
-	  snoop_filter_eco=$(B)/snoop_filter_eco/final.v, \
-	  --csv $(HOLD_BUFFER_OUT)/sf_slice_eco.csv --csv $(HOLD_BUFFER_OUT)/snoop_filter_eco.csv) || status=1; \
 	exit $$status
 
 # The check must fail on a copy of the slice's netlist with a chain of 30,000
 # more HB1xp67 cells in front of one scan input.
 hold-buffers-bad:
-	@for file in $(B)/sf_slice/final.v $(B)/snoop_filter/final.v $(B)/sf_slice/abstract/sf_slice.lef; do \
+	@for file in $(B)/sf_slice$(G)/final.v $(B)/snoop_filter$(G)/final.v $(B)/sf_slice$(G)/abstract/sf_slice.lef; do \
 	  test -f $$file || { echo "hold buffers: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(HOLD_BUFFER_OUT)/bad
-	@python3 tests/hold_buffers_bad.py --cells 30000 $(B)/sf_slice/final.v $(HOLD_BUFFER_OUT)/bad/sf_slice.v
-	@if $(call hold_buffers,$(B)/sf_slice/abstract/sf_slice.lef,$(HOLD_BUFFER_OUT)/bad/sf_slice.v,$(B)/snoop_filter/final.v,) \
+	@python3 tests/hold_buffers_bad.py --cells 30000 $(B)/sf_slice$(G)/final.v $(HOLD_BUFFER_OUT)/bad/sf_slice.v
+	@if $(call hold_buffers,$(B)/sf_slice$(G)/abstract/sf_slice.lef,$(HOLD_BUFFER_OUT)/bad/sf_slice.v,$(B)/snoop_filter$(G)/final.v,) \
 	    > $(HOLD_BUFFER_OUT)/bad/check.log 2>&1; then \
 	  echo "the hold buffer check passed a slice with 30,000 more hold buffers"; exit 1; \
 	fi
 	@grep '^MISS block hold buffers' $(HOLD_BUFFER_OUT)/bad/check.log \
 	  || { tail -3 $(HOLD_BUFFER_OUT)/bad/check.log; echo "the hold buffer check failed the copy without a miss"; exit 1; }
 
-# Clock latency of the top's ECO layout at each corner, at every register of
+# Clock latency of the top's final layout at each corner, at every register of
 # clk and cfg_clk and at the registers behind each group of ports. It is a
 # report, not a check. It builds nothing and stops when an input is missing.
-CLOCK_LATENCY_INPUTS := $(B)/snoop_filter_eco/final.odb $(B)/snoop_filter_eco/final.spef \
-  $(B)/snoop_filter_eco/constraints/snoop_filter_func.sdc $(KIT_UPDATE)/banned_cells.txt \
-  $(foreach corner,SS TT FF,$(B)/sf_slice_eco/abstract/sf_slice_$(corner).lib)
+CLOCK_LATENCY_INPUTS := $(B)/snoop_filter$(G)/final.odb $(B)/snoop_filter$(G)/final.spef \
+  $(B)/snoop_filter$(G)/constraints/snoop_filter_func.sdc $(KIT_SUMS) \
+  $(foreach corner,SS TT FF,$(B)/sf_slice$(G)/abstract/sf_slice_$(corner).lib)
 .PHONY: clock-latency
 clock-latency:
 	@for file in $(CLOCK_LATENCY_INPUTS); do \
 	  test -f $$file || { echo "clock latency: $$file is missing"; exit 1; }; \
 	done
 	@for corner in SS TT FF; do \
-	  BUILD=$(B)/snoop_filter_eco CORNER=$$corner KIT_UPDATE=$(KIT_UPDATE) BLOCK_VIEWS=$(B)/sf_slice_eco/abstract \
-	    WRITTEN=$(B)/snoop_filter_eco/constraints/snoop_filter_func.sdc OUT=$(B)/snoop_filter_eco/clock_latency_$$corner.txt \
-	    $(LAYOUT) eco/clock_latency.tcl \
-	    > $(B)/snoop_filter_eco/logs/clock_latency_$$corner.log 2>&1 \
-	    || { tail -20 $(B)/snoop_filter_eco/logs/clock_latency_$$corner.log; exit 1; }; \
-	  sed -n '1p;/^clock /,/^$$/p' $(B)/snoop_filter_eco/clock_latency_$$corner.txt; \
+	  BUILD=$(B)/snoop_filter$(G) CORNER=$$corner BLOCK_VIEWS=$(SLICE_VIEW_DIR) \
+	    WRITTEN=$(B)/snoop_filter$(G)/constraints/snoop_filter_func.sdc OUT=$(B)/snoop_filter$(G)/clock_latency_$$corner.txt \
+	    $(LAYOUT) flow/clock_latency.tcl \
+	    > $(B)/snoop_filter$(G)/logs/clock_latency_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/snoop_filter$(G)/logs/clock_latency_$$corner.log; exit 1; }; \
+	  sed -n '1p;/^clock /,/^$$/p' $(B)/snoop_filter$(G)/clock_latency_$$corner.txt; \
+	done
+
+# What the top's clock tree costs its timing, at the clock tree stage on
+# estimated wires (CLOCK_REPORT_STAGE=cts) or on the final layout: the 100
+# worst setup endpoints at SS and TT and hold endpoints at TT and FF, with
+# the clock path that their registers do not share and the derates' share
+# of it, and the clock latency, skew and clock power at each corner. It is a
+# report, not a check. It builds nothing and stops when an input is missing.
+CLOCK_REPORT_STAGE ?= final
+CLOCK_REPORT_OUT ?= $(B)/snoop_filter$(G)/clock_report_$(CLOCK_REPORT_STAGE)
+.PHONY: clock-report
+clock-report:
+	@test -f $(B)/snoop_filter$(G)/$(CLOCK_REPORT_STAGE).odb || { echo "clock report: $(B)/snoop_filter$(G)/$(CLOCK_REPORT_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(CLOCK_REPORT_OUT)
+	@for corner in SS TT FF; do \
+	  LEVEL=snoop_filter BUILD=$(B)/snoop_filter$(G) DATABASE=$(B)/snoop_filter$(G)/$(CLOCK_REPORT_STAGE).odb \
+	    $(if $(filter final,$(CLOCK_REPORT_STAGE)),SPEF=$(B)/snoop_filter$(G)/final.spef) MODE=func CORNER=$$corner \
+	    OUT=$(CLOCK_REPORT_OUT) $(LAYOUT) flow/clock_report.tcl > $(CLOCK_REPORT_OUT)/$$corner.log 2>&1 \
+	    || { tail -5 $(CLOCK_REPORT_OUT)/$$corner.log; exit 1; }; \
+	  grep '^clock report:' $(CLOCK_REPORT_OUT)/$$corner.log; \
 	done
 
 # Final timing of each layout on OpenROAD's extraction, the parasitics that
@@ -762,18 +739,17 @@ clock-latency:
 SIGNOFF_REPORTS ?= $(B)/signoff
 TIMING_OUT ?= $(B)/timing
 TIMING_SPEF ?= final
-TIMING_LAYOUTS ?= sf_slice snoop_filter sf_slice_eco snoop_filter_eco
+TIMING_LAYOUTS ?= sf_slice$(G) snoop_filter$(G)
 TIMING_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 TIMING_CHECKS := setup:SS hold:FF setup:TT hold:TT setup:FF hold:SS
 TIMING_TOLERANCE_PS ?= 3
 
-# A session's layout, level, Liberty folder and slice views, from LAYOUT/MODE_CORNER
+# A session's layout, level and slice views, from LAYOUT/MODE_CORNER
 timing_layout = $(firstword $(subst /, ,$(1)))
-timing_level = $(patsubst %_eco,%,$(call timing_layout,$(1)))
-timing_library = $(if $(filter %_eco,$(call timing_layout,$(1))),$(KIT_UPDATE)/lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM)
-timing_block_views = $(if $(filter snoop_filter%,$(call timing_layout,$(1))),$(B)/sf_slice$(if $(filter %_eco,$(call timing_layout,$(1))),_eco)/abstract)
+timing_level = $(patsubst %$(G),%,$(call timing_layout,$(1)))
+timing_block_views = $(if $(filter snoop_filter%,$(call timing_layout,$(1))),$(SLICE_VIEW_DIR))
 timing_files = $(foreach layout,$(1),$(foreach session,$(TIMING_SESSIONS),$(2)/$(layout)/$(session).txt))
-timing_compare = python3 eco/timing_compare.py --tolerance-ps $(TIMING_TOLERANCE_PS) --checks $(TIMING_CHECKS) \
+timing_compare = python3 flow/timing_compare.py --tolerance-ps $(TIMING_TOLERANCE_PS) --checks $(TIMING_CHECKS) \
   $(foreach layout,$(1),--layout $(layout) $(2)/$(layout) $(3)/$(layout)/report.json)
 
 # One session, its time in seconds beside its log
@@ -783,7 +759,7 @@ $(TIMING_OUT)/%.txt: FORCE
 	LEVEL=$(call timing_level,$*) DATABASE=$(B)/$(call timing_layout,$*)/final.odb \
 	  SPEF=$(B)/$(call timing_layout,$*)/$(TIMING_SPEF).spef \
 	  MODE=$(firstword $(subst _, ,$(notdir $*))) CORNER=$(lastword $(subst _, ,$(notdir $*))) \
-	  LIBRARY_DIR=$(call timing_library,$*) BLOCK_VIEWS=$(call timing_block_views,$*) OUT=$@ \
+	  BLOCK_VIEWS=$(call timing_block_views,$*) OUT=$@ \
 	  $(LAYOUT) flow/final_timing.tcl > $(TIMING_OUT)/$*.log 2>&1; \
 	code=$$?; echo "$$(( $$(date +%s) - start ))" > $(TIMING_OUT)/$*.seconds; \
 	if [ $$code -ne 0 ]; then echo "$*: failed, see $(TIMING_OUT)/$*.log"; grep -m 3 '^Error' $(TIMING_OUT)/$*.log; exit 1; fi
@@ -810,31 +786,31 @@ timing-compare:
 # in_valid.
 TIMING_BAD := $(B)/timing_scratch/bad
 timing-compare-bad:
-	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD)/moved/sf_slice
-	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice/final.spef); \
+	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD)/moved/sf_slice$(G)
+	@net=$$(awk '$$2 == "in_valid" { print $$1; exit }' $(B)/sf_slice$(G)/final.spef); \
 	awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
-	  $(B)/sf_slice/final.spef > $(TIMING_BAD)/sf_slice_without_in_valid.spef
-	@if cmp -s $(B)/sf_slice/final.spef $(TIMING_BAD)/sf_slice_without_in_valid.spef; then \
+	  $(B)/sf_slice$(G)/final.spef > $(TIMING_BAD)/sf_slice_without_in_valid.spef
+	@if cmp -s $(B)/sf_slice$(G)/final.spef $(TIMING_BAD)/sf_slice_without_in_valid.spef; then \
 	  echo "the copy without in_valid is unchanged"; exit 1; \
 	fi
-	@if LEVEL=sf_slice DATABASE=$(B)/sf_slice/final.odb SPEF=$(TIMING_BAD)/sf_slice_without_in_valid.spef \
-	    MODE=func CORNER=SS LIBRARY_DIR=$(call timing_library,sf_slice) OUT=$(TIMING_BAD)/unannotated.txt \
+	@if LEVEL=sf_slice DATABASE=$(B)/sf_slice$(G)/final.odb SPEF=$(TIMING_BAD)/sf_slice_without_in_valid.spef \
+	    MODE=func CORNER=SS OUT=$(TIMING_BAD)/unannotated.txt \
 	    $(LAYOUT) flow/final_timing.tcl > $(TIMING_BAD)/unannotated.log 2>&1; then \
 	  echo "final timing passed parasitics without the net of in_valid"; exit 1; \
 	fi
 	@grep -h '^Error.*loaded nets unannotated.*in_valid' $(TIMING_BAD)/unannotated.log \
 	  || { tail -3 $(TIMING_BAD)/unannotated.log; echo "final timing failed without naming in_valid"; exit 1; }
-	@status=0; $(call timing_sessions,snoop_filter,$(TIMING_BAD)/router,TIMING_SPEF=router); \
-	$(call timing_sessions,sf_slice,$(TIMING_BAD)/slice,TIMING_SPEF=final); \
+	@status=0; $(call timing_sessions,snoop_filter$(G),$(TIMING_BAD)/router,TIMING_SPEF=router); \
+	$(call timing_sessions,sf_slice$(G),$(TIMING_BAD)/slice,TIMING_SPEF=final); \
 	exit $$status
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  report["figures"]["hold_slack_func_FF_ns"] += 0.005; json.dump(report, open(sys.argv[2], "w"))' \
-	  $(SIGNOFF_REPORTS)/sf_slice/report.json $(TIMING_BAD)/moved/sf_slice/report.json
+	  $(SIGNOFF_REPORTS)/sf_slice$(G)/report.json $(TIMING_BAD)/moved/sf_slice$(G)/report.json
 	@for copy in router moved missing; do \
 	  case $$copy in \
-	    router) $(call timing_compare,snoop_filter,$(TIMING_BAD)/router,$(SIGNOFF_REPORTS)) ;; \
-	    moved) $(call timing_compare,sf_slice,$(TIMING_BAD)/slice,$(TIMING_BAD)/moved) ;; \
-	    missing) $(call timing_compare,sf_slice,$(TIMING_BAD)/slice,$(TIMING_BAD)/missing) ;; \
+	    router) $(call timing_compare,snoop_filter$(G),$(TIMING_BAD)/router,$(SIGNOFF_REPORTS)) ;; \
+	    moved) $(call timing_compare,sf_slice$(G),$(TIMING_BAD)/slice,$(TIMING_BAD)/moved) ;; \
+	    missing) $(call timing_compare,sf_slice$(G),$(TIMING_BAD)/slice,$(TIMING_BAD)/missing) ;; \
 	  esac > $(TIMING_BAD)/$$copy.txt 2>&1; \
 	  code=$$?; \
 	  grep '^MISS' $(TIMING_BAD)/$$copy.txt; \
@@ -843,34 +819,27 @@ timing-compare-bad:
 	done
 	@grep -q '^MISS snoop_filter.* ps apart$$' $(TIMING_BAD)/router.txt \
 	  || { echo "timing compare found no figure apart on the router's extraction"; exit 1; }
-	@grep -q '^MISS sf_slice func hold FF: flow ' $(TIMING_BAD)/moved.txt \
+	@grep -q '^MISS sf_slice$(G) func hold FF: flow ' $(TIMING_BAD)/moved.txt \
 	  || { echo "timing compare missed the moved figure"; exit 1; }
 
-# Sign-off of both levels and their ECOs, rebuilt to GDS from this checkout:
-# the sign-off command's whole run on the slice and then on the top, the same
-# for each level's ECO, the project's own checks, the hand-off with its scan
-# chains compared to those of the scan shift simulation, and the comparison
-# of the two extractions. A routine run records its figures in
-# runs/signoff.csv. The release form (make signoff RELEASE=1.0) runs each
-# sign-off with the release bars instead, so that every figure is held to the
-# committed runs/signoff.csv and an open item fails, and names the release in
-# the hand-off's manifest. Every step runs; the target fails at the end if one
-# did.
+# Sign-off of both levels, rebuilt to GDS from this checkout: the sign-off
+# command's whole run on the slice and then on the top, the project's own
+# checks, the hand-off with its scan chains compared to those of the scan
+# shift simulation, and the comparison of the two extractions. A routine run
+# records its figures in runs/signoff.csv. The release form (make signoff
+# RELEASE=2.0) runs each sign-off with the release bars instead, so that
+# every figure is held to the committed runs/signoff.csv and an open item
+# fails, and names the release in the hand-off's manifest. Every step runs;
+# the target fails at the end if one did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FORM := $(if $(RELEASE),--release,--record)
-SIGNOFF_OWN := check-floorplan check-floorplan-bad check-chains check-chains-bad netsim netsim-bad \
-  flat-timing flat-timing-bad eco-check eco-check-bad netsim-eco flat-timing-eco hold-buffers hold-buffers-bad
-.PHONY: signoff netsim-eco flat-timing-eco
+SIGNOFF_OWN := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-chains check-chains-bad \
+  banned-cells banned-cells-bad netsim netsim-bad flat-timing flat-timing-bad hold-buffers hold-buffers-bad
+.PHONY: signoff
 signoff: sf_slice snoop_filter
 	@failed=""; \
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice"; \
-	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter"; \
-	if $(MAKE) --no-print-directory eco; then \
-	  signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice_eco"; \
-	  signoff run signoff/snoop_filter_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter_eco"; \
-	else \
-	  failed="$$failed eco"; \
-	fi; \
+	signoff run signoff/sf_slice$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(G)"; \
+	signoff run signoff/snoop_filter$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter$(G)"; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -881,21 +850,15 @@ signoff: sf_slice snoop_filter
 	$(MAKE) --no-print-directory extraction-compare || failed="$$failed extraction-compare"; \
 	$(MAKE) --no-print-directory extraction-compare-bad || failed="$$failed extraction-compare-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels, their ECOs and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
-
-netsim-eco: eco
-	@$(MAKE) --no-print-directory netsim NETSIM_STAGE=eco
-
-flat-timing-eco: eco
-	@$(MAKE) --no-print-directory flat-timing $(FLAT_ECO_SETTINGS)
+	echo "signoff: both levels and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
 # the cycle model's own check
 SIGNOFF_TEST := lock,design,bench,mutants,coverage
 .PHONY: test model signoff-early ci
 test:
-	signoff run signoff/sf_slice.toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice.test
-	signoff run signoff/snoop_filter.toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/snoop_filter.test
+	signoff run signoff/sf_slice$(G).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice$(G).test
+	signoff run signoff/snoop_filter$(G).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/snoop_filter$(G).test
 	tests/run_depths.sh
 	python3 model/sf_cycle_model.py --check
 
@@ -905,6 +868,6 @@ model:
 
 # Constraints and taps of every placed level
 signoff-early: sf_slice-repair snoop_filter-repair
-	signoff run signoff/sf_slice.toml --early $(B)/sf_slice/placed.def --out $(B)/signoff/sf_slice.early
-	signoff run signoff/snoop_filter.toml --early $(B)/snoop_filter/placed.def --out $(B)/signoff/snoop_filter.early
+	signoff run signoff/sf_slice$(G).toml --early $(B)/sf_slice$(G)/placed.def --out $(B)/signoff/sf_slice$(G).early
+	signoff run signoff/snoop_filter$(G).toml --early $(B)/snoop_filter$(G)/placed.def --out $(B)/signoff/snoop_filter$(G).early
 

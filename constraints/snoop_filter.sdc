@@ -1,6 +1,6 @@
 # Top timing at the functional clocks
 
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 source constraints/snoop_filter_margins.sdc

@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "cfg_clk",

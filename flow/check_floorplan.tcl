@@ -13,14 +13,12 @@ if {![llength $sections] || [llength [lmap name $sections { expr {$name in {floo
   error "SECTIONS is \"$sections\", not a list of floorplan, scan and slvt"
 }
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach macro $ADDITIONAL_LEFS {
-  read_lef $platform/lef/$macro.lef
+source flow/kit.tcl
+foreach lef [kit_lefs $ADDITIONAL_LEFS] {
+  read_lef $lef
 }
 foreach block $BLOCKS {
-  read_lef build/$block/abstract/$block.lef
+  read_lef [block_lef $block]
 }
 read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/placed.odb"}]
 

@@ -33,7 +33,8 @@ hold_report $build/reports/hold_endpoints.tsv $HOLD_SLACK_MARGIN
 # Every port gets a buffer. Repair after this keeps them, but takes out those
 # that placement put in, which left logic right at some pins.
 buffer_ports -buffer_cell $PORT_BUFFER_CELL
-repair_timing -setup -hold -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
+repair_setup $SETUP_SLACK_MARGIN
+repair_hold $HOLD_SLACK_MARGIN
 detailed_placement
 check_placement -verbose
 

@@ -8,8 +8,7 @@ source flow/settings/$level.tcl
 set_thread_count $NUM_CORES
 file delete $out
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set library_dir $::env(LIBRARY_DIR)
+source flow/kit.tcl
 set sdc constraints/${level}_$mode.sdc
 set inputs [list $::env(DATABASE) $::env(SPEF) $sdc]
 foreach block $BLOCKS {
@@ -22,11 +21,8 @@ foreach file $inputs {
 }
 
 # Kit cells of this corner, arrays and blocks
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $library_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]
-}
-foreach array {fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$array.lib
+foreach library [kit_libraries $corner {fakeram_256x64 fakeram_256x128}] {
+  read_liberty $library
 }
 foreach block $BLOCKS {
   read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib

@@ -23,8 +23,8 @@ set_propagated_clock [all_clocks]
 # sign-off does: extracted in a session of two corners, the fast corner's
 # hold once read 27 ps worse than in a session of its own.
 source flow/open_parasitics.tcl
-open_extract $build/final.def $build/final.spef $platform/rcx_patterns.rules $platform/setRC.tcl \
-  [lmap block $BLOCKS {file normalize build/$block/abstract/$block.lef}]
+open_extract $build/final.def $build/final.spef $kit_rules $kit_layer_values \
+  [lmap block $BLOCKS {file normalize [block_lef $block]}]
 foreach view_corner $corners {
   read_spef -corner $view_corner $build/final.spef
 }
@@ -32,5 +32,5 @@ write_reports final
 
 # The router's own extraction, kept only to be compared with OpenROAD's
 # (make extraction-compare); nothing else reads it.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit_rules
 write_spef $build/router.spef

@@ -16,11 +16,11 @@ set block [lindex $BLOCKS 0]
 proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
-set top_netlist [setting TOP_NETLIST build/$DESIGN_NAME/final.v]
-set top_spef [setting TOP_SPEF build/$DESIGN_NAME/final.spef]
-set slice_netlist [setting SLICE_NETLIST build/$block/final.v]
-set slice_spef [setting SLICE_SPEF build/$block/final.spef]
-set slice_view [setting SLICE_VIEW_DIR build/$block/abstract]/${block}_$corner.lib
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set slice_netlist $::env(SLICE_NETLIST)
+set slice_spef $::env(SLICE_SPEF)
+set slice_view $::env(SLICE_VIEW_DIR)/${block}_$corner.lib
 set sdc [setting SDC constraints/${DESIGN_NAME}_$mode.sdc]
 set slice_sdc constraints/${block}_$mode.sdc
 set out [setting OUT build/flat/${mode}_$corner]
@@ -32,14 +32,10 @@ foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $slice_view
   }
 }
 
-# Kit views, or those of the kit update, and arrays
-set platform $::env(FLOW_HOME)/platforms/asap7
-set library_dir [setting LIBRARY_DIR $platform/lib/NLDM]
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $library_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]
-}
-foreach array {fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$array.lib
+# Kit views and arrays
+source flow/kit.tcl
+foreach library [kit_libraries $corner {fakeram_256x64 fakeram_256x128}] {
+  read_liberty $library
 }
 read_liberty $slice_view
 
@@ -248,7 +244,7 @@ foreach side {max min} {
 }
 
 # One line for the summary
-if {$top_netlist ne "build/$DESIGN_NAME/final.v"} {
+if {[info exists ::env(PROVISIONAL)]} {
   lappend figures "top from $top_netlist"
 }
 set verdict [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "PASS"}]

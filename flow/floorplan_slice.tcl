@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
 
 # The outline's height is a column of three arrays and a band of rows above
 # it, whose rails join the straps over the columns to the rest of the grid.
-# Its width follows from the utilization.
+# Its width follows from the utilization, unless the settings keep the width
+# of an earlier slot (SLOT_WIDTH).
 set site [[lindex [$db getLibs] 0] findSite $PLACE_SITE]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
@@ -55,7 +56,7 @@ set column_pitch [expr {$array_height + $MACRO_STACK_GAP}]
 set column_height [expr {$CORE_HEIGHT_MACROS * $array_height + ($CORE_HEIGHT_MACROS - 1) * $MACRO_STACK_GAP}]
 set height [expr {ceil(($column_height + $CORE_TOP_BAND) / $row_height) * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+set width [expr {[info exists SLOT_WIDTH] ? $SLOT_WIDTH : ceil($core_area / $height / $site_width) * $site_width}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $PLACE_SITE
 source $platform/openRoad/make_tracks.tcl
 puts [format "Floorplan: %.2f x %.2f um, cells %.1f um2, arrays %.1f um2, utilization %.1f%%" \

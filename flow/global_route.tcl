@@ -16,7 +16,8 @@ write_reports global_route_first
 # Repair moves cells, so their nets are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN {*}$HOLD_REPAIR_OPTIONS
+repair_setup $SETUP_SLACK_MARGIN
+repair_hold $HOLD_SLACK_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt

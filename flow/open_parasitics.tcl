@@ -17,7 +17,7 @@ proc open_extract {def spef rules layer_values block_lefs} {
   set ::env(LAYER_VALUES) $layer_values
   set ::env(BLOCK_LEFS) $block_lefs
   file delete $spef
-  if {[catch {exec {*}$::env(OPEN_EXTRACT) eco/open_extract.tcl 2>@1} output]} {
+  if {[catch {exec {*}$::env(OPEN_EXTRACT) flow/open_extract.tcl 2>@1} output]} {
     puts $output
     error "open_extract: the extraction of $def failed"
   }

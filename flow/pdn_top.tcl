@@ -104,4 +104,10 @@ set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
 
+# The pins then go where the slot of release 1.1 has them, so that the
+# grade fits the same place in the chip. The pin placer above still gives
+# the sides and order that the table was made from.
+source flow/slot_pins.tcl
+place_slot_pins designs/${DESIGN_NAME}_pins.csv
+
 write_db $build/pdn.odb

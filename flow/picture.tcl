@@ -3,14 +3,12 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 source flow/settings/$level.tcl
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach macro $ADDITIONAL_LEFS {
-  read_lef $platform/lef/$macro.lef
+source flow/kit.tcl
+foreach lef [kit_lefs $ADDITIONAL_LEFS] {
+  read_lef $lef
 }
 foreach block $BLOCKS {
-  read_lef build/$block/abstract/$block.lef
+  read_lef [block_lef $block]
 }
 read_def $::env(DEF)
 

@@ -16,15 +16,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_R
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
 file mkdir $build/reports $build/post_route
 
-# The release asks +25 ps of setup and +5 ps of hold at the sign-off. Both
+# The release asks +10 ps of setup and +5 ps of hold at the sign-off. Both
 # are timed here on the sign-off's parasitics, so the allowance only covers
 # what routing the changed nets moves (POST_ROUTE_SETUP_MARGIN and
 # POST_ROUTE_HOLD_MARGIN in the settings).
-set block_lefs [lmap block $BLOCKS {file normalize build/$block/abstract/$block.lef}]
+set block_lefs [lmap block $BLOCKS {file normalize [block_lef $block]}]
 proc extract_and_time {name} {
   write_def $::build/post_route/$name.def
   open_extract $::build/post_route/$name.def $::build/post_route/$name.spef \
-    $::platform/rcx_patterns.rules $::platform/setRC.tcl $::block_lefs
+    $::kit_rules $::kit_layer_values $::block_lefs
   foreach view_corner $::corners {
     read_spef -corner $view_corner $::build/post_route/$name.spef
   }
@@ -41,10 +41,10 @@ for {set round 1} {$round <= $POST_ROUTE_ROUNDS && ($setup < $POST_ROUTE_SETUP_M
   set masters [cell_masters]
   global_route -start_incremental
   if {$setup < $POST_ROUTE_SETUP_MARGIN} {
-    repair_timing -setup -setup_margin $POST_ROUTE_SETUP_MARGIN
+    repair_setup $POST_ROUTE_SETUP_MARGIN
   }
   if {$hold < $POST_ROUTE_HOLD_MARGIN} {
-    repair_timing -hold -hold_margin $POST_ROUTE_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+    repair_hold $POST_ROUTE_HOLD_MARGIN
   }
   set changed [changed_cells $masters]
   set added 0

@@ -8,13 +8,13 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_setup $SETUP_SLACK_MARGIN
 detailed_placement
 
 # Legalizing moves the new repeaters off the slices and arrays and can
 # stretch their wires, so timing is repaired once more on legal places.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_setup $SETUP_SLACK_MARGIN
 detailed_placement
 check_placement -verbose
 

@@ -8,11 +8,9 @@ source flow/settings/$level.tcl
 if {[info exists ::env(DATABASE)]} {
   read_db $::env(DATABASE)
 } else {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-  foreach macro $ADDITIONAL_LEFS {
-    read_lef $platform/lef/$macro.lef
+  source flow/kit.tcl
+  foreach lef [kit_lefs $ADDITIONAL_LEFS] {
+    read_lef $lef
   }
   foreach block_name $BLOCKS {
     read_lef $::env(BLOCK_LEF)

@@ -7,35 +7,29 @@ set_thread_count $NUM_CORES
 # Kit views, arrays and hardened blocks
 # A session times one corner, or several where CORNERS names them (the slow
 # corner for setup and the fast one for hold, after the clock tree).
-set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/kit.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 set corner [lindex $corners 0]
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach macro $ADDITIONAL_LEFS {
-  read_lef $platform/lef/$macro.lef
+foreach lef [kit_lefs $ADDITIONAL_LEFS] {
+  read_lef $lef
 }
 foreach block $BLOCKS {
-  read_lef build/$block/abstract/$block.lef
+  read_lef [block_lef $block]
 }
 foreach view_corner $corners {
   set scene [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty {*}$scene [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${view_corner}_nldm_*.lib*]
-  }
-  foreach macro $ADDITIONAL_LEFS {
-    read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+  foreach library [kit_libraries $view_corner $ADDITIONAL_LEFS] {
+    read_liberty {*}$scene $library
   }
   foreach block $BLOCKS {
-    read_liberty {*}$scene build/$block/abstract/${block}_$view_corner.lib
+    read_liberty {*}$scene [block_library $block $view_corner]
   }
 }
-
-source $platform/setRC.tcl
+source $kit_layer_values
 # Options of hold repair that the router's own settings may add
 set HOLD_REPAIR_OPTIONS {}
 if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
@@ -44,6 +38,41 @@ if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
 
 # Flops only with a scan twin, on the rising edge
 set_dont_use $DONT_USE_CELLS
+
+# Setup repair alone may choose SLVT cells, and hold repair alone the hold
+# buffers (HB). In release 1.1 setup, slew and port repair used 10,783 HB
+# cells as repeaters, whose delay slowed the very paths they buffered.
+set slvt_cells {}
+foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+  set name [get_name $cell]
+  set barred 0
+  foreach pattern [concat $DONT_USE_CELLS HB*] {
+    if {[string match $pattern $name]} {
+      set barred 1
+    }
+  }
+  if {!$barred} {
+    lappend slvt_cells $cell
+  }
+}
+set hold_buffer_cells [get_lib_cells -quiet HB*_ASAP7_75t_L]
+if {![llength $slvt_cells] || ![llength $hold_buffer_cells]} {
+  error "setup: no SLVT cells or no hold buffers in the kit's views"
+}
+set_dont_use $slvt_cells
+set_dont_use [get_lib_cells HB*]
+
+proc repair_setup {margin} {
+  unset_dont_use $::slvt_cells
+  repair_timing -setup -setup_margin $margin
+  set_dont_use $::slvt_cells
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_buffer_cells
+  repair_timing -hold -hold_margin $margin {*}$::HOLD_REPAIR_OPTIONS
+  set_dont_use $::hold_buffer_cells
+}
 
 # A constraint whose name finds nothing stops the run.
 proc read_constraints {} {

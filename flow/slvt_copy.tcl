@@ -1,9 +1,8 @@
-# A copy of a placed level with half of its logic cells in SLVT, on which
-# the floorplan check must fail
+# A copy of a placed or final level with half of its logic cells in SLVT,
+# on which the SLVT check must fail
 
 source flow/setup.tcl
-read_db $build/placed.odb
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/placed.odb"}]
 set db [ord::get_db]
 set swapped 0
 set count 0

@@ -8,9 +8,13 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 build = os.environ["BUILD"]
 design = os.environ["DESIGN"]
-lefs = [os.path.join(platform, "lef", name) for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+kit = os.environ["KIT"]
+
+# Cell abstracts of the updated kit in LVT and SLVT; the kit's own layouts
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(kit, "lef", f"asap7sc7p5t_28_{suffix}_1x_220121a.lef") for suffix in ("L", "SL")]
 lefs += os.environ.get("MACRO_LEFS", "").split()
-layouts = [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")]
+layouts = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{suffix}_220121a.gds") for suffix in ("L", "SL")]
 layouts += os.environ.get("BLOCK_GDS", "").split()
 empty_allowed = re.compile(os.environ.get("EMPTY_ALLOWED", "^$"))
 

@@ -9,7 +9,7 @@ import sys
 
 # The kit has Verilog models of its R cells only. The L cells that the
 # netlists use have the same functions, so each is run on its R model.
-KIT_SUFFIX = "_ASAP7_75t_L"
+KIT_SUFFIXES = ["_ASAP7_75t_L", "_ASAP7_75t_SL"]
 MODEL_SUFFIX = "_ASAP7_75t_R"
 CLOCKS = ["clk", "cfg_clk"]
 RESETS = ["rst_n", "cfg_rst_n"]
@@ -171,19 +171,23 @@ def cell_models(netlists, kit_files, own_models):
 
     used = set()
     for path in netlists:
-        used |= set(re.findall(r"^\s*(\w+)%s\s" % KIT_SUFFIX, read(path), re.M))
+        text = read(path)
+        for suffix in KIT_SUFFIXES:
+            used |= {(name, suffix) for name in re.findall(r"^\s*(\w+)%s\s" % suffix, text, re.M)}
 
+    # The kit has models in RVT alone, so LVT and SLVT cells take the RVT
+    # model of the same function.
     lines = ["// Cells of the netlists on the kit's own models", ""]
-    for name in sorted(used):
-        if name + KIT_SUFFIX in own_models:
+    for name, suffix in sorted(used):
+        if name + suffix in own_models:
             continue
         if name not in ports:
-            fail(f"no kit model for {name}{KIT_SUFFIX}")
+            fail(f"no kit model for {name}{suffix}")
         pins = ports[name]
         if not pins:
-            lines += [f"module {name}{KIT_SUFFIX};", "endmodule", ""]
+            lines += [f"module {name}{suffix};", "endmodule", ""]
             continue
-        lines.append(f"module {name}{KIT_SUFFIX} ({', '.join(pin for _, pin in pins)});")
+        lines.append(f"module {name}{suffix} ({', '.join(pin for _, pin in pins)});")
         for kind, pin in pins:
             lines.append(f"  {kind} {pin};")
         connections = ", ".join(f".{pin}({pin})" for _, pin in pins)

@@ -32,7 +32,7 @@ for depth in 4 8 12; do
     continue
   fi
 
-  "$dir/obj/Vsf_tb" +test=workload +period_ns=1.176 > "$dir/run.log" 2>&1
+  "$dir/obj/Vsf_tb" +test=workload +period_ns=1.111 > "$dir/run.log" 2>&1
   rate=$(awk '/^FIGURE requests_per_cycle / {print $3}' "$dir/run.log")
   if [ -z "$rate" ] || ! grep -q '^BENCH PASS$' "$dir/run.log" || grep -q 'BENCH FAIL' "$dir/run.log"; then
     echo "RESULT_DEPTH $depth: the workload run failed, see $dir/run.log"

@@ -11,6 +11,10 @@ set DONT_USE_CELLS {DFFHQNx* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
 
 # floorplan
 set CORE_UTILIZATION 53
+# The outline is the slot of release 1.1, sized at 53% for its netlist.
+# Without the xp33 drives the netlist is a little larger and fills it to
+# about 53.1%, within the floorplan check's half a point.
+set SLOT_WIDTH 144.558
 set CORE_HEIGHT_MACROS 3
 set CORE_TOP_BAND 2.0
 set MACRO_STACK_GAP 0.192
@@ -61,25 +65,18 @@ set CTS_MAX_SKEW 40
 set HOLD_SLACK_MARGIN 10
 set PORT_BUFFER_CELL BUFx2_ASAP7_75t_L
 
-# post-route repair, on the sign-off's parasitics: the release's +25 ps of
-# setup and +5 ps of hold, with an allowance for routing the changed nets;
-# setup also keeps in hand what the kit-update ECO takes (the top's fell from
-# +45.6 to +21.4 ps with the swap, and the ECO's setup repair, held to the
-# cells of failing paths, stalled at +28.3 ps on a dispatch path)
-set POST_ROUTE_SETUP_MARGIN 40
+# post-route repair, on the sign-off's parasitics: the release's +10 ps of
+# setup and +5 ps of hold, with an allowance for what routing the changed
+# nets takes back. In release 1.1, routing the nets of every swapped cell
+# again cost the endpoints within 20 ps of the worst up to 10.4 ps of setup
+# and 2.4 ps of hold, and the flow's final timing may lie 3 ps from the
+# sign-off's.
+set POST_ROUTE_SETUP_MARGIN 23
 set POST_ROUTE_HOLD_MARGIN 7
 set POST_ROUTE_ROUNDS 2
-
-# kit-update ECO, on the sign-off's parasitics: the release's margins with a
-# guard for the 3 ps by which the flow's final timing may lie from the
-# sign-off's; the ECO's session of two corners read the top 1.5 ps of setup
-# and 1.3 ps of hold above a session a corner, which the signed-off layout's
-# larger setup margin covers
-set ECO_SETUP_MARGIN 28
-set ECO_HOLD_MARGIN 7
 
 # global route
 set ROUTING_ADJUSTMENT 0.25
 
 # fill
-set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

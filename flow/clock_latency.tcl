@@ -1,19 +1,16 @@
-# Clock latency of the top's ECO layout at the registers behind its ports
+# Clock latency of the top's final layout at the registers behind its ports
 
 set build $::env(BUILD)
-set update $::env(KIT_UPDATE)
 set corner $::env(CORNER)
 set out $::env(OUT)
 source flow/settings/snoop_filter.tcl
 set_thread_count $NUM_CORES
 read_db $build/final.odb
 
-# Kit update of this corner, arrays and the slice's ECO views
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $update/lib/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib]
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
+# Updated kit at this corner, arrays and the slice's views
+source flow/kit.tcl
+foreach library [kit_libraries $corner {fakeram_256x64 fakeram_256x128}] {
+  read_liberty $library
 }
 foreach block $BLOCKS {
   read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
@@ -112,7 +109,7 @@ proc summary {registers} {
 
 # Report
 set lines [list \
-  "Clock latency of the top's ECO layout at $corner, functional constraints, propagated clocks" \
+  "Clock latency of the top's final layout at $corner, functional constraints, propagated clocks" \
   "Latency in ps from the clock pin, midway between early and late arrival" \
   "" \
   [format "%-8s %-24s %6s %8s %8s %8s %10s" clock registers count min mean max "from mean"]]

@@ -2,19 +2,16 @@
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
-set update $::env(KIT_UPDATE)
 set mode $::env(MODE)
 set out $::env(OUT)
 source flow/settings/$level.tcl
 set_thread_count $NUM_CORES
 read_db $build/final.odb
 
-# Kit update at the slow corner, arrays and block views
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $update/lib/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib]
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
+# Updated kit at the slow corner, arrays and block views
+source flow/kit.tcl
+foreach library [kit_libraries SS {fakeram_256x64 fakeram_256x128}] {
+  read_liberty $library
 }
 foreach block $BLOCKS {
   read_liberty $::env(BLOCK_VIEWS)/${block}_SS.lib

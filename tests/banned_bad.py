@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Faulty copies of an ECO layout's DEF, which the ECO check must fail."""
+"""A copy of a final layout's DEF with one banned cell put back, which the
+banned-cell check must fail."""
 
 import argparse
 import re
@@ -14,20 +15,10 @@ def banned_back(lines, banned):
         if found and found.group(2) in back:
             lines[index] = found.group(1) + back[found.group(2)] + found.group(3)
             return lines
-    sys.exit("eco_bad: no replacement cell found")
+    sys.exit("banned_bad: no replacement cell found")
 
 
-def macro_moved(lines, banned):
-    """The first array moves up by one row."""
-    for index, line in enumerate(lines):
-        found = re.match(r"^(\s*-\s+\S+\s+fakeram_\S+.*\( )(\d+) (\d+)( \).*)$", line, re.S)
-        if found:
-            lines[index] = f"{found.group(1)}{found.group(2)} {int(found.group(3)) + 270}{found.group(4)}"
-            return lines
-    sys.exit("eco_bad: no array found")
-
-
-FAULTS = {"banned_back": banned_back, "macro_moved": macro_moved}
+FAULTS = {"banned_back": banned_back}
 
 
 def main():

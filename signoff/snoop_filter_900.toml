@@ -1,49 +1,37 @@
-# Kit-update ECO of the top, judged against the top's own targets with
-# the updated kit
-include = "signoff/snoop_filter.limits.toml"
+include = "signoff/snoop_filter_900.limits.toml"
 design = "designs/snoop_filter.json"
 
 [files]
-synth = "build/snoop_filter/synth/netlist.v"
-def = "build/snoop_filter_eco/final.def"
-gds = "build/snoop_filter_eco/final.gds"
+synth = "build/snoop_filter_900/synth/netlist.v"
+def = "build/snoop_filter_900/final.def"
+gds = "build/snoop_filter_900/final.gds"
 
-[frozen]
-start = "build/snoop_filter/final.def"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO swaps the banned drives, legalizes the grown cells and repairs timing; outline, pins, ports and the clock tree stay as signed off"
-
-# Updated kit: cells without the banned drives, and the new M1 to M4
-# capacitance in the extraction rules. The banned cells' old views are
-# listed apart, only so that the frozen check can read the signed-off start.
-# Sign-off would take a banned cell in the ECO's layout by them, so the
-# project's ECO check fails on any that remains.
+# Updated kit: cells without the banned drives, in every flavor, and the new
+# M1 to M4 capacitance in the extraction rules. No view of a banned cell is
+# read.
 [platform]
 lef = [
   "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef",
   "build/kit_update/lef/asap7sc7p5t_28_L_1x_220121a.lef",
   "build/kit_update/lef/asap7sc7p5t_28_R_1x_220121a.lef",
   "build/kit_update/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-  "build/kit_update/banned/banned_cells.lef",
 ]
 
 [[corner]]
 name = "SS"
-lib = "build/kit_update/lib/asap7sc7p5t_*_LVT_SS_nldm_2*.lib"
-extra_lib = "build/kit_update/banned/asap7sc7p5t_*_LVT_SS_nldm_*_banned.lib"
+lib = ["build/kit_update/lib/asap7sc7p5t_*_LVT_SS_nldm_2*.lib", "build/kit_update/lib/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib"]
 rcx = "build/kit_update/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-lib = "build/kit_update/lib/asap7sc7p5t_*_LVT_TT_nldm_2*.lib"
-extra_lib = "build/kit_update/banned/asap7sc7p5t_*_LVT_TT_nldm_*_banned.lib"
+lib = ["build/kit_update/lib/asap7sc7p5t_*_LVT_TT_nldm_2*.lib", "build/kit_update/lib/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib"]
 rcx = "build/kit_update/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-lib = "build/kit_update/lib/asap7sc7p5t_*_LVT_FF_nldm_2*.lib"
-extra_lib = "build/kit_update/banned/asap7sc7p5t_*_LVT_FF_nldm_*_banned.lib"
+lib = ["build/kit_update/lib/asap7sc7p5t_*_LVT_FF_nldm_2*.lib", "build/kit_update/lib/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib"]
 rcx = "build/kit_update/rcx_patterns.rules"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/snoop_filter_func.sdc"]
@@ -60,13 +48,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The slices of the slice's ECO, judged by that ECO's own sign-off
 [[macro]]
 name = "sf_slice"
-lef = "build/sf_slice_eco/abstract/sf_slice.lef"
-gds = "build/sf_slice_eco/final.gds"
-lib = { slow = "build/sf_slice_eco/abstract/sf_slice_SS.lib", typical = "build/sf_slice_eco/abstract/sf_slice_TT.lib", fast = "build/sf_slice_eco/abstract/sf_slice_FF.lib" }
-report = "build/signoff/sf_slice_eco/report.json"
+lef = "build/sf_slice_900/abstract/sf_slice.lef"
+gds = "build/sf_slice_900/final.gds"
+lib = { slow = "build/sf_slice_900/abstract/sf_slice_SS.lib", typical = "build/sf_slice_900/abstract/sf_slice_TT.lib", fast = "build/sf_slice_900/abstract/sf_slice_FF.lib" }
+report = "build/signoff/sf_slice_900/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,12 +17,9 @@ foreach line [split $text \n] {
 }
 
 # Netlist with the Liberty and parasitics of the slow corner
-set update $::env(KIT_UPDATE)
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-  read_liberty [glob $update/lib/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib]
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
+source flow/kit.tcl
+foreach library [kit_libraries SS {fakeram_256x64 fakeram_256x128}] {
+  read_liberty $library
 }
 foreach block $BLOCKS {
   read_liberty $::env(BLOCK_VIEWS)/${block}_SS.lib

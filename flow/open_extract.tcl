@@ -1,11 +1,9 @@
 # A level's final layout extracted by OpenROAD's own extractor, which the
-# sign-off runs, with the kit's via resistances and extraction rules, for the
-# hand-off and for the comparison with the router's extraction
+# sign-off runs, with the updated kit's via resistances and extraction rules
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/kit.tcl
 set rules $::env(RULES)
-foreach lef [list $platform/lef/asap7_tech_1x_201209.lef {*}[glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
-    $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef {*}$::env(BLOCK_LEFS)] {
+foreach lef [concat [kit_lefs {fakeram_256x64 fakeram_256x128}] $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
 read_def $::env(DEF)
