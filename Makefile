@@ -93,7 +93,7 @@ $(call layout_stage,$(1),repair,flow/repair.tcl,stitched.odb,placed.odb,$(wildca
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one, both in one session.
-$(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc) flow/scan_reorder.tcl flow/scan_order.py flow/hold_report.tcl,CORNERS="SS FF")
+$(call layout_stage,$(1),cts,flow/cts.tcl,placed.odb,cts.odb,$(wildcard constraints/$(1)*.sdc) flow/scan_reorder.tcl flow/scan_order.py flow/hold_report.tcl flow/hub_clock.tcl,CORNERS="SS FF")
 $(call layout_stage,$(1),global_route,flow/global_route.tcl,cts.odb,global_route.odb,$(wildcard constraints/$(1)*.sdc),CORNERS="SS FF")
 $(call layout_stage,$(1),route,flow/detail_route.tcl,global_route.odb,routed.odb,,CORNERS="SS FF")
 $(call layout_stage,$(1),post_route,flow/post_route.tcl,routed.odb,repaired.odb,$(wildcard constraints/$(1)*.sdc) flow/open_parasitics.tcl flow/route_changes.tcl flow/open_extract.tcl,CORNERS="SS FF")
@@ -444,6 +444,19 @@ check-slvt-bad:
 	fi
 	@grep -E '^MISS .*SLVT' $(SLVT_OUT)/bad.log || { echo "the check failed the copy without an SLVT miss"; exit 1; }
 	@rm -f $(SLVT_OUT)/sf_slice_slvt.odb
+
+# Leakage that the SLVT cells add to each final level at TT, the sign-off's
+# power corner, against the same cells in LVT. It is a report, not a check.
+.PHONY: slvt-leakage
+slvt-leakage:
+	@mkdir -p $(SLVT_OUT)
+	@for level in sf_slice snoop_filter; do \
+	  test -f $(B)/$${level}$(G)/final.odb || { echo "slvt leakage: $(B)/$${level}$(G)/final.odb is missing"; exit 1; }; \
+	  LEVEL=$$level BUILD=$(B)/$${level}$(G) SDC=constraints/$${level}_func.sdc CORNER=TT \
+	    $(LAYOUT) flow/slvt_leakage.tcl > $(SLVT_OUT)/leakage_$$level.log 2>&1 \
+	    || { tail -5 $(SLVT_OUT)/leakage_$$level.log; exit 1; }; \
+	  grep '^slvt leakage:' $(SLVT_OUT)/leakage_$$level.log; \
+	done
 
 # No banned cell of the kit update in either final layout. The check builds
 # nothing and fails when a layout is missing.

@@ -13,6 +13,11 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 # pins with the flops (at the slow corner 232 to 247 ps against 212 to 236),
 # where taking them off and joining them to register leaves after the tree
 # put them 320 ps late.
+if {[info exists CLOCK_HUB_DELAY_STAGES] && $CLOCK_HUB_DELAY_STAGES > 0} {
+  source flow/hub_clock.tcl
+  hub_delay_chain $CLOCK_HUB_DELAY_STAGES $CLOCK_HUB_DELAY_CELL
+  detailed_placement
+}
 clock_tree_synthesis -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW
 
 # Port budgets follow the tree, so the constraints are read again.

@@ -58,6 +58,14 @@ set CLOCK_ROUTING_LAYERS M4-M7
 set CLOCK_WIRE_LAYER M7
 set CTS_MAX_SLEW 45
 set CTS_MAX_SKEW 40
+# A shared delay at the root of the hub's side (flow/hub_clock.tcl) is left
+# out. With ten BUFx2 stages the mean clk arrival rose from 589 to 715 ps at
+# SS, hold endpoints under the margin from 1,518 to 2,857 and hold buffers
+# from 1,833 to 3,387, because the hub's own registers, spread along the
+# strip and behind its clock gates, already arrive as late as the slices
+# ask (398 to 632 ps at SS with the tree unbalanced).
+set CLOCK_HUB_DELAY_STAGES 0
+set CLOCK_HUB_DELAY_CELL BUFx2_ASAP7_75t_L
 set HOLD_SLACK_MARGIN 10
 set PORT_BUFFER_CELL BUFx2_ASAP7_75t_L
 
