@@ -22,7 +22,7 @@ proc hops {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list $iterm $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           foreach hop [hops [$output getNet]] {

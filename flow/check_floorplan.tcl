@@ -252,7 +252,7 @@ if {"scan" in $sections} {
         set cell [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend stops $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $cell]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} {
               lappend pending [$output getNet]
@@ -287,7 +287,7 @@ if {"scan" in $sections} {
       set cell [[$inst getMaster] getName]
       if {[string match ICG* $cell]} {
         set source [$inst findITerm CLK]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $cell]} {
         set source [$inst findITerm A]
       } else {
         return ""

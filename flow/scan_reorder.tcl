@@ -144,7 +144,7 @@ proc scan_reorder {reports} {
       set inverted 0
       foreach cell $path {
         set master [[[$block findInst $cell] getMaster] getName]
-        if {[string match INV* $master]} {
+        if {[regexp {^(INV|CKINVDC)} $master]} {
           set inverted [expr {!$inverted}]
         }
         if {[dict exists $seen $cell]} continue
