@@ -178,3 +178,66 @@ reading only, before work began. Its five findings are all of budget or operatio
      - The flow's post-route repair, the ECO and the final reports read OpenROAD's own extraction,
        as the sign-off runs it, extracted again after each repair.
      - ``make timing-compare`` on all four layouts, both modes
+
+Release 2.0 plan
+----------------
+
+The plan of release 2.0 (a 900 MHz grade built on the updated kit from synthesis on, in the slot of
+release 1.1) was reviewed against the requirements, the grade's limits and release 1.1 by reading
+only, before work began. Its five findings are of budget, mode-change, limit and operation class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The top drew 1.93% of its 2% share of the static IR drop at 850 MHz. Clocked power grows
+       by 5.9% at 900 MHz, and so do the SRAM estimates (1.271 and 2.118 mW), which puts the top
+       near 2.05%.
+     - serious
+     - The 3% per rail is shared out as 2.5% at the top and 0.5% in a slice (the slice drew
+       0.17%). The power and IR checks run on the first placed top with SLVT in, and the grid is
+       to be strengthened inside the slot if the drop nears 2.5%.
+     - The sign-off's drop check on the placed top and on the final layouts of both levels; run
+       record Release 2.0, section Power and IR drop
+   * - S2
+     - ``init_done`` travels on the slice-to-hub link, and the locked testbench holds ``req_ready``
+       to rise at edge 264 after reset. A register stage on that link fails it, and one on both
+       links makes the latency 15 cycles against 14.
+     - serious
+     - The RTL changes only where a placed or routed report shows a path that the layout cannot
+       close, first within the cycle; a stage spends at most the spare cycle and stays off the
+       paths that the testbench counts edges on.
+     - The first placed and routed 900 MHz layouts closed without an RTL change, so the RTL stays
+       as frozen at 40e2f62 (specification, section RTL freeze); the testbench on RTL and netlists
+   * - S3
+     - The derates take about 40 ps of setup on a path whose clocks part at the fourth level of the
+       top's tree, not 25, and the M1 to M4 capacitance stays on the updated kit, so the top starts
+       near -30 ps.
+     - serious
+     - The levers are ranked from the first placed 900 MHz top's path report with the derates'
+       share of each worst path, and the expected gain of each is given before it is spent.
+     - ``make clock-report`` at the clock tree stage and on the final layout; run record Release
+       2.0, section Levers
+   * - S4
+     - The SLVT share was checked on the placed database only, while repair after placement is
+       where SLVT would go, and the flow and configurations read no SLVT views.
+     - serious
+     - The flow and both sign-off configurations read the SLVT LEF and Liberty at every corner;
+       setup repair alone may choose SLVT; the share is checked on both final databases.
+     - ``make check-slvt`` and ``make check-slvt-bad`` in ``make signoff``, ``make slvt-leakage``
+   * - S5
+     - A spine that drives the hub's gated branches from a given trunk repeats the structure that
+       failed in release 1.1 (709 ps apart, 14,919 hold buffers), because the tree builder does
+       not balance gated branches under a given trunk.
+     - serious
+     - The third attempt keeps the tree rooted at ``clk``, where the builder balances the gated
+       branches, and only adds a delay shared by every hub sink at the root of the hub's side; it
+       is judged at the clock tree stage by skew, hold endpoints and hold buffers.
+     - The attempt's clock tree stage against the stock tree (``CLOCK_HUB_DELAY_STAGES`` in the
+       top's settings); run record Release 2.0, section The top's tree
