@@ -158,7 +158,7 @@ foreach check $checks {
         # An inverting cell of the tree passes the clock's rise as a fall.
         set inverted 0
         foreach name [lrange $launch_path 0 $common-1] {
-          if {[string match INV* [[[$block findInst $name] getMaster] getName]]} {
+          if {[regexp {^(INV|CKINVDC)} [[[$block findInst $name] getMaster] getName]]} {
             set inverted [expr {!$inverted}]
           }
         }
