@@ -59,11 +59,12 @@ set CLOCK_WIRE_LAYER M7
 set CTS_MAX_SLEW 45
 set CTS_MAX_SKEW 40
 # A shared delay at the root of the hub's side (flow/hub_clock.tcl) is left
-# out. With ten BUFx2 stages the mean clk arrival rose from 589 to 715 ps at
-# SS, hold endpoints under the margin from 1,518 to 2,857 and hold buffers
-# from 1,833 to 3,387, because the hub's own registers, spread along the
-# strip and behind its clock gates, already arrive as late as the slices
-# ask (398 to 632 ps at SS with the tree unbalanced).
+# out. With ten BUFx2 stages the mean clk arrival at the clock tree stage
+# rose from 617 to 772 ps at SS, hold endpoints under the margin from 1,674
+# to 2,600 and the stage's hold buffers from 2,552 to 3,324, because the
+# hub's own registers, spread along the strip and behind its clock gates,
+# already arrive as late as the slices ask (398 to 632 ps at SS with the
+# tree left unbalanced).
 set CLOCK_HUB_DELAY_STAGES 0
 set CLOCK_HUB_DELAY_CELL BUFx2_ASAP7_75t_L
 set HOLD_SLACK_MARGIN 10
