@@ -546,14 +546,17 @@ netsim-bad: sf_slice-scan-shift sf_slice-reset-x
 
 # Flat timing across both levels, each mode and corner in a session of its own
 # The check builds nothing. It times the routed netlists and parasitics that
-# stand in the build folder, and fails when one is missing. Until the top is
+# stand in the build folder with the top's written constraints, and fails
+# when one is missing. Until the top is
 # routed, FLAT_TOP_NETLIST and FLAT_TOP_SPEF can name provisional ones.
 FLAT_TOP_NETLIST ?= $(B)/snoop_filter$(G)/final.v
 FLAT_TOP_SPEF ?= $(B)/snoop_filter$(G)/final.spef
 FLAT_SLICE_NETLIST ?= $(B)/sf_slice$(G)/final.v
 FLAT_SLICE_SPEF ?= $(B)/sf_slice$(G)/final.spef
 FLAT_OUT ?= $(B)/flat
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+FLAT_SDC_DIR ?= $(B)/snoop_filter$(G)/constraints
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+  $(FLAT_SDC_DIR)/snoop_filter_func.sdc $(FLAT_SDC_DIR)/snoop_filter_shift.sdc
 
 FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
@@ -563,6 +566,7 @@ flat_session = ( start=$$(date +%s); \
   MODE=$(firstword $(subst _, ,$(2))) CORNER=$(lastword $(subst _, ,$(2))) OUT=$(1)/$(2) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
+  SDC=$(FLAT_SDC_DIR)/snoop_filter_$(firstword $(subst _, ,$(2))).sdc \
   $(if $(filter $(B)/snoop_filter$(G)/final.v,$(FLAT_TOP_NETLIST)),,PROVISIONAL=1) $(3) \
   $(LAYOUT) flow/flat_timing.tcl > $(1)/$(2).log 2>&1; \
   echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).exit ) &
@@ -853,6 +857,7 @@ signoff: sf_slice snoop_filter
 	@failed=""; \
 	signoff run signoff/sf_slice$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(G)"; \
 	signoff run signoff/snoop_filter$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter$(G)"; \
+	$(MAKE) --no-print-directory sf_slice-constraints snoop_filter-constraints || failed="$$failed constraints"; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

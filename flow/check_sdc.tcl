@@ -16,17 +16,24 @@ foreach line [split $text \n] {
   }
 }
 
-# Netlist with the Liberty and parasitics of the slow corner
+# Netlist with the Liberty and parasitics of every corner, as the file was
+# written
+set corners {SS TT FF}
+define_corners {*}$corners
 source flow/kit.tcl
-foreach library [kit_libraries SS {fakeram_256x64 fakeram_256x128}] {
-  read_liberty $library
-}
-foreach block $BLOCKS {
-  read_liberty $::env(BLOCK_VIEWS)/${block}_SS.lib
+foreach corner $corners {
+  foreach library [kit_libraries $corner {fakeram_256x64 fakeram_256x128}] {
+    read_liberty -corner $corner $library
+  }
+  foreach block $BLOCKS {
+    read_liberty -corner $corner $::env(BLOCK_VIEWS)/${block}_$corner.lib
+  }
 }
 read_verilog $::env(NETLIST)
 link_design $DESIGN_NAME
-read_spef $::env(SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
 
 # Read without a warning
 tee -variable messages [list read_sdc $sdc]

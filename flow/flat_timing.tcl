@@ -157,8 +157,11 @@ foreach slice $slices {
 
 # Constraints of the mode, with the tree built
 # The slice's margins are the top's, and add a doubled derate on its arrays,
-# which have a typical view only. Port budgets count here from the mean clock
-# arrival at the slices' registers too, not at the top's alone.
+# which have a typical view only. The top's constraints are those that the
+# hand-off writes, whose port budgets count from the register nearest the
+# mean arrival of the top's own registers at all three corners. The source
+# constraints here would take the slices' registers into that mean, which at
+# FF arrive about 58 ps after the top's, and would time every port against it.
 read_sdc $sdc
 read_sdc constraints/${block}_margins.sdc
 set_propagated_clock [all_clocks]
