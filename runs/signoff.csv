@@ -13,6 +13,20 @@ sf_slice,setup_slack_ns,0.13946
 sf_slice,synth_cells,16757
 sf_slice,timed_endpoints,22318
 sf_slice,wire_length_um,206828
+sf_slice_900,bench_latency_cycles,13
+sf_slice_900,bench_requests_per_cycle,3.582
+sf_slice_900,cell_area_um2,3088.39
+sf_slice_900,core_area_um2,18539.6
+sf_slice_900,die_area_um2,18578.6
+sf_slice_900,excepted_endpoints,0
+sf_slice_900,exceptions,2
+sf_slice_900,hold_slack_ns,0.008702
+sf_slice_900,period_ns,1.111
+sf_slice_900,power_mw,37.5169
+sf_slice_900,setup_slack_ns,0.053935
+sf_slice_900,synth_cells,16631
+sf_slice_900,timed_endpoints,22318
+sf_slice_900,wire_length_um,195262
 sf_slice_eco,bench_latency_cycles,13
 sf_slice_eco,bench_requests_per_cycle,3.582
 sf_slice_eco,cell_area_um2,3141.54
@@ -42,6 +56,21 @@ snoop_filter,setup_slack_ns,0.048108
 snoop_filter,synth_cells,41469
 snoop_filter,timed_endpoints,56562
 snoop_filter,wire_length_um,1.1442e+06
+snoop_filter_900,bench_latency_cycles,13
+snoop_filter_900,bench_requests_per_cycle,3.582
+snoop_filter_900,cell_area_um2,9619.69
+snoop_filter_900,core_area_um2,193642
+snoop_filter_900,die_area_um2,193642
+snoop_filter_900,excepted_endpoints,280
+snoop_filter_900,exceptions,12
+snoop_filter_900,hold_slack_ns,0.007421
+snoop_filter_900,max_delays_ns,52.624
+snoop_filter_900,period_ns,1.111
+snoop_filter_900,power_mw,322.258
+snoop_filter_900,setup_slack_ns,0.04069
+snoop_filter_900,synth_cells,41061
+snoop_filter_900,timed_endpoints,56562
+snoop_filter_900,wire_length_um,1.1609e+06
 snoop_filter_eco,bench_latency_cycles,13
 snoop_filter_eco,bench_requests_per_cycle,3.582
 snoop_filter_eco,cell_area_um2,9565.49
