@@ -201,10 +201,11 @@ only, before work began. Its five findings are of budget, mode-change, limit and
        near 2.05%.
      - serious
      - The 3% per rail is shared out as 2.5% at the top and 0.5% in a slice (the slice drew
-       0.17%). The power and IR checks run on the first placed top with SLVT in, and the grid is
+       0.17%). The power and IR checks run on the first 900 MHz top with SLVT in, and the grid is
        to be strengthened inside the slot if the drop nears 2.5%.
-     - The sign-off's drop check on the placed top and on the final layouts of both levels; run
-       record Release 2.0, section Power and IR drop
+     - The sign-off's power and drop checks on the routed tops, since on the placed DEF they
+       find no routed net to extract, and on the final layouts of both levels; run record Release
+       2.0, section Power and IR drop
    * - S2
      - ``init_done`` travels on the slice-to-hub link, and the locked testbench holds ``req_ready``
        to rise at edge 264 after reset. A register stage on that link fails it, and one on both

@@ -1,11 +1,14 @@
 Pyrenees-SF integration notes
 =============================
 
-Pyrenees-SF is the snoop filter of one quadrant home agent, built on ASAP7 at 850 MHz as eight
-``sf_slice`` partitions under the top level ``snoop_filter``. The chip places the top as one hard
+Pyrenees-SF is the snoop filter of one quadrant home agent, built on ASAP7 as eight ``sf_slice``
+partitions under the top level ``snoop_filter``. Release 2.0 is its 900 MHz grade, built on the
+updated kit (no xp33 drive that comes in a larger drive, 10% more capacitance on M1 to M4) from
+synthesis on, in the same slot as release 1.1. The chip places the top as one hard
 block. Its GDS already holds the eight slices, and its netlist instantiates them. The slice's views
-come with the top's for anyone who times the top's netlist. These notes describe the block
-after the kit-update ECO, as ``make handoff`` writes it to build/handoff. Each figure names the run
+come with the top's for anyone who times the top's netlist. These notes describe release 2.0 as
+``make handoff`` writes it to build/handoff; release 1.1's hand-off, at 850 MHz after the kit-update
+ECO, rebuilds from its tag. Each figure names the run
 it comes from, as the runs table names them, or the commit at which we measured it.
 
 Placing the strip
@@ -24,7 +27,8 @@ edge faces the hub. The slices are 144.558 x 128.52 um and stand 10 um apart. Th
 to M9 over the whole outline, and chip wiring must go round the strip.
 
 Every pin is a minimum-width shape at the block's edge, on M4 or M6 on the long edges and on M5 or M7 on
-the short ones. The table gives the groups as placed in the ECO layout (top-eco-1).
+the short ones. Release 2.0 keeps every pin of release 1.1 on the same layer and rectangle, at both
+levels, and the outlines too; no pin moved. The table gives the groups.
 
 .. csv-table:: Signal pins of ``snoop_filter``
    :header: Group, Pins, Edge, Layers, Place along the edge (um)
@@ -67,28 +71,27 @@ then feeds each rail over its M9 pin shapes. Every drop figure below therefore a
 rail is held at its nominal voltage along all of them. Signals and clocks use M1 to
 M7 at the top and M1 to M5 inside the slices. M8 and M9 carry power only.
 
-The requirement allows a static drop of 3% per rail. It is shared out as 1% inside the slice and 2%
-in the top, because the drops of the two levels add.
+The requirement allows a static drop of 3% per rail. It is shared out between the levels, because
+their drops add: 2.5% in the top and 0.5% inside the slice for the 900 MHz grade (2% and 1% at
+850 MHz, where the top drew 1.93%).
 
-.. csv-table:: Static drop, power and the SRAM share
-   :header: Figure, Signed off, After the ECO
+.. csv-table:: Static drop and power, whole sign-off runs of release 2.0 (layouts of 390cfac)
+   :header: Figure, Release 2.0 (900 MHz), Release 1.1 (850 MHz)
    :widths: 40, 30, 30
 
-   "Drop in the slice (limit 1%)", "0.15% (slice-final-6)", "0.15% (slice-eco-1)"
-   "Drop in the top (limit 2%)", "1.93%, 13.5 mV (top-final-2)", "1.94% (top-eco-1)"
-   "Power of one slice", "35.5 mW (slice-final-6)", "35.7 mW (slice-eco-1)"
-   "Power of the block", "304.1 mW (top-final-2)", "306.0 mW (top-eco-1)"
+   "Drop in the slice (limit 0.5%, at 850 MHz 1%)", "0.18%", "0.17%"
+   "Drop in the top (limit 2.5%, at 850 MHz 2%)", "2.04%, 14.3 mV", "1.93%"
+   "Power of one slice", "37.5 mW", "35.5 mW"
+   "Power of the block", "322.3 mW", "304.2 mW"
 
-After the ECO the block's own drop is 0.15% + 1.94% = 2.09%. The 3% less the block's share leaves
-0.91% for the chip's grid down to the M9 straps. Note that the budgets of the two levels add up to the
-whole 3%, and the 0.91% is what this layout leaves unused rather than a budget of its own.
+The block's own drop is then 0.18% + 2.04% = 2.22%, which leaves 0.78% of the 3% for the chip's
+grid down to the M9 straps. Note that the budgets of the two levels add up to the whole 3%, and the
+0.78% is what this layout leaves unused rather than a budget of its own.
 
 The power behind these figures is estimated. Each SRAM draws the power of its Liberty view at the
-sustained workload's activity, and the sign-off adds the specification's estimates of 1.2 mW for
-each 256x64 macro and 2.0 mW for each 256x128 macro on top of it. A slice's arrays then draw 31.1 mW
-of its 35.5 mW (19.9 mW from their views and 11.2 mW of estimates), and the 64 arrays 248.8 mW of the
-block's 304.1 mW (the run record Clock trees, routing and the slice's sign-off, section Both levels
-signed off).
+sustained workload's activity, and the sign-off adds the specification's estimates, scaled with the
+clock to 1.271 mW for each 256x64 macro and 2.118 mW for each 256x128 macro, on top of it. A slice's
+arrays then draw 32.8 mW of its 37.5 mW, and the 64 arrays 262.4 mW of the block's 322.3 mW.
 
 Clocks
 ------
@@ -99,49 +102,50 @@ Clocks
    :header: Clock, Pin, Period, Use
    :widths: 14, 26, 22, 38
 
-   "``clk``", "west edge, y 574.476 um", "1.176 ns (850 MHz)", "filter, register file, slices"
+   "``clk``", "west edge, y 574.476 um", "1.111 ns (900 MHz)", "filter, register file, slices"
    "``cfg_clk``", "north edge, x 106.860 um", "10 ns (100 MHz)", "register port, asynchronous to ``clk``"
    "both, shift mode", "", "10 ns", "scan shift at 100 MHz"
 
 The top's tree balances its own registers against the slices' insertion delay. We measured its
-latency at commit ae346fd, release 1.1, on the ECO layout of the hand-off, with ``make clock-latency``,
-in one timer session per corner. Each session reads the ECO database and parasitics, the kit
-update's Liberty and the slice's ECO views of that corner, the functional constraints and propagated
+latency at commit 390cfac, release 2.0, on the layout of the hand-off, with ``make clock-latency``,
+in one timer session per corner. Each session reads the final database and parasitics, the updated
+kit's Liberty and the slice's views of that corner, the functional constraints and propagated
 clocks. The latency of a register is the midpoint of its early and late clock arrival, in ps from
 the clock pin. The rows "every register" count the top's registers on that clock, without those
 inside the slices, and the other rows count the registers that take or drive the ports of one group.
 
-.. csv-table:: Clock latency, min / mean / max (ps), measured at ae346fd (release 1.1)
+.. csv-table:: Clock latency, min / mean / max (ps), measured at 390cfac (release 2.0)
    :header: Clock, Registers, Count, SS, TT, FF
    :widths: 10, 30, 8, 17, 17, 17
 
-   "``clk``", "every register", "13,199", "537.2 / 563.5 / 581.3", "405.7 / 428.4 / 449.8", "329.4 / 350.9 / 372.5"
-   "``clk``", "behind ``req*`` and ``rsp*``", "1,233", "547.4 / 563.8 / 570.5", "417.3 / 427.7 / 432.9", "340.4 / 349.5 / 356.3"
-   "``clk``", "behind ``binv_*``", 187, "547.4 / 575.0 / 578.2", "418.3 / 437.8 / 439.8", "344.1 / 358.4 / 360.2"
-   "``clk``", "behind scan chains 1 to 33", 66, "551.7 / 563.2 / 578.8", "417.9 / 428.3 / 441.2", "340.6 / 350.8 / 364.3"
-   "``cfg_clk``", "every register", 60, "235.2 / 246.4 / 250.8", "181.7 / 187.3 / 189.9", "150.1 / 152.6 / 154.1"
-   "``cfg_clk``", "behind ``reg_*``", 57, "235.2 / 246.5 / 250.8", "181.7 / 187.4 / 189.9", "150.1 / 152.7 / 154.1"
-   "``cfg_clk``", "behind scan chain 0", 2, "249.5 / 249.6 / 249.7", "188.1 / 188.3 / 188.4", "152.2 / 152.3 / 152.4"
+   "``clk``", "every register", "13,199", "558.7 / 584.4 / 626.7", "413.2 / 432.2 / 471.7", "327.6 / 345.8 / 382.7"
+   "``clk``", "behind ``req*`` and ``rsp*``", "1,233", "570.6 / 586.6 / 591.7", "420.8 / 430.7 / 436.7", "335.5 / 342.4 / 349.2"
+   "``clk``", "behind ``binv_*``", 187, "575.0 / 588.1 / 597.0", "422.6 / 430.4 / 453.5", "332.4 / 340.9 / 371.2"
+   "``clk``", "behind scan chains 1 to 33", 66, "564.3 / 584.8 / 595.1", "422.8 / 433.4 / 453.4", "335.6 / 347.3 / 373.1"
+   "``cfg_clk``", "every register", 60, "228.0 / 244.0 / 250.4", "173.5 / 186.2 / 191.7", "141.7 / 153.1 / 158.3"
+   "``cfg_clk``", "behind ``reg_*``", 57, "228.0 / 244.2 / 250.4", "173.5 / 186.3 / 191.7", "141.7 / 153.2 / 158.3"
+   "``cfg_clk``", "behind scan chain 0", 2, "247.9 / 248.9 / 250.0", "188.9 / 190.1 / 191.3", "155.2 / 156.6 / 158.0"
 
-Release 1.1 moves the mean arrival at the top's ``clk`` registers 6.4 ps earlier at SS, 5.9 ps at TT
-and 6.0 ps at FF than release 1.0 (569.9, 434.3 and 356.9 ps), and that at the ``cfg_clk``
-registers 4.7 ps, 4.0 ps and 2.7 ps later (241.7, 183.3 and 149.9 ps). This is an interface change:
-the chip's clock at the pins is built to these means, and the written constraints carry them.
+This is an interface change against release 1.1 (563.5, 428.4 and 350.9 ps at ``clk``; 246.4, 187.3
+and 152.6 ps at ``cfg_clk``): the mean arrival at the top's ``clk`` registers is 20.9 ps later at SS
+and 3.8 ps later at TT, and 5.1 ps earlier at FF, and that at the ``cfg_clk`` registers is 2.4, 1.1
+and 0.5 ps earlier. The 900 MHz grade is a new layout on a new kit, and its tree came out so. The
+chip's clock at the pins is built to these means, and the written constraints carry them.
 
-In this measurement every port register lies within 16.0 ps of its clock's mean, against 58.8 ps
+In this measurement every port register lies within 27.4 ps of its clock's mean, against 55.6 ps
 allowed.
 
 Every port is registered right behind its pin, and the port budgets are counted from the mean clock
 arrival at the top's registers of the port's clock (the row "every register" above), not from the
 clock pin. The source constraints find that mean on the layout. The written constraints in
 constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at SS
-(``g_port[2].u_ingress.head_q[43]`` for ``clk`` and ``u_reg_port.request_q`` for ``cfg_clk`` in
-release 1.1). The timing views carry the insertion delay of both clocks as their minimum and maximum
+(``g_slice[6].u_evict_landing.head_data[79]`` for ``clk`` and ``u_reg_port.wdata_hold_q[3]`` for
+``cfg_clk`` in release 2.0). The timing views carry the insertion delay of both clocks as their minimum and maximum
 clock-tree path.
 
 The chip provides the clock at each pin early enough that the chip's flops on the other side of the
-ports are clocked together with the block's mean arrival. That is about 564 ps after the edge at
-``clk`` at SS (428 ps at TT, 351 ps at FF) and about 246 ps after the edge at ``cfg_clk`` (187 ps and
+ports are clocked together with the block's mean arrival. That is about 584 ps after the edge at
+``clk`` at SS (432 ps at TT, 346 ps at FF) and about 244 ps after the edge at ``cfg_clk`` (186 ps and
 153 ps). A difference between the two adds to the budget
 on one side of a port and takes the same from the other. The outside world then has the budgets of
 the specification's Budgets section, which the constraints set as input and output delay, with a
@@ -187,7 +191,8 @@ both orders (the run record Testbench, mutants and coverage, section Netlist sim
 bits are known from the first edge at which both resets are released, and the request ports become
 ready at edge 264. With ``rst_n`` first, ``reg_error`` reads unknown for edges 1 to 18 while
 ``cfg_rst_n`` is still low, while ``reg_ack`` stays low throughout and no access can complete. Both
-orders passed on the layouts of top-final-2 and again on the ECO netlists (top-eco-1).
+orders passed on the layouts of top-final-2, on the ECO netlists (top-eco-1) and on the layouts of
+release 2.0 (``make netsim``).
 
 Test
 ----
@@ -195,13 +200,13 @@ Test
 The top has 138 scan chains, with ports ``scan_en``, ``scan_in[137:0]`` and ``scan_out[137:0]``.
 The longest chain has 400 flops, within the limit of 450.
 
-.. csv-table:: Scan chains of the ECO layout (traced by ``make handoff``)
+.. csv-table:: Scan chains of release 2.0 (traced by ``make handoff``)
    :header: Chains, Clock, Flops, Ports
    :widths: 30, 14, 30, 26
 
    "0, the register port's own flops", "``cfg_clk``", "60", "north"
    "1 to 33, the top's own", "``clk``", "400 each, 399 in chain 10", "even north, odd south"
-   "34 to 137, chain c of slice s at 34 + 13s + c", "``clk``", "382, or 381 in slice chains 3 and 5", "west, beside the slice"
+   "34 to 137, chain c of slice s at 34 + 13s + c", "``clk``", "382, or 381 in two of the slice's chains", "west, beside the slice"
 
 ``scan_en`` is held low in functional mode, where the constraints set it to 0, and it is also the
 test enable of the clock gates. In shift mode the constraints hold it at 1 and give it the 4 ns input
@@ -217,9 +222,8 @@ passes (``blocks``, ``flops_in_blocks``) and whether its output is inverted (``o
 snoop_filter_scan_order.csv and sf_slice_scan_order.csv give each chain's elements in shift order,
 with ``inverted_at_input`` for every flop. At the top a slice chain is one element, such as
 ``g_slice[0].u_slice/scan_in[0] to scan_out[0]``. The scan shift simulation shifts every chain of
-both routed ECO netlists, and at commit b2462bf the traced chains agreed with it in ports, clock and
-length, 13 slice and 138 top chains (the run record Testbench, mutants and coverage, section Netlist
-simulations).
+both routed netlists, and on the layouts of release 2.0 the traced chains agreed with it in ports,
+clock and length, 13 slice and 138 top chains (``make netsim``, ``make scan-compare``).
 
 Home-agent rules
 ----------------
@@ -246,33 +250,34 @@ build/handoff holds the following, as the Contents section of MANIFEST.txt lists
    "netlist/", "snoop_filter.v and sf_slice.v"
    "spef/", "snoop_filter.spef and sf_slice.spef, the sign-off's extraction (see Parasitics)"
    "constraints/", "the source constraints of each level and mode (LEVEL_func.sdc, LEVEL_shift.sdc and the files they source), which read the sign-off's port budget helper"
-   "constraints/written/", "snoop_filter_func.sdc, snoop_filter_shift.sdc, sf_slice_func.sdc and sf_slice_shift.sdc as the timer writes them, reading no other file, with the port delays resolved against the mean clock arrival of the ECO layout at SS"
+   "constraints/written/", "snoop_filter_func.sdc, snoop_filter_shift.sdc, sf_slice_func.sdc and sf_slice_shift.sdc as the timer writes them, reading no other file and naming no library, with the port delays resolved against the register nearest the mean clock arrival at SS, TT and FF together"
    "scan/", "the traced scan chains of both levels"
    "snoop_filter_pins.csv, sf_slice_pins.csv", "the pin order of each level"
    "doc/", "the interface specification with the register map, the specification and these notes"
 
 The port budget helper is not in the hand-off, and a chip timer should read the written constraints.
 MANIFEST.txt opens with the commit (or the release) that wrote the hand-off and the verdict of each
-level's ECO sign-off as its report states it, then gives the contents and the SHA-256 sum of every
+level's sign-off as its report states it, then gives the contents and the SHA-256 sum of every
 file.
 
 Parasitics
 ~~~~~~~~~~
 
-spef/ holds OpenROAD's own extraction of each ECO layout, with the kit update's rules and the kit's
-via resistances. It equals the extraction that the sign-off timed, line for line. From release 1.1
-on, the flow's post-route repair, the ECO, the timing views in lib/ and the written constraints are
-made from the same parasitics, and the flow's final timing of each mode and corner lies within 3 ps
-of the sign-off's on all four layouts (``make extraction-compare``). A chip timer that reads the
-netlists with spef/ times the block as the sign-off did.
+spef/ holds OpenROAD's own extraction of each layout, with the updated kit's rules and via
+resistances. It equals the extraction that the sign-off timed, line for line. The flow's post-route
+repair, the timing views in lib/ and the written constraints are made from the same parasitics, and
+the flow's final timing of each mode and corner lies within 3 ps of the sign-off's on both layouts
+(``make extraction-compare``). A chip timer that reads the netlists with spef/ times the block as
+the sign-off did, and flat timing of both netlists with the written constraints gives the sign-off's
+hold of +7.4 ps at FF.
 
 Known limits
 ------------
 
 - DRC is clean on the windows that each sign-off run checks, 402 of the top's 2,006 windows and 39 of
   the slice's 195, not on the whole die. Further draws on the hand-off layouts raise the share that
-  was checked (the run record Kit-update ECO, section DRC on further draws). The sign-off also leaves
-  out markers of the rules that the kit's own stock blocks break.
+  was checked (run record Release 2.0, section DRC draws). The sign-off also leaves out markers of
+  the rules that the kit's own stock blocks break.
 - The SRAMs have typical-only views. Their delays carry a derate of 10% instead of 5%, as the
   sign-off requires for such views, and every timing figure that rests on them is an estimate.
 - The SRAM power is estimated (see Power), so power and static drop are estimates too.
@@ -281,6 +286,6 @@ Known limits
   synchronizers and to the gated outputs, are therefore timed in the views as ordinary paths, which
   can be too tight. The written constraints keep them.
 - ``reg_wdata[31:4]`` have no arcs in the top's views, because no logic reads them.
-- The written constraints were resolved at SS. At TT and FF their reference pin lies a few ps from
-  the mean of that corner (2.8 ps and 4.5 ps before it for ``clk`` at release 1.0, fc1f5e3; not
-  measured again for release 1.1).
+- The written constraints were resolved at SS, TT and FF together. Their reference register for
+  ``clk`` lies within 0.1 ps of the mean of the top's registers at SS and at FF in release 2.0. In
+  releases 1.0 and 1.1 they were resolved at SS alone.

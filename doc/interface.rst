@@ -20,7 +20,8 @@ Clocks and resets
      - Function
    * - ``clk``
      - in
-     - 850 MHz (1.176 ns). Every port but the register port is synchronous to its rising edge.
+     - 900 MHz (1.111 ns) in release 2.0, 850 MHz (1.176 ns) in releases 1.0 and 1.1. Every port but
+       the register port is synchronous to its rising edge.
    * - ``rst_n``
      - in
      - Active low, asynchronous assertion. Resets the filter and the register file.

@@ -4,8 +4,9 @@ Pyrenees-SF specification
 Pyrenees-SF is the sharer-vector snoop filter of one quadrant home agent in a 128-core server
 processor. The processor has 16 clusters of eight cores. For every line that the filter tracks it
 records which cores hold a copy, so the home agent snoops only those cores instead of broadcasting.
-The block is built on ASAP7 at 850 MHz as eight identical slice partitions (``sf_slice``) under one
-top level (``snoop_filter``). The pins, registers and their handshakes are in the interface
+The block is built on ASAP7 at 900 MHz as eight identical slice partitions (``sf_slice``) under one
+top level (``snoop_filter``), on the kit as the update after release 1.1 leaves it. Releases 1.0 and
+1.1 were the 850 MHz grade, built on the kit as installed and brought to the update by an ECO. The pins, registers and their handshakes are in the interface
 specification. This document explains how the block works and why it is built this way.
 
 Operation
@@ -322,8 +323,8 @@ count as built. The testbench measures it.
      - expanded result in the port register
 
 The plan had 12 cycles. Two allocator rounds and the selection of the granted entry's payload did not
-fit one cycle at 1.176 ns (450 ps short in synthesis), so the allocation is registered and the payload
-goes onto the link a cycle later. That leaves one cycle of the 14 allowed.
+fit one cycle at 1.176 ns, the period of the 850 MHz grade (450 ps short in synthesis), so the
+allocation is registered and the payload goes onto the link a cycle later. That leaves one cycle of the 14 allowed.
 
 We sized the buffers with a cycle model of the flow control (model/sf_cycle_model.py), which has
 every link register, credit and reservation of this document and draws slices uniformly. The plan's
@@ -375,14 +376,21 @@ Clocks, resets and modes
      - Period
      - Use
    * - ``clk``
-     - 1.176 ns (850 MHz)
-     - filter, register file, slices. A quarter of the quadrant's DDR5-6800 DRAM clock.
+     - 1.111 ns (900 MHz)
+     - filter, register file, slices. A quarter of the memory controllers' 3,600 MHz DRAM clock at
+       DDR5-7200.
    * - ``cfg_clk``
      - 10 ns (100 MHz)
      - register port only, asynchronous to ``clk``
    * - shift mode
      - 10 ns on both
      - scan shift at 100 MHz
+
+The grade sets the period: the filter stays synchronous with the memory controllers, so ``clk`` runs
+at a quarter of their DRAM clock. At DDR5-7200 the DRAM clock is 3,600 MHz and ``clk`` 900 MHz, a
+period of 1,111 ps, which the designs' files, the constraints and the link budget below follow. The
+850 MHz grade of releases 1.0 and 1.1 served DDR5-6800 at 1,176 ps. Everything else, ``cfg_clk``,
+the scan shift rate, the uncertainty and the port budgets, is the same in both grades.
 
 There are two modes, ``func`` and ``shift``. Each clock domain has its own reset input, ``rst_n`` and
 ``cfg_rst_n``, released through a two-flop synchronizer. Flops use synchronous reset, because ASAP7
@@ -402,8 +410,8 @@ Large flop arrays (PLRU rows, dispatch, landing and queue entries) are clock-gat
 ``sf_clock_gate`` wrapper around the kit's integrated clock gate, whose test enable is ``scan_en``.
 
 Scan chains hold at most 450 flops. The chain count of each level is set from its synthesized flop
-count with 15% margin, and the scan ports are fixed before pins are placed, because pins stay fixed
-through the kit-update ECO. Slice chains come out to top-level scan ports. No chain ends on a
+count with 15% margin, and the scan ports are fixed before pins are placed, because pins stay where
+the slot of release 1.1 has them. Slice chains come out to top-level scan ports. No chain ends on a
 synchronizer's first stage. Each chain is stitched by place, and once the clock tree is built its
 interior is ordered again by the tree, leaf by leaf, so that the two flops of a hop share as much of
 their clock path as the chain allows; its first and last flop, its ports and its clock stay. Chain 0
@@ -449,6 +457,13 @@ the hub.
 The top has 41,469 synthesized cells against the plan's 24,500, so the hub band is packed after
 placement and cells stand beside slices 3 and 4. The top routed clean with the hub band at 70 um.
 
+Release 2.0 keeps the slot of release 1.1: the same outlines, and every pin of both levels on the
+same layer and rectangle. The pin placer still gives the sides and order, and the floorplan then
+moves each pin to its place in designs/LEVEL_pins.csv, which flow/slot_pins.py wrote from release
+1.1's final layouts. Without the xp33 drives the slice's netlist is a little larger, and 53% would
+have made it 144.882 um wide and 18,620 um2, over the goal of 18,600 um2, so the slice keeps the
+width of 144.558 um (``SLOT_WIDTH``) and is filled to 53.1%.
+
 Power grid
 ----------
 
@@ -458,11 +473,12 @@ of 1.6 um straps at a 20 um pitch, dropped through M5 to M8 vias onto the slices
 M2 rails and M5 straps of its own where the top's cells stand. Each M5 to M8 stack is one column of
 six cuts at a 78 nm pitch, which keeps its M6 pads under the 0.64 um width limit and its V6 cuts
 45 nm apart. The slice's first row is left empty, because the rail on the die's south edge gets no
-vias to the straps. The requirement's 3% static drop per rail is shared out as 1% inside the slice
-and 2% in the top, because the two drops add. For that analysis each SRAM draws the power of its
-Liberty view at the workload's activity plus an estimate of 1.2 mW for each 256x64 macro and 2.0 mW
-for each 256x128 macro, which the sign-off adds on top. A slice's arrays then draw 31.1 mW of its
-35.5 mW (slice-final-6).
+vias to the straps. The requirement's 3% static drop per rail is shared out between the levels, because the two drops
+add. At 850 MHz the share was 1% inside the slice and 2% in the top, and the top drew 1.93%. Clocked
+power grows with the clock, so the 900 MHz grade gives the top 2.5% and the slice 0.5% (the slice
+drew 0.17%). For that analysis each SRAM draws the power of its Liberty view at the workload's
+activity plus an estimate, scaled with the clock from 1.2 and 2.0 mW at 850 MHz to 1.271 mW for
+each 256x64 macro and 2.118 mW for each 256x128 macro, which the sign-off adds on top.
 
 Budgets
 -------
@@ -476,24 +492,25 @@ Budgets
    * - S1 loop
      - SRAM clock to output (218 ps typical, 240 ps with the derate and slow wires), 29-bit compare,
        one-hot select of 8 x 32 bits, vector update, write-data merge, 50 ps SRAM setup, within
-       1,176 ps less 35 ps uncertainty. About 800 ps are left for logic and wire.
+       1,111 ps less 35 ps uncertainty. About 740 ps are left for logic and wire.
    * - Slice link, hub side
      - Hub register clock to output (85 ps) and up to 600 um of M7 in six repeated stages (315 ps),
        about 400 ps. The hub side gets 800 ps because its repeaters sit in 10 um channels and a link
        can cross three slices.
    * - Slice link, slice side
-     - The remaining 341 ps of the 1,141 ps, for the slice's own pin-to-register wire and setup (about
-       75 ps estimated). The slice's port budgets are therefore 800 ps input and output delay, with a
+     - The remaining 276 ps of the 1,076 ps, for the slice's own pin-to-register wire and setup (about
+       75 ps estimated; 341 ps of 1,141 ps at 850 MHz). The slice's port budgets are therefore 800 ps input and output delay, with a
        minimum input delay of 25 ps (the hub register's clock to output at the fast corner).
    * - Top ports
      - 530 ps outside delay on ``req*`` and ``rsp*``, 590 ps on ``binv_*``, 4 ns on ``reg_*`` against
        ``cfg_clk``, and 4 ns on every port in shift mode, counted from the mean clock arrival at the
        port registers. Every port is registered right behind its pin.
 
-The kit update after sign-off bans the xp33 drive of cells that come in a larger drive and raises M1
-to M4 capacitance by 10%. The design is built with the kit as installed. Setup margin and free row
-space are kept at both levels, spread through the rows, because some swaps more than double a cell's
-width.
+The kit update bans the xp33 drive of cells that come in a larger drive and raises M1 to M4
+capacitance by 10%. The 900 MHz grade is built on the updated kit from synthesis on, so no banned
+cell is ever chosen and every estimate and extraction carries the new capacitance. Setup repair may
+choose SLVT cells on the paths that need it (at most 28% of cells), and the flow and both sign-off
+configurations read the SLVT views at every corner.
 
 Size
 ----
@@ -501,38 +518,41 @@ Size
 The requirement estimates 28,000 cells a slice, 16,000 at the top and about 240,000 placed cells in
 all. The planned sizes of the sign-off limits follow the first synthesis at ``RESULT_DEPTH`` 12, the
 top of its accepted range and so the setting nearest the slice estimate: 17,000 cells a slice and
-42,000 at the top. The table counts the signed-off layouts of release 1.0 (commit e96b318) and of
-release 1.1 (commit ae346fd), with ``make hold-buffers``. Placed cells are the standard cells of the
-final layout without taps and fillers. The kit-update ECO swaps cells one for one and adds a few
-repair cells (7 in a slice and 44 at the top in release 1.1).
+42,000 at the top. The table counts the signed-off layouts of release 1.1 (commit ae346fd) and of
+release 2.0 (commit 390cfac), with ``make hold-buffers``. Placed cells are the standard cells of the
+final layout without taps and fillers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 15 15 16 16 14
+   :widths: 24 14 14 12 12 12 12
 
    * - Level
      - Estimate
-     - Synthesized
-     - Placed, 1.0
+     - Synthesized, 2.0
      - Placed, 1.1
+     - Placed, 2.0
+     - Hold buffers, 2.0
      - Taps
    * - Slice
      - 28,000
-     - 16,757
-     - 22,553
+     - 16,631
      - 19,430
+     - 19,165
+     - 315
      - 2,230
    * - Top, without the slices
      - 16,000
-     - 41,469
-     - 77,302
+     - 41,061
      - 68,013
+     - 67,662
+     - 2,561
      - 17,933
    * - Whole block
      - about 240,000
-     - 175,525
-     - 257,726
+     - 174,109
      - 223,453
+     - 220,982
+     - 5,081
      - 35,773
 
 The slice synthesizes to fewer cells than estimated because its state lives in the eight SRAMs and
@@ -541,18 +561,15 @@ estimated because the dispatch, landing and merge buffers that four requests a c
 13,000 flops. Layout adds the clock trees, the repeaters of the links along the 1.17 mm strip, the
 repair buffers and the hold buffers.
 
-The hold buffers of release 1.0 did not sit where this section then said. Of a slice's 4,006 cells
-of the kit's hold-buffer masters, 3,075 ended at the scan input of a flop, and only 253 at the SRAM
-pins; at the top 9,795 of 17,016 ended at scan inputs. The stitch ordered each chain by place before
-the clock tree existed, so that neighbours in a chain often hung on branches of the tree that part
-high up, and the derates took 5% early and 5% late of the clock path that the two flops did not
-share. Release 1.1 orders each chain's interior by the tree once it is built, before hold repair,
-and lets hold repair pad only the ends that miss its margin. A slice then has 921 such cells (176
-at scan inputs, 217 at the SRAM pins, 267 inserted by hold repair) and the top 7,446 (631 at scan
-inputs, 1,895 inserted by hold repair); the others are repeaters that repair took from the same
-masters. The whole block has 14,814 hold-buffer cells, within the bound of 24,500, and 223,453
-placed cells, under the estimate of 240,000 (run record Release 1.1, section Hold buffers by
-class).
+In release 1.0 most hold-buffer cells ended at the scan input of a flop (3,075 of a slice's 4,006,
+9,795 of the top's 17,016), because the stitch ordered each chain by place before the clock tree
+existed and the derates took 5% early and 5% late of the clock path that two neighbours in a chain
+did not share. Release 1.1 orders each chain's interior by the tree once it is built, before hold
+repair, and lets hold repair pad only the ends that miss its margin (run record Release 1.1, section
+Hold buffers by class). Release 2.0 also keeps the hold-buffer masters for hold repair alone, where
+release 1.1 had 654 of them in a slice and 5,551 at the top as repeaters of setup, slew and port
+repair. The block then has 5,081 hold-buffer cells, within the bound of 24,500, and 220,982 placed
+cells, under the estimate of 240,000.
 
 RTL freeze
 ----------
@@ -563,10 +580,20 @@ coverage of the bench is 100% of lines and branches in the slice and 100% of lin
 branches at the top. From the freeze on, a change to the RTL needs a reason from a report, a review
 finding or a failing test, and its commit and the run record under runs/ name that reason.
 
+The 900 MHz grade of release 2.0 may change the RTL only where a placed or routed report of a
+900 MHz layout shows a path that the layout cannot close. None did: at the first placement the
+worst register path of the top had about 100 ps on ideal clocks, the worst paths at the clock tree
+stage were scan port paths that routing mended, and both first routed layouts met timing (run
+record Release 2.0, section Levers). The RTL freeze of release 2.0 is therefore the same commit,
+40e2f62, declared after the first full pass at 900 MHz; the credit-to-dispatch loop stays one
+cycle, and latency stays 13 cycles.
+
 Kit-update ECO
 --------------
 
-The kit update is derived from the installed kit by ``make kit-update``. It bans 12 xp33 cells
+The kit update is derived from the installed kit by ``make kit-update``. Release 2.0 builds on it
+from synthesis on, so it has no ECO; the ECO below is that of releases 1.0 and 1.1, whose scripts and
+configurations stand at the tag ``release-1.1``. It bans 12 xp33 cells
 that also come in a larger drive (AOI21, AOI22, AOI31, INV, NAND2, NAND3, NOR2, NOR3, O2A1O1I,
 OAI21, OAI22 and OAI31), in each of the three Vt flavors, and scales the coupling and fringe
 capacitance of M1 to M4 in the extraction rules, and the M1 to M4 layer values of placement
