@@ -12,9 +12,11 @@ work=$(realpath -m "$work")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# Updated kit at the slow corner, in both flavors that layout uses
+# Updated kit at the slow corner, in both flavors that layout uses, by the
+# real path, as eqcheck takes no relative path and no path through a link
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
-libraries=$(ls $KIT/lib/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_{LVT,SLVT}_SS_nldm_2*.lib $lib/fakeram_256x64.lib $lib/fakeram_256x128.lib)
+kit=$(realpath "$KIT")
+libraries=$(ls $kit/lib/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_{LVT,SLVT}_SS_nldm_2*.lib $lib/fakeram_256x64.lib $lib/fakeram_256x128.lib)
 # The RTL leaves some values open (an index that can pass the end of a queue
 # reads x), which the netlist may fill with any value, so golden_x is dont_care.
 # Both levels register their reset before use, and the top synchronizes it
