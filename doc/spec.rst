@@ -600,8 +600,8 @@ capacitance of M1 to M4 in the extraction rules, and the M1 to M4 layer values o
 estimates, by 1.1. The other xp33 cells (AOI32xp33, for example) come in no larger drive and stay
 allowed. The update's LEFs and Liberty leave the banned cells out.
 
-The ECO (``make eco``) is a script on each level's signed-off database, written to a build folder
-of its own, so the signed-off layout stays as it is and make can rebuild it. The slice goes first,
+At those tags, the ECO (``make eco``) is a script on each level's signed-off database, written to a
+build folder of its own, so the signed-off layout stays as it is and make can rebuild it. The slice goes first,
 and the top's ECO reads the views of the ECO'd slice and merges its GDS. Each level's ECO does the
 following:
 
