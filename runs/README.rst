@@ -17,3 +17,4 @@ passing whole sign-off run, as the sign-off command writes them with ``--record`
 - bench-and-mutants.rst: testbench runs, mutant survivors and the tests they led to, coverage
 - eco.rst: the kit-update ECO of both levels and its sign-off, the flow's and the sign-off's extractions, DRC on further draws and the release runs
 - release-1.1.rst: release 1.1, hold buffers by class and their causes, the scan chains ordered on the clock tree, the flow and the ECO on the sign-off's parasitics, power, clock latency, DRC draws and the release run
+- release-2.0.rst: release 2.0, the 900 MHz grade on the updated kit: the kit and the slot, the levers ranked on the first placed top, the hold at the scan ports, the third attempt at the top's tree, power and IR drop, SLVT, hold buffers, banned cells, the flow against the sign-off, DRC draws and the release run

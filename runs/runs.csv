@@ -33,3 +33,8 @@ slice-eco-1.1,sf_slice,kit-update ECO on the sign-off's parasitics; the same che
 top-eco-1.1,snoop_filter,kit-update ECO on the sign-off's parasitics; the same checks (record-1.1 at ae346fd),+28.6,0,+9.9,0,not run,193642,82.0,release-1.1.rst
 release-1.1,both levels and ECOs,make signoff RELEASE=1.1 on a clean clone of 154b55e (four SIGNOFF PASS with the release bars; every own check passed; 5646 s),+28.6 (top ECO),0,+7.4 (top),0,0,,,release-1.1.rst
 drc-draws-1.1,both ECO levels,drc check with seeds 2 to 5 beside the release run's default draw (layouts of ae346fd and 154b55e; 0 markers; 41.5% of the slice and 50.5% of the top covered),,,,,0,,,release-1.1.rst
+slice-2.0,sf_slice,routed at 900 MHz on the updated kit with the slot of release 1.1; whole sign-off SIGNOFF PASS (layouts of 5ca578c to 390cfac),+53.9,0,+8.7,0,0,18579,54.9,release-2.0.rst
+top-2.0-1,snoop_filter,first routed top at 900 MHz; whole sign-off stopped after its timing for hold of +4.3 ps at FF on scan_in to slice paths (layouts of a0ec4a3),+68.3,0,+4.3,0,not run,193642,,release-2.0.rst
+top-2.0-hub,snoop_filter,clock tree stage with a shared hub delay of ten BUFx2 (not taken; 772.3 ps mean clk arrival at SS against 616.6),-76.1,,+7.2,,not run,,,release-2.0.rst
+top-2.0,snoop_filter,routed with the port hold fix; whole sign-off SIGNOFF PASS (layouts of 390cfac),+40.7,0,+7.4,0,0,193642,82.0,release-2.0.rst
+release-2.0,both levels,make signoff RELEASE=2.0 on a clean clone of 3cc5ab3 (two SIGNOFF PASS with the release bars; every own check passed; 3825 s),+40.7 (top),0,+7.4 (top),0,0,,,release-2.0.rst
