@@ -337,7 +337,56 @@ the markers of the rules that the kit's stock blocks break, which the command do
 
 Together the ten slice draws covered 98 of the slice's 195 windows (50.3%).
 
-The top's draws (seeds 2 to 10, 402 of its 2,006 windows each) were still running when this record was written; the default draw of the whole run and the release run's, and seed 4, found no judged marker and covered 608 of the 2,006 windows (30.3%) together.
+.. list-table:: Top, 2,006 windows
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Markers judged
+     - Markers set aside
+   * - Default (whole run)
+     - 402
+     - 0
+     - 182,158
+   * - Seed 2
+     - 402
+     - 0
+     - 186,537
+   * - Seed 3
+     - 402
+     - 0
+     - 185,387
+   * - Seed 4
+     - 402
+     - 0
+     - 186,999
+   * - Seed 5
+     - 402
+     - 0
+     - 182,162
+   * - Seed 6
+     - 402
+     - 0
+     - 185,054
+   * - Seed 7
+     - 402
+     - 0
+     - 184,104
+   * - Seed 8
+     - 402
+     - 0
+     - 184,729
+   * - Seed 9
+     - 402
+     - 0
+     - 182,431
+   * - Seed 10
+     - 402
+     - 0
+     - 188,207
+
+Together the ten top draws covered 1,412 of the top's 2,006 windows (70.4%). The rest of each die
+was not checked. Seed 10 ran alone at the end with more jobs, once the others had finished.
 
 Release run
 -----------

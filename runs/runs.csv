@@ -38,3 +38,4 @@ top-2.0-1,snoop_filter,first routed top at 900 MHz; whole sign-off stopped after
 top-2.0-hub,snoop_filter,clock tree stage with a shared hub delay of ten BUFx2 (not taken; 772.3 ps mean clk arrival at SS against 616.6),-76.1,,+7.2,,not run,,,release-2.0.rst
 top-2.0,snoop_filter,routed with the port hold fix; whole sign-off SIGNOFF PASS (layouts of 390cfac),+40.7,0,+7.4,0,0,193642,82.0,release-2.0.rst
 release-2.0,both levels,make signoff RELEASE=2.0 on a clean clone of 3cc5ab3 (two SIGNOFF PASS with the release bars; every own check passed; 3825 s),+40.7 (top),0,+7.4 (top),0,0,,,release-2.0.rst
+drc-draws-2.0,both levels,drc check with seeds 2 to 10 beside the default draw of each whole run (layouts of 390cfac; 0 judged markers; 50.3% of the slice and 70.4% of the top covered),,,,,0,,,release-2.0.rst

@@ -120,7 +120,7 @@ lines, causes and fixes (runs/release-2.0.rst for this release).
 | Flat timing | every mode and corner | worst setup +41.9 ps, hold +7.4 ps at FF | `make flat-timing` |
 | Static IR drop (SRAM power estimated) | 0.5% in the slice, 2.5% in the top | slice 0.18%, top 2.04% | sign-off |
 | Clock pin slew, typical | at most 60 ps | slice 33.9 ps, top 31.3 ps | sign-off |
-| DRC, LVS, routing | clean | clean at both levels; DRC on 98 of the slice's 195 windows (50.3%) and, so far, 608 of the top's 2,006 (30.3%) | sign-off, run record Release 2.0, section DRC draws |
+| DRC, LVS, routing | clean | clean at both levels; DRC on 98 of the slice's 195 windows (50.3%) and 1,412 of the top's 2,006 (70.4%) over ten draws | sign-off, run record Release 2.0, section DRC draws |
 | Banned cells | none | none at either level | `make banned-cells` |
 | SLVT share | at most 28% | slice 0.4%, top 2.3% of logic cells | `make check-slvt` |
 | Slice utilization | 53% | 53.1% of the outline, 54.9% routed | floorplan check, sign-off |
@@ -151,9 +151,10 @@ Open (none of these is a failing item of the sign-off command, whose checks all 
 release run, so signoff/pending is empty; the testbench stays locked as it stood at release 1.0):
 
 - The sign-off command's DRC runs on a sample of each die's windows (402 of 2,006 at the top, 39 of
-  195 in the slice). The default draw and seeds 2 to 10 on the release's layouts covered 98 of the slice's 195 windows (50.3%) and 608 of the top's 2,006 (30.3%) so far,
-  all clean; the rest of each die was not checked. The command also leaves out markers of the rules
-  that the kit's stock blocks break. Run record Release 2.0, section DRC draws.
+  195 in the slice). The default draw and seeds 2 to 10 on the release's layouts covered 98 of the
+  slice's 195 windows (50.3%) and 1,412 of the top's 2,006 (70.4%), all clean; the rest of each die
+  was not checked. The command also leaves out markers of the rules that the kit's stock blocks
+  break. Run record Release 2.0, section DRC draws.
 - Power and IR drop are estimates. Each SRAM counts its typical-only Liberty power plus the
   specification's estimate on top (32.8 mW of a slice's 37.5 mW). The sign-off's power and drop
   checks need routed nets, so they judged the routed top (2.04% against 2.5%), not the placed one;
