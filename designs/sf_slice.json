@@ -42,6 +42,7 @@
       "rtl/sf_merge.sv",
       "rtl/sf_expand.sv",
       "rtl/sf_binv.sv",
+      "rtl/sf_tie_cell.sv",
       "rtl/sf_regs.sv",
       "rtl/sf_reg_port.sv",
       "rtl/snoop_filter.sv",

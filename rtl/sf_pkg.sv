@@ -52,6 +52,7 @@ package sf_pkg;
   localparam logic [OP_W-1:0] OP_CLAIM = 3'd4;
   localparam logic [OP_W-1:0] OP_FLUSH = 3'd5;
 
+  // The low byte is the revision, read from tie cells (sf_tie_cell).
   localparam logic [31:0] BLOCK_ID = 32'h5346_0001;
 
   // Address fold of the slice hash. The line address above the slice bits,

@@ -73,6 +73,7 @@ module sf_regs
   logic        known;
   logic        read_only;
   logic [31:0] value;
+  logic [7:0]  revision;
 
   // decode
   always_ff @(posedge clk) begin
@@ -90,11 +91,20 @@ module sf_regs
   assign read_only = select_id_q || select_status_q || select_pool_free_q;
   assign error = !known || (write && read_only);
 
+  // revision field
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    sf_tie_cell #(
+      .VALUE (BLOCK_ID[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   // read data
   always_comb begin
     value = '0;
     if (select_id_q) begin
-      value = BLOCK_ID;
+      value = {BLOCK_ID[31:8], revision};
     end
     if (select_ctrl_q) begin
       value[3:0] = ctrl_q;

@@ -12,7 +12,7 @@ files=(rtl/sf_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/sf_pkg.sv ] || files+=("$file")
 done
-files+=(tb/models/*.sv model/sf_ref_model.sv tb/*.sv)
+files+=(tb/models/*.sv tests/models/*.sv model/sf_ref_model.sv tb/*.sv)
 
 # The three builds run side by side.
 for depth in 4 8 12; do
