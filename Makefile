@@ -87,7 +87,8 @@ define level
 $(call layout_stage,$(1),floorplan,$(2),synth/netlist.v,floorplan.odb,$(wildcard constraints/$(1)*.sdc) $(4))
 $(call layout_stage,$(1),pdn,$(3),floorplan.odb,pdn.odb,flow/slot_pins.tcl designs/$(1)_pins.csv)
 $(call layout_stage,$(1),scan,flow/scan_swap.tcl,pdn.odb,scan.odb,)
-$(call layout_stage,$(1),place,flow/place.tcl,scan.odb,global_place.odb,$(wildcard constraints/$(1)*.sdc))
+$(call layout_stage,$(1),spares,flow/spares.tcl,scan.odb,spares.odb,flow/spare_plan.py)
+$(call layout_stage,$(1),place,flow/place.tcl,spares.odb,global_place.odb,$(wildcard constraints/$(1)*.sdc) flow/revision_ties.tcl)
 $(call layout_stage,$(1),stitch,flow/scan_stitch.tcl,global_place.odb,stitched.odb,rtl/sf_pkg.sv)
 $(call layout_stage,$(1),repair,flow/repair.tcl,stitched.odb,placed.odb,$(wildcard constraints/$(1)*.sdc))
 

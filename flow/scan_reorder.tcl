@@ -186,13 +186,14 @@ proc scan_reorder {reports} {
   }
 
   # Buffers and inverters that fed only scan inputs are left without loads.
+  # Spare cells are dont_touch and stay.
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
-      if {![scan_repeater $master]} continue
+      if {![scan_repeater $master] || [$inst isDoNotTouch]} continue
       set output [$inst findITerm Y]
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue

@@ -45,6 +45,21 @@ set SCAN_OUT_PORT scan_out
 set ASYNC_PORTS {rst_n cfg_rst_n}
 set SCAN_CLOCK_CHAINS {cfg_clk 0}
 
+# spare cells
+# Groups of the ECO's usual functions, LVT, each with its own ties. A whole
+# group must stand within the limit of every cell of the function. The top's
+# groups leave out the slice's second inverter and buffer, since its narrow
+# strips beside the slices need groups every 55 um or so on both sides.
+set SPARE_GROUP_CELLS {
+  TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L INVx1_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp67_ASAP7_75t_L
+  AOI21xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L XOR2xp5_ASAP7_75t_L AO22x1_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
+set SPARE_COVER_LIMIT 30
+set SPARE_CLOCK_PORT clk
+set REVISION_TIES u_regs.g_revision*.u_bit.g_tie.u_tie
+
 # global placement
 set PLACE_DENSITY 0.62
 
