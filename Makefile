@@ -890,3 +890,89 @@ signoff-early: sf_slice-repair snoop_filter-repair
 	signoff run signoff/sf_slice$(G).toml --early $(B)/sf_slice$(G)/placed.def --out $(B)/signoff/sf_slice$(G).early
 	signoff run signoff/snoop_filter$(G).toml --early $(B)/snoop_filter$(G)/placed.def --out $(B)/signoff/snoop_filter$(G).early
 
+
+# Metal-only ECO route of one level (LEVEL=sf_slice or snoop_filter): the
+# nets that ECO_EDITS reconnects are routed again on ECO_DEF with every other
+# wire held, their new wiring is spliced into a copy of the DEF, and the
+# report lists the nets whose wiring changed. The report fails when a net
+# outside the edits changed, when the router left a violation, or when an
+# edited net does not reach every pin. The targets build nothing and stop
+# when an input is missing.
+LEVEL ?= sf_slice
+ECO_DEF ?= $(B)/$(LEVEL)$(G)/final.def
+ECO_EDITS ?= tests/cases/eco_route_$(LEVEL).tcl
+ECO_ROUTE_OUT ?= $(B)/$(LEVEL)$(G)/eco_route
+ECO_ROUTE_INPUTS = $(ECO_DEF) $(ECO_EDITS) $(KIT_SUMS) $(if $(filter snoop_filter,$(LEVEL)),$(SLICE_VIEW_DIR)/sf_slice.lef)
+eco_route_report = python3 flow/route_report.py --before $(ECO_DEF) --after $(1) --edited $(ECO_ROUTE_OUT)/edited_nets.txt \
+  --drc $(ECO_ROUTE_OUT)/route_drc.rpt --out $(2)
+
+.PHONY: eco-route eco-route-test eco-route-clock
+eco-route:
+	@for file in $(ECO_ROUTE_INPUTS); do \
+	  test -f $$file || { echo "eco route: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(ECO_ROUTE_OUT) && mkdir -p $(ECO_ROUTE_OUT)
+	@start=$$(date +%s); \
+	LEVEL=$(LEVEL) BUILD=$(B)/$(LEVEL)$(G) BLOCK_VIEWS=$(SLICE_VIEW_DIR) SDC=constraints/$(LEVEL)_layout.sdc \
+	  DEF=$(ECO_DEF) EDITS=$(ECO_EDITS) OUT=$(ECO_ROUTE_OUT) $(LAYOUT) flow/eco_route.tcl > $(ECO_ROUTE_OUT)/eco_route.log 2>&1 \
+	  || { tail -20 $(ECO_ROUTE_OUT)/eco_route.log; exit 1; }; \
+	echo "$(LEVEL): eco route, $$(( $$(date +%s) - start )) s"
+	@python3 flow/def_splice.py --base $(ECO_DEF) --routed $(ECO_ROUTE_OUT)/scratch.def \
+	  --nets $(ECO_ROUTE_OUT)/edited_nets.txt --out $(ECO_ROUTE_OUT)/patched.def
+	@$(call eco_route_report,$(ECO_ROUTE_OUT)/patched.def,$(ECO_ROUTE_OUT)/route_report.txt)
+
+# The test edits of tests/cases, and the check on three bad inputs: the
+# patched DEF with one wire of another net moved by a track, a splice that
+# takes the first net of the DEF from the route as well, which removes its
+# wiring, and a copy of the route's lists with one pin unreached and one
+# violation.
+ECO_ROUTE_BAD := $(ECO_ROUTE_OUT)/bad
+eco-route-test: ECO_EDITS = tests/cases/eco_route_$(LEVEL).tcl
+eco-route-test: eco-route
+	@mkdir -p $(ECO_ROUTE_BAD)
+	@python3 tests/eco_route_bad.py $(ECO_ROUTE_OUT)/edited_nets.txt $(ECO_ROUTE_OUT)/patched.def $(ECO_ROUTE_BAD)/moved.def
+	@net=$$(awk '/^NETS / { inside = 1; next } inside && /^    - / { print $$2; exit }' $(ECO_DEF)); \
+	python3 flow/def_splice.py --base $(ECO_DEF) --routed $(ECO_ROUTE_OUT)/scratch.def \
+	  --nets $(ECO_ROUTE_OUT)/edited_nets.txt --extra "$$net" --out $(ECO_ROUTE_BAD)/extra.def
+	@for copy in moved extra; do \
+	  if $(call eco_route_report,$(ECO_ROUTE_BAD)/$$copy.def,$(ECO_ROUTE_BAD)/$$copy.txt) > /dev/null; then \
+	    echo "eco route check passed the bad copy $$copy"; exit 1; \
+	  fi; \
+	  grep -h '^MISS net .* is not in the edit list$$' $(ECO_ROUTE_BAD)/$$copy.txt | sed "s/^/$$copy: /" | grep . \
+	    || { tail -3 $(ECO_ROUTE_BAD)/$$copy.txt; echo "eco route check failed $$copy without naming the net"; exit 1; }; \
+	done
+	@awk '$$2 > 1 && !done { $$3 = $$3 - 1; done = 1 } { print }' $(ECO_ROUTE_OUT)/edited_nets.txt > $(ECO_ROUTE_BAD)/unreached.txt
+	@echo "violation type: Short" > $(ECO_ROUTE_BAD)/violation.rpt
+	@if python3 flow/route_report.py --before $(ECO_DEF) --after $(ECO_ROUTE_OUT)/patched.def --edited $(ECO_ROUTE_BAD)/unreached.txt \
+	    --drc $(ECO_ROUTE_BAD)/violation.rpt --out $(ECO_ROUTE_BAD)/unreached_report.txt > /dev/null; then \
+	  echo "eco route check passed an unreached pin and a violation"; exit 1; \
+	fi
+	@grep '^MISS' $(ECO_ROUTE_BAD)/unreached_report.txt | sed "s/^/unreached: /"
+	@test $$(grep -c -e '^MISS edited net .* pins reached by its wiring$$' -e '^MISS 1 routing violations' \
+	    $(ECO_ROUTE_BAD)/unreached_report.txt) -eq 2 \
+	  || { echo "eco route check missed the unreached pin or the violation"; exit 1; }
+	@rm -f $(ECO_ROUTE_BAD)/*.def
+	@echo "$(LEVEL): eco route test passed, and its check failed every bad copy"
+
+# Clock arrival at the registers of clk at each corner, before and after the
+# ECO route, each DEF on its own extraction. The base's parasitics are those
+# that the final stage wrote beside its DEF.
+ECO_SPEF ?= $(basename $(ECO_DEF)).spef
+eco-route-clock:
+	@for file in $(ECO_SPEF) $(ECO_ROUTE_OUT)/patched.def; do \
+	  test -f $$file || { echo "eco route clock: $$file is missing"; exit 1; }; \
+	done
+	@DEF=$(ECO_ROUTE_OUT)/patched.def SPEF=$(ECO_ROUTE_OUT)/patched.spef RULES=$(KIT)/rcx_patterns.rules \
+	  LAYER_VALUES=$(KIT)/setRC.tcl BLOCK_LEFS="$(if $(filter snoop_filter,$(LEVEL)),$(abspath $(SLICE_VIEW_DIR)/sf_slice.lef))" \
+	  $(OPEN_EXTRACT) flow/open_extract.tcl > $(ECO_ROUTE_OUT)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_ROUTE_OUT)/extract.log; exit 1; }
+	@for corner in SS TT FF; do \
+	  for side in before after; do \
+	    if [ $$side = before ]; then def=$(ECO_DEF); spef=$(ECO_SPEF); else def=$(ECO_ROUTE_OUT)/patched.def; spef=$(ECO_ROUTE_OUT)/patched.spef; fi; \
+	    LEVEL=$(LEVEL) BUILD=$(B)/$(LEVEL)$(G) BLOCK_VIEWS=$(SLICE_VIEW_DIR) SDC=constraints/$(LEVEL)_func.sdc CORNER=$$corner \
+	      CLOCK=clk DEF=$$def SPEF=$$spef OUT=$(ECO_ROUTE_OUT)/clock_$${side}_$$corner.txt \
+	      $(LAYOUT) flow/clock_arrival.tcl > $(ECO_ROUTE_OUT)/clock_$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(ECO_ROUTE_OUT)/clock_$${side}_$$corner.log; exit 1; }; \
+	    echo "$$side: $$(cat $(ECO_ROUTE_OUT)/clock_$${side}_$$corner.txt)"; \
+	  done; \
+	done
