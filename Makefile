@@ -977,3 +977,67 @@ eco-route-clock:
 	    echo "$$side: $$(cat $(ECO_ROUTE_OUT)/clock_$${side}_$$corner.txt)"; \
 	  done; \
 	done
+
+# Functional ECO of release 2.1, metal only, on the routed base of each level
+# The frozen base builds as above. eco/LEVEL.tcl is the gate-level change,
+# written by hand from the RTL patch in eco/ and made with spare cells and
+# the revision ties alone. Only the nets that it reconnects are routed again,
+# every other wire is held, and the patched DEF is the ECO's final layout.
+# The top's ECO reads the changed slice's views and merges its GDS.
+E := $(G)_eco
+SLICE_ECO_VIEW_DIR := $(B)/sf_slice$(E)/abstract
+SLICE_ECO_VIEWS := $(SLICE_ECO_VIEW_DIR)/sf_slice.lef $(foreach corner,SS TT FF,$(SLICE_ECO_VIEW_DIR)/sf_slice_$(corner).lib)
+ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/def_splice.py flow/def_nets.py flow/route_report.py
+
+# A session of an ECO: LEVEL, STAGE, SCRIPT, SLICE VIEWS, FURTHER SETTINGS
+define run_eco
+	@mkdir -p $(B)/$(1)$(E)/logs
+	@start=$$(date +%s); \
+	$(5) LEVEL=$(1) BUILD=$(B)/$(1)$(E) BLOCK_VIEWS=$(4) SDC=constraints/$(1)_layout.sdc $(LAYOUT) $(3) \
+	  > $(B)/$(1)$(E)/logs/$(2).log 2>&1 || { tail -40 $(B)/$(1)$(E)/logs/$(2).log; exit 1; }; \
+	echo "$(1) ECO: $(2), $$(( $$(date +%s) - start )) s"
+endef
+
+# LEVEL, SLICE VIEW FOLDER, SLICE VIEWS, LAYOUTS MERGED INTO THE GDS, SETTINGS OF THE GDS
+define eco_level
+INPUTS_$(1)$(E)/route := eco/$(1).tcl $(ECO_ROUTE_SCRIPTS) $(B)/$(1)$(G)/final.def $(3) flow/setup.tcl flow/kit.tcl \
+  $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
+$(B)/$(1)$(E)/final.def: $(B)/$(1)$(E)/route.sums
+	@$(MAKE) --no-print-directory eco-route LEVEL=$(1) ECO_DEF=$(B)/$(1)$(G)/final.def ECO_EDITS=eco/$(1).tcl \
+	  ECO_ROUTE_OUT=$(B)/$(1)$(E)/route SLICE_VIEW_DIR=$(2)
+	@cp $(B)/$(1)$(E)/route/patched.def $$@
+
+INPUTS_$(1)$(E)/finish := flow/eco_finish.tcl $(B)/$(1)$(E)/final.def $(3) $(wildcard constraints/$(1)*.sdc) \
+  flow/open_parasitics.tcl flow/open_extract.tcl flow/setup.tcl flow/kit.tcl $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
+$(B)/$(1)$(E)/final.odb: $(B)/$(1)$(E)/finish.sums
+	$$(call run_eco,$(1),finish,flow/eco_finish.tcl,$(2),CORNERS="SS FF")
+$(B)/$(1)$(E)/final.v $(B)/$(1)$(E)/final.spef: $(B)/$(1)$(E)/final.odb
+
+INPUTS_$(1)$(E)/gds := flow/stream.py $(B)/$(1)$(E)/final.def $(4) tools/tools.mk
+$(B)/$(1)$(E)/final.gds: $(B)/$(1)$(E)/gds.sums
+	@echo "$(1) ECO: gds"
+	@BUILD=$(B)/$(1)$(E) DESIGN=$(1) $(5) $(STREAM) flow/stream.py > $(B)/$(1)$(E)/logs/gds.log 2>&1 \
+	  || (tail -20 $(B)/$(1)$(E)/logs/gds.log; exit 1)
+
+.PHONY: $(1)-eco
+$(1)-eco: $(B)/$(1)$(E)/final.odb $(B)/$(1)$(E)/final.gds
+endef
+
+$(eval $(call eco_level,sf_slice,$(SLICE_VIEW_DIR),,,$(SLICE_GDS_SETTINGS)))
+
+# The changed slice's views, each corner in a session of its own
+INPUTS_sf_slice$(E)/abstract := flow/abstract.tcl $(B)/sf_slice$(E)/final.odb $(B)/sf_slice$(E)/final.spef \
+  $(wildcard constraints/sf_slice*.sdc) flow/setup.tcl flow/kit.tcl $(KIT_SUMS) flow/settings/sf_slice.tcl tools/tools.mk
+$(SLICE_ECO_VIEW_DIR)/views: $(B)/sf_slice$(E)/abstract.sums
+	$(call run_eco,sf_slice,abstract_SS,flow/abstract.tcl,,CORNER=SS VIEW_SOURCE=final)
+	$(call run_eco,sf_slice,abstract_TT,flow/abstract.tcl,,CORNER=TT VIEW_SOURCE=final)
+	$(call run_eco,sf_slice,abstract_FF,flow/abstract.tcl,,CORNER=FF VIEW_SOURCE=final)
+	@touch $@
+$(SLICE_ECO_VIEWS): $(SLICE_ECO_VIEW_DIR)/views
+sf_slice-eco: $(SLICE_ECO_VIEW_DIR)/views
+
+TOP_ECO_GDS_SETTINGS := MACRO_LEFS=$(SLICE_ECO_VIEW_DIR)/sf_slice.lef BLOCK_GDS=$(B)/sf_slice$(E)/final.gds EMPTY_ALLOWED="^fakeram_"
+$(eval $(call eco_level,snoop_filter,$(SLICE_ECO_VIEW_DIR),$(SLICE_ECO_VIEWS),$(B)/sf_slice$(E)/final.gds,$(TOP_ECO_GDS_SETTINGS)))
+
+.PHONY: eco
+eco: sf_slice-eco snoop_filter-eco
