@@ -1041,3 +1041,19 @@ $(eval $(call eco_level,snoop_filter,$(SLICE_ECO_VIEW_DIR),$(SLICE_ECO_VIEWS),$(
 
 .PHONY: eco
 eco: sf_slice-eco snoop_filter-eco
+
+# Paths through the revision bits. The timer holds each bit constant, so the
+# paths that a bit blocks in the base are timed on a scratch copy with every
+# bit moved to the tie beside it.
+REVISION_OUT := $(B)/revision_timing
+.PHONY: revision-timing
+revision-timing: $(B)/snoop_filter$(G)/final.def
+	@$(MAKE) --no-print-directory eco-route LEVEL=snoop_filter ECO_DEF=$(B)/snoop_filter$(G)/final.def \
+	  ECO_EDITS=flow/revision_swap.tcl ECO_ROUTE_OUT=$(REVISION_OUT)/route > /dev/null
+	@for copy in base swapped; do \
+	  def=$$( [ $$copy = base ] && echo $(B)/snoop_filter$(G)/final.def || echo $(REVISION_OUT)/route/patched.def ); \
+	  LEVEL=snoop_filter BUILD=$(REVISION_OUT) BLOCK_VIEWS=$(SLICE_VIEW_DIR) SDC=constraints/snoop_filter_layout.sdc \
+	    CORNERS="SS FF" DEF=$$def OUT=$(REVISION_OUT)/$$copy.txt $(LAYOUT) flow/revision_timing.tcl \
+	    > $(REVISION_OUT)/$$copy.log 2>&1 || { tail -20 $(REVISION_OUT)/$$copy.log; exit 1; }; \
+	  echo "$$copy:"; cat $(REVISION_OUT)/$$copy.txt; \
+	done
