@@ -839,6 +839,58 @@ timing-compare-bad:
 	@grep -q '^MISS sf_slice$(G) func hold FF: flow ' $(TIMING_BAD)/moved.txt \
 	  || { echo "timing compare missed the moved figure"; exit 1; }
 
+# Spare cells of both levels, placed and final, held to the plan of the spare
+# stage with the connections of the base, with a report of their count, area,
+# leakage and the utilization that they add, which also goes to the level's
+# reports/spares.txt. The check builds nothing and fails when an input is
+# missing.
+SPARES_OUT := $(B)/spares_scratch
+SPARE_LEFS_sf_slice := $(ARRAY_LEFS)
+SPARE_LEFS_snoop_filter := $(SLICE_VIEW_DIR)/sf_slice.lef
+
+# LEVEL, DEF, FURTHER OPTIONS
+spare_check = python3 flow/spare_check.py --level $(1) --plan $(B)/$(1)$(G)/spares.csv --def $(2) \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KIT)/lef/*.lef $(SPARE_LEFS_$(1)) \
+  --liberty $(KIT)/lib/*_LVT_TT_nldm_*.lib --banned $(BANNED_LIST) $(3)
+
+.PHONY: spares-check spares-check-bad
+spares-check:
+	@for file in $(BANNED_LIST) $(SLICE_VIEW_DIR)/sf_slice.lef \
+	    $(foreach level,sf_slice snoop_filter,$(foreach file,spares.csv placed.def final.def,$(B)/$(level)$(G)/$(file))); do \
+	  test -f $$file || { echo "spares check: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SPARES_OUT)
+	@status=0; \
+	$(foreach level,sf_slice snoop_filter, \
+	  mkdir -p $(B)/$(level)$(G)/reports && : > $(B)/$(level)$(G)/reports/spares.txt; \
+	  for stage in placed final; do \
+	    $(call spare_check,$(level),$(B)/$(level)$(G)/$$stage.def,--base) > $(SPARES_OUT)/$(level)_$$stage.txt 2>&1 || status=1; \
+	    tee -a $(B)/$(level)$(G)/reports/spares.txt < $(SPARES_OUT)/$(level)_$$stage.txt; \
+	  done;) \
+	exit $$status
+
+# The check must fail on a copy of the final slice's DEF with one planned
+# spare inverter a drive larger and another spare one site to the east, and
+# name both. The copy is removed once the check has failed on it.
+spares-check-bad:
+	@for file in $(BANNED_LIST) $(B)/sf_slice$(G)/spares.csv $(B)/sf_slice$(G)/final.def; do \
+	  test -f $$file || { echo "spares check: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SPARES_OUT)
+	@python3 tests/spares_bad.py $(B)/sf_slice$(G)/spares.csv $(B)/sf_slice$(G)/final.def $(SPARES_OUT)/sf_slice_bad.def \
+	  > $(SPARES_OUT)/bad_copy.txt || exit 1
+	@cat $(SPARES_OUT)/bad_copy.txt
+	@if $(call spare_check,sf_slice,$(SPARES_OUT)/sf_slice_bad.def,--base) > $(SPARES_OUT)/bad.txt 2>&1; then \
+	  echo "the spare check passed a slice with a resized and a moved spare"; exit 1; \
+	fi
+	@resized=$$(awk '$$1 == "resized" { print $$2 }' $(SPARES_OUT)/bad_copy.txt); \
+	moved=$$(awk '$$1 == "moved" { print $$2 }' $(SPARES_OUT)/bad_copy.txt); \
+	grep '^MISS' $(SPARES_OUT)/bad.txt | grep -F "$$resized is " \
+	  || { echo "the spare check failed the copy without naming $$resized"; exit 1; }; \
+	grep '^MISS' $(SPARES_OUT)/bad.txt | grep -F "$$moved stands " \
+	  || { echo "the spare check failed the copy without naming $$moved"; exit 1; }
+	@rm -f $(SPARES_OUT)/sf_slice_bad.def
+
 # Sign-off of both levels, rebuilt to GDS from this checkout: the sign-off
 # command's whole run on the slice and then on the top, the project's own
 # checks, the hand-off with its scan chains compared to those of the scan
