@@ -719,14 +719,27 @@ clock-latency:
 	@for file in $(CLOCK_LATENCY_INPUTS); do \
 	  test -f $$file || { echo "clock latency: $$file is missing"; exit 1; }; \
 	done
+	@mkdir -p $(B)/snoop_filter$(G)/clock_registers
 	@for corner in SS TT FF; do \
 	  BUILD=$(B)/snoop_filter$(G) CORNER=$$corner BLOCK_VIEWS=$(SLICE_VIEW_DIR) \
 	    WRITTEN=$(B)/snoop_filter$(G)/constraints/snoop_filter_func.sdc OUT=$(B)/snoop_filter$(G)/clock_latency_$$corner.txt \
-	    $(LAYOUT) flow/clock_latency.tcl \
+	    REGISTERS=$(B)/snoop_filter$(G)/clock_registers/registers_$$corner.tsv $(LAYOUT) flow/clock_latency.tcl \
 	    > $(B)/snoop_filter$(G)/logs/clock_latency_$$corner.log 2>&1 \
 	    || { tail -20 $(B)/snoop_filter$(G)/logs/clock_latency_$$corner.log; exit 1; }; \
 	  sed -n '1p;/^clock /,/^$$/p' $(B)/snoop_filter$(G)/clock_latency_$$corner.txt; \
 	done
+
+# The same arrivals by unit (hub, links and landing buffers, merge, register
+# port, slice clock pins) and by port group, with the earliest and latest
+# registers, from the register lists that clock-latency writes. The port
+# groups are held against 5% of the clk period and of the cfg_clk period, as
+# the sign-off's clock check holds them. It is a report, not a check.
+CLOCK_GROUPS_SETS ?= final=$(B)/snoop_filter$(G)/clock_registers
+.PHONY: clock-groups
+clock-groups:
+	@python3 flow/clock_groups.py $(CLOCK_GROUPS_SETS) --limit clk=55.55 --limit cfg_clk=500 \
+	  > $(B)/snoop_filter$(G)/clock_groups.txt || { cat $(B)/snoop_filter$(G)/clock_groups.txt; exit 1; }
+	@cat $(B)/snoop_filter$(G)/clock_groups.txt
 
 # What the top's clock tree costs its timing, at the clock tree stage on
 # estimated wires (CLOCK_REPORT_STAGE=cts) or on the final layout: the 100

@@ -36,7 +36,7 @@ proc latencies {clock} {
     set name [get_full_name $cell]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    dict set found $name [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+    dict set found $name [list [get_full_name $pin] [expr {($early + $late) / 2}] $early $late $master]
   }
   return $found
 }
@@ -121,6 +121,7 @@ set groups [list \
   cfg_clk "register port" $register_inputs $register_outputs \
   cfg_clk "scan port of chain 0" $register_scan_input $register_scan_output]
 set nearest {}
+set port_groups {}
 foreach clock {clk cfg_clk} {
   set registers [latencies $clock]
   if {![dict size $registers]} {
@@ -128,9 +129,13 @@ foreach clock {clk cfg_clk} {
   }
   lassign [summary $registers] count least mean most
   lappend lines [format "%-8s %-24s %6d %8.1f %8.1f %8.1f" $clock "every register" $count $least $mean $most]
+  set all($clock) $registers
   foreach {group_clock title inputs outputs} $groups {
     if {$group_clock ne $clock} continue
     set ports [port_registers $registers $inputs $outputs]
+    foreach name [dict keys $ports] {
+      dict lappend port_groups $name $title
+    }
     if {![dict size $ports]} {
       error "clock latency: no register behind the $title"
     }
@@ -177,3 +182,35 @@ set channel [open $out w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+
+# Every register and slice clock pin with its place and its port groups,
+# for a breakdown by unit (REGISTERS, optional)
+if {[info exists ::env(REGISTERS)]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set channel [open $::env(REGISTERS) w]
+  puts $channel [join {clock instance master x y early late ports} \t]
+  proc place_of {name} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "clock latency: no instance $name in the database"
+    }
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  }
+  foreach clock {clk cfg_clk} {
+    dict for {name entry} $all($clock) {
+      lassign $entry pin latency early late master
+      set ports [expr {[dict exists $port_groups $name] ? [join [dict get $port_groups $name] ,] : "-"}]
+      puts $channel [join [list $clock $name $master {*}[lmap value [place_of $name] { format %.2f $value }] \
+        [format %.2f $early] [format %.2f $late] $ports] \t]
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name == [lindex $BLOCKS 0]"] {
+    set pin [get_pins [get_full_name $cell]/clk]
+    set name [get_full_name $cell]
+    puts $channel [join [list clk $name [get_property $cell ref_name] \
+      {*}[lmap value [place_of $name] { format %.2f $value }] \
+      [format %.2f [get_property $pin arrival_min_rise]] [format %.2f [get_property $pin arrival_max_rise]] -] \t]
+  }
+  close $channel
+}
