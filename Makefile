@@ -720,14 +720,27 @@ clock-latency:
 	@for file in $(CLOCK_LATENCY_INPUTS); do \
 	  test -f $$file || { echo "clock latency: $$file is missing"; exit 1; }; \
 	done
+	@mkdir -p $(B)/snoop_filter$(G)/clock_registers
 	@for corner in SS TT FF; do \
 	  BUILD=$(B)/snoop_filter$(G) CORNER=$$corner BLOCK_VIEWS=$(SLICE_VIEW_DIR) \
 	    WRITTEN=$(B)/snoop_filter$(G)/constraints/snoop_filter_func.sdc OUT=$(B)/snoop_filter$(G)/clock_latency_$$corner.txt \
-	    $(LAYOUT) flow/clock_latency.tcl \
+	    REGISTERS=$(B)/snoop_filter$(G)/clock_registers/registers_$$corner.tsv $(LAYOUT) flow/clock_latency.tcl \
 	    > $(B)/snoop_filter$(G)/logs/clock_latency_$$corner.log 2>&1 \
 	    || { tail -20 $(B)/snoop_filter$(G)/logs/clock_latency_$$corner.log; exit 1; }; \
 	  sed -n '1p;/^clock /,/^$$/p' $(B)/snoop_filter$(G)/clock_latency_$$corner.txt; \
 	done
+
+# The same arrivals by unit (hub, links and landing buffers, merge, register
+# port, slice clock pins) and by port group, with the earliest and latest
+# registers, from the register lists that clock-latency writes. The port
+# groups are held against 5% of the clk period and of the cfg_clk period, as
+# the sign-off's clock check holds them. It is a report, not a check.
+CLOCK_GROUPS_SETS ?= final=$(B)/snoop_filter$(G)/clock_registers
+.PHONY: clock-groups
+clock-groups:
+	@python3 flow/clock_groups.py $(CLOCK_GROUPS_SETS) --limit clk=55.55 --limit cfg_clk=500 \
+	  > $(B)/snoop_filter$(G)/clock_groups.txt || { cat $(B)/snoop_filter$(G)/clock_groups.txt; exit 1; }
+	@cat $(B)/snoop_filter$(G)/clock_groups.txt
 
 # What the top's clock tree costs its timing, at the clock tree stage on
 # estimated wires (CLOCK_REPORT_STAGE=cts) or on the final layout: the 100
@@ -839,6 +852,58 @@ timing-compare-bad:
 	  || { echo "timing compare found no figure apart on the router's extraction"; exit 1; }
 	@grep -q '^MISS sf_slice$(G) func hold FF: flow ' $(TIMING_BAD)/moved.txt \
 	  || { echo "timing compare missed the moved figure"; exit 1; }
+
+# Spare cells of both levels, placed and final, held to the plan of the spare
+# stage with the connections of the base, with a report of their count, area,
+# leakage and the utilization that they add, which also goes to the level's
+# reports/spares.txt. The check builds nothing and fails when an input is
+# missing.
+SPARES_OUT := $(B)/spares_scratch
+SPARE_LEFS_sf_slice := $(ARRAY_LEFS)
+SPARE_LEFS_snoop_filter := $(SLICE_VIEW_DIR)/sf_slice.lef
+
+# LEVEL, DEF, FURTHER OPTIONS
+spare_check = python3 flow/spare_check.py --level $(1) --plan $(B)/$(1)$(G)/spares.csv --def $(2) \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KIT)/lef/*.lef $(SPARE_LEFS_$(1)) \
+  --liberty $(KIT)/lib/*_LVT_TT_nldm_*.lib --banned $(BANNED_LIST) $(3)
+
+.PHONY: spares-check spares-check-bad
+spares-check:
+	@for file in $(BANNED_LIST) $(SLICE_VIEW_DIR)/sf_slice.lef \
+	    $(foreach level,sf_slice snoop_filter,$(foreach file,spares.csv placed.def final.def,$(B)/$(level)$(G)/$(file))); do \
+	  test -f $$file || { echo "spares check: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SPARES_OUT)
+	@status=0; \
+	$(foreach level,sf_slice snoop_filter, \
+	  mkdir -p $(B)/$(level)$(G)/reports && : > $(B)/$(level)$(G)/reports/spares.txt; \
+	  for stage in placed final; do \
+	    $(call spare_check,$(level),$(B)/$(level)$(G)/$$stage.def,--base) > $(SPARES_OUT)/$(level)_$$stage.txt 2>&1 || status=1; \
+	    tee -a $(B)/$(level)$(G)/reports/spares.txt < $(SPARES_OUT)/$(level)_$$stage.txt; \
+	  done;) \
+	exit $$status
+
+# The check must fail on a copy of the final slice's DEF with one planned
+# spare inverter a drive larger and another spare one site to the east, and
+# name both. The copy is removed once the check has failed on it.
+spares-check-bad:
+	@for file in $(BANNED_LIST) $(B)/sf_slice$(G)/spares.csv $(B)/sf_slice$(G)/final.def; do \
+	  test -f $$file || { echo "spares check: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SPARES_OUT)
+	@python3 tests/spares_bad.py $(B)/sf_slice$(G)/spares.csv $(B)/sf_slice$(G)/final.def $(SPARES_OUT)/sf_slice_bad.def \
+	  > $(SPARES_OUT)/bad_copy.txt || exit 1
+	@cat $(SPARES_OUT)/bad_copy.txt
+	@if $(call spare_check,sf_slice,$(SPARES_OUT)/sf_slice_bad.def,--base) > $(SPARES_OUT)/bad.txt 2>&1; then \
+	  echo "the spare check passed a slice with a resized and a moved spare"; exit 1; \
+	fi
+	@resized=$$(awk '$$1 == "resized" { print $$2 }' $(SPARES_OUT)/bad_copy.txt); \
+	moved=$$(awk '$$1 == "moved" { print $$2 }' $(SPARES_OUT)/bad_copy.txt); \
+	grep '^MISS' $(SPARES_OUT)/bad.txt | grep -F "$$resized is " \
+	  || { echo "the spare check failed the copy without naming $$resized"; exit 1; }; \
+	grep '^MISS' $(SPARES_OUT)/bad.txt | grep -F "$$moved stands " \
+	  || { echo "the spare check failed the copy without naming $$moved"; exit 1; }
+	@rm -f $(SPARES_OUT)/sf_slice_bad.def
 
 # Sign-off of both levels, rebuilt to GDS from this checkout: the sign-off
 # command's whole run on the slice and then on the top, the project's own
