@@ -242,3 +242,70 @@ only, before work began. Its five findings are of budget, mode-change, limit and
        is judged at the clock tree stage by skew, hold endpoints and hold buffers.
      - The attempt's clock tree stage against the stock tree (``CLOCK_HUB_DELAY_STAGES`` in the
        top's settings); run record Release 2.0, section The top's tree
+
+Release 2.1 plan
+----------------
+
+The plan of release 2.1 (spare cells and a metal-programmable revision field in the base of the
+900 MHz grade, then a metal-only functional ECO on it) was reviewed against the requirements, the
+released design and the sign-off's help, by reading only, before work began. Its five findings are
+of mode-change, operation and budget class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An unclocked spare scan flop stops the scan stitch (no clock port found) and fails the
+       floorplan check, which wants every scan flop in a chain. A dont_touch flop stops the tree
+       builder, and a flop first clocked by the ECO is a new sink that the frozen clock tree fails.
+     - serious
+     - Spare flops are clocked on ``clk`` and chained in the base with D tied, and are fixed
+       without dont_touch. The spare check holds every spare's master and place, so repair cannot
+       resize or move one unseen.
+     - ``make spares-check`` and ``spares-check-bad`` on the placed and final layouts of both
+       levels; ``make check-chains``; the frozen clock tree of both ECO configurations
+   * - T2
+     - Core 5 alone holds line X in full set 17. REMOVE X clears core 5 and leaves the entry
+       allocated with no core. A touch that keeps every hit which leaves the entry allocated makes X
+       the most recent way, and the next ADD miss in set 17 evicts a line that cores hold.
+     - serious
+     - Only ADD and CLAIM touch, their hits and every allocation: one AND of the touch term with
+       the registered ``op_allocates``.
+     - The patched testbench's directed cases for LOOKUP, REMOVE, REMOVE_LAST, a reserved opcode,
+       ADD and CLAIM hits (``make eco-bench``, which also sees them fail on the base RTL)
+   * - T3
+     - The top's own scan port buffers and repeaters stand beside slices 4 to 7 and at the south
+       end, over 100 um from the hub and channels, so a grid over the hub, register band and
+       channels fails the 30 um cover.
+     - serious
+     - Groups cover every row of the top, which holds the strips beside the slices and the ends of
+       the strip as well as the hub, register band and channels.
+     - The spare plan's own cover test, and the cover test of ``make spares-check`` on the placed
+       and final layouts
+   * - T4
+     - A DRC draw checks a fifth of the windows, so a window that the ECO changes has about an even
+       chance of never being drawn in ten seeds.
+     - serious
+     - The windows that the changed nets and used spares cross are listed from the base and ECO
+       layouts, and further seeds are drawn until each is drawn; a window never drawn stays open.
+     - ``flow/eco_windows.py`` and ``flow/drc_windows.py --wanted`` on the draws of the ECO layouts
+   * - T5
+     - The depth sweep and CI compile ``rtl/*.sv`` with the locked testbench's models, which hold
+       no tie cell, so a tie wrapper in the RTL fails to elaborate.
+     - serious
+     - Models of the two tie cells stand in tests/models, outside the locked testbench, and the
+       sweep reads them; the sign-off takes kit cells in RTL from Liberty.
+     - ``make test`` (the depth sweep) and the sign-off's bench on the base RTL
+
+Lesser points: the timer holds tie outputs constant, so a read path that a revision bit blocks is
+untimed in the base (``make revision-timing`` times a copy with every bit moved; it found CTRL bit
+0's path into bit 0's read mux gate 125 ps short, which the ECO mends with a spare inverter); the
+router moves neighbouring nets and clock trunks in an ECO, so only the changed nets are routed,
+every other net held, and the route report compares every net; the ECO starts from the base's final
+DEF.

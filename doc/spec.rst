@@ -464,6 +464,44 @@ moves each pin to its place in designs/LEVEL_pins.csv, which flow/slot_pins.py w
 have made it 144.882 um wide and 18,620 um2, over the goal of 18,600 um2, so the slice keeps the
 width of 144.558 um (``SLOT_WIDTH``) and is filled to 53.1%.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a fault found after the base layers are
+fixed can be mended in metal. They are placed and fixed in a stage of their own, after the scan flops
+are swapped in and before global placement, and stand in groups. A slice group holds 14 cells, all
+LVT and none of a banned drive: INVx1, INVx3, BUFx2, BUFx4f, NAND2xp5, NOR2xp67, AOI21xp5, OAI22xp5,
+XOR2xp5, AO22x1 (a 2:1 mux), HB1xp67 (a hold buffer), SDFHx1 (a scan flop), and the group's own
+TIEHIx1 and TIELOx1. OAI22 and AOI21 are the most used complex gates of both netlists. A top group
+leaves out INVx3 and BUFx4f, 12 cells.
+
+Every input of a group's gates is tied to the group's TIELO and every output is left open, and these
+cells are dont_touch, so repair never sizes, moves or removes them. The spare flop is clocked on
+``clk`` and joins a scan chain when the chains are stitched, with D tied low, so an ECO that uses it
+adds no clock sink. It is not dont_touch, because a dont_touch flop stops the tree builder, and the
+spare check (``make spares-check``) holds its master and place instead, with every other spare's,
+on the placed and the final layout of both levels.
+
+The count follows from the floorplan and one rule: every standard cell of the function must have a
+whole group (all of its cells) within 30 um. flow/spare_plan.py samples every row site of the level,
+and places groups by two covers of those sites, keeping the one that needs fewer groups. In the
+greedy cover each new group stands where it covers most of the sites still open; in the sweep each
+new group covers the lowest open site and stands as high as it can. A group is one run of cells in
+one row, about 5 um long, so a site must lie within about 27 um of the group's centre. The slice's
+rows between and around its eight macros take 14 groups (196 cells, 1.0% of its placed cells), about
+36 um apart. The top's rows are the strips beside the slices, the channels, the hub and the register
+band, and the strips, 10 um wide and 1,173 um long on both sides, need a group every 55 um or so.
+The top takes 78 groups (936 cells, 1.4%). The longest chains then hold 384 flops in a slice and 403
+at the top.
+
+The ``ID`` register's low byte is the revision field, 0x01 in the base. Each bit comes from its own
+tie cell through the wrapper ``sf_tie_cell``, which synthesis keeps like the clock gates, so the read
+mux is built with the bit as an input and is not folded. The placement stage fixes each of the eight
+ties where global placement put it and places a tie of the other polarity beside it, unconnected, so
+that a metal change moves a bit from one to the other. The timer holds each bit constant, so a read
+path that a bit blocks in the base is untimed there. ``make revision-timing`` times a scratch copy with
+every bit moved, and gives the slack of each path through the eight read mux gates.
+
 Power grid
 ----------
 
@@ -587,6 +625,45 @@ stage were scan port paths that routing mended, and both first routed layouts me
 record Release 2.0, section Levers). The RTL freeze of release 2.0 is therefore the same commit,
 40e2f62, declared after the first full pass at 900 MHz; the credit-to-dispatch loop stays one
 cycle, and latency stays 13 cycles.
+
+Release 2.1 changes the base RTL once, at commit 52dd634: the ``ID`` register's low byte comes from
+eight tie cells through ``sf_tie_cell`` (section Spare cells), so that its revision can be changed by
+a metal ECO. The value read stays 0x5346_0001 and the locked testbench passes the base unchanged.
+This is the RTL freeze of release 2.1. The functional change of release 2.1 is a patch in eco/ and
+leaves ``rtl/`` as frozen.
+
+Metal-only ECO of release 2.1
+-----------------------------
+
+Release 2.1 changes the function by a metal-only ECO on the routed base of both levels. The slice's
+PLRU is touched only by a request that gives a core a copy: ADD and CLAIM touch it (their hits and
+every allocation), and LOOKUP, REMOVE, REMOVE_LAST, FLUSH and the reserved opcodes touch nothing.
+The victim choice then follows the cores' use of lines, and probes and drops no longer keep a line
+from being chosen as victim. The top's revision field reads 0x02, so that software can tell the
+changed block. eco/rtl.patch holds the RTL change and eco/bench.patch the testbench's, and make
+applies them to a copy in build/eco.
+
+The gate-level change is written by hand from the RTL difference, in eco/sf_slice.tcl and
+eco/snoop_filter.tcl, on the registers that the RTL names, with spare cells, the revision ties and
+metal alone:
+
+- Slice: the ``s2_touch`` register's D becomes the old touch term AND ``op_allocates``, as a NOR2 of
+  the term inverted and the ``op_allocates`` register's QN, both gates from the spare group nearest
+  the register.
+- Top: revision bits 0 and 1 move to the ties beside them. Bit 0 held the read mux gate that it
+  drives at 0 in the base, so CTRL bit 0's path into that gate was untimed, and placement left it a
+  repeater chain of over 700 ps through the hub. With the bit at 0 it missed setup by 125 ps, so the
+  gate's input is fed from a spare inverter on the register's QN.
+
+flow/eco_route.tcl reads the base's final DEF, makes the edits, holds every other net as special wires
+built from its own shapes, and routes only the nets whose connections changed. Their new wiring is
+spliced into a copy of the base's DEF, which is the ECO's final layout, so every other net, the clock
+trunks included, keeps its wiring byte for byte. flow/route_report.py compares every net of the two
+layouts, and fails if a net outside the edits changed, if the router left a violation, or if a
+changed net misses a pin. The top's ECO reads the changed slice's views and merges its GDS. Each
+level's ECO is signed off by its own configuration, with the level's limits and a frozen table that
+keeps the base layers (every cell in its place, fill too), the ports, the pins and their order, the
+outline and the clock tree.
 
 Kit-update ECO
 --------------
