@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--window", type=float, default=10.0, help="largest window side in um")
     parser.add_argument("--margin", type=float, default=0.6, help="margin of each window in um, which shapes overrun by up to 0.1 um")
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties")
+    parser.add_argument("--wanted", help="windows that must be drawn, as column,line lines (flow/eco_windows.py)")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a drc check")
     args = parser.parse_args()
     columns = math.ceil(args.width / args.window)
@@ -64,6 +65,7 @@ def main():
     step_y = args.height / lines
     vias = via_layers(args.layers)
     covered = set()
+    first_run = {}
     for run in args.runs:
         paths = sorted(glob.glob(f"{run}/drc/window*.gds"))
         if not paths:
@@ -74,8 +76,26 @@ def main():
         if len(drawn) != len(paths):
             sys.exit(f"{run}: {len(paths)} windows map to {len(drawn)} places")
         covered |= drawn
+        for place in drawn:
+            first_run.setdefault(place, run)
         print(f"{run}: {len(drawn)} windows, {len(covered)} of {columns * lines} covered so far")
     print(f"covered: {len(covered)} of {columns * lines} windows ({100.0 * len(covered) / (columns * lines):.1f}%)")
+    if args.wanted:
+        wanted = []
+        with open(args.wanted) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                column, row = line.split(",")[:2]
+                wanted.append((int(column), int(row)))
+        if not wanted:
+            sys.exit(f"{args.wanted}: no windows")
+        missed = [place for place in wanted if place not in first_run]
+        for place in wanted:
+            print(f"window {place[0]},{place[1]}: " + (f"drawn by {first_run[place]}" if place in first_run else "never drawn"))
+        print(f"wanted: {len(wanted) - len(missed)} of {len(wanted)} windows drawn")
+        if missed:
+            sys.exit(1)
 
 
 if __name__ == "__main__":
