@@ -237,7 +237,7 @@ check_views = DESIGN=$(1) VIEWS=$(2) OUT=$(B)/$(1)$(G)/view_check PORTS="$(VIEW_
   $(LAYOUT) flow/check_views.tcl > $(3) 2>&1
 
 .PHONY: handoff
-handoff: sf_slice snoop_filter sf_slice-constraints snoop_filter-abstract snoop_filter-constraints
+handoff: $(if $(CHECK_ONLY),,sf_slice snoop_filter sf_slice-constraints snoop_filter-abstract snoop_filter-constraints)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/doc
 	@for level in snoop_filter sf_slice; do \
@@ -317,7 +317,7 @@ handoff: sf_slice snoop_filter sf_slice-constraints snoop_filter-abstract snoop_
 # delay of in_valid, and the check of the views on the top's with SS and FF
 # swapped.
 .PHONY: handoff-bad
-handoff-bad: sf_slice-finish sf_slice-constraints snoop_filter-abstract
+handoff-bad: $(if $(CHECK_ONLY),,sf_slice-finish sf_slice-constraints snoop_filter-abstract)
 	@mkdir -p $(B)/handoff_scratch
 	@python3 tests/netsim_bad.py cut $(B)/sf_slice$(G)/final.v $(B)/handoff_scratch/sf_slice_cut.v
 	@if LEVEL=sf_slice NETLIST=$(B)/handoff_scratch/sf_slice_cut.v OUT=$(B)/handoff_scratch $(LAYOUT) flow/scan_chains.tcl \
@@ -503,27 +503,29 @@ runs-pictures: sf_slice-picture snoop_filter-picture sf_slice-picture-routed sno
 # reset from an unknown state. NETSIM_STAGE=stitch runs them on the stitched
 # netlists, before the clock tree.
 NETSIM_STAGE ?= finish
+NETSIM_BUILD_sf_slice = $(if $(CHECK_ONLY),,sf_slice-$(NETSIM_STAGE))
+NETSIM_BUILD_snoop_filter = $(if $(CHECK_ONLY),,sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE))
 NETSIM_NETLIST = $(B)/$(1)$(G)/$(if $(filter stitch,$(NETSIM_STAGE)),stitched,final).v
 NETSIM_OUT := $(B)/netsim$(if $(filter finish,$(NETSIM_STAGE)),,-$(NETSIM_STAGE))
 .PHONY: netsim sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x snoop_filter-reset-x-rst-first netsim-bad
 netsim: sf_slice-scan-shift sf_slice-reset-x snoop_filter-scan-shift snoop_filter-reset-x snoop_filter-reset-x-rst-first
 
-sf_slice-scan-shift: sf_slice-$(NETSIM_STAGE)
+sf_slice-scan-shift: $(NETSIM_BUILD_sf_slice)
 	$(NETLIST_SIM) scan_shift sf_slice $(NETSIM_OUT)/sf_slice-scan-shift $(call NETSIM_NETLIST,sf_slice)
 
-sf_slice-reset-x: sf_slice-$(NETSIM_STAGE)
+sf_slice-reset-x: $(NETSIM_BUILD_sf_slice)
 	$(NETLIST_SIM) reset_x sf_slice $(NETSIM_OUT)/sf_slice-reset-x $(call NETSIM_NETLIST,sf_slice)
 
-snoop_filter-scan-shift: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
+snoop_filter-scan-shift: $(NETSIM_BUILD_snoop_filter)
 	$(NETLIST_SIM) scan_shift snoop_filter $(NETSIM_OUT)/snoop_filter-scan-shift \
 	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
 
-snoop_filter-reset-x: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
+snoop_filter-reset-x: $(NETSIM_BUILD_snoop_filter)
 	$(NETLIST_SIM) reset_x snoop_filter $(NETSIM_OUT)/snoop_filter-reset-x \
 	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
 
 # The top again with rst_n released before cfg_rst_n
-snoop_filter-reset-x-rst-first: sf_slice-$(NETSIM_STAGE) snoop_filter-$(NETSIM_STAGE)
+snoop_filter-reset-x-rst-first: $(NETSIM_BUILD_snoop_filter)
 	NETSIM_PLUSARGS=+rst_n_first $(NETLIST_SIM) reset_x snoop_filter $(NETSIM_OUT)/snoop_filter-reset-x-rst-first \
 	  $(call NETSIM_NETLIST,snoop_filter) $(call NETSIM_NETLIST,sf_slice)
 
@@ -905,36 +907,48 @@ spares-check-bad:
 	  || { echo "the spare check failed the copy without naming $$moved"; exit 1; }
 	@rm -f $(SPARES_OUT)/sf_slice_bad.def
 
-# Sign-off of both levels, rebuilt to GDS from this checkout: the sign-off
-# command's whole run on the slice and then on the top, the project's own
-# checks, the hand-off with its scan chains compared to those of the scan
-# shift simulation, and the comparison of the two extractions. A routine run
-# records its figures in runs/signoff.csv. The release form (make signoff
-# RELEASE=2.0) runs each sign-off with the release bars instead, so that
-# every figure is held to the committed runs/signoff.csv and an open item
-# fails, and names the release in the hand-off's manifest. Every step runs;
-# the target fails at the end if one did.
+# Sign-off of both levels, rebuilt to GDS from this checkout, base and ECO:
+# the sign-off command's whole run on the base slice and top, the project's
+# own checks on the base (with their failing copies), the spare check, the
+# ECO route check's failing copies and the revision paths, then the ECO of
+# both levels: the sign-off command's whole run on the ECO slice and top,
+# the spares that the ECO used, the slice's clock arrival before and after,
+# the project's checks on the ECO layouts with the hand-off written from
+# them, and the ECO's tests (bench, mutants and coverage of the patched RTL,
+# the depth sweep on it, and the patched bench failing on the base RTL). A
+# routine run records its figures in runs/signoff.csv. The release form (make
+# signoff RELEASE=2.1) runs each sign-off with the release bars instead, so
+# that every figure is held to the committed runs/signoff.csv and an open
+# item fails, and names the release in the hand-off's manifest. Every step
+# runs; the target fails at the end if one did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FORM := $(if $(RELEASE),--release,--record)
 SIGNOFF_OWN := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-chains check-chains-bad \
-  banned-cells banned-cells-bad netsim netsim-bad flat-timing flat-timing-bad hold-buffers hold-buffers-bad
+  banned-cells banned-cells-bad netsim netsim-bad flat-timing flat-timing-bad hold-buffers hold-buffers-bad \
+  spares-check spares-check-bad
+SIGNOFF_BASE_AFTER := handoff scan-compare scan-compare-bad handoff-bad extraction-compare extraction-compare-bad \
+  revision-timing
+SIGNOFF_ECO_AFTER := eco-spares-check eco-clock eco-checks eco-test
 .PHONY: signoff
-signoff: sf_slice snoop_filter
+signoff: sf_slice snoop_filter eco eco-synth eco-sources
 	@failed=""; \
 	signoff run signoff/sf_slice$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(G)"; \
 	signoff run signoff/snoop_filter$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter$(G)"; \
 	$(MAKE) --no-print-directory sf_slice-constraints snoop_filter-constraints || failed="$$failed constraints"; \
-	for check in $(SIGNOFF_OWN); do \
+	for check in $(SIGNOFF_OWN) $(SIGNOFF_BASE_AFTER); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory scan-compare || failed="$$failed scan-compare"; \
-	$(MAKE) --no-print-directory scan-compare-bad || failed="$$failed scan-compare-bad"; \
-	$(MAKE) --no-print-directory handoff-bad || failed="$$failed handoff-bad"; \
-	$(MAKE) --no-print-directory extraction-compare || failed="$$failed extraction-compare"; \
-	$(MAKE) --no-print-directory extraction-compare-bad || failed="$$failed extraction-compare-bad"; \
+	for level in sf_slice snoop_filter; do \
+	  $(MAKE) --no-print-directory eco-route-test LEVEL=$$level ECO_ROUTE_OUT=$(B)/$$level$(G)/eco_route_test \
+	    || failed="$$failed eco-route-test-$$level"; \
+	done; \
+	signoff run signoff/sf_slice$(E).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(E)"; \
+	signoff run signoff/snoop_filter$(E).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter$(E)"; \
+	for check in $(SIGNOFF_ECO_AFTER); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
+	echo "signoff: base and ECO of both levels and every own check passed, hand-off written from the ECO$(if $(RELEASE), for release $(RELEASE))"
 
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
 # the cycle model's own check
@@ -1104,8 +1118,43 @@ sf_slice-eco: $(SLICE_ECO_VIEW_DIR)/views
 TOP_ECO_GDS_SETTINGS := MACRO_LEFS=$(SLICE_ECO_VIEW_DIR)/sf_slice.lef BLOCK_GDS=$(B)/sf_slice$(E)/final.gds EMPTY_ALLOWED="^fakeram_"
 $(eval $(call eco_level,snoop_filter,$(SLICE_ECO_VIEW_DIR),$(SLICE_ECO_VIEWS),$(B)/sf_slice$(E)/final.gds,$(TOP_ECO_GDS_SETTINGS)))
 
+# The top's views and both levels' written constraints from the ECO layouts,
+# for the hand-off and the checks that read them. The scan chains are the
+# base's, stitched before the ECO, so each ECO folder takes the base's
+# stitch log, which the scan checks read.
+INPUTS_snoop_filter$(E)/abstract := flow/abstract.tcl $(B)/snoop_filter$(E)/final.odb $(B)/snoop_filter$(E)/final.spef \
+  $(wildcard constraints/snoop_filter*.sdc) $(SLICE_ECO_VIEWS) flow/setup.tcl flow/kit.tcl $(KIT_SUMS) \
+  flow/settings/snoop_filter.tcl tools/tools.mk
+$(B)/snoop_filter$(E)/abstract/views: $(B)/snoop_filter$(E)/abstract.sums
+	$(call run_eco,snoop_filter,abstract_SS,flow/abstract.tcl,$(SLICE_ECO_VIEW_DIR),CORNER=SS VIEW_SOURCE=final)
+	$(call run_eco,snoop_filter,abstract_TT,flow/abstract.tcl,$(SLICE_ECO_VIEW_DIR),CORNER=TT VIEW_SOURCE=final)
+	$(call run_eco,snoop_filter,abstract_FF,flow/abstract.tcl,$(SLICE_ECO_VIEW_DIR),CORNER=FF VIEW_SOURCE=final)
+	@touch $@
+
+# LEVEL, SLICE VIEW FOLDER, SLICE VIEWS
+define eco_constraints
+INPUTS_$(1)$(E)/constraints := flow/write_sdc.tcl $(B)/$(1)$(E)/final.odb $(B)/$(1)$(E)/final.spef \
+  $(wildcard constraints/$(1)*.sdc) /opt/signoff/sdc.tcl $(3) flow/kit.tcl $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
+$(B)/$(1)$(E)/constraints/written: $(B)/$(1)$(E)/constraints.sums
+	@for mode in func shift; do \
+	  LEVEL=$(1) BUILD=$(B)/$(1)$(E) MODE=$$$$mode OUT=$(B)/$(1)$(E)/constraints BLOCK_VIEWS=$(2) \
+	    $(LAYOUT) flow/write_sdc.tcl > $(B)/$(1)$(E)/logs/write_sdc_$$$$mode.log 2>&1 \
+	    || { tail -20 $(B)/$(1)$(E)/logs/write_sdc_$$$$mode.log; exit 1; }; \
+	done
+	@echo "$(1) ECO: constraints written"
+	@touch $$@
+$(B)/$(1)$(E)/logs/stitch.log: $(B)/$(1)$(G)/logs/stitch.log
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+.PHONY: $(1)-eco-views
+$(1)-eco-views: $(B)/$(1)$(E)/constraints/written $(B)/$(1)$(E)/logs/stitch.log
+endef
+$(eval $(call eco_constraints,sf_slice,$(SLICE_ECO_VIEW_DIR),))
+$(eval $(call eco_constraints,snoop_filter,$(SLICE_ECO_VIEW_DIR),$(SLICE_ECO_VIEWS)))
+snoop_filter-eco-views: $(B)/snoop_filter$(E)/abstract/views
+
 .PHONY: eco
-eco: sf_slice-eco snoop_filter-eco
+eco: sf_slice-eco snoop_filter-eco sf_slice-eco-views snoop_filter-eco-views
 
 # Paths through the revision bits. The timer holds each bit constant, so the
 # paths that a bit blocks in the base are timed on a scratch copy with every
@@ -1122,3 +1171,148 @@ revision-timing: $(B)/snoop_filter$(G)/final.def
 	    > $(REVISION_OUT)/$$copy.log 2>&1 || { tail -20 $(REVISION_OUT)/$$copy.log; exit 1; }; \
 	  echo "$$copy:"; cat $(REVISION_OUT)/$$copy.txt; \
 	done
+
+# The ECO's sources: the patches in eco/ applied to a copy of the RTL, the
+# testbench and the models in build/eco, with each level's design
+# description pointed at the copy. The frozen rtl/, tb/ and model/ stay as
+# they are, so that make rebuilds the base.
+ECO_COPY := $(B)/eco
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/pipeline.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL))
+INPUTS_eco_sources := $(ECO_PATCHES) flow/eco_design.py $(RTL) $(wildcard tb/*.sv tb/models/*.sv) \
+  model/sf_ref_model.sv model/sf_pipeline.m model/sf_protocol.m model/Makefile designs/sf_slice.json designs/snoop_filter.json
+$(ECO_COPY)/sources: $(B)/eco_sources.sums
+	@rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/model $(ECO_COPY)/designs
+	@mkdir -p $(ECO_COPY)/designs
+	@cp -r rtl tb model $(ECO_COPY)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch --forward -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@for level in sf_slice snoop_filter; do \
+	  python3 flow/eco_design.py --design designs/$$level.json --copy $(ECO_COPY) --out $(ECO_COPY)/designs/$$level.json || exit 1; \
+	done
+	@touch $@
+$(ECO_RTL): $(ECO_COPY)/sources
+.PHONY: eco-sources
+eco-sources: $(ECO_COPY)/sources
+
+# The patched RTL synthesized again, which the ECO's equivalence compares
+# with the ECO's netlist: LEVEL, BLACKBOXES
+define eco_synthesis
+INPUTS_$(1)$(E)/synth := $(ECO_COPY)/sources $(ECO_RTL) $(wildcard constraints/$(1)*.sdc) tools/synth.tcl flow/kit.tcl \
+  $(KIT_SUMS) tools/tools.mk
+$(B)/$(1)$(E)/synth/netlist.v: $(B)/$(1)$(E)/synth.sums
+	@mkdir -p $(B)/$(1)$(E)/logs
+	@start=$$$$(date +%s); \
+	$(SYNTHESIS) $(1) $(B)/$(1)$(E)/synth constraints/$(1)_layout.sdc "$(2)" $(ECO_RTL) > $(B)/$(1)$(E)/logs/synth.log 2>&1 \
+	  || { tail -40 $(B)/$(1)$(E)/logs/synth.log; exit 1; }; \
+	echo "$(1) ECO: synth, $$$$(( $$$$(date +%s) - start )) s"
+.PHONY: $(1)-eco-synth
+$(1)-eco-synth: $(B)/$(1)$(E)/synth/netlist.v
+endef
+$(eval $(call eco_synthesis,sf_slice,))
+$(eval $(call eco_synthesis,snoop_filter,sf_slice))
+.PHONY: eco-synth
+eco-synth: sf_slice-eco-synth snoop_filter-eco-synth
+
+# Tests of the ECO: the sign-off's lock, design, bench, mutants and coverage
+# on the patched RTL and testbench of each level, the workload at three
+# result-queue depths on the patched RTL, and the patched testbench seen to
+# fail on the base RTL
+.PHONY: eco-test eco-bench-bad
+eco-test: kit-update $(ECO_COPY)/sources
+	signoff run signoff/sf_slice$(E).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice$(E).test
+	signoff run signoff/snoop_filter$(E).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/snoop_filter$(E).test
+	tests/run_depths.sh $(ECO_COPY)
+	$(MAKE) --no-print-directory eco-bench-bad
+eco-bench-bad: $(ECO_COPY)/sources
+	tests/eco_bench_bad.sh $(ECO_COPY)
+
+# The project's checks on the ECO layouts. Each runs with the ECO's build
+# folders in place of the base's and builds nothing (CHECK_ONLY), and its
+# output also goes to build/eco_checks/CHECK.log. The hand-off that it writes
+# is the ECO's, named by RELEASE.
+ECO_CHECKS := check-slvt check-chains banned-cells netsim hold-buffers flat-timing handoff scan-compare extraction-compare
+ECO_CHECK_OUT := $(B)/eco_checks
+.PHONY: eco-checks eco-spares-check eco-clock
+eco-checks:
+	@mkdir -p $(ECO_CHECK_OUT)
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	  echo "== $$check on the ECO layouts"; \
+	  $(MAKE) --no-print-directory $$check G=$(E) CHECK_ONLY=1 RELEASE=$(RELEASE) > $(ECO_CHECK_OUT)/$$check.log 2>&1 \
+	    || failed="$$failed $$check"; \
+	  tail -12 $(ECO_CHECK_OUT)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks: failed:$$failed"; exit 1; fi; \
+	echo "eco checks: $(words $(ECO_CHECKS)) checks passed on the ECO layouts"
+
+# The spares of each ECO layout against the base's plan: master, place,
+# orientation and fixed status as planned, with the spares that the ECO
+# reconnected listed as used
+eco-spares-check:
+	@for level in sf_slice snoop_filter; do \
+	  for file in $(B)/$$level$(G)/spares.csv $(B)/$$level$(E)/final.def; do \
+	    test -f $$file || { echo "eco spares check: $$file is missing"; exit 1; }; \
+	  done; \
+	done
+	@mkdir -p $(ECO_CHECK_OUT)
+	@status=0; \
+	$(foreach level,sf_slice snoop_filter, \
+	  $(call spare_check,$(level),$(B)/$(level)$(E)/final.def,) > $(ECO_CHECK_OUT)/spares_$(level).txt 2>&1 || status=1; \
+	  cat $(ECO_CHECK_OUT)/spares_$(level).txt;) \
+	exit $$status
+
+# The slice's clock arrival at each corner before and after its ECO
+eco-clock:
+	@$(MAKE) --no-print-directory eco-route-clock LEVEL=sf_slice ECO_DEF=$(B)/sf_slice$(G)/final.def \
+	  ECO_ROUTE_OUT=$(B)/sf_slice$(E)/route
+
+# DRC draws on the ECO layouts. The sign-off command's drc check runs the
+# kit's deck on a sample of the die's 10 um windows, and --seed draws
+# another. Seeds 2 to 10 run on each ECO layout, each in a folder of its own,
+# beside the default draw of the level's whole run (which must have run), and
+# the windows are counted together. The windows that the changed nets and
+# the reconnected cells cross (flow/eco_windows.py, from the base and ECO
+# DEFs) must each be drawn: further seeds run, up to DRC_LAST_SEED, until
+# they are, and the seed that first drew each is listed. A draw that fails,
+# or a window never drawn, fails the target.
+DRC_OUT := $(B)/drc$(E)
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10
+DRC_LAST_SEED ?= 40
+DRC_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+.PHONY: eco-drc
+eco-drc:
+	@for level in sf_slice snoop_filter; do \
+	  for file in $(B)/$$level$(G)/final.def $(B)/$$level$(E)/final.def $(B)/signoff/$$level$(E)/report.json; do \
+	    test -f $$file || { echo "eco drc: $$file is missing"; exit 1; }; \
+	  done; \
+	done
+	@status=0; \
+	for level in sf_slice snoop_filter; do \
+	  out=$(DRC_OUT)/$$level; mkdir -p $$out; \
+	  die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(B)/$$level$(E)/final.def); \
+	  width=$${die% *}; height=$${die#* }; \
+	  python3 flow/eco_windows.py --base $(B)/$$level$(G)/final.def --eco $(B)/$$level$(E)/final.def \
+	    --width $$width --height $$height --out $$out/wanted.csv || { status=1; continue; }; \
+	  runs=$(B)/signoff/$$level$(E); \
+	  for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$$level$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
+	      || { echo "$$level: the draw of seed $$seed failed"; status=1; }; \
+	    grep -h '^[A-Z/]* *drc ' $$out/seed$$seed.log | sed "s/^/$$level seed $$seed: /"; \
+	    runs="$$runs $$out/seed$$seed"; \
+	  done; \
+	  seed=$(lastword $(DRC_SEEDS)); \
+	  until python3 flow/drc_windows.py --width $$width --height $$height --layers $(DRC_LAYERS) \
+	      --wanted $$out/wanted.csv $$runs > $$out/windows.txt 2>&1; do \
+	    seed=$$((seed + 1)); \
+	    if [ $$seed -gt $(DRC_LAST_SEED) ]; then echo "$$level: a wanted window is never drawn by seed $(DRC_LAST_SEED)"; status=1; break; fi; \
+	    grep -q '^wanted:' $$out/windows.txt || { tail -3 $$out/windows.txt; status=1; break; }; \
+	    signoff run signoff/$$level$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
+	      || { echo "$$level: the draw of seed $$seed failed"; status=1; }; \
+	    grep -h '^[A-Z/]* *drc ' $$out/seed$$seed.log | sed "s/^/$$level seed $$seed: /"; \
+	    runs="$$runs $$out/seed$$seed"; \
+	  done; \
+	  grep -E '^(covered|wanted|window)' $$out/windows.txt | sed "s/^/$$level: /"; \
+	done; \
+	exit $$status

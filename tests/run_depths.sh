@@ -1,22 +1,30 @@
 #!/bin/bash
-# Sustained workload at result-queue depths 4, 8 and 12
+# Sustained workload at result-queue depths 4, 8 and 12, on the RTL,
+# testbench and models of the checkout, or of the patched copy given as the
+# first argument (a folder with rtl/, tb/ and model/, relative to the checkout)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 minimum=3.5
+src=${1:-.}
+builds_dir=build/tb/depths
+[ "$src" = . ] || builds_dir=build/tb/depths_eco
+for folder in rtl tb model; do
+  [ -d "$src/$folder" ] || { echo "FAIL: $src/$folder is missing"; exit 1; }
+done
 status=0
 declare -a builds
 
-files=(rtl/sf_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/sf_pkg.sv ] || files+=("$file")
+files=("$src/rtl/sf_pkg.sv")
+for file in "$src"/rtl/*.sv; do
+  [ "$file" = "$src/rtl/sf_pkg.sv" ] || files+=("$file")
 done
-files+=(tb/models/*.sv tests/models/*.sv model/sf_ref_model.sv tb/*.sv)
+files+=("$src"/tb/models/*.sv tests/models/*.sv "$src/model/sf_ref_model.sv" "$src"/tb/*.sv)
 
 # The three builds run side by side.
 for depth in 4 8 12; do
-  dir=build/tb/depths/depth$depth
+  dir=$builds_dir/depth$depth
   mkdir -p "$dir"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
     +define+SF_RESULT_DEPTH=$depth --top-module sf_tb -Mdir "$dir/obj" "${files[@]}" \
@@ -25,7 +33,7 @@ for depth in 4 8 12; do
 done
 
 for depth in 4 8 12; do
-  dir=build/tb/depths/depth$depth
+  dir=$builds_dir/depth$depth
   if ! wait "${builds[$depth]}"; then
     echo "RESULT_DEPTH $depth: build failed, see $dir/build.log"
     status=1
