@@ -939,7 +939,7 @@ signoff: sf_slice snoop_filter eco eco-synth eco-sources
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in sf_slice snoop_filter; do \
-	  $(MAKE) --no-print-directory eco-route-test LEVEL=$$level ECO_ROUTE_OUT=$(B)/$$level$(G)/eco_route_test \
+	  $(MAKE) --no-print-directory eco-route-test LEVEL=$$level ECO_ROUTE_OUT=$(B)/$${level}$(G)/eco_route_test \
 	    || failed="$$failed eco-route-test-$$level"; \
 	done; \
 	signoff run signoff/sf_slice$(E).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(E)"; \
@@ -1252,7 +1252,7 @@ eco-checks:
 # reconnected listed as used
 eco-spares-check:
 	@for level in sf_slice snoop_filter; do \
-	  for file in $(B)/$$level$(G)/spares.csv $(B)/$$level$(E)/final.def; do \
+	  for file in $(B)/$${level}$(G)/spares.csv $(B)/$${level}$(E)/final.def; do \
 	    test -f $$file || { echo "eco spares check: $$file is missing"; exit 1; }; \
 	  done; \
 	done
@@ -1284,20 +1284,20 @@ DRC_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 .PHONY: eco-drc
 eco-drc:
 	@for level in sf_slice snoop_filter; do \
-	  for file in $(B)/$$level$(G)/final.def $(B)/$$level$(E)/final.def $(B)/signoff/$$level$(E)/report.json; do \
+	  for file in $(B)/$${level}$(G)/final.def $(B)/$${level}$(E)/final.def $(B)/signoff/$${level}$(E)/report.json; do \
 	    test -f $$file || { echo "eco drc: $$file is missing"; exit 1; }; \
 	  done; \
 	done
 	@status=0; \
 	for level in sf_slice snoop_filter; do \
 	  out=$(DRC_OUT)/$$level; mkdir -p $$out; \
-	  die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(B)/$$level$(E)/final.def); \
+	  die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(B)/$${level}$(E)/final.def); \
 	  width=$${die% *}; height=$${die#* }; \
-	  python3 flow/eco_windows.py --base $(B)/$$level$(G)/final.def --eco $(B)/$$level$(E)/final.def \
+	  python3 flow/eco_windows.py --base $(B)/$${level}$(G)/final.def --eco $(B)/$${level}$(E)/final.def \
 	    --width $$width --height $$height --out $$out/wanted.csv || { status=1; continue; }; \
-	  runs=$(B)/signoff/$$level$(E); \
+	  runs=$(B)/signoff/$${level}$(E); \
 	  for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/$$level$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
+	    signoff run signoff/$${level}$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
 	      || { echo "$$level: the draw of seed $$seed failed"; status=1; }; \
 	    grep -h '^[A-Z/]* *drc ' $$out/seed$$seed.log | sed "s/^/$$level seed $$seed: /"; \
 	    runs="$$runs $$out/seed$$seed"; \
@@ -1308,7 +1308,7 @@ eco-drc:
 	    seed=$$((seed + 1)); \
 	    if [ $$seed -gt $(DRC_LAST_SEED) ]; then echo "$$level: a wanted window is never drawn by seed $(DRC_LAST_SEED)"; status=1; break; fi; \
 	    grep -q '^wanted:' $$out/windows.txt || { tail -3 $$out/windows.txt; status=1; break; }; \
-	    signoff run signoff/$$level$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
+	    signoff run signoff/$${level}$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
 	      || { echo "$$level: the draw of seed $$seed failed"; status=1; }; \
 	    grep -h '^[A-Z/]* *drc ' $$out/seed$$seed.log | sed "s/^/$$level seed $$seed: /"; \
 	    runs="$$runs $$out/seed$$seed"; \
