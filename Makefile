@@ -928,7 +928,7 @@ SIGNOFF_OWN := check-floorplan check-floorplan-bad check-slvt check-slvt-bad che
   spares-check spares-check-bad
 SIGNOFF_BASE_AFTER := handoff scan-compare scan-compare-bad handoff-bad extraction-compare extraction-compare-bad \
   revision-timing
-SIGNOFF_ECO_AFTER := eco-spares-check eco-clock eco-checks eco-test
+SIGNOFF_ECO_AFTER := eco-spares-check eco-clock eco-paths eco-checks eco-test
 .PHONY: signoff
 signoff: sf_slice snoop_filter eco eco-synth eco-sources
 	@failed=""; \
@@ -1316,3 +1316,27 @@ eco-drc:
 	  grep -E '^(covered|wanted|window)' $$out/windows.txt | sed "s/^/$$level: /"; \
 	done; \
 	exit $$status
+
+# Slack of the paths that the ECO changed, before and after: into the
+# slice's touch register on the base and ECO slice, and through the read mux
+# gates of the revision bits on the ECO top (the base's copy with every bit
+# moved is make revision-timing). A report; it builds nothing.
+ECO_PATHS_OUT := $(B)/eco_paths
+.PHONY: eco-paths
+eco-paths:
+	@for file in $(B)/sf_slice$(G)/final.def $(B)/sf_slice$(E)/final.def $(B)/snoop_filter$(E)/final.def $(SLICE_ECO_VIEWS); do \
+	  test -f $$file || { echo "eco paths: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_PATHS_OUT)
+	@for side in base eco; do \
+	  suffix=$$( [ $$side = base ] && echo $(G) || echo $(E) ); \
+	  LEVEL=sf_slice BUILD=$(ECO_PATHS_OUT) SDC=constraints/sf_slice_layout.sdc CORNERS="SS FF" \
+	    DEF=$(B)/sf_slice$$suffix/final.def REGISTERS="u_lookup.s2_touch" OUT=$(ECO_PATHS_OUT)/sf_slice_$$side.txt \
+	    $(LAYOUT) flow/eco_paths.tcl > $(ECO_PATHS_OUT)/sf_slice_$$side.log 2>&1 \
+	    || { tail -20 $(ECO_PATHS_OUT)/sf_slice_$$side.log; exit 1; }; \
+	  echo "sf_slice $$side:"; cat $(ECO_PATHS_OUT)/sf_slice_$$side.txt; \
+	done
+	@LEVEL=snoop_filter BUILD=$(ECO_PATHS_OUT) BLOCK_VIEWS=$(SLICE_ECO_VIEW_DIR) SDC=constraints/snoop_filter_layout.sdc \
+	  CORNERS="SS FF" DEF=$(B)/snoop_filter$(E)/final.def OUT=$(ECO_PATHS_OUT)/snoop_filter_eco.txt $(LAYOUT) flow/revision_timing.tcl \
+	  > $(ECO_PATHS_OUT)/snoop_filter_eco.log 2>&1 || { tail -20 $(ECO_PATHS_OUT)/snoop_filter_eco.log; exit 1; }
+	@echo "snoop_filter eco:"; cat $(ECO_PATHS_OUT)/snoop_filter_eco.txt

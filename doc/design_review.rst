@@ -305,7 +305,7 @@ of mode-change, operation and budget class.
 
 Lesser points: the timer holds tie outputs constant, so a read path that a revision bit blocks is
 untimed in the base (``make revision-timing`` times a copy with every bit moved; it found CTRL bit
-0's path into bit 0's read mux gate 125 ps short, which the ECO mends with a spare inverter); the
+0's path into bit 0's read mux gate 66.0 ps short at SS, which the ECO mends with a spare inverter); the
 router moves neighbouring nets and clock trunks in an ECO, so only the changed nets are routed,
 every other net held, and the route report compares every net; the ECO starts from the base's final
 DEF.

@@ -650,10 +650,12 @@ metal alone:
 - Slice: the ``s2_touch`` register's D becomes the old touch term AND ``op_allocates``, as a NOR2 of
   the term inverted and the ``op_allocates`` register's QN, both gates from the spare group nearest
   the register.
-- Top: revision bits 0 and 1 move to the ties beside them. Bit 0 held the read mux gate that it
-  drives at 0 in the base, so CTRL bit 0's path into that gate was untimed, and placement left it a
-  repeater chain of over 700 ps through the hub. With the bit at 0 it missed setup by 125 ps, so the
-  gate's input is fed from a spare inverter on the register's QN.
+- Top: revision bits 0 and 1 move to the ties beside them. In the base, bit 0 holds the read mux
+  gate that it drives, so CTRL bit 0's path into that gate is untimed and placement left it long. With
+  the bit moved it misses setup by 66.0 ps at SS (``make revision-timing``), so the gate's input is
+  fed from a spare inverter on the register's QN, which gives it +535.1 ps (``make eco-paths``).
+- The slice's new NOR2 leaves the touch register's D path at +110.5 ps of setup and +70.5 ps of hold,
+  against +178.5 and +85.0 ps in the base (``make eco-paths``).
 
 flow/eco_route.tcl reads the base's final DEF, makes the edits, holds every other net as special wires
 built from its own shapes, and routes only the nets whose connections changed. Their new wiring is
