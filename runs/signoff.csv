@@ -85,6 +85,21 @@ snoop_filter_900,setup_slack_ns,0.050025
 snoop_filter_900,synth_cells,41236
 snoop_filter_900,timed_endpoints,56718
 snoop_filter_900,wire_length_um,1.16527e+06
+snoop_filter_900_eco,bench_latency_cycles,13
+snoop_filter_900_eco,bench_requests_per_cycle,3.589
+snoop_filter_900_eco,cell_area_um2,9666.48
+snoop_filter_900_eco,core_area_um2,193642
+snoop_filter_900_eco,die_area_um2,193642
+snoop_filter_900_eco,excepted_endpoints,280
+snoop_filter_900_eco,exceptions,12
+snoop_filter_900_eco,hold_slack_ns,0.007398
+snoop_filter_900_eco,max_delays_ns,52.624
+snoop_filter_900_eco,period_ns,1.111
+snoop_filter_900_eco,power_mw,322.717
+snoop_filter_900_eco,setup_slack_ns,0.051508
+snoop_filter_900_eco,synth_cells,41018
+snoop_filter_900_eco,timed_endpoints,56718
+snoop_filter_900_eco,wire_length_um,1.16532e+06
 snoop_filter_eco,bench_latency_cycles,13
 snoop_filter_eco,bench_requests_per_cycle,3.582
 snoop_filter_eco,cell_area_um2,9565.49

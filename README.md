@@ -22,6 +22,34 @@ keeps the review findings and the test or run that covers each.
 
 ## Status
 
+Release 2.1 is in progress on main and not yet released. It puts spare cells and a revision field
+that metal can change into the base of the 900 MHz grade (`ID` reads 0x5346_0001), then changes the
+function by a metal-only ECO on the routed base of both levels: only ADD and CLAIM touch the
+pseudo-LRU, and `ID` reads 0x5346_0002 (specification, sections Spare cells, RTL freeze and
+Metal-only ECO of release 2.1). The whole sign-off runs below were made on the layouts built from
+the inputs of commit 2b1d368, with the configurations of commit 9a92a86, and are recorded in
+runs/signoff.csv.
+
+| Configuration | Verdict | Setup at SS | Hold at FF | Power |
+|---|---|---|---|---|
+| `sf_slice_900` (base) | SIGNOFF PASS, 28 checks | +33.2 ps | +8.4 ps | 37.57 mW |
+| `snoop_filter_900` (base) | SIGNOFF PASS, 29 checks | +50.0 ps | +7.4 ps | 322.7 mW |
+| `sf_slice_900_eco` | SIGNOFF PASS, 29 checks, frozen base layers included | +32.7 ps | +8.4 ps | 37.57 mW |
+| `snoop_filter_900_eco` | SIGNOFF PASS, 30 checks, frozen base layers included | +51.5 ps | +7.4 ps | 322.7 mW |
+
+The ECO's bench, mutants and coverage ran on the patched RTL inside the ECO slice's whole run
+(3.589 requests a cycle, 13 cycles of latency), and `make eco-bench-bad` sees the patched bench fail
+the base RTL at the pseudo-LRU REMOVE case and at the `ID`. Spares: 196 cells in 14 groups in a
+slice and 944 (78 groups and the eight revision partners) at the top, with every cell of the
+function within 28.95 um of a whole group (`make spares-check`). The ECO rerouted 5 nets in the
+slice and 6 at the top, with no routing violation and every other net unchanged (`make eco`).
+
+Still open for release 2.1: the project's own checks on the base and ECO layouts in one run, the
+DRC draws of seeds 2 to 10 and of the ECO's windows (`make eco-drc`), the depth sweep and the
+pipeline model on the patched RTL, the pictures with the spare groups marked, the interface and
+integration notes of 2.1, the account of the top's clock skew, the run record, and the release run
+`make signoff RELEASE=2.1` on a clean clone. Until then the hand-off of record is release 2.0's.
+
 Release 2.0 is commit 3cc5ab3 (tag `release-2.0`): the 900 MHz grade. `make signoff
 RELEASE=2.0` ran on a clean clone of 3cc5ab3 with an empty HOME (3,825 s, about 64 minutes, `SIGNOFF_JOBS=8`): it
 rebuilt both levels from synthesis on the updated kit, ran the sign-off command's whole run with the
@@ -211,13 +239,15 @@ which also says which tool runs each step. `rumur` is needed for `make model` on
 `make test` is the test command. Each own check has a `-bad` twin that must fail on a broken copy.
 Builds go to `build/LEVEL_900`, and `build/` may be a link to another disk.
 
-Releases 1.0 and 1.1 rebuild from their tags, each in a folder of its own. The sign-off's lock
+Releases 1.0, 1.1 and 2.0 rebuild from their commits (1.0 e96b318, 1.1 154b55e, 2.0 3cc5ab3), each
+in a folder of its own; a new clone holds no tags, so the commits are given. The sign-off's lock
 check compares the project's copies of the locked limits with the lock, which now also holds the
 900 MHz grade's two files, so copy them into the tag's folder first:
 
-    git worktree add ../pyrenees-1.1 release-1.1
+    git worktree add ../pyrenees-1.1 154b55e
     cp signoff/sf_slice_900.limits.toml signoff/snoop_filter_900.limits.toml ../pyrenees-1.1/signoff/
     cd ../pyrenees-1.1 && make signoff RELEASE=1.1
 
-The same holds for `release-1.0`. Those releases build in `build/LEVEL` and `build/LEVEL_eco`
+The same holds for 1.0 (e96b318). Release 2.0 needs no copy: `git worktree add ../pyrenees-2.0
+3cc5ab3`, then `make signoff RELEASE=2.0` in that folder. Releases 1.x build in `build/LEVEL` and `build/LEVEL_eco`
 within their own folder.
