@@ -9,6 +9,8 @@ set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} continue
+  # Spare cells are dont_touch, and the database refuses a new master for them
+  if {[$inst isDoNotTouch]} continue
   incr count
   if {$count % 2} continue
   set twin [$db findMaster [regsub {_L$} [$master getName] {_SL}]]
