@@ -1340,3 +1340,29 @@ eco-paths:
 	  CORNERS="SS FF" DEF=$(B)/snoop_filter$(E)/final.def OUT=$(ECO_PATHS_OUT)/snoop_filter_eco.txt $(LAYOUT) flow/revision_timing.tcl \
 	  > $(ECO_PATHS_OUT)/snoop_filter_eco.log 2>&1 || { tail -20 $(ECO_PATHS_OUT)/snoop_filter_eco.log; exit 1; }
 	@echo "snoop_filter eco:"; cat $(ECO_PATHS_OUT)/snoop_filter_eco.txt
+
+# Pictures of both ECO layouts with every spare group, the spares and ties
+# that the ECO reconnected and its changed nets marked. The target builds
+# nothing and fails when an input is missing.
+SPARE_PICTURE_INPUTS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ARRAY_LEFS) \
+  $(B)/sf_slice$(E)/abstract/sf_slice.lef \
+  $(foreach level,sf_slice snoop_filter,$(B)/$(level)$(G)/spares.csv $(B)/$(level)$(E)/final.def \
+    $(B)/$(level)$(E)/route/edited_nets.txt)
+
+# LEVEL, PICTURE NAME, RESOLUTION, LABEL SIZE
+spare_picture = LEVEL=$(1) BLOCK_VIEWS=$(B)/sf_slice$(E)/abstract DEF=$(B)/$(1)$(E)/final.def \
+  SPARES=$(B)/$(1)$(G)/spares.csv EDITED_NETS=$(B)/$(1)$(E)/route/edited_nets.txt \
+  PICTURE=runs/pictures/$(2)-spares.png RESOLUTION=$(3) LABEL_SIZE=$(4) \
+  $(PICTURE) flow/spare_picture.tcl > $(B)/$(1)$(E)/logs/spare_picture.log 2>&1 \
+  || (tail -20 $(B)/$(1)$(E)/logs/spare_picture.log; exit 1)
+
+.PHONY: spare-pictures
+spare-pictures:
+	@for file in $(SPARE_PICTURE_INPUTS); do \
+	  test -f $$file || { echo "spare pictures: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p runs/pictures $(B)/sf_slice$(E)/logs $(B)/snoop_filter$(E)/logs
+	@$(call spare_picture,sf_slice,slice,0.2,8)
+	@$(call spare_picture,snoop_filter,top,0.4,7)
+	@grep -h "^spare picture:" $(B)/sf_slice$(E)/logs/spare_picture.log $(B)/snoop_filter$(E)/logs/spare_picture.log
