@@ -2,14 +2,96 @@ Pyrenees-SF integration notes
 =============================
 
 Pyrenees-SF is the snoop filter of one quadrant home agent, built on ASAP7 as eight ``sf_slice``
-partitions under the top level ``snoop_filter``. Release 2.0 is its 900 MHz grade, built on the
+partitions under the top level ``snoop_filter``. Release 2.1 is its 900 MHz grade, built on the
 updated kit (no xp33 drive that comes in a larger drive, 10% more capacitance on M1 to M4) from
-synthesis on, in the same slot as release 1.1. The chip places the top as one hard
+synthesis on, in the same slot as releases 1.1 and 2.0. Its base layouts carry spare cells and a
+revision field that metal can change, and a metal-only ECO of both levels then changes which
+requests refresh the pseudo-LRU. The hand-off is the ECO's layouts, whose ``ID`` register reads
+0x5346_0002. The chip places the top as one hard
 block. Its GDS already holds the eight slices, and its netlist instantiates them. The slice's views
-come with the top's for anyone who times the top's netlist. These notes describe release 2.0 as
-``make handoff`` writes it to build/handoff; release 1.1's hand-off, at 850 MHz after the kit-update
-ECO, rebuilds from its tag. Each figure names the run
-it comes from, as the runs table names them, or the commit at which we measured it.
+come with the top's for anyone who times the top's netlist. These notes describe release 2.1 as
+``make signoff`` writes its hand-off from the ECO layouts to build/handoff. Release 2.0's hand-off
+rebuilds from its commit, and release 1.1's, at 850 MHz after the kit-update ECO, from its own. Each
+figure names the run it comes from, as the runs table names them, or the commit at which we
+measured it. Release 2.1 has not had its release run yet, so until then release 2.0's hand-off
+remains the one of record.
+
+Release 2.1
+-----------
+
+Against release 2.0 the block changes at its ports and registers as the table gives. Both outlines
+and every signal pin stay where releases 1.1 and 2.0 have them: we compared the pins of both ECO
+layouts (final DEFs) with designs/sf_slice_pins.csv and designs/snoop_filter_pins.csv, and all 326
+and 1,467 stand on the same layer and rectangle. The ECO's sign-off also holds the pins, their order
+and the outline of each level to its base, with no change found. The clock periods, the port budgets,
+the handshakes and the latency of 13 cycles are those of release 2.0.
+
+.. csv-table:: Interface changes of release 2.1 against release 2.0
+   :header: Item, Release 2.1, Release 2.0, See
+   :widths: 22, 30, 26, 22
+
+   "``ID`` (0x0000)", "0x5346_0002, bits 7:0 a revision field from tie cells", "0x5346_0001, a constant", "Revision field"
+   "Pseudo-LRU refresh", "ADD and CLAIM only (hits and allocations)", "every hit that leaves the entry allocated, and every allocation", "Pseudo-LRU"
+   "Mean ``clk`` arrival at the top's registers, SS / TT / FF", "638.8 / 482.9 / 393.2 ps", "584.4 / 432.2 / 345.8 ps", "Clocks"
+   "Mean ``cfg_clk`` arrival, SS / TT / FF", "186.1 / 144.7 / 120.7 ps", "244.0 / 186.2 / 153.1 ps", "Clocks"
+   "Top's ``clk`` registers", "13,277, with 78 spare flops", "13,199", "Spare cells"
+   "Scan chain lengths", "top chains 1 to 33: 403 or 402 flops; slice chains 383, or 382 in one", "400, or 399 in chain 10; 382, or 381 in two", "Test"
+   "Reference registers of the written constraints", "``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` and ``u_reg_port.reg_rdata[21]``", "``g_slice[6].u_evict_landing.head_data[79]`` and ``u_reg_port.wdata_hold_q[3]``", "Clocks"
+
+Revision field
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is a revision field. Each of its eight bits comes from a tie cell in the top,
+with a spare tie of the other polarity at most 0.16 um beside it (``make spares-check`` on the final
+layouts), so a metal-only change can set any revision without touching the base layers. The base
+layout of release 2.1 reads 0x5346_0001 (revision 0x01), and its ECO moves bits 0 and 1 to their
+spare ties, so the block of the hand-off reads 0x5346_0002 (revision 0x02). Software tells the
+ECO'd block by this value, read at address 0x0000 after reset like any register. The hand-off's
+MANIFEST.txt names release 2.1 and the verdicts of the ECO's sign-off configurations
+(``sf_slice_900_eco`` and ``snoop_filter_900_eco``), and its netlists and views are those of the ECO.
+
+Pseudo-LRU
+~~~~~~~~~~
+
+In release 2.1 only a request that gives a core a copy refreshes its line in the pseudo-LRU: an ADD
+or CLAIM that hits refreshes the hit line, and every allocation the new line. LOOKUP, REMOVE,
+REMOVE_LAST, FLUSH and the reserved opcodes refresh nothing, and a LOOKUP changes no state of the
+filter at all. The victim choice then follows the cores' use of lines, so that probes and drops no
+longer keep a line from being chosen as victim. The base layout (revision 0x01) and releases 1.0 to
+2.0 keep the old rule, in which every hit that leaves the entry allocated refreshes the hit line.
+The rule decides only which valid line a full set evicts. Every eviction still leaves on ``binv_``
+with its sharers, and the home-agent rules are unchanged. A chip model or testbench that predicts
+evictions must follow the rule of the revision it runs against (interface specification, section
+Request ports, and the case of a probe or drop before a miss in Where requests meet).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fault found after the base layers are fixed can be mended in
+metal. They stand in groups, placed and fixed before global placement, with every input tied to the
+group's own tie-low cell and every output left open. Every spare is LVT and of no banned drive. The
+rule that sets their count is that every standard cell of the function has a whole group within
+30 um (specification, section Spare cells). The figures come from ``make spares-check`` on the final
+layouts of the base, and ``make eco-spares-check`` finds the same plan in the ECO layouts. Where
+the top's groups stand is counted from the plan that the spare stage writes (spares.csv in the
+level's build folder).
+
+.. csv-table:: Spare cells of release 2.1
+   :header: Figure, Slice (each of eight), Top
+   :widths: 28, 36, 36
+
+   "Groups", "14, about 36 um apart, in the rows between and around the eight macros", "78: 25 in the west strip and 22 in the east strip beside the slices, 15 in the six channels, 12 in the hub band, 4 in the register band"
+   "Cells of a group", "14: INVx1, INVx3, BUFx2, BUFx4f, NAND2xp5, NOR2xp67, AOI21xp5, OAI22xp5, XOR2xp5, AO22x1, HB1xp67, SDFHx1, TIEHIx1, TIELOx1", "12: the slice's mix without INVx3 and BUFx4f"
+   "Spare cells", "196", "944: 936 in the groups and the 8 spare ties beside the revision bits"
+   "Area, leakage at TT", "19.39 um2, 195.3 nW", "93.60 um2, 761.2 nW"
+   "Utilization of the final layout, without and with spares", "54.49%, 54.59%", "81.70%, 81.75%"
+   "Farthest cell of the function from a whole group (limit 30 um)", "28.46 um", "28.95 um"
+   "Used by the ECO", "2 (an INVx1 and a NOR2xp67 of group 6)", "3 (an INVx1 of group 55 and the spare ties of revision bits 0 and 1)"
+
+The block then holds 2,512 spare cells, 248.7 um2 and 2.3 uW of leakage at TT. The spare flop of
+each group is clocked on ``clk`` with its D input tied low and joins a scan chain, so a later ECO
+that uses it adds no clock sink. These flops are counted among the top's ``clk`` registers and in
+the chain lengths below.
 
 Placing the strip
 -----------------
@@ -27,8 +109,8 @@ edge faces the hub. The slices are 144.558 x 128.52 um and stand 10 um apart. Th
 to M9 over the whole outline, and chip wiring must go round the strip.
 
 Every pin is a minimum-width shape at the block's edge, on M4 or M6 on the long edges and on M5 or M7 on
-the short ones. Release 2.0 keeps every pin of release 1.1 on the same layer and rectangle, at both
-levels, and the outlines too; no pin moved. The table gives the groups.
+the short ones. Releases 2.0 and 2.1 keep every pin of release 1.1 on the same layer and rectangle,
+at both levels, and the outlines too; no pin moved. The table gives the groups.
 
 .. csv-table:: Signal pins of ``snoop_filter``
    :header: Group, Pins, Edge, Layers, Place along the edge (um)
@@ -75,23 +157,25 @@ The requirement allows a static drop of 3% per rail. It is shared out between th
 their drops add: 2.5% in the top and 0.5% inside the slice for the 900 MHz grade (2% and 1% at
 850 MHz, where the top drew 1.93%).
 
-.. csv-table:: Static drop and power, whole sign-off runs of release 2.0 (layouts of 390cfac)
-   :header: Figure, Release 2.0 (900 MHz), Release 1.1 (850 MHz)
-   :widths: 40, 30, 30
+.. csv-table:: Static drop and power, whole sign-off runs of release 2.1 (ECO layouts, configurations sf_slice_900_eco and snoop_filter_900_eco) and of release 2.0 (layouts of 390cfac)
+   :header: Figure, Release 2.1 (900 MHz), Release 2.0 (900 MHz), Release 1.1 (850 MHz)
+   :widths: 34, 22, 22, 22
 
-   "Drop in the slice (limit 0.5%, at 850 MHz 1%)", "0.18%", "0.17%"
-   "Drop in the top (limit 2.5%, at 850 MHz 2%)", "2.04%, 14.3 mV", "1.93%"
-   "Power of one slice", "37.5 mW", "35.5 mW"
-   "Power of the block", "322.3 mW", "304.2 mW"
+   "Drop in the slice (limit 0.5%, at 850 MHz 1%)", "0.22%", "0.18%", "0.17%"
+   "Drop in the top (limit 2.5%, at 850 MHz 2%)", "2.04%, 14.3 mV", "2.04%, 14.3 mV", "1.93%"
+   "Power of one slice", "37.6 mW", "37.5 mW", "35.5 mW"
+   "Power of the block", "322.7 mW", "322.3 mW", "304.2 mW"
 
-The block's own drop is then 0.18% + 2.04% = 2.22%, which leaves 0.78% of the 3% for the chip's
-grid down to the M9 straps. Note that the budgets of the two levels add up to the whole 3%, and the
-0.78% is what this layout leaves unused rather than a budget of its own.
+In release 2.1 the block's own drop is then 0.223% + 2.045% = 2.27%, which leaves 0.73% of the 3% for
+the chip's grid down to the M9 straps (0.78% in release 2.0). Note that the budgets of the two levels
+add up to the whole 3%, and the 0.73% is what this layout leaves unused rather than a budget of its
+own.
 
 The power behind these figures is estimated. Each SRAM draws the power of its Liberty view at the
 sustained workload's activity, and the sign-off adds the specification's estimates, scaled with the
 clock to 1.271 mW for each 256x64 macro and 2.118 mW for each 256x128 macro, on top of it. A slice's
-arrays then draw 32.8 mW of its 37.5 mW, and the 64 arrays 262.4 mW of the block's 322.3 mW.
+arrays then draw 32.8 mW of its 37.6 mW, and the 64 arrays 262.4 mW of the block's 322.7 mW, in
+release 2.1 as in 2.0.
 
 Clocks
 ------
@@ -107,46 +191,52 @@ Clocks
    "both, shift mode", "", "10 ns", "scan shift at 100 MHz"
 
 The top's tree balances its own registers against the slices' insertion delay. We measured its
-latency at commit 390cfac, release 2.0, on the layout of the hand-off, with ``make clock-latency``,
-in one timer session per corner. Each session reads the final database and parasitics, the updated
-kit's Liberty and the slice's views of that corner, the functional constraints and propagated
-clocks. The latency of a register is the midpoint of its early and late clock arrival, in ps from
+latency on the ECO layouts of release 2.1, those of the hand-off, with ``make clock-latency
+G=_900_eco SLICE_VIEW_DIR=build/sf_slice_900_eco/abstract``, in one timer session per corner. Each
+session reads the final database and parasitics, the updated kit's Liberty and the slice's views
+of that corner, the functional constraints and propagated clocks. The latency of a register is the midpoint of its early and late clock arrival, in ps from
 the clock pin. The rows "every register" count the top's registers on that clock, without those
 inside the slices, and the other rows count the registers that take or drive the ports of one group.
 
-.. csv-table:: Clock latency, min / mean / max (ps), measured at 390cfac (release 2.0)
+.. csv-table:: Clock latency, min / mean / max (ps), release 2.1, ECO layouts
    :header: Clock, Registers, Count, SS, TT, FF
    :widths: 10, 30, 8, 17, 17, 17
 
-   "``clk``", "every register", "13,199", "558.7 / 584.4 / 626.7", "413.2 / 432.2 / 471.7", "327.6 / 345.8 / 382.7"
-   "``clk``", "behind ``req*`` and ``rsp*``", "1,233", "570.6 / 586.6 / 591.7", "420.8 / 430.7 / 436.7", "335.5 / 342.4 / 349.2"
-   "``clk``", "behind ``binv_*``", 187, "575.0 / 588.1 / 597.0", "422.6 / 430.4 / 453.5", "332.4 / 340.9 / 371.2"
-   "``clk``", "behind scan chains 1 to 33", 66, "564.3 / 584.8 / 595.1", "422.8 / 433.4 / 453.4", "335.6 / 347.3 / 373.1"
-   "``cfg_clk``", "every register", 60, "228.0 / 244.0 / 250.4", "173.5 / 186.2 / 191.7", "141.7 / 153.1 / 158.3"
-   "``cfg_clk``", "behind ``reg_*``", 57, "228.0 / 244.2 / 250.4", "173.5 / 186.3 / 191.7", "141.7 / 153.2 / 158.3"
-   "``cfg_clk``", "behind scan chain 0", 2, "247.9 / 248.9 / 250.0", "188.9 / 190.1 / 191.3", "155.2 / 156.6 / 158.0"
+   "``clk``", "every register", "13,277", "610.3 / 638.8 / 656.5", "456.3 / 482.9 / 493.9", "363.4 / 393.2 / 402.9"
+   "``clk``", "behind ``req*`` and ``rsp*``", "1,233", "624.5 / 637.9 / 644.2", "473.9 / 481.9 / 488.0", "386.8 / 392.1 / 397.8"
+   "``clk``", "behind ``binv_*``", 187, "635.1 / 645.0 / 646.0", "480.4 / 485.0 / 485.9", "391.1 / 393.4 / 395.4"
+   "``clk``", "behind scan chains 1 to 33", 66, "625.1 / 638.7 / 648.5", "475.6 / 483.0 / 489.0", "385.7 / 393.4 / 398.7"
+   "``cfg_clk``", "every register", 60, "179.9 / 186.1 / 187.7", "139.4 / 144.7 / 146.4", "116.2 / 120.7 / 122.2"
+   "``cfg_clk``", "behind ``reg_*``", 57, "179.9 / 186.2 / 187.7", "139.4 / 144.8 / 146.4", "116.2 / 120.7 / 122.2"
+   "``cfg_clk``", "behind scan chain 0", 2, "187.3 / 187.3 / 187.3", "145.6 / 145.6 / 145.6", "121.3 / 121.3 / 121.3"
 
-This is an interface change against release 1.1 (563.5, 428.4 and 350.9 ps at ``clk``; 246.4, 187.3
-and 152.6 ps at ``cfg_clk``): the mean arrival at the top's ``clk`` registers is 20.9 ps later at SS
-and 3.8 ps later at TT, and 5.1 ps earlier at FF, and that at the ``cfg_clk`` registers is 2.4, 1.1
-and 0.5 ps earlier. The 900 MHz grade is a new layout on a new kit, and its tree came out so. The
-chip's clock at the pins is built to these means, and the written constraints carry them.
+This is an interface change against release 2.0, whose layout these notes gave as 558.7 / 584.4 /
+626.7 ps at SS, 413.2 / 432.2 / 471.7 ps at TT and 327.6 / 345.8 / 382.7 ps at FF for every ``clk``
+register, and 244.0, 186.2 and 153.1 ps as the ``cfg_clk`` means. The mean arrival at the top's
+``clk`` registers is 54.4, 50.7 and 47.4 ps later at SS, TT and FF, and that at the ``cfg_clk``
+registers 57.9, 41.5 and 32.4 ps earlier. The base of release 2.1 is a new layout, with spare cells
+placed before global placement, and its trees came out so. The spread of the ``clk`` registers is
+smaller than in release 2.0, 46.2, 37.6 and 39.5 ps against 68.0, 58.5 and 55.1 ps. The 78 spare
+flops are among the earliest, and without them the spread at SS is 40.7 ps. The ECO keeps the clock
+tree's wiring, and the same measurement on the base layout gives every mean and extreme within
+0.1 ps. The chip's clock at the pins is built to these means, and the written constraints carry them.
 
-In this measurement every port register lies within 27.4 ps of its clock's mean, against 55.6 ps
-allowed.
+In this measurement every port register lies within 14.3 ps of its clock's mean at SS (the
+home-agent ports), 9.1 ps at TT and 7.6 ps at FF, against 55.6 ps allowed. In release 2.0 the worst
+was 27.4 ps.
 
 Every port is registered right behind its pin, and the port budgets are counted from the mean clock
 arrival at the top's registers of the port's clock (the row "every register" above), not from the
 clock pin. The source constraints find that mean on the layout. The written constraints in
 constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at SS
-(``g_slice[6].u_evict_landing.head_data[79]`` for ``clk`` and ``u_reg_port.wdata_hold_q[3]`` for
-``cfg_clk`` in release 2.0). The timing views carry the insertion delay of both clocks as their minimum and maximum
-clock-tree path.
+(``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` for ``clk`` and ``u_reg_port.reg_rdata[21]``
+for ``cfg_clk`` in release 2.1). The timing views carry the insertion delay of both clocks as their
+minimum and maximum clock-tree path.
 
 The chip provides the clock at each pin early enough that the chip's flops on the other side of the
-ports are clocked together with the block's mean arrival. That is about 584 ps after the edge at
-``clk`` at SS (432 ps at TT, 346 ps at FF) and about 244 ps after the edge at ``cfg_clk`` (186 ps and
-153 ps). A difference between the two adds to the budget
+ports are clocked together with the block's mean arrival. That is about 639 ps after the edge at
+``clk`` at SS (483 ps at TT, 393 ps at FF) and about 186 ps after the edge at ``cfg_clk`` (145 ps and
+121 ps). A difference between the two adds to the budget
 on one side of a port and takes the same from the other. The outside world then has the budgets of
 the specification's Budgets section, which the constraints set as input and output delay, with a
 minimum delay of 0 on every port.
@@ -191,22 +281,23 @@ both orders (the run record Testbench, mutants and coverage, section Netlist sim
 bits are known from the first edge at which both resets are released, and the request ports become
 ready at edge 264. With ``rst_n`` first, ``reg_error`` reads unknown for edges 1 to 18 while
 ``cfg_rst_n`` is still low, while ``reg_ack`` stays low throughout and no access can complete. Both
-orders passed on the layouts of top-final-2, on the ECO netlists (top-eco-1) and on the layouts of
-release 2.0 (``make netsim``).
+orders passed on the layouts of top-final-2, on the kit-update ECO netlists of release 1.1
+(top-eco-1) and on the layouts of release 2.0 (``make netsim``).
 
 Test
 ----
 
 The top has 138 scan chains, with ports ``scan_en``, ``scan_in[137:0]`` and ``scan_out[137:0]``.
-The longest chain has 400 flops, within the limit of 450.
+The longest chain has 403 flops, within the limit of 450. The chain count and ports are those of
+release 2.0, and the spare flops make the chains of release 2.1 up to three flops longer.
 
-.. csv-table:: Scan chains of release 2.0 (traced by ``make handoff``)
+.. csv-table:: Scan chains of release 2.1 (the hand-off's trace of the ECO layouts)
    :header: Chains, Clock, Flops, Ports
    :widths: 30, 14, 30, 26
 
    "0, the register port's own flops", "``cfg_clk``", "60", "north"
-   "1 to 33, the top's own", "``clk``", "400 each, 399 in chain 10", "even north, odd south"
-   "34 to 137, chain c of slice s at 34 + 13s + c", "``clk``", "382, or 381 in two of the slice's chains", "west, beside the slice"
+   "1 to 33, the top's own", "``clk``", "403 in chains 1, 2, 12, 17, 18, 22, 23, 27, 28, 32 and 33, 402 in the others (release 2.0: 400, 399 in chain 10)", "even north, odd south"
+   "34 to 137, chain c of slice s at 34 + 13s + c", "``clk``", "383, or 382 in the slice's chain 8 (release 2.0: 382, or 381 in two)", "west, beside the slice"
 
 ``scan_en`` is held low in functional mode, where the constraints set it to 0, and it is also the
 test enable of the clock gates. In shift mode the constraints hold it at 1 and give it the 4 ns input
@@ -223,7 +314,8 @@ snoop_filter_scan_order.csv and sf_slice_scan_order.csv give each chain's elemen
 with ``inverted_at_input`` for every flop. At the top a slice chain is one element, such as
 ``g_slice[0].u_slice/scan_in[0] to scan_out[0]``. The scan shift simulation shifts every chain of
 both routed netlists, and on the layouts of release 2.0 the traced chains agreed with it in ports,
-clock and length, 13 slice and 138 top chains (``make netsim``, ``make scan-compare``).
+clock and length, 13 slice and 138 top chains (``make netsim``, ``make scan-compare``). The
+figures of release 2.1 above are the trace that its hand-off holds.
 
 Home-agent rules
 ----------------
@@ -258,7 +350,8 @@ build/handoff holds the following, as the Contents section of MANIFEST.txt lists
 The port budget helper is not in the hand-off, and a chip timer should read the written constraints.
 MANIFEST.txt opens with the commit (or the release) that wrote the hand-off and the verdict of each
 level's sign-off as its report states it, then gives the contents and the SHA-256 sum of every
-file.
+file. In release 2.1 every file comes from the ECO layouts, and the verdicts are those of the
+configurations ``sf_slice_900_eco`` and ``snoop_filter_900_eco``.
 
 Parasitics
 ~~~~~~~~~~
@@ -266,10 +359,10 @@ Parasitics
 spef/ holds OpenROAD's own extraction of each layout, with the updated kit's rules and via
 resistances. It equals the extraction that the sign-off timed, line for line. The flow's post-route
 repair, the timing views in lib/ and the written constraints are made from the same parasitics, and
-the flow's final timing of each mode and corner lies within 3 ps of the sign-off's on both layouts
-(``make extraction-compare``). A chip timer that reads the netlists with spef/ times the block as
-the sign-off did, and flat timing of both netlists with the written constraints gives the sign-off's
-hold of +7.4 ps at FF.
+the flow's final timing of each mode and corner lay within 3 ps of the sign-off's on both layouts
+of release 2.0 (``make extraction-compare``). A chip timer that reads the netlists with spef/ times
+the block as the sign-off did, and in release 2.0 flat timing of both netlists with the written
+constraints gave the sign-off's hold of +7.4 ps at FF.
 
 Known limits
 ------------
@@ -287,5 +380,7 @@ Known limits
   can be too tight. The written constraints keep them.
 - ``reg_wdata[31:4]`` have no arcs in the top's views, because no logic reads them.
 - The written constraints were resolved at SS, TT and FF together. Their reference register for
-  ``clk`` lies within 0.1 ps of the mean of the top's registers at SS and at FF in release 2.0. In
-  releases 1.0 and 1.1 they were resolved at SS alone.
+  ``clk`` lies within 0.2 ps of the mean of the top's registers at every corner in release 2.1
+  (+0.2, +0.0 and -0.2 ps at SS, TT and FF), and that for ``cfg_clk`` within 0.7 ps, by the clock
+  latency run of the Clocks section. In release 2.0 the ``clk`` register lay within 0.1 ps of the
+  mean at SS and at FF. In releases 1.0 and 1.1 they were resolved at SS alone.

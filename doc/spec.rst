@@ -80,10 +80,15 @@ tree pseudo-LRU victim. The tree has seven bits a set. Bit 0 is the root and pic
 and 4-7, bits 1 and 2 pick a pair within ways 0-3 and 4-7, and bits 3 to 6 pick a way within the pairs
 0-1, 2-3, 4-5 and 6-7. A bit of 0 points to the lower half. The victim is found by following the bits
 from the root. A request that touches a way sets the bits on that way's path to point away from it.
-Every hit that leaves the entry allocated touches the hit way (ADD by a listed core included), and
-every allocation touches the new way. A miss, a freeing request and a request that matches only an
-eviction record touch nothing. The initialization sweep clears every tree, so the first victim of a
-full set is way 0.
+In release 2.1 only a request that gives a core a copy touches: an ADD or CLAIM hit touches the hit
+way (ADD by a listed core included), and every allocation touches the new way. LOOKUP, REMOVE,
+REMOVE_LAST, FLUSH and the reserved opcodes touch nothing, hit or miss, so the victim choice follows
+the cores' use of lines, and probes and drops no longer keep a line from being chosen as victim. A
+LOOKUP therefore changes no state of the slice, the pseudo-LRU included. The base layout of release
+2.1 (revision 0x01, section Metal-only ECO of release 2.1) and releases 1.0 to 2.0 keep the old rule:
+every hit that leaves the entry allocated touches the hit way, whatever its opcode, and every
+allocation touches the new way, while a miss that allocates nothing and a freeing request touch
+nothing. The initialization sweep clears every tree, so the first victim of a full set is way 0.
 
 ADD, REMOVE_LAST, CLAIM and FLUSH write the tag and vector words of their hit or allocated way, even
 when the way's contents do not change. A freed way is written as all zeros. LOOKUP, REMOVE, reserved
