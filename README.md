@@ -44,6 +44,8 @@ slice and 944 (78 groups and the eight revision partners) at the top, with every
 function within 28.95 um of a whole group (`make spares-check`). The ECO rerouted 5 nets in the
 slice and 6 at the top, with no routing violation and every other net unchanged (`make eco`).
 
+The run record is Release 2.1 (runs/release-2.1.rst), and every open item has a row in signoff/pending.
+
 Still open for release 2.1: the project's own checks on the base and ECO layouts in one run, the
 DRC draws of seeds 2 to 10 and of the ECO's windows (`make eco-drc`), the depth sweep and the
 pipeline model on the patched RTL, the pictures with the spare groups marked, the interface and
