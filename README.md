@@ -46,11 +46,12 @@ slice and 6 at the top, with no routing violation and every other net unchanged 
 
 The run record is Release 2.1 (runs/release-2.1.rst), and every open item has a row in signoff/pending.
 
-Still open for release 2.1: the project's own checks on the base and ECO layouts in one run, the
-DRC draws of seeds 2 to 10 and of the ECO's windows (`make eco-drc`), the depth sweep and the
-pipeline model on the patched RTL, the pictures with the spare groups marked, the interface and
-integration notes of 2.1, the account of the top's clock skew, the run record, and the release run
-`make signoff RELEASE=2.1` on a clean clone. Until then the hand-off of record is release 2.0's.
+Still open for release 2.1: the project's netlist simulations, flat timing and extraction
+comparison on the ECO layouts (their set-up fails, see signoff/pending), flat timing and the top's
+ECO route test on the base, the top's DRC window count (seeds 2 to 10 passed on both levels, and
+all 10 of the slice's ECO windows were drawn), the depth sweep and the pipeline model on the patched
+RTL, and the release run `make signoff RELEASE=2.1` on a clean clone. Until then the hand-off of
+record is release 2.0's.
 
 Release 2.0 is commit 3cc5ab3 (tag `release-2.0`): the 900 MHz grade. `make signoff
 RELEASE=2.0` ran on a clean clone of 3cc5ab3 with an empty HOME (3,825 s, about 64 minutes, `SIGNOFF_JOBS=8`): it
