@@ -63,7 +63,7 @@ proc unannotated {} {
       continue
     }
     set net [get_nets -quiet -of_objects $object]
-    if {![llength $net]} continue
+    if {![llength $net] || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
     if {[llength $loads] || [llength $outputs]} {

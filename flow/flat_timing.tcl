@@ -61,7 +61,8 @@ proc link {top} {
 
 # Drivers with loads and no parasitics
 # Drivers without a load (unused ports, spare outputs of adders and arrays)
-# have no net in the file and are left out.
+# have no net in the file and are left out. The floating output of a spare
+# cell has no net at all, which the timer gives as NULL.
 proc unannotated {} {
   tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
   set found {}
@@ -76,7 +77,7 @@ proc unannotated {} {
       continue
     }
     set net [get_nets -quiet -of_objects $object]
-    if {![llength $net]} continue
+    if {![llength $net] || $net eq "NULL"} continue
     tee -quiet -variable connections [list report_net $net]
     regexp {Number of loads: (\d+)} $connections -> loads
     if {$loads || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
