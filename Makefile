@@ -1145,7 +1145,7 @@ $(B)/$(1)$(E)/constraints/written: $(B)/$(1)$(E)/constraints.sums
 	@touch $$@
 $(B)/$(1)$(E)/logs/stitch.log: $(B)/$(1)$(G)/logs/stitch.log
 	@mkdir -p $$(@D)
-	@cp $$< $$@
+	@cp -p $$< $$@
 .PHONY: $(1)-eco-views
 $(1)-eco-views: $(B)/$(1)$(E)/constraints/written $(B)/$(1)$(E)/logs/stitch.log
 endef
@@ -1217,21 +1217,26 @@ eco-synth: sf_slice-eco-synth snoop_filter-eco-synth
 
 # Tests of the ECO: the sign-off's lock, design, bench, mutants and coverage
 # on the patched RTL and testbench of each level, the workload at three
-# result-queue depths on the patched RTL, and the patched testbench seen to
-# fail on the base RTL
-.PHONY: eco-test eco-bench-bad
+# result-queue depths on the patched RTL, the model checking of the patched
+# pipeline and protocol models with their counterexample runs, and the
+# patched testbench seen to fail on the base RTL
+.PHONY: eco-test eco-model eco-bench-bad
 eco-test: kit-update $(ECO_COPY)/sources
 	signoff run signoff/sf_slice$(E).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice$(E).test
 	signoff run signoff/snoop_filter$(E).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/snoop_filter$(E).test
 	tests/run_depths.sh $(ECO_COPY)
+	$(MAKE) --no-print-directory eco-model
 	$(MAKE) --no-print-directory eco-bench-bad
+eco-model: $(ECO_COPY)/sources
+	$(MAKE) -C $(ECO_COPY)/model BUILD=$(abspath $(B))/eco_model
 eco-bench-bad: $(ECO_COPY)/sources
 	tests/eco_bench_bad.sh $(ECO_COPY)
 
 # The project's checks on the ECO layouts. Each runs with the ECO's build
 # folders in place of the base's and builds nothing (CHECK_ONLY), and its
-# output also goes to build/eco_checks/CHECK.log. The hand-off that it writes
-# is the ECO's, named by RELEASE.
+# output also goes to build/eco_checks/CHECK.log, with its simulations and
+# timing sessions in build/eco_checks, apart from the base's. The hand-off
+# that it writes is the ECO's, named by RELEASE.
 ECO_CHECKS := check-slvt check-chains banned-cells netsim hold-buffers flat-timing handoff scan-compare extraction-compare
 ECO_CHECK_OUT := $(B)/eco_checks
 .PHONY: eco-checks eco-spares-check eco-clock
@@ -1240,7 +1245,8 @@ eco-checks:
 	@failed=""; \
 	for check in $(ECO_CHECKS); do \
 	  echo "== $$check on the ECO layouts"; \
-	  $(MAKE) --no-print-directory $$check G=$(E) CHECK_ONLY=1 RELEASE=$(RELEASE) > $(ECO_CHECK_OUT)/$$check.log 2>&1 \
+	  $(MAKE) --no-print-directory $$check G=$(E) CHECK_ONLY=1 RELEASE=$(RELEASE) NETSIM_OUT=$(ECO_CHECK_OUT)/netsim \
+	    FLAT_OUT=$(ECO_CHECK_OUT)/flat TIMING_OUT=$(ECO_CHECK_OUT)/timing > $(ECO_CHECK_OUT)/$$check.log 2>&1 \
 	    || failed="$$failed $$check"; \
 	  tail -12 $(ECO_CHECK_OUT)/$$check.log; \
 	done; \

@@ -45,7 +45,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout", nargs=3, action="append", required=True,
                         metavar=("NAME", "FLOW_FOLDER", "REPORT"),
-                        help="layout name (LEVEL, or LEVEL_ with a grade such as 900), folder of the flow's "
+                        help="layout name (LEVEL, with a grade such as _900 and an _eco suffix or not), folder of the flow's "
                              "MODE_CORNER.txt files, sign-off report.json")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--checks", nargs="+", default=["setup:SS", "hold:FF"],
@@ -63,7 +63,7 @@ def main():
     rows = []
     misses = []
     for name, folder, report in arguments.layout:
-        level = re.sub(r"_(eco|\d+)$", "", name)
+        level = re.sub(r"(_(eco|\d+))+$", "", name)
         figures, problem = signoff_figures(report)
         if problem:
             misses.append(f"{name}: {problem}")
