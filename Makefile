@@ -1282,44 +1282,22 @@ eco-clock:
 # the reconnected cells cross (flow/eco_windows.py, from the base and ECO
 # DEFs) must each be drawn: further seeds run, up to DRC_LAST_SEED, until
 # they are, and the seed that first drew each is listed. A draw that fails,
-# or a window never drawn, fails the target.
+# or a window never drawn, fails the target. DRC_PARALLEL draws run side by
+# side, each on DRC_JOBS threads (flow/eco_drc.sh).
 DRC_OUT := $(B)/drc$(E)
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10
 DRC_LAST_SEED ?= 40
+DRC_LEVELS ?= sf_slice snoop_filter
+DRC_PARALLEL ?= 3
+DRC_JOBS ?= 4
 DRC_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 .PHONY: eco-drc
 eco-drc:
-	@for level in sf_slice snoop_filter; do \
-	  for file in $(B)/$${level}$(G)/final.def $(B)/$${level}$(E)/final.def $(B)/signoff/$${level}$(E)/report.json; do \
-	    test -f $$file || { echo "eco drc: $$file is missing"; exit 1; }; \
-	  done; \
-	done
 	@status=0; \
-	for level in sf_slice snoop_filter; do \
-	  out=$(DRC_OUT)/$$level; mkdir -p $$out; \
-	  die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(B)/$${level}$(E)/final.def); \
-	  width=$${die% *}; height=$${die#* }; \
-	  python3 flow/eco_windows.py --base $(B)/$${level}$(G)/final.def --eco $(B)/$${level}$(E)/final.def \
-	    --width $$width --height $$height --out $$out/wanted.csv || { status=1; continue; }; \
-	  runs=$(B)/signoff/$${level}$(E); \
-	  for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/$${level}$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
-	      || { echo "$$level: the draw of seed $$seed failed"; status=1; }; \
-	    grep -h '^[A-Z/]* *drc ' $$out/seed$$seed.log | sed "s/^/$$level seed $$seed: /"; \
-	    runs="$$runs $$out/seed$$seed"; \
-	  done; \
-	  seed=$(lastword $(DRC_SEEDS)); \
-	  until python3 flow/drc_windows.py --width $$width --height $$height --layers $(DRC_LAYERS) \
-	      --wanted $$out/wanted.csv $$runs > $$out/windows.txt 2>&1; do \
-	    seed=$$((seed + 1)); \
-	    if [ $$seed -gt $(DRC_LAST_SEED) ]; then echo "$$level: a wanted window is never drawn by seed $(DRC_LAST_SEED)"; status=1; break; fi; \
-	    grep -q '^wanted:' $$out/windows.txt || { tail -3 $$out/windows.txt; status=1; break; }; \
-	    signoff run signoff/$${level}$(E).toml --only drc --seed $$seed --out $$out/seed$$seed > $$out/seed$$seed.log 2>&1 \
-	      || { echo "$$level: the draw of seed $$seed failed"; status=1; }; \
-	    grep -h '^[A-Z/]* *drc ' $$out/seed$$seed.log | sed "s/^/$$level seed $$seed: /"; \
-	    runs="$$runs $$out/seed$$seed"; \
-	  done; \
-	  grep -E '^(covered|wanted|window)' $$out/windows.txt | sed "s/^/$$level: /"; \
+	for level in $(DRC_LEVELS); do \
+	  flow/eco_drc.sh $$level signoff/$${level}$(E).toml $(B)/$${level}$(G)/final.def $(B)/$${level}$(E)/final.def \
+	    $(B)/signoff/$${level}$(E) $(DRC_OUT)/$$level $(DRC_LAYERS) "$(DRC_SEEDS)" $(DRC_LAST_SEED) \
+	    $(DRC_PARALLEL) $(DRC_JOBS) || status=1; \
 	done; \
 	exit $$status
 

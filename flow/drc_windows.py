@@ -10,12 +10,18 @@ import klayout.db as db
 
 
 def via_layers(path):
-    """GDS layer and datatype of each via layer's drawing, from the kit's layer properties."""
+    """GDS layer and datatype of each routing via layer's drawing (V1 and up),
+    from the kit's layer properties. V0 is left out: it lies inside the
+    standard cells, which a window keeps whole, so a row of cells that
+    crosses a window's edge brings V0 from up to a few um beyond it. At the
+    top, V0 of cells below a window outvoted the window's own upper vias and
+    mapped two windows of one draw to the same place."""
     with open(path) as properties:
-        found = re.findall(r"<name>\s*(\d+)\s*/\s*(\d+)\s+V\d+ drawing</name>", properties.read())
-    if not found:
+        found = re.findall(r"<name>\s*(\d+)\s*/\s*(\d+)\s+V(\d+) drawing</name>", properties.read())
+    layers = {(int(layer), int(datatype)) for layer, datatype, level in found if int(level) >= 1}
+    if not layers:
         sys.exit(f"no via layers in {path}")
-    return {(int(layer), int(datatype)) for layer, datatype in found}
+    return layers
 
 
 def window_place(path, vias, step_x, step_y, margin, columns, lines):
@@ -26,6 +32,8 @@ def window_place(path, vias, step_x, step_y, margin, columns, lines):
     layout.read(path)
     top = layout.top_cell()
     votes = {}
+    layers = {}
+    voting = 0
     for layer in layout.layer_indexes():
         info = layout.get_info(layer)
         if (info.layer, info.datatype) not in vias:
@@ -33,6 +41,7 @@ def window_place(path, vias, step_x, step_y, margin, columns, lines):
         region = db.Region(top.begin_shapes_rec(layer))
         if region.is_empty():
             continue
+        voting += 1
         box = region.bbox().to_dtype(layout.dbu)
         first_column = max(0, math.ceil((box.right - margin) / step_x - 1 - 1e-6))
         last_column = min(columns - 1, math.floor((box.left + margin) / step_x + 1e-6))
@@ -41,11 +50,15 @@ def window_place(path, vias, step_x, step_y, margin, columns, lines):
         for column in range(first_column, last_column + 1):
             for line in range(first_line, last_line + 1):
                 votes[(column, line)] = votes.get((column, line), 0) + region.count()
+                layers[(column, line)] = layers.get((column, line), 0) + 1
     if not votes:
         sys.exit(f"{path}: no layer fits one window")
     ranked = sorted(votes.items(), key=lambda item: -item[1])
     if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
         sys.exit(f"{path}: places {ranked[0][0]} and {ranked[1][0]} tie")
+    # The place must hold every via layer of the window, or it is not the window's.
+    if layers[ranked[0][0]] != voting:
+        sys.exit(f"{path}: place {ranked[0][0]} holds the vias of {layers[ranked[0][0]]} of its {voting} via layers")
     return ranked[0][0]
 
 
