@@ -228,8 +228,8 @@ was 27.4 ps.
 Every port is registered right behind its pin, and the port budgets are counted from the mean clock
 arrival at the top's registers of the port's clock (the row "every register" above), not from the
 clock pin. The source constraints find that mean on the layout. The written constraints in
-constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at SS
-(``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` for ``clk`` and ``u_reg_port.reg_rdata[21]``
+constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at
+SS, TT and FF together (``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` for ``clk`` and ``u_reg_port.reg_rdata[21]``
 for ``cfg_clk`` in release 2.1). The timing views carry the insertion delay of both clocks as their
 minimum and maximum clock-tree path.
 

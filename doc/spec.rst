@@ -496,8 +496,8 @@ one row, about 5 um long, so a site must lie within about 27 um of the group's c
 rows between and around its eight macros take 14 groups (196 cells, 1.0% of its placed cells), about
 36 um apart. The top's rows are the strips beside the slices, the channels, the hub and the register
 band, and the strips, 10 um wide and 1,173 um long on both sides, need a group every 55 um or so.
-The top takes 78 groups (936 cells, 1.4%). The longest chains then hold 384 flops in a slice and 403
-at the top.
+The top takes 78 groups (936 cells, 1.4%). The longest chains then hold 383 flops in a slice (382 in
+one of its 13 chains) and 403 at the top, as ``make scan-compare`` traces them.
 
 The ``ID`` register's low byte is the revision field, 0x01 in the base. Each bit comes from its own
 tie cell through the wrapper ``sf_tie_cell``, which synthesis keeps like the clock gates, so the read
