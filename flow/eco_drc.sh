@@ -2,7 +2,10 @@
 # DRC draws on one ECO layout, counted with the default draw of its whole
 # sign-off run: the first seeds, then further seeds until every window that
 # the ECO changed (flow/eco_windows.py) has been drawn, or the last seed.
-# Draws run side by side, PARALLEL at a time, each with JOBS threads.
+# Draws run side by side, PARALLEL at a time, each with JOBS threads. A
+# seed's draw that passed is kept with a key of what it read (the
+# configuration, the ECO's DEF and GDS), and is taken again while they are
+# unchanged.
 #
 #   flow/eco_drc.sh LEVEL CONFIG BASE_DEF ECO_DEF DEFAULT_RUN OUT LAYERS "SEEDS" LAST_SEED PARALLEL JOBS
 set -u
@@ -26,19 +29,36 @@ python3 flow/eco_windows.py --base "$base_def" --eco "$eco_def" --width "$width"
 status=0
 runs=("$default_run")
 
+# What a draw reads: the configuration and the ECO layout. A draw that
+# passed on the same content is taken again, not redrawn.
+gds=$(sed -n 's/^gds *= *"\(.*\)"/\1/p' "$config")
+[ -f "$gds" ] || { echo "eco drc: the GDS of $config ($gds) is missing"; exit 1; }
+key() {
+  { echo "seed $1"; sha256sum "$config" "$eco_def" "$gds" | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1
+}
+
 # One batch of seeds, side by side; each draw's verdict line is printed in
 # seed order.
 draw() {
   local pids=() seed
   for seed in "$@"; do
-    rm -rf "$out/seed$seed"
+    if [ -f "$out/seed$seed.key" ] && [ "$(cat "$out/seed$seed.key")" = "$(key "$seed")" ] \
+        && grep -q '^PASS  drc ' "$out/seed$seed.log"; then
+      pids+=("")
+      continue
+    fi
+    rm -rf "$out/seed$seed" "$out/seed$seed.key"
     signoff run "$config" --only drc --seed "$seed" -j "$jobs" --out "$out/seed$seed" \
       > "$out/seed$seed.log" 2>&1 &
     pids+=("$!")
   done
   local index=0
   for seed in "$@"; do
-    if ! wait "${pids[$index]}"; then
+    if [ -z "${pids[$index]}" ]; then
+      echo "$level seed $seed: drawn before on the same configuration and layout"
+    elif wait "${pids[$index]}"; then
+      key "$seed" > "$out/seed$seed.key"
+    else
       echo "$level: the draw of seed $seed failed"
       status=1
     fi
