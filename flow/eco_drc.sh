@@ -4,8 +4,8 @@
 # the ECO changed (flow/eco_windows.py) has been drawn, or the last seed.
 # Draws run side by side, PARALLEL at a time, each with JOBS threads. A
 # seed's draw that passed is kept with a key of what it read (the
-# configuration, the ECO's DEF and GDS), and is taken again while they are
-# unchanged.
+# configuration, the ECO's DEF and every GDS that the configuration names),
+# and is taken again while they are unchanged.
 #
 #   flow/eco_drc.sh LEVEL CONFIG BASE_DEF ECO_DEF DEFAULT_RUN OUT LAYERS "SEEDS" LAST_SEED PARALLEL JOBS
 set -u
@@ -31,10 +31,13 @@ runs=("$default_run")
 
 # What a draw reads: the configuration and the ECO layout. A draw that
 # passed on the same content is taken again, not redrawn.
-gds=$(sed -n 's/^gds *= *"\(.*\)"/\1/p' "$config")
-[ -f "$gds" ] || { echo "eco drc: the GDS of $config ($gds) is missing"; exit 1; }
+mapfile -t gds < <(sed -n 's/^gds *= *"\(.*\)"/\1/p' "$config")
+[ ${#gds[@]} -gt 0 ] || { echo "eco drc: $config names no GDS"; exit 1; }
+for file in "${gds[@]}"; do
+  [ -f "$file" ] || { echo "eco drc: $file, a GDS of $config, is missing"; exit 1; }
+done
 key() {
-  { echo "seed $1"; sha256sum "$config" "$eco_def" "$gds" | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1
+  { echo "seed $1"; sha256sum "$config" "$eco_def" "${gds[@]}" | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1
 }
 
 # One batch of seeds, side by side; each draw's verdict line is printed in
