@@ -12,17 +12,17 @@ block. Its GDS already holds the eight slices, and its netlist instantiates them
 come with the top's for anyone who times the top's netlist. These notes describe release 2.1 as
 ``make signoff`` writes its hand-off from the ECO layouts to build/handoff. Release 2.0's hand-off
 rebuilds from its commit, and release 1.1's, at 850 MHz after the kit-update ECO, from its own. Each
-figure names the run it comes from, as the runs table names them, or the commit at which we
-measured it. Release 2.1 has not had its release run yet, so until then release 2.0's hand-off
-remains the one of record.
+figure names the run it comes from, as the runs table names them, or the commit at which it was
+measured. The release run of 2.1 (commit ccc1013, run record Release 2.1) wrote the hand-off that
+these notes describe, and it is the one of record.
 
 Release 2.1
 -----------
 
 Against release 2.0 the block changes at its ports and registers as the table gives. Both outlines
-and every signal pin stay where releases 1.1 and 2.0 have them: we compared the pins of both ECO
-layouts (final DEFs) with designs/sf_slice_pins.csv and designs/snoop_filter_pins.csv, and all 326
-and 1,467 stand on the same layer and rectangle. The ECO's sign-off also holds the pins, their order
+and every signal pin stay where releases 1.1 and 2.0 have them: compared with
+designs/sf_slice_pins.csv and designs/snoop_filter_pins.csv, all 326 and 1,467 pins of the ECO
+layouts (final DEFs) stand on the same layer and rectangle. The ECO's sign-off also holds the pins, their order
 and the outline of each level to its base, with no change found. The clock periods, the port budgets,
 the handshakes and the latency of 13 cycles are those of release 2.0.
 
@@ -190,8 +190,8 @@ Clocks
    "``cfg_clk``", "north edge, x 106.860 um", "10 ns (100 MHz)", "register port, asynchronous to ``clk``"
    "both, shift mode", "", "10 ns", "scan shift at 100 MHz"
 
-The top's tree balances its own registers against the slices' insertion delay. We measured its
-latency on the ECO layouts of release 2.1, those of the hand-off, with ``make clock-latency
+The top's tree balances its own registers against the slices' insertion delay. Its latency was
+measured on the ECO layouts of release 2.1, those of the hand-off, with ``make clock-latency
 G=_900_eco SLICE_VIEW_DIR=build/sf_slice_900_eco/abstract``, in one timer session per corner. Each
 session reads the final database and parasitics, the updated kit's Liberty and the slice's views
 of that corner, the functional constraints and propagated clocks. The latency of a register is the midpoint of its early and late clock arrival, in ps from

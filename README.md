@@ -5,13 +5,14 @@ processor (16 clusters of eight cores). It records which cores hold each line th
 clusters, answers every home-agent request with a 128-bit core mask, and sends back-invalidations
 when it drops a line. It is built on ASAP7 as eight identical slice partitions (`sf_slice`,
 256 sets x 8 ways and eight SRAM macros each) under one top level (`snoop_filter`), 64 SRAM macros
-in all. Release 2.0 is the 900 MHz grade, for memory controllers at DDR5-7200, built on the kit as
-its update leaves it; releases 1.0 and 1.1 are the 850 MHz grade, built on the kit as installed and
-brought to the update by an ECO.
+in all. Releases 2.0 and 2.1 are the 900 MHz grade, for memory controllers at DDR5-7200, built on
+the kit as its update leaves it; release 2.1 adds spare cells, a revision field that metal can
+change and a metal-only ECO. Releases 1.0 and 1.1 are the 850 MHz grade, built on the kit as
+installed and brought to the update by an ECO.
 
 <img src="runs/pictures/top-routed.png" width="90" align="right" alt="routed top level: eight slices and the hub">
 
-The picture shows the routed top level of release 2.0: the 165 x 1173 um strip with slices 0 to 3
+The picture shows the routed top level of release 2.1: the 165 x 1173 um strip with slices 0 to 3
 above the hub, slices 4 to 7 mirrored below it, and the links to the hub on M7 over the slices. The
 home-agent pins are on the hub's west edge and the back-invalidation pins on its east edge.
 
@@ -22,38 +23,129 @@ keeps the review findings and the test or run that covers each.
 
 ## Status
 
-Release 2.1 is in progress on main and not yet released. It puts spare cells and a revision field
-that metal can change into the base of the 900 MHz grade (`ID` reads 0x5346_0001), then changes the
-function by a metal-only ECO on the routed base of both levels: only ADD and CLAIM touch the
-pseudo-LRU, and `ID` reads 0x5346_0002 (specification, sections Spare cells, RTL freeze and
-Metal-only ECO of release 2.1). The whole sign-off runs below were made on the layouts built from
-the inputs of commit 2b1d368, with the configurations of commit 9a92a86, and are recorded in
-runs/signoff.csv.
+Release 2.1 is the 900 MHz grade with spare cells and a revision field that metal can change, and
+with one functional change made by a metal-only ECO on the routed base of both levels: only ADD and
+CLAIM touch the pseudo-LRU, so a LOOKUP changes no state of the filter, and `ID` reads 0x5346_0002
+(0x5346_0001 in the base). The ECO's layouts are the hand-off. The specification gives the reasons
+and the plan (sections Spare cells, RTL freeze and Metal-only ECO of release 2.1), and the run
+record is Release 2.1 (runs/release-2.1.rst).
 
-| Configuration | Verdict | Setup at SS | Hold at FF | Power |
-|---|---|---|---|---|
-| `sf_slice_900` (base) | SIGNOFF PASS, 28 checks | +33.2 ps | +8.4 ps | 37.57 mW |
-| `snoop_filter_900` (base) | SIGNOFF PASS, 29 checks | +50.0 ps | +7.4 ps | 322.7 mW |
-| `sf_slice_900_eco` | SIGNOFF PASS, 29 checks, frozen base layers included | +32.7 ps | +8.4 ps | 37.57 mW |
-| `snoop_filter_900_eco` | SIGNOFF PASS, 30 checks, frozen base layers included | +51.5 ps | +7.4 ps | 322.7 mW |
+Release 2.1 is commit ccc1013. `make signoff RELEASE=2.1 SIGNOFF_JOBS=8` ran on a clean clone of
+ccc1013 with an empty HOME (8,960 s, about 2 hours 29 minutes). It derived the kit update and rebuilt both levels from
+synthesis, built the ECO of both levels on the routed base, ran the sign-off command's whole run
+with the release bars on all four configurations, so that every figure was held to
+runs/signoff.csv and no item could stand open, and passed every own check on the base and on the
+ECO layouts. It wrote the hand-off from the ECO, with a manifest that names release 2.1. It is
+recorded as release-2.1 in runs/runs.csv and in the run record, section Release run. The later
+commits change this README, the run records, the DRC window count (`make eco-drc`, which the release
+run does not run) and the notes; no input of the layouts changed, and the final DEFs of the build
+that the DRC draws read equal those of the release run byte for byte.
 
-The ECO's bench, mutants and coverage ran on the patched RTL inside the ECO slice's whole run
-(3.589 requests a cycle, 13 cycles of latency), and `make eco-bench-bad` sees the patched bench fail
-the base RTL at the pseudo-LRU REMOVE case and at the `ID`. Spares: 196 cells in 14 groups in a
-slice and 944 (78 groups and the eight revision partners) at the top, with every cell of the
-function within 28.95 um of a whole group (`make spares-check`). The ECO rerouted 5 nets in the
-slice and 6 at the top, with no routing violation and every other net unchanged (`make eco`).
+| Configuration | Verdict (release run) | Checks |
+|---|---|---|
+| `sf_slice_900` (base) | SIGNOFF PASS | 29 passed, lock and record included |
+| `snoop_filter_900` (base) | SIGNOFF PASS | 30 passed, levels included |
+| `sf_slice_900_eco` | SIGNOFF PASS | 30 passed, frozen base layers included |
+| `snoop_filter_900_eco` | SIGNOFF PASS | 31 passed, frozen base layers and levels included |
 
-The run record is Release 2.1 (runs/release-2.1.rst), and every open item has a row in signoff/pending.
+Release 2.0 against the base and the ECO of release 2.1, signed-off layouts (whole runs of the
+sign-off command; the own checks named in the last column):
 
-Still open for release 2.1: the project's netlist simulations, flat timing and extraction
-comparison on the ECO layouts (their set-up fails, see signoff/pending), flat timing and the top's
-ECO route test on the base, the top's DRC window count (seeds 2 to 10 passed on both levels, and
-all 10 of the slice's ECO windows were drawn), the depth sweep and the pipeline model on the patched
-RTL, and the release run `make signoff RELEASE=2.1` on a clean clone. Until then the hand-off of
-record is release 2.0's.
+| Figure | Slice 2.0 | Slice 2.1 base | Slice 2.1 ECO | Top 2.0 | Top 2.1 base | Top 2.1 ECO |
+|---|---|---|---|---|---|---|
+| Setup at SS | +53.9 ps | +33.2 ps | +32.7 ps | +40.7 ps | +50.0 ps | +51.5 ps |
+| Hold at FF | +9.1 ps | +8.4 ps | +8.4 ps | +7.4 ps | +7.4 ps | +7.4 ps |
+| Power, all (block for the top) | 37.52 mW | 37.57 mW | 37.57 mW | 322.26 mW | 322.70 mW | 322.72 mW |
+| Placed standard cells, of them spares | 19,165 | 19,239, 196 | 19,239, 196 | 67,662 | 68,667, 944 | 68,667, 944 |
+| Hold-buffer cells in the block (`make hold-buffers`) | | | | 5,081 | 5,522 | 5,522 |
+| Utilization, cells and arrays over the core, final (`make spares-check`) | 54.42% | 54.49%, 54.59% with spares | 54.59% | 81.72% | 81.70%, 81.75% with spares | 81.75% |
+| SLVT share of logic cells (`make check-slvt`) | 0.4% | 0.5% | 0.5% | 2.3% | 3.3% | 3.3% |
+| Static IR drop (limit) | 0.18% (0.5%) | 0.22% | 0.22% | 2.04% (2.5%) | 2.04% | 2.04% |
+| Mean clock arrival at SS / TT / FF | 219.9 / 166.9 / 136.7 ps | 211.1 / 159.3 / 130.1 ps | 211.6 / 159.7 / 130.4 ps | 584.4 / 432.2 / 345.8 ps | 638.8 / 482.9 / 393.2 ps | the base's |
+| Clock skew at SS (`make clock-latency` at the top) | 16.0 ps | 16.3 ps | 16.9 ps | 68.1 ps | 46.2 ps | the base's |
+| Requests a cycle (bench), latency | 3.582, 13 | 3.582, 13 | 3.589, 13 | | | |
+| Flat timing, worst setup / hold (`make flat-timing`) | | | | +41.9 / +7.4 ps | +45.9 / +7.4 ps | +45.9 / +7.4 ps |
 
-Release 2.0 is commit 3cc5ab3 (tag `release-2.0`): the 900 MHz grade. `make signoff
+The base passes the locked testbench unchanged, and its function is that of release 2.0 with the
+revision field. The ECO's bench, mutants and coverage run on the patched RTL and testbench inside
+the ECO slice's whole run; `make eco-test` adds the depth sweep on the patched RTL (3.572, 3.595 and
+3.589 requests a cycle at depths 4, 8 and 12), the pipeline and protocol models with the new rule
+(no error; 20 counterexample runs fail as expected), and `make eco-bench-bad`, which sees the
+patched bench fail the base RTL at the pseudo-LRU REMOVE case and at the `ID`. The ECO rerouted 5
+nets in the slice and 6 at the top, with no routing violation and every other net unchanged, and
+used spares of groups g06 (slice) and g55 (top) and the revision ties' partners.
+
+Release notes of 2.1, against 2.0:
+
+- Spare cells. 196 in 14 groups in each slice and 944 at the top (78 groups of 12 and the 8 partners
+  of the revision ties), about 1% of the placed cells, placed and fixed before the function, with
+  every cell of the function within 28.96 um of a whole group. Each group holds inverters, buffers,
+  NAND2, NOR2, AOI21, OAI22, XOR2, AO22 (a 2:1 mux), a hold buffer and a scan flop, all LVT, with its
+  own TIEHI and TIELO. Spare flops are clocked on `clk` and stitched into the chains with D tied. `make
+  spares-check` holds every spare's master and place, the mix and the cover on the placed and final
+  layouts of both levels, and fails its bad copies. Spares add 0.10 points of utilization in the
+  slice and 0.05 at the top, 195 nW of leakage a slice and 761 nW at the top.
+- The revision field. `ID[7:0]` comes from eight tie cells through the wrapper `sf_tie_cell`, each
+  with a tie of the other polarity 0.16 um beside it, so that each bit is a metal change. This is
+  the base's only RTL change (specification, section RTL freeze).
+- The pseudo-LRU rule, by metal-only ECO: only ADD and CLAIM refresh the line they hit; LOOKUP,
+  REMOVE, REMOVE_LAST, FLUSH and the reserved opcodes touch nothing, so probes and drops no longer
+  keep a line from being chosen as victim. The ECO's configurations hold the base layers, ports,
+  pins, pin order, outline and clock tree to the base's final layout (the sign-off's frozen check).
+- Interface changes: `ID` reads 0x5346_0002; the mean `clk` arrival at the top's registers is
+  638.8, 482.9 and 393.2 ps at SS, TT and FF, 54.4, 50.7 and 47.4 ps later than in 2.0, and the
+  `cfg_clk` mean 186.1, 144.7 and 120.7 ps, 57.9, 41.5 and 32.4 ps earlier. The top's skew at SS
+  fell from 68.1 to 46.2 ps, and the worst port register lies 14.3 ps from the mean (27.4 ps in 2.0).
+  The integration notes give every change ([doc/integration.rst](doc/integration.rst), section
+  Release 2.1).
+- No pin, outline or limit changed; the slot is release 1.1's.
+
+The hand-off (`make handoff`, build/handoff) holds both levels as GDS, LEF, Liberty at SS, TT and
+FF, netlists, SPEF, constraints as sources and as the timer writes them, pin order and traced scan
+chains, with a manifest that names the release, its commit, both verdicts and a sum of every file. In
+release 2.1 it is written from the ECO layouts.
+Its views, SPEF and written constraints all come from OpenROAD's extraction as the sign-off runs it.
+[doc/integration.rst](doc/integration.rst) is written for the chip's top-level owner: placing the
+strip, power, clocks, resets, test and the hand-off's contents.
+
+
+Figures come from the release run of 2.1 (runs/signoff.csv holds the whole runs' figures, which the
+release bars held the run to) unless a row names another run. runs/runs.csv lists every deciding
+run, and the records under runs/ give the report lines, causes and fixes (runs/release-2.1.rst for
+this release). Where base and ECO differ, the ECO's figure comes first.
+
+| Target | Limit | Release 2.1, ECO (base) | Run |
+|---|---|---|---|
+| Sustained throughput, four ports | at least 3.5 requests a cycle | 3.589 at depth 12; 3.572, 3.595, 3.589 at depths 4, 8, 12 (base 3.582; 3.573, 3.594, 3.582) | bench `test=workload`, `tests/run_depths.sh` (`make eco-test` on the patched RTL) |
+| Latency without contention | at most 14 cycles | 13 | bench `test=latency` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS (base SIGNOFF PASS) | release-2.1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (base SIGNOFF PASS) | release-2.1 |
+| Clock | 900 MHz | 1.111 ns in every mode of both levels | constraints, sign-off |
+| Outline | slice at most 18,600 um2, top at most 193,700 um2 | 18,578.6 and 193,642 um2, as in 1.1 | sign-off goals, frozen check |
+| Pins | those of release 1.1 | all 326 and 1,467 on the same layer and rectangle | designs/LEVEL_pins.csv, frozen check |
+| Setup, slow corner, extracted, 5% OCV | at least +10 ps | slice +32.7 ps, top +51.5 ps (+33.2, +50.0) | sign-off |
+| Hold, fast corner | at least +5 ps | slice +8.4 ps, top +7.4 ps (the same) | sign-off |
+| Flow's timing against the sign-off's | within 3 ps, every mode and corner | 24 of 24 figures within 2.0 ps on each pair of layouts | `make extraction-compare`, `make eco-checks` |
+| Flat timing | every mode and corner | worst setup +45.9 ps, hold +7.4 ps at FF (the same) | `make flat-timing`, `make eco-checks` |
+| Static IR drop (SRAM power estimated) | 0.5% in the slice, 2.5% in the top | slice 0.22%, top 2.04% | sign-off |
+| Clock pin slew, typical | at most 60 ps | slice 35.7 ps, top 30.7 ps | sign-off |
+| DRC, LVS, routing | clean | clean at both levels; DRC on 96 of the slice's 195 windows (49.2%) over ten draws, with all 10 windows that the ECO changed; the top: the default draw of 402 windows clean, the count of further draws in the run record | sign-off, `make eco-drc`, run record Release 2.1, section DRC draws |
+| Banned cells | none | none at either level | `make banned-cells` |
+| SLVT share | at most 28% | slice 0.5%, top 3.3% of logic cells | `make check-slvt` |
+| Slice utilization | 53% | 53.9% placed and 54.5% final without spares, as 2.0's 53.9% and 54.4% on the same definition; spares add 0.1 point | `make spares-check` |
+| Spare cells | about 1%, a whole group within 30 um of every cell | slice 196 (1.0%), top 944 (1.4%); at most 28.96 um | `make spares-check`, `make eco-spares-check` |
+| Channels between slices | at most 12 um | 10 um | floorplan check |
+| Scan chains | at most 450 flops, one clock each | 383 (slice, 13 chains), 403 (top, 34 chains); every chain shifts and the trace agrees with the simulation | `make check-chains`, `make netsim`, `make scan-compare` |
+| Control outputs after reset | none unknown | 16 slice and 11 top bits known once both resets are released, in either order | `make netsim` |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | sign-off |
+| Hold buffers | at most 24,500 in the block | 5,522, of which 5,271 by hold repair and 190 spares | `make hold-buffers` |
+| Cells | about 28,000 a slice, 16,000 at the top, 240,000 placed in all | 16,631 and 41,236 synthesized; 222,579 placed in all | doc/spec.rst, section Size |
+| Mutants caught | 26 of 30, 14 of 20 control | slice 29 of 30, every control mutant; top 27 of 30 and 20 of 20 control | sign-off |
+| CI | within 20 minutes | 18.5 minutes (1,109 s), 5 steps passed | clean checkout of 6ac809c, empty HOME; later commits change no step that CI runs |
+
+### Release 2.0
+
+Release 2.0 is commit 3cc5ab3: the 900 MHz grade without spares. `make signoff
 RELEASE=2.0` ran on a clean clone of 3cc5ab3 with an empty HOME (3,825 s, about 64 minutes, `SIGNOFF_JOBS=8`): it
 rebuilt both levels from synthesis on the updated kit, ran the sign-off command's whole run with the
 release bars on both configurations, so that every figure was held to runs/signoff.csv and no item
@@ -125,44 +217,6 @@ and skew are `make clock-latency` on the final layout (mean, and min to max spre
 `clk` registers at each corner), the slice's the sign-off's mean clock arrival at each corner and its
 skew at SS. Release 1.1's figures are those of its release record.
 
-The hand-off (`make handoff`, build/handoff) holds both levels as GDS, LEF, Liberty at SS, TT and
-FF, netlists, SPEF, constraints as sources and as the timer writes them, pin order and traced scan
-chains, with a manifest that names the release, its commit, both verdicts and a sum of every file.
-Its views, SPEF and written constraints all come from OpenROAD's extraction as the sign-off runs it.
-[doc/integration.rst](doc/integration.rst) is written for the chip's top-level owner: placing the
-strip, power, clocks, resets, test and the hand-off's contents.
-
-Figures come from the whole sign-off runs of the 2.0 layouts (runs/signoff.csv) unless a row names
-another run. runs/runs.csv lists every deciding run, and the records under runs/ give the report
-lines, causes and fixes (runs/release-2.0.rst for this release).
-
-| Target | Limit | Release 2.0 | Run |
-|---|---|---|---|
-| Sustained throughput, four ports | at least 3.5 requests a cycle | 3.582 at depth 12; 3.573, 3.594, 3.582 at depths 4, 8, 12 | bench `test=workload`, `tests/run_depths.sh` |
-| Latency without contention | at most 14 cycles | 13 | bench `test=latency` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | release-2.0 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | release-2.0 |
-| Clock | 900 MHz | 1.111 ns in every mode of both levels | constraints, sign-off |
-| Outline | slice at most 18,600 um2, top at most 193,700 um2 | 18,578.6 and 193,642 um2, as in 1.1 | sign-off goals |
-| Pins | those of release 1.1 | all 326 and 1,467 on the same layer and rectangle | designs/LEVEL_pins.csv, pin order of the hand-off |
-| Setup, slow corner, extracted, 5% OCV | at least +10 ps | slice +53.9 ps, top +40.7 ps | sign-off |
-| Hold, fast corner | at least +5 ps | slice +9.1 ps, top +7.4 ps | sign-off |
-| Flow's timing against the sign-off's | within 3 ps, every mode and corner | 24 of 24 figures within 1.0 ps | `make extraction-compare` |
-| Flat timing | every mode and corner | worst setup +41.9 ps, hold +7.4 ps at FF | `make flat-timing` |
-| Static IR drop (SRAM power estimated) | 0.5% in the slice, 2.5% in the top | slice 0.18%, top 2.04% | sign-off |
-| Clock pin slew, typical | at most 60 ps | slice 33.9 ps, top 31.3 ps | sign-off |
-| DRC, LVS, routing | clean | clean at both levels; DRC on 98 of the slice's 195 windows (50.3%) and 1,412 of the top's 2,006 (70.4%) over ten draws | sign-off, run record Release 2.0, section DRC draws |
-| Banned cells | none | none at either level | `make banned-cells` |
-| SLVT share | at most 28% | slice 0.4%, top 2.3% of logic cells | `make check-slvt` |
-| Slice utilization | 53% | 53.1% of the outline, 54.9% routed | floorplan check, sign-off |
-| Channels between slices | at most 12 um | 10 um | floorplan check |
-| Scan chains | at most 450 flops, one clock each | 382 (slice, 13 chains), 400 (top, 34 chains); every chain shifts and the trace agrees with the simulation | `make check-chains`, `make netsim`, `make scan-compare` |
-| Control outputs after reset | none unknown | 16 slice and 11 top bits known once both resets are released, in either order | `make netsim` |
-| Coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | runs/bench-and-mutants.rst, sign-off |
-| Hold buffers | at most 24,500 in the block | 5,081 | `make hold-buffers` |
-| Cells | about 28,000 a slice, 16,000 at the top, 240,000 placed in all | 16,631 and 41,061 synthesized; 220,982 placed in all | doc/spec.rst, section Size |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 of 30 and 20 of 20; slice 29 of 30 | runs/bench-and-mutants.rst, sign-off |
-| CI | within 20 minutes | 19.1 minutes (1,144 s), 5 steps passed | clean clone of bb263fb, empty HOME, beside DRC draws at low priority |
 
 ## Closed and open
 
@@ -173,40 +227,42 @@ the flow from synthesis to GDS at both levels with scan, clock trees and the sli
 the top's, flat timing across both levels, the scan shift and reset simulations of the routed
 netlists and their comparison with the traced chains, coverage in CI, the kit update derived from
 the installed kit, the hand-off with the top's own views and standalone constraints, the integration
-notes, releases 1.0 and 1.1 at 850 MHz with their kit-update ECO, and in release 2.0 the 900 MHz
-grade built on the updated kit in the slot of release 1.1, signed off at both levels with +10 ps of
-setup and +5 ps of hold to spare, with SLVT on the paths that need it, the hold-buffer masters kept
-for hold repair, no banned cell, and the flow's timing within 3 ps of the sign-off's.
+notes, releases 1.0 and 1.1 at 850 MHz with their kit-update ECO, release 2.0 (the 900 MHz grade on
+the updated kit in the slot of release 1.1), and in release 2.1 the spare cells and their check,
+the metal-programmable revision field, the base and the metal-only ECO of both levels signed off
+with the release bars, with +10 ps of setup and +5 ps of hold to spare, every own check passed on
+the base and on the ECO layouts, the ECO's bench, mutants, coverage, depth sweep and model checking
+on the patched RTL, the slice's DRC draws with every window that the ECO changed, and the hand-off
+from the ECO.
 
 Open (none of these is a failing item of the sign-off command, whose checks all passed in the
-release run, so signoff/pending is empty; the testbench stays locked as it stood at release 1.0):
+release run; signoff/pending holds only the project's own open row; the testbench stays locked as
+it stood at release 1.0):
 
+- The top's DRC draws of seeds 2 to 10 and the count of its 28 windows that the ECO changed are
+  not complete (run record Release 2.1, section DRC draws); signoff/pending keeps the row.
 - The sign-off command's DRC runs on a sample of each die's windows (402 of 2,006 at the top, 39 of
-  195 in the slice). The default draw and seeds 2 to 10 on the release's layouts covered 98 of the
-  slice's 195 windows (50.3%) and 1,412 of the top's 2,006 (70.4%), all clean; the rest of each die
-  was not checked. The command also leaves out markers of the rules that the kit's stock blocks
-  break. Run record Release 2.0, section DRC draws.
+  195 in the slice); the rest of each die was not checked by the ten draws of each level, and the
+  command leaves out markers of the rules that the kit's stock blocks break.
 - Power and IR drop are estimates. Each SRAM counts its typical-only Liberty power plus the
-  specification's estimate on top (32.8 mW of a slice's 37.5 mW). The sign-off's power and drop
-  checks need routed nets, so they judged the routed top (2.04% against 2.5%), not the placed one;
-  the grid was not strengthened, because the drop did not come near its share.
-- Four mutants survive, three at the top and one in the slice; runs/bench-and-mutants.rst gives for
-  each why no stimulus that the specification allows can change an output.
-- The top has 41,061 synthesized cells against the estimate of 16,000 (doc/spec.rst, section Size).
-- The top's balancing delay is still spread along the branches of its clock tree. Three attempts at
-  cutting the unshared clock path did not serve: the tree builder's balance options and an own trunk
-  in release 1.1, and in 2.0 a delay shared at the root of the hub's side, which made the tree
-  156 ps later at SS and added 772 hold buffers at the clock tree stage. On the final layout the
-  derates take a median of 46 ps of setup on the 30 register paths among the top's 100 worst at SS,
-  and 6 ps of hold on its 100 worst at FF (run record Release 2.0, section The top's tree).
-- 66 cells of the block's hold-buffer masters carry the names of port buffers (9 at the top, 7 in
-  each slice) or of one setup repeater at the top. Setup, slew and port repair may not choose these
-  masters, so hold repair resized them; they count in the hold-buffer figures above.
+  specification's estimate on top (32.8 mW of a slice's 37.6 mW).
+- Four mutants survive, three at the top and one in the slice, the same ones in the base and in
+  the ECO; runs/bench-and-mutants.rst gives for each why no stimulus that the specification allows
+  can change an output.
+- The top has 41,236 synthesized cells against the estimate of 16,000 (doc/spec.rst, section Size).
+- The top's balancing delay is still spread along the branches of its clock tree (run record
+  Release 2.0, section The top's tree). In release 2.1 the 78 spare flops are among the earliest
+  registers of the top (610.2 ps against a mean of 638.8 ps at SS); without them the spread is
+  40.7 ps instead of 46.2 ps.
+- 61 cells of the block's hold-buffer masters carry the names of port buffers or repeaters (13 port
+  buffers at the top; 2 port buffers and 4 repeaters in each slice). Setup, slew and port repair may
+  not choose these masters, so hold repair resized them. They count in the hold-buffer figures
+  above, as do the 190 spare hold buffers.
 - The written constraints name no library for the driving cells, so a timer finds each by its name
   among the Liberty files that it has read.
-- CI passed its 5 steps in 19.1 minutes (1,144 s) on a clean clone of bb263fb with an empty HOME,
-  beside DRC draws at low priority, of which the test command took 14.7 minutes (879 s). The
-  20-minute aim holds with little to spare on a shared machine.
+- Gates that synthesis names by number (the slice's ECO route test edit names one) change between
+  builds of a changed netlist; the top's test edit finds its gates by connectivity, the slice's does
+  not yet.
 
 ## Building and testing
 
@@ -214,14 +270,22 @@ The project needs the ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), OpenRO
 the extraction of every routed layout), KLayout with its Python module (GDS merge, the DRC window
 count), Verilator, Python 3, GNU make, the `signoff` command (the project's sign-off), and the
 synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-which also says which tool runs each step. `rumur` is needed for `make model` only.
+which also says which tool runs each step. `rumur` (Debian package rumur) is needed for `make
+model` and for `make signoff`, whose ECO tests run the patched models.
 
     make test            # testbench, mutants and coverage on each level, depth sweep, cycle model check
     make kit-update      # the updated kit, derived from the installed one (build/kit_update)
     make sf_slice        # slice: synthesis to GDS on the updated kit, its views and pictures
     make snoop_filter    # top, with the slice views and the slice GDS merged
-    make signoff         # both levels to GDS, the whole sign-off of each, the own checks, the hand-off
-    make signoff RELEASE=2.0  # the same with the release bars: figures held to runs/signoff.csv, nothing open
+    make signoff         # base and ECO of both levels, the whole sign-off of all four, the own checks, the hand-off from the ECO
+    make signoff RELEASE=2.1  # the same with the release bars: figures held to runs/signoff.csv, nothing open
+    make eco             # the metal-only ECO of both levels on the routed base (eco/LEVEL.tcl), with its views and constraints
+    make eco-checks      # the own checks (SLVT, chains, banned cells, netsim, hold buffers, flat timing, hand-off, scan and extraction comparison) on the ECO layouts
+    make eco-test        # the ECO's bench, mutants and coverage, depth sweep, model checking and eco-bench-bad on the patched RTL
+    make eco-drc         # DRC draws of seeds 2 to 10 and more on the ECO layouts, until every window that the ECO changed is drawn
+    make spares-check    # spare cells of both levels: master, place, mix, 30 um cover, area, leakage, utilization
+    make eco-spares-check eco-clock eco-paths revision-timing  # the ECO's spares, clock arrival and changed paths, and the base's revision paths
+    make spare-pictures  # both ECO layouts with every spare group and the ECO's changes (runs/pictures)
     make handoff         # build/handoff: GDS, LEF, Liberty, netlists, SPEF, constraints, pin order, scan chains, manifest
     make scan-compare    # the hand-off's traced chains against those of the scan shift simulation
     make extraction-compare  # the top's two extractions by layer, then the flow's timing against the sign-off's
@@ -242,7 +306,9 @@ which also says which tool runs each step. `rumur` is needed for `make model` on
 `make test` is the test command. Each own check has a `-bad` twin that must fail on a broken copy.
 Builds go to `build/LEVEL_900`, and `build/` may be a link to another disk.
 
-Releases 1.0, 1.1 and 2.0 rebuild from their commits (1.0 e96b318, 1.1 154b55e, 2.0 3cc5ab3), each
+Release 2.1 builds from main or from its commit ccc1013 (`make signoff RELEASE=2.1`; build/LEVEL_900
+for the base and build/LEVEL_900_eco for the ECO). Releases 1.0, 1.1 and 2.0 rebuild from their
+commits (1.0 e96b318, 1.1 154b55e, 2.0 3cc5ab3), each
 in a folder of its own; a new clone holds no tags, so the commits are given. The sign-off's lock
 check compares the project's copies of the locked limits with the lock, which now also holds the
 900 MHz grade's two files, so copy them into the tag's folder first:
