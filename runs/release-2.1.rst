@@ -308,7 +308,10 @@ on the layouts. Each was read and fixed, and each now passes in the release run:
 - The timing comparison stripped only one suffix from ``snoop_filter_900_eco``, so it looked for
   figures of ``snoop_filter_900``; it strips both now.
 - The top's ECO route test named gates by synthesis's numbers, which changed with the spares; it
-  finds the loads of ``access_addr[8]`` by connectivity now.
+  finds the loads of ``access_addr[8]`` by connectivity now. After the release run the slice's test
+  edit, which still named one numbered gate, was made the same way: the D pin of ``s2_touch`` moves
+  to the QN of ``s2_array_error``, found by the names that the RTL gives them (2 nets rerouted, no
+  violation, every bad copy failed, on this build).
 
 Open
 ----
@@ -317,7 +320,5 @@ Open
 - The drc check samples each die: ten draws leave about half of the slice's windows and most
   of the top's unchecked, and the command does not judge the markers of rules that the kit's stock
   blocks break.
-- The slice's ECO route test edit names a gate by synthesis's number (``_06142_``), which a changed
-  netlist renumbers; the top's test edit finds its gates by connectivity.
 - The 78 spare flops of the top are among its earliest ``clk`` registers (section The top's clock
   skew); they add 5.5 ps to the spread at SS and no port budget reads them.

@@ -260,9 +260,6 @@ it stood at release 1.0):
   above, as do the 190 spare hold buffers.
 - The written constraints name no library for the driving cells, so a timer finds each by its name
   among the Liberty files that it has read.
-- Gates that synthesis names by number (the slice's ECO route test edit names one) change between
-  builds of a changed netlist; the top's test edit finds its gates by connectivity, the slice's does
-  not yet.
 
 ## Building and testing
 
