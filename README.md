@@ -61,14 +61,14 @@ sign-off command; the own checks named in the last column):
 | Utilization, cells and arrays over the core, final (`make spares-check`) | 54.42% | 54.49%, 54.59% with spares | 54.59% | 81.72% | 81.70%, 81.75% with spares | 81.75% |
 | SLVT share of logic cells (`make check-slvt`) | 0.4% | 0.5% | 0.5% | 2.3% | 3.3% | 3.3% |
 | Static IR drop (limit) | 0.18% (0.5%) | 0.22% | 0.22% | 2.04% (2.5%) | 2.04% | 2.04% |
-| Mean clock arrival at SS / TT / FF | 219.9 / 166.9 / 136.7 ps | 211.1 / 159.3 / 130.1 ps | 211.6 / 159.7 / 130.4 ps | 584.4 / 432.2 / 345.8 ps | 638.8 / 482.9 / 393.2 ps | the base's |
-| Clock skew at SS (`make clock-latency` at the top) | 16.0 ps | 16.3 ps | 16.9 ps | 68.1 ps | 46.2 ps | the base's |
+| Mean clock arrival at SS / TT / FF | 219.9 / 166.9 / 136.7 ps | 211.1 / 159.3 / 130.1 ps | 211.6 / 159.7 / 130.4 ps | 584.4 / 432.2 / 345.8 ps | 638.8 / 482.9 / 393.2 ps | 638.8 / 482.9 / 393.2 ps |
+| Clock skew at SS (`make clock-latency` at the top) | 16.0 ps | 16.3 ps | 16.9 ps | 68.1 ps | 46.2 ps | 46.2 ps |
 | Requests a cycle (bench), latency | 3.582, 13 | 3.582, 13 | 3.589, 13 | | | |
 | Flat timing, worst setup / hold (`make flat-timing`) | | | | +41.9 / +7.4 ps | +45.9 / +7.4 ps | +45.9 / +7.4 ps |
 
 The base passes the locked testbench unchanged, and its function is that of release 2.0 with the
 revision field. The ECO's bench, mutants and coverage run on the patched RTL and testbench inside
-the ECO slice's whole run; `make eco-test` adds the depth sweep on the patched RTL (3.572, 3.595 and
+the whole runs of both ECO configurations; `make eco-test` adds the depth sweep on the patched RTL (3.572, 3.595 and
 3.589 requests a cycle at depths 4, 8 and 12), the pipeline and protocol models with the new rule
 (no error; 20 counterexample runs fail as expected), and `make eco-bench-bad`, which sees the
 patched bench fail the base RTL at the pseudo-LRU REMOVE case and at the `ID`. The ECO rerouted 5
@@ -141,7 +141,7 @@ this release). Where base and ECO differ, the ECO's figure comes first.
 | Hold buffers | at most 24,500 in the block | 5,522, of which 5,271 by hold repair and 190 spares | `make hold-buffers` |
 | Cells | about 28,000 a slice, 16,000 at the top, 240,000 placed in all | 16,631 and 41,236 synthesized; 222,579 placed in all | doc/spec.rst, section Size |
 | Mutants caught | 26 of 30, 14 of 20 control | slice 29 of 30, every control mutant; top 27 of 30 and 20 of 20 control | sign-off |
-| CI | within 20 minutes | 18.5 minutes (1,109 s), 5 steps passed | clean checkout of 6ac809c, empty HOME; later commits change no step that CI runs |
+| CI | within 20 minutes | 17.6 minutes (1,057 s), 5 steps passed, the test command in 774 s | `.ci/run` on a clean clone of 2c10902 with an empty HOME, beside DRC draws at the lowest priority |
 
 ### Release 2.0
 
