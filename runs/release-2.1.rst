@@ -15,18 +15,18 @@ Release run
 -----------
 
 ``make signoff RELEASE=2.1 SIGNOFF_JOBS=8`` ran on a clean clone of commit ccc1013 beside main, with
-an empty HOME, from 21:59 to 00:29 UTC (8,960 s, about 2 hours 29 minutes), while DRC draws of the ECO layouts shared the machine at the lowest priority.
-It derived the kit update, rebuilt both levels from synthesis, built the ECO of both levels on the
+an empty HOME, from 21:59 to 00:29 UTC (8,960 s, about 2 hours 29 minutes), while DRC draws of the
+ECO layouts shared the machine at the lowest priority. It derived the kit update, rebuilt both levels from synthesis, built the ECO of both levels on the
 routed base, ran the whole sign-off of all four configurations with the release bars, so that every
 figure was held to runs/signoff.csv and no item could stand open, then every own check with its
 failing copies on the base and on the ECO layouts, the ECO's tests, and wrote the hand-off from the
-ECO:
+ECO. The first ECO route check is the slice's (5 nets), the second the top's (6 nets):
 
 .. code-block:: text
 
    start Tue Dec 22 21:59:31 UTC 2026
    kit update: 36 banned cells, removed at 108 cell corners in 73 files, 1048 rule lines of M1 to M4 scaled by 1.1
-   ECO route check: PASS, 0 misses                                  (slice ECO, 5 nets; top ECO, 6 nets)
+   ECO route check: PASS, 0 misses
    SIGNOFF PASS sf_slice_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS snoop_filter_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    block hold buffers: 5522 <= 24500
@@ -87,6 +87,7 @@ patched testbench, its mutants and coverage. Excerpts of the release run's four 
 runs/signoff.csv holds the figures of whole runs with ``--record`` on an earlier build of the same
 layout inputs (runs base-2.1 and eco-2.1 of runs/runs.csv), and the release bars held the release
 run to them.
+
 The ECO
 -------
 
