@@ -285,7 +285,18 @@ inputs too.
    sf_slice: window 7,4: drawn by build/drc_900_eco/sf_slice/seed5
    sf_slice: wanted: 10 of 10 windows drawn
 
-At the top, the default draw of the release run's whole run passed; its further draws are still running, and their count is not yet made.
+At the top every draw passed. The default draw (the same 402 windows as the release run's whole
+run) and seeds 2 to 10 cover 1,407 of the 2,006 windows (70.1%) and 23 of the 28 windows that the
+ECO changed; windows 7,88, 10,88, 11,83, 13,87 and 14,82 were never drawn by seed 10, and stay
+open until further seeds draw them:
+
+.. code-block:: text
+
+   snoop_filter seed 2: PASS  drc          3 of 3 items passed, 4604 s
+   snoop_filter seed 10: PASS  drc          3 of 3 items passed, 4164 s
+   snoop_filter: a wanted window is never drawn by seed 10
+   snoop_filter: covered: 1407 of 2006 windows (70.1%)
+   snoop_filter: wanted: 23 of 28 windows drawn
 
 The window count had stopped on the top's seed 6 in the previous build: two of its 402 windows mapped
 to one place. A window keeps whole the standard cells that cross its edge, and their V0 lies inside
@@ -317,9 +328,9 @@ on the layouts. Each was read and fixed, and each now passes in the release run:
 Open
 ----
 
-- The top's DRC draws (section DRC draws): seeds 2 to 10 and the count of the 28 windows that the ECO changed are not complete.
-- The drc check samples each die: ten draws leave about half of the slice's windows and most
-  of the top's unchecked, and the command does not judge the markers of rules that the kit's stock
+- The top's DRC draws (section DRC draws): 5 of the 28 windows that the ECO changed were never drawn by seed 10.
+- The drc check samples each die: ten draws leave about half of the slice's windows and 30% of
+  the top's unchecked, and the command does not judge the markers of rules that the kit's stock
   blocks break.
 - The 78 spare flops of the top are among its earliest ``clk`` registers (section The top's clock
   skew); they add 5.5 ps to the spread at SS and no port budget reads them.

@@ -42,4 +42,4 @@ drc-draws-2.0,both levels,drc check with seeds 2 to 10 beside the default draw o
 base-2.1,both levels,whole sign-off of sf_slice_900 and snoop_filter_900 on the 2.1 base (inputs of 2b1d368); two SIGNOFF PASS,+33.2 (slice) / +50.0 (top),0,+8.4 (slice) / +7.4 (top),0,0,193642,81.75 (top with spares),release-2.1.rst
 eco-2.1,both levels,whole sign-off of sf_slice_900_eco and snoop_filter_900_eco (configurations of 9a92a86; frozen base layers held); two SIGNOFF PASS,+32.7 (slice) / +51.5 (top),0,+8.4 (slice) / +7.4 (top),0,0,193642,81.75 (top with spares),release-2.1.rst
 release-2.1,both levels,make signoff RELEASE=2.1 on a clean clone of ccc1013 (four SIGNOFF PASS with the release bars: base and ECO of both levels; every own check passed on the base and the ECO layouts; ECO tests passed; 8960 s),+51.5 (top ECO) / +32.7 (slice ECO),0,+7.4 (top) / +8.4 (slice),0,0,193642,81.75 (top with spares),release-2.1.rst
-drc-draws-2.1,both levels,drc check seeds 2 to 10 on the ECO slice (every draw passed; 96 of 195 windows and all 10 ECO windows drawn); the top's draws in progress,,,,,0,,,release-2.1.rst
+drc-draws-2.1,both levels,drc check seeds 2 to 10 on the ECO slice (every draw passed; 96 of 195 windows and all 10 ECO windows drawn); top seeds 2 to 10 (every draw passed; 1407 of 2006 windows; 23 of 28 ECO windows drawn, 5 never by seed 10),,,,,0,,,release-2.1.rst

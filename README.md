@@ -129,7 +129,7 @@ this release). Where base and ECO differ, the ECO's figure comes first.
 | Flat timing | every mode and corner | worst setup +45.9 ps, hold +7.4 ps at FF (the same) | `make flat-timing`, `make eco-checks` |
 | Static IR drop (SRAM power estimated) | 0.5% in the slice, 2.5% in the top | slice 0.22%, top 2.04% | sign-off |
 | Clock pin slew, typical | at most 60 ps | slice 35.7 ps, top 30.7 ps | sign-off |
-| DRC, LVS, routing | clean | clean at both levels; DRC on 96 of the slice's 195 windows (49.2%) over ten draws, with all 10 windows that the ECO changed; the top: the default draw of 402 windows clean, the count of further draws in the run record | sign-off, `make eco-drc`, run record Release 2.1, section DRC draws |
+| DRC, LVS, routing | clean | clean at both levels; DRC on 96 of the slice's 195 windows (49.2%) over ten draws, with all 10 windows that the ECO changed; the top: 1,407 of 2,006 windows (70.1%) over ten draws, every draw clean, with 23 of the 28 windows that the ECO changed; 5 were never drawn by seed 10 | sign-off, `make eco-drc`, run record Release 2.1, section DRC draws |
 | Banned cells | none | none at either level | `make banned-cells` |
 | SLVT share | at most 28% | slice 0.5%, top 3.3% of logic cells | `make check-slvt` |
 | Slice utilization | 53% | 53.9% placed and 54.5% final without spares, as 2.0's 53.9% and 54.4% on the same definition; spares add 0.1 point | `make spares-check` |
@@ -239,8 +239,9 @@ Open (none of these is a failing item of the sign-off command, whose checks all 
 release run; signoff/pending holds only the project's own open row; the testbench stays locked as
 it stood at release 1.0):
 
-- The top's DRC draws of seeds 2 to 10 and the count of its 28 windows that the ECO changed are
-  not complete (run record Release 2.1, section DRC draws); signoff/pending keeps the row.
+- DRC of the top's ECO windows: the default draw and seeds 2 to 10 passed and cover 23 of the 28
+  windows that the ECO changed; windows 7,88, 10,88, 11,83, 13,87 and 14,82 were never drawn, so
+  further seeds must run (`make eco-drc`, which keeps the passed draws). signoff/pending keeps the row.
 - The sign-off command's DRC runs on a sample of each die's windows (402 of 2,006 at the top, 39 of
   195 in the slice); the rest of each die was not checked by the ten draws of each level, and the
   command leaves out markers of the rules that the kit's stock blocks break.
