@@ -38,7 +38,8 @@ runs/signoff.csv and no item could stand open, and passed every own check on the
 ECO layouts. It wrote the hand-off from the ECO, with a manifest that names release 2.1. It is
 recorded as release-2.1 in runs/runs.csv and in the run record, section Release run. The later
 commits change this README, the run records, the DRC window count (`make eco-drc`, which the release
-run does not run) and the notes; no input of the layouts changed, and the final DEFs of the build
+run does not run), the slice's ECO route test edit (run record, section Fixes on the way) and the
+notes; no input of the layouts changed, and the final DEFs of the build
 that the DRC draws read equal those of the release run byte for byte.
 
 | Configuration | Verdict (release run) | Checks |
