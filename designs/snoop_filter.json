@@ -74,7 +74,9 @@
       "+test=rsp_stall",
       "+test=regs",
       "+test=exact",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=slice_rate",
+      "+test=opcode_backlog"
     ]
   },
   "spec": "doc/spec.rst",

@@ -343,7 +343,7 @@ begin
   -- new vector entry, free map, pool write planned for S2
   switch r.op
   case LOOKUP:
-    touch := hit;
+    -- Only ADD and CLAIM touch the pseudo-LRU.
 
   case ADD, CLAIM:
     if hit then
@@ -474,7 +474,6 @@ begin
 
   case REMOVE:
     if hit then
-      touch := true;
       w := s1.read[h];
       if !w.coarse & w.cv[c] then
         next.pool_write := true;
@@ -502,7 +501,6 @@ begin
         end;
         clear_word(w);
       else
-        touch := true;
         if !w.coarse then
           next.pool_write := true;
           next.block := w.ptr;

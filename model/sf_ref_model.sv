@@ -164,7 +164,8 @@ package sf_ref_model;
 
     // Tree pseudo-LRU: node 0 is the root, nodes 1 and 2 pick a pair of
     // pairs, nodes 3 to 6 a way of a pair. A node at 0 points the victim to
-    // its lower half, and a touch points every node on the path away.
+    // its lower half, and a touch points every node on the path away. Only
+    // ADD and CLAIM touch, on a hit or an allocation.
     function void touch(int set, int way);
       plru[set][0] = (way < 4);
       if (way < 4) begin
@@ -403,7 +404,6 @@ package sf_ref_model;
               slot = cluster_slot(block, cluster);
               if (slot >= 0) slot_cores[block][slot] &= ~core_bit;
             end
-            touch(set, hit_way);
           end
           OP_REMOVE_LAST: begin
             if (!way_coarse[set][hit_way]) begin
@@ -416,7 +416,6 @@ package sf_ref_model;
             end else begin
               write_tag(set, hit_way);
               write_vector(set, hit_way);
-              touch(set, hit_way);
             end
           end
           OP_CLAIM: begin
@@ -439,9 +438,7 @@ package sf_ref_model;
           OP_FLUSH: begin
             free_entry(set, hit_way);
           end
-          default: begin
-            touch(set, hit_way);
-          end
+          default: ;
         endcase
       end else if (victim >= 0) begin
         // allocation by ADD or CLAIM

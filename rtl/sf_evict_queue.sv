@@ -40,6 +40,7 @@ module sf_evict_queue
   logic [CREDIT_W-1:0]    credits;
   logic                   credit_return;
   logic                   send;
+  logic                   send_pushed;
   logic                   output_clock;
 
   for (genvar index = 0; index < EVICT_DEPTH; index++) begin : g_entry
@@ -67,7 +68,13 @@ module sf_evict_queue
     assign record_clusters[index] = record_sharers[index][SH_CV +: CLUSTERS];
   end
 
-  assign send = (unsent != '0) & (credits != '0);
+  // A record goes onto the link in the cycle that it is pushed, and a
+  // returned credit is spent in the cycle that it arrives. Each saves a
+  // cycle of the loops that hold an entry and a landing credit, so four
+  // entries and two credits keep up with one evicting request every two
+  // cycles.
+  assign send_pushed = unsent == '0;
+  assign send = (!send_pushed | push) & ((credits != '0) | credit_return);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,9 +116,9 @@ module sf_evict_queue
   );
 
   always_ff @(posedge output_clock) begin
-    ev_set <= record_set[send_index];
-    ev_tag <= record_tag[send_index];
-    ev_sharers <= record_sharers[send_index];
+    ev_set <= send_pushed ? push_set : record_set[send_index];
+    ev_tag <= send_pushed ? push_tag : record_tag[send_index];
+    ev_sharers <= send_pushed ? push_sharers : record_sharers[send_index];
   end
 
   // checks

@@ -115,8 +115,15 @@ module sf_ingress
   assign write_core = head_q[FIELD_CORE +: CORE_W];
   assign write_op = head_q[FIELD_OP +: OP_W];
 
-  // opcodes 6 and 7 are reserved
-  assign opcode_error = head_move && write_op[2] && write_op[1];
+  // Opcodes 6 and 7 are reserved. One is counted at its transfer on the
+  // port, from a flop beside the port's input registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opcode_error <= 1'b0;
+    end else begin
+      opcode_error <= accept && port_op[2] && port_op[1];
+    end
+  end
 
   // Checks wait eight edges from time zero, because flops start at random values in
   // simulation and the reset reaches this unit's register a few edges later.

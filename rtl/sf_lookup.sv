@@ -316,7 +316,9 @@ module sf_lookup
     s2_pool_write <= s1_valid & (|(way_hit & modifies) | fresh);
     s2_take <= s1_valid & take;
     s2_give <= s1_valid & |(way_hit & gives);
-    s2_touch <= s1_valid & (|(way_hit & stays) | (op_allocates & ~hit));
+    // Only ADD and CLAIM touch the pseudo-LRU: a hit that leaves the entry
+    // allocated, or an allocation.
+    s2_touch <= s1_valid & op_allocates & (|(way_hit & stays) | ~hit);
   end
 
   // S2 data

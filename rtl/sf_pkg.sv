@@ -53,7 +53,7 @@ package sf_pkg;
   localparam logic [OP_W-1:0] OP_FLUSH = 3'd5;
 
   // The low byte is the revision, read from tie cells (sf_tie_cell).
-  localparam logic [31:0] BLOCK_ID = 32'h5346_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h5346_0002;
 
   // Address fold of the slice hash. The line address above the slice bits,
   // addr[39:3], is XORed three bits at a time, so the slice is addr[2:0] XOR

@@ -93,7 +93,8 @@ module sf_slice_input
   assign head_op = head[FIELD_OP +: OP_W];
   assign head_allocates = (head_op == OP_ADD) | (head_op == OP_CLAIM);
   assign result_room = result_used < RESULT_COUNT_W'(RESULT_DEPTH);
-  assign evict_room = evict_used < EVICT_COUNT_W'(EVICT_DEPTH);
+  // An entry that the top frees in this cycle can be reserved again at once.
+  assign evict_room = (evict_used < EVICT_COUNT_W'(EVICT_DEPTH)) | evict_freed;
   assign issue = ~phase & head_valid & result_room & (evict_room | ~head_allocates);
 
   assign push = link_valid & ~(issue & fifo_empty);

@@ -2632,6 +2632,84 @@ module sf_tb;
     if (cases_run != 17) fail($sformatf("%0d model cases replayed, not 17", cases_run));
   endtask
 
+  // One slice fed from one port with new lines into full sets, so that every
+  // ADD and CLAIM evicts: the slice still takes one request every two cycles.
+  task automatic test_slice_rate();
+    int        sets_used;
+    int        tag;
+    longint    start_count;
+    longint    start_cycle;
+    real       rate;
+    exact = 1'b1;
+    set_drive(DRIVE_QUEUE);
+    set_rsp_ready(READY_HIGH);
+    binv_ready_mode = READY_HIGH;
+    wait_cycles(4);
+    sets_used = 64;
+
+    // eight lines in each of 64 sets of slice 5
+    tag = 30000;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < sets_used; set++) begin
+        send(0, line_address(3'd5, 8'(set), 29'(tag)), 7'(below(CORES)), OP_ADD);
+        tag++;
+      end
+    end
+    wait_idle(3000, "slice_rate fill");
+
+    // new lines into the full sets
+    for (int i = 0; i < 2400; i++) begin
+      send(0, line_address(3'd5, 8'(i % sets_used), 29'(tag)), 7'(below(CORES)), (i % 5 == 4) ? OP_CLAIM : OP_ADD);
+      tag++;
+    end
+    wait_cycles(200);
+    start_count = accepted_total;
+    start_cycle = cycle;
+    wait_cycles(2000);
+    rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
+    wait_idle(10000, "slice_rate evicting");
+    drain_binv("slice_rate");
+    check_pool_free(5, "slice_rate");
+    $display("slice_rate: %0.3f evicting requests a cycle into one slice, %0d back-invalidations", rate, binv_total);
+    if (rate < 0.495) fail($sformatf("one slice took %0.3f evicting requests a cycle, below one every two cycles", rate));
+  endtask
+
+  // Reserved opcodes are counted when the port takes them, also while the
+  // port is backed up, and a clear removes every one taken before it.
+  task automatic test_opcode_backlog();
+    longint taken;
+    longint before_clear;
+    int     rounds;
+    exact = 1'b1;
+    set_drive(DRIVE_QUEUE);
+    set_rsp_ready(READY_LOW);
+    binv_ready_mode = READY_HIGH;
+    wait_cycles(4);
+    for (int i = 0; i < 400; i++) begin
+      send(0, line_address(3'(i % NUM_SLICES), 8'(i / NUM_SLICES), 29'(40000 + i)), 7'(i % CORES),
+           (i % 2) ? 3'd7 : 3'd6);
+    end
+
+    // until port 0 stops taking
+    rounds = 0;
+    do begin
+      taken = accepted_total;
+      wait_cycles(100);
+      rounds++;
+    end while (accepted_total != taken && rounds < 50);
+    if (accepted_total != taken) fail("port 0 still takes requests with every result port held");
+    if (model.opcode_errors != taken) fail("model count of reserved opcodes");
+    reg_expect(REG_OPCODE_ERRORS, 32'(taken), "OPCODE_ERRORS with port 0 backed up");
+    reg_write_ok(REG_OPCODE_ERRORS, 32'h0);
+    before_clear = model.opcode_errors;
+    if (accepted_total != taken) fail("port 0 took requests with every result port held");
+    set_rsp_ready(READY_HIGH);
+    wait_idle(5000, "opcode_backlog");
+    $display("opcode_backlog: %0d reserved opcodes taken before the clear, %0d after", before_clear,
+             model.opcode_errors - before_clear);
+    reg_expect(REG_OPCODE_ERRORS, 32'(model.opcode_errors - before_clear), "OPCODE_ERRORS after a clear and the drain");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2665,6 +2743,8 @@ module sf_tb;
       "directed": watchdog_cycles = 60000;
       "exact": watchdog_cycles = 60000;
       "model_cases": watchdog_cycles = 15000;
+      "slice_rate": watchdog_cycles = 20000;
+      "opcode_backlog": watchdog_cycles = 20000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2683,6 +2763,8 @@ module sf_tb;
       "directed": test_directed();
       "exact": test_exact();
       "model_cases": test_model_cases();
+      "slice_rate": test_slice_rate();
+      "opcode_backlog": test_opcode_backlog();
       default: ;
     endcase
     wait_cycles(20);
