@@ -265,12 +265,12 @@ Both resets are asserted asynchronously. Because the flops themselves reset sync
 ``ready`` and ``valid`` output is gated at its pin by ``rst_n``, and ``reg_ack`` by ``cfg_rst_n``. These gates
 are combinational paths from pin to pin. The constraints bound them, and the paths into the
 synchronizers' first stages, to the outside delays plus one ``clk`` period. In functional mode that is
-2,296 ps from ``rst_n`` to the gated outputs, 5,706 ps from ``cfg_rst_n`` to ``reg_ack`` and 1,706 ps
+2,231 ps from ``rst_n`` to the gated outputs, 5,641 ps from ``cfg_rst_n`` to ``reg_ack`` and 1,641 ps
 to the first stages.
 
 The interface specification (sections Clocks and resets, and Resets) sets the order. Both resets
 must be asserted together at power-up. Afterwards either may be asserted alone, at any time, for at
-least two cycles of its clock. ``reg_req`` must be low when ``cfg_rst_n`` is released, and software
+least three cycles of its clock. ``reg_req`` must be low when ``cfg_rst_n`` is released, and software
 must not write ``CTRL`` while a reset of ``rst_n`` may be ending. No order is set for the release of
 the two resets. After ``rst_n`` rises the request ports stay not ready for 263 edges of ``clk`` and
 become ready together at edge 264, and tracking stays off until software sets ``CTRL.TRACK_EN``.

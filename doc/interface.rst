@@ -27,13 +27,14 @@ Clocks and resets
      - Active low, asynchronous assertion. Resets the filter and the register file.
    * - ``cfg_clk``
      - in
-     - 100 MHz, asynchronous to ``clk``. The register port is synchronous to it.
+     - 100 MHz, asynchronous to ``clk``. The register port is synchronous to it. It may stop while
+       ``reg_req`` and ``reg_ack`` are low, since the filter does not need it.
    * - ``cfg_rst_n``
      - in
      - Active low, asynchronous assertion. Resets the port side of the register interface.
 
 Both resets must be asserted together at power-up. Afterwards either may be asserted alone, at any
-time, for at least two cycles of its clock. Release is synchronized inside the block. What each reset alone does is described under `Resets`_.
+time, for at least three cycles of its clock. Release is synchronized inside the block. What each reset alone does is described under `Resets`_.
 
 Request ports
 -------------
@@ -233,10 +234,13 @@ An access has four phases. The requester sets ``reg_write``, ``reg_addr`` and ``
 raises ``reg_req`` on a later edge. The block performs the access in the ``clk`` domain and raises
 ``reg_ack`` with ``reg_rdata`` and ``reg_error``. The requester drops ``reg_req``, then the block
 drops ``reg_ack``. A new access may start once ``reg_ack`` is low. The inputs must stay stable from
-the rise of ``reg_req`` until ``reg_ack`` rises. An access takes about four ``cfg_clk`` cycles from
-request to acknowledge. A write returns read data 0. ``reg_ack`` never rises while ``reg_req`` is low.
+the rise of ``reg_req`` until ``reg_ack`` rises. An access takes three to five ``cfg_clk`` cycles
+from the rise of ``reg_req`` to the rise of ``reg_ack``. A write returns read data 0. ``reg_ack``
+never rises while ``reg_req`` is low.
 
-A write clears a counter, and events of the same cycle are counted after the clear. A change of
+A write clears a counter at one ``clk`` edge between the rise of ``reg_req`` and the rise of
+``reg_ack``. An event of a request whose result was taken before ``reg_req`` rose is cleared, and one
+of a request taken after ``reg_ack`` rose is counted. A change of
 ``TRACK_EN`` applies to results as they enter the result port stage, so results already there, at most
 two for each port, keep the old setting.
 
@@ -303,7 +307,10 @@ An access to any other address, or a write to a read-only register, is acknowled
 ``reg_error`` set and read data 0, and changes nothing. ``TRACK_EN`` must be set by software after
 power-up, and after a reset of ``rst_n`` alone only once every cache of the quadrant has been flushed.
 The inject bits exist for testing the parity checks. While one is set, every write to that array in
-every slice stores the written way's parity bit inverted. The initialization sweep never injects.
+every slice stores the written way's parity bit inverted. With the bits clear a write stores good
+parity, except that a hit way's tag word that stays allocated and a pool block updated in place keep a
+parity error that they already had, until the entry is freed or replaced. The initialization sweep
+never injects.
 
 Test ports
 ----------
@@ -339,9 +346,9 @@ ready until every slice has finished. Counting as edge 1 the first rising ``clk`
 rises, every ``reqN_ready`` is low at edges 1 to 263, and all four rise together at edge 264, the first
 edge at which a request can transfer. ``STATUS.INIT_DONE`` comes five edges earlier: a read whose
 request reaches the ``clk`` side (the first ``clk`` edge after the first ``cfg_clk`` edge that sees
-``reg_req`` high) at edge 259 or later reads 1. Since an access takes about four ``cfg_clk`` cycles,
-software never sees ``INIT_DONE`` before the ports are ready. In silicon a synchronizer can add one edge
-when a pin changes close to an edge. The filter then holds no lines, so
+``reg_req`` high) at edge 259 or later reads 1. The acknowledge follows the read on the ``clk`` side by at
+least two ``cfg_clk`` cycles, so software never sees ``INIT_DONE`` before the ports are ready. In silicon a synchronizer can
+add one edge when a pin changes close to an edge. The filter then holds no lines, so
 tracking is off and every result reports all cores until software sets ``TRACK_EN``. Back-invalidations
 and results in flight at the reset are lost, which is safe for the home agent only because it flushes
 the caches before setting ``TRACK_EN`` again.
@@ -355,10 +362,9 @@ only from ``cfg_rst_n``. An access that reaches the ``clk`` side while the filte
 performed. It is acknowledged with ``reg_error`` set and read data 0. This keeps a write that software
 issued before the reset, such as one setting ``TRACK_EN``, from taking effect after it. An access whose
 ``reg_req`` rises after ``rst_n`` has risen is performed normally. One that overlaps the reset is either
-performed before it, and then cleared by it like every register, or refused. The exception is an access
-whose ``reg_req`` rose less than one ``cfg_clk`` cycle plus three ``clk`` cycles before ``rst_n`` rose: it
-can reach the ``clk`` side only after the reset and is then performed, since no synchronizer can tell it
-from one raised just after the release. Software that resets the filter must therefore not write
+performed before it, and then cleared by it like every register, or refused. An access whose
+``reg_req`` rose less than one ``cfg_clk`` cycle plus three ``clk`` cycles before ``rst_n`` rose may be
+performed after the reset or refused. Software that resets the filter must therefore not write
 ``CTRL`` while the reset may be ending. Every acknowledge carries intact data.
 
 Where requests meet
@@ -379,8 +385,9 @@ Where requests meet
    * - Requests for different lines
      - No order is kept between them, on one port or across ports.
    * - Two requests for one set
-     - Applied one after the other in slice order. An ADD or CLAIM that misses in a full set evicts
-       the pseudo-LRU victim, which may be a line that an earlier request in the same set allocated.
+     - Applied one after the other, those of one port in its request order and those of different
+       ports in any order. An ADD or CLAIM that misses in a full set evicts the pseudo-LRU victim,
+       which may be a line that an earlier request in the same set allocated.
    * - A LOOKUP, REMOVE, REMOVE_LAST, FLUSH or reserved opcode, then an ADD or CLAIM that misses in
        the same set
      - The first request leaves the pseudo-LRU as it was. If every way of the set is still valid, the
@@ -397,8 +404,10 @@ Where requests meet
      - Its results wait in the filter. Each slice returns its results in order, so a slice whose next
        result is for the stalled port holds back its results for the other ports too. While the home
        agent keeps sending on the stalled port, more slices block, and in time every request port stops.
-       If it stops sending on that port, the other ports keep their full rate once the stalled port's
-       results have reached its output stage and the slices ahead of it. Nothing is lost.
+       If it stops sending on that port while at most two of its results wait, they wait in the
+       port's output stage and the other ports keep their full rate. A third result holds back its
+       slice, and in time every request port stops until the port takes results again. Nothing is
+       lost.
    * - ``binv_ready`` held low
      - Evictions wait in the filter and stay visible. Once a slice's four eviction entries are full, its
        ADD and CLAIM requests wait, and in time every request port stops. Nothing is lost.

@@ -71,7 +71,8 @@ valid way of the set has the tag.
      - as LOOKUP
      - as LOOKUP
 
-An ADD by a core that is already listed changes nothing, and its result lists the core. REMOVE,
+An ADD by a core that is already listed changes nothing, and its result lists the core. A REMOVE of a
+core, or a REMOVE_LAST of a cluster, that the entry does not list changes nothing. REMOVE,
 REMOVE_LAST and FLUSH on a miss change nothing and report a miss with no sharers, unless the line has
 a pending eviction (see below). Reserved opcodes are counted by the top.
 
@@ -199,7 +200,9 @@ that rests on them is an estimate.
      - One block. Block ``b`` is at address ``b[7:0]`` of macro ``b[8]``. Slot ``i`` in bits ``13*i``
        up (cores in 7:0, cluster in 11:8, valid in 12), parity in 52, bits 63:53 zero.
 
-Parity is even over the way's (or block's) used bits. Every tag way and vector entry of a set is
+Parity is even over the way's (or block's) used bits when the word is computed fresh. A tag word
+or pool block rewritten in place keeps any parity error of the old word, as the interface
+specification states in section Registers. Every tag way and vector entry of a set is
 checked when it is read. A pool block is checked only when its contents are used, which is on a fine
 hit and on a fine victim. The block has 64 macros in all.
 
@@ -407,9 +410,10 @@ written timing exception.
 - ``rst_n`` alone resets the filter and the register file. The request ports stay not ready until
   every slice has finished its initialization, and tracking is off until software sets it.
 - ``cfg_rst_n`` alone resets the port side of the register interface. The ``clk``-side handshake and
-  read-data flops are reset from ``cfg_rst_n`` synchronized into ``clk``, not from ``rst_n``. An access
-  therefore survives a reset of ``rst_n`` alone. It is performed once the ``clk`` logic is out of reset,
-  and an acknowledge already on its way delivers intact data.
+  read-data flops are reset from ``cfg_rst_n`` synchronized into ``clk``, not from ``rst_n``. The
+  handshake therefore survives a reset of ``rst_n`` alone. An access that reaches the ``clk`` side
+  during it is refused, as the interface specification states in section Resets, and an acknowledge
+  already on its way delivers intact data.
 
 Large flop arrays (PLRU rows, dispatch, landing and queue entries) are clock-gated through the
 ``sf_clock_gate`` wrapper around the kit's integrated clock gate, whose test enable is ``scan_en``.
