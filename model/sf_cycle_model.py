@@ -53,9 +53,11 @@ class Settings:
     registered_allocation: bool = True
     second_round_oldest: bool = False
     input_credit_wait: bool = False
-    credit_bypass: bool = False
+    result_credit_bypass: bool = False
+    long_eviction_loops: bool = False
     stalled_port: int = -1
     request_gap: int = 0
+    single_slice: bool = False
 
 
 @dataclasses.dataclass
@@ -73,6 +75,7 @@ class Source:
 
     def __init__(self, settings, port):
         self.random = random.Random(f"{settings.seed}-{port}")
+        self.single_slice = settings.single_slice
         self.evict_probability = settings.evict_share / ALLOCATING_SHARE
         self.thresholds = []
         total = 0.0
@@ -82,6 +85,8 @@ class Source:
         self.next_request = self.draw()
 
     def draw(self):
+        if self.single_slice:
+            return 0, True, True
         slice_number = self.random.randrange(SLICES)
         pick = self.random.random()
         allocates = self.thresholds[-1][1]
@@ -119,6 +124,7 @@ class Model:
         self.slice_input = [None] * SLICES
         self.input_credit_slice = [False] * SLICES
         self.fifo = [collections.deque() for index in range(SLICES)]
+        self.stage0 = [None] * SLICES
         self.stage1 = [None] * SLICES
         self.stage2 = [None] * SLICES
         self.result_queue = [collections.deque() for index in range(SLICES)]
@@ -160,6 +166,8 @@ class Model:
         self.last_sequence = [[-1] * SLICES for port in range(PORTS)]
 
     def port_valid(self, port, cycle):
+        if self.settings.single_slice:
+            return port == 0
         gap = self.settings.request_gap
         if gap == 0:
             return True
@@ -253,18 +261,24 @@ class Model:
 
             # issue decision on registered counts
             fifo = self.fifo[index]
-            head = fifo[0] if fifo and phase_open else None
+            arriving = self.slice_input[index]
+            waiting = fifo[0] if fifo else arriving
+            head = waiting if phase_open else None
+            eviction_room = self.eviction_count[index] < settings.evict_depth
+            if not settings.long_eviction_loops:
+                eviction_room = eviction_room or eviction_done
             issue = (
                 head is not None
                 and self.result_count[index] < settings.result_depth
-                and (not head[ALLOCATES] or self.eviction_count[index] < settings.evict_depth)
+                and (not head[ALLOCATES] or eviction_room)
             )
 
-            # returned result and eviction credits counted in their own cycle
-            if settings.credit_bypass:
+            # credits counted in their own cycle
+            if settings.result_credit_bypass:
                 self.result_credit[index] += result_credit_return
-                self.eviction_credit[index] += eviction_credit_return
                 result_credit_return = False
+            if not settings.long_eviction_loops:
+                self.eviction_credit[index] += eviction_credit_return
                 eviction_credit_return = False
 
             # result push, freeing the queue entry
@@ -278,9 +292,19 @@ class Model:
             if result_credit_return:
                 self.result_credit[index] += 1
 
-            # eviction push; a sent record stays held until its handshake is reported
+            # S2 eviction record, sendable at once
+            request = self.stage2[index]
             records = self.eviction_records[index]
-            if self.eviction_sent[index] < len(records) and self.eviction_credit[index] > 0:
+            pushed = request is not None and request[EVICTS]
+            if pushed:
+                records.append(request)
+                self.evictions_made += 1
+            unsent = len(records) - self.eviction_sent[index]
+            if pushed and settings.long_eviction_loops:
+                unsent -= 1
+
+            # eviction push; a sent record stays held until its handshake is reported
+            if unsent > 0 and self.eviction_credit[index] > 0:
                 self.eviction_link[index] = records[self.eviction_sent[index]]
                 self.eviction_sent[index] += 1
                 self.eviction_credit[index] -= 1
@@ -296,25 +320,26 @@ class Model:
                 self.eviction_sent[index] -= 1
                 self.eviction_count[index] -= 1
 
-            # S2 fills the reserved entries
-            request = self.stage2[index]
+            # S2 result, and release of an unused eviction entry
             if request is not None:
                 queue.append(request)
-                if request[EVICTS]:
-                    records.append(request)
-                    self.evictions_made += 1
-                elif request[ALLOCATES]:
+                if request[ALLOCATES] and not request[EVICTS]:
                     self.eviction_count[index] -= 1
             self.stage2[index] = self.stage1[index]
+            self.stage1[index] = self.stage0[index]
 
-            # S0 issue
+            # issue from the FIFO, or straight from the input register
             if issue:
-                self.stage1[index] = fifo.popleft()
+                if fifo:
+                    self.stage0[index] = fifo.popleft()
+                else:
+                    self.stage0[index] = arriving
+                    arriving = None
                 self.result_count[index] += 1
                 if head[ALLOCATES]:
                     self.eviction_count[index] += 1
             else:
-                self.stage1[index] = None
+                self.stage0[index] = None
 
             # input credit return
             input_credit_returns[index] = self.input_credit_hub[index]
@@ -322,8 +347,8 @@ class Model:
             self.input_credit_slice[index] = issue
 
             # slice input register to FIFO
-            if self.slice_input[index] is not None:
-                fifo.append(self.slice_input[index])
+            if arriving is not None:
+                fifo.append(arriving)
                 if len(fifo) > settings.input_depth:
                     raise ModelError(f"cycle {cycle}: input FIFO {index} overflows")
             self.slice_input[index] = self.hub_link[index]
@@ -417,7 +442,8 @@ class Model:
         in_flight = sum(len(ingress) for ingress in self.ingress) + sum(self.dispatch_count)
         in_flight += sum(len(output) for output in self.output)
         for index in range(SLICES):
-            pipeline = [request for request in (self.stage1[index], self.stage2[index]) if request is not None]
+            stages = (self.stage0[index], self.stage1[index], self.stage2[index])
+            pipeline = [request for request in stages if request is not None]
             links = [request for request in (self.hub_issue[index], self.hub_link[index], self.slice_input[index],
                                              self.result_link[index])
                      if request is not None]
@@ -430,6 +456,8 @@ class Model:
             allocating = sum(1 for request in pipeline if request[ALLOCATES])
             if self.eviction_count[index] != len(self.eviction_records[index]) + allocating:
                 raise ModelError(f"cycle {cycle}: slice {index} eviction reservations miscounted")
+            if self.eviction_count[index] > settings.evict_depth:
+                raise ModelError(f"cycle {cycle}: slice {index} eviction reservations exceed the queue")
 
             # credits conserved
             held = self.input_credit[index] + self.input_credit_hub[index] + self.input_credit_slice[index]
@@ -528,10 +556,13 @@ VARIANTS = (
     ("allocation in the cycle of the grant", {"registered_allocation": False}),
     ("input credits usable a cycle after they return", {"input_credit_wait": True}),
     ("INPUT_DEPTH 8", {"input_depth": 8}),
-    ("EVICT_DEPTH 8", {"evict_depth": 8}),
-    ("result and eviction credits usable at once", {"credit_bypass": True}),
+    ("EVICT_DEPTH 8, EVICT_LANDING 3", {"evict_depth": 8, "evict_landing": 3}),
+    ("eviction loops of 10 and 5 cycles", {"long_eviction_loops": True}),
+    ("result credits usable at once", {"result_credit_bypass": True}),
 )
 VARIANT_COLUMNS = ((4, 0.0), (4, 0.25), (8, 0.25))
+EVICT_SIZES = ((4, 2, False), (3, 2, False), (4, 1, False), (4, 2, True), (8, 3, True))
+EVICTING_STREAM = {"single_slice": True, "cycles": 2200, "warmup": 200}
 
 
 def table(settings, processes):
@@ -540,7 +571,9 @@ def table(settings, processes):
     stalled_jobs = [{"stalled_port": 0}]
     variant_jobs = [dict(changes, result_depth=depth, evict_share=share)
                     for name, changes in VARIANTS for depth, share in VARIANT_COLUMNS]
-    results = iter(run_all(settings, depth_jobs + sweep_jobs + stalled_jobs + variant_jobs, processes))
+    stream_jobs = [dict(EVICTING_STREAM, evict_depth=depth, evict_landing=landing, long_eviction_loops=long)
+                   for depth, landing, long in EVICT_SIZES]
+    results = iter(run_all(settings, depth_jobs + sweep_jobs + stalled_jobs + variant_jobs + stream_jobs, processes))
 
     print(f"{settings.cycles} cycles, warm-up {settings.warmup}, seed {settings.seed}, four saturated ports")
     print()
@@ -582,8 +615,23 @@ def table(settings, processes):
     headers = ["variant"] + [f"depth {depth}, {share:.0%} evict" for depth, share in VARIANT_COLUMNS]
     print_table("Variants, requests per cycle", headers, rows)
 
+    # one slice, every request evicting
+    rows = []
+    for depth, landing, long in EVICT_SIZES:
+        loops = "10 and 5 cycles" if long else "8 and 4 cycles"
+        rows.append([depth, landing, loops, f"{next(results).throughput:.3f}"])
+    print_table("Port 0 sends every request to slice 0, and every request evicts (2,000 cycles after 200)",
+                ["EVICT_DEPTH", "EVICT_LANDING", "entry and credit loops", "requests"], rows)
+
     minimum, maximum = quiet_latency(settings)
     print(f"No-contention latency, request handshake to result valid: {minimum} to {maximum} cycles")
+
+
+def eviction_sizes(settings):
+    sizes = f"EVICT_DEPTH {settings.evict_depth}, EVICT_LANDING {settings.evict_landing}"
+    if settings.long_eviction_loops:
+        sizes += ", long eviction loops"
+    return sizes
 
 
 def self_check(settings, processes):
@@ -593,14 +641,15 @@ def self_check(settings, processes):
         {"result_depth": 8, "evict_share": 0.25},
         {"result_depth": 8, "evict_share": 0.25, "one_pass": True},
         {"result_depth": 8, "evict_share": 0.25, "stalled_port": 0},
+        EVICTING_STREAM,
     ]
     try:
-        decided, one_pass, stalled = run_all(settings, jobs, processes)
+        decided, one_pass, stalled, evicting = run_all(settings, jobs, processes)
         minimum, maximum = quiet_latency(settings)
     except ModelError as error:
         print(f"FAIL accounting: {error}")
         return 1
-    print("PASS accounting, order and credits in four runs")
+    print("PASS accounting, order and credits in five runs")
 
     failures = 0
     if one_pass.throughput < decided.throughput - 0.1:
@@ -613,6 +662,14 @@ def self_check(settings, processes):
         print("PASS a result port held not ready stops every request port")
     else:
         print(f"FAIL a result port held not ready still passes {stalled.throughput:.3f} requests a cycle")
+        failures += 1
+
+    sizes = eviction_sizes(settings)
+    if evicting.throughput >= 0.49:
+        print(f"PASS one slice with every request evicting takes {evicting.throughput:.3f} requests a cycle at {sizes}")
+    else:
+        print(f"FAIL one slice with every request evicting takes {evicting.throughput:.3f} requests a cycle at {sizes}, "
+              f"not one every two cycles")
         failures += 1
 
     if maximum is not None and maximum <= 14:
@@ -643,9 +700,14 @@ def main():
                         help="the second allocator round accepts the oldest granted entry")
     parser.add_argument("--input-credit-wait", action="store_true",
                         help="a returned input credit is usable a cycle after it arrives")
-    parser.add_argument("--credit-bypass", action="store_true",
-                        help="a returned result or eviction credit is usable in the cycle it arrives")
+    parser.add_argument("--result-credit-bypass", action="store_true",
+                        help="a returned result credit is usable in the cycle it arrives")
+    parser.add_argument("--long-eviction-loops", action="store_true",
+                        help="an eviction record, a returned eviction credit and a freed eviction entry "
+                             "each wait a cycle before use")
     parser.add_argument("--stalled-port", type=int, default=-1, help="result port held not ready")
+    parser.add_argument("--single-slice", action="store_true",
+                        help="port 0 alone sends every request to slice 0, and every request evicts")
     parser.add_argument("--table", action="store_true")
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--check", action="store_true")
@@ -669,7 +731,8 @@ def main():
         registered_allocation=not arguments.unregistered_allocation,
         second_round_oldest=arguments.second_round_oldest,
         input_credit_wait=arguments.input_credit_wait,
-        credit_bypass=arguments.credit_bypass,
+        result_credit_bypass=arguments.result_credit_bypass,
+        long_eviction_loops=arguments.long_eviction_loops,
         stalled_port=arguments.stalled_port,
     )
 
@@ -677,6 +740,11 @@ def main():
         return self_check(settings, arguments.processes)
     if arguments.table:
         table(settings, arguments.processes)
+        return 0
+    if arguments.single_slice:
+        figures = simulate(settings, **EVICTING_STREAM)
+        print(f"One slice, every request evicting, {eviction_sizes(settings)}: "
+              f"{figures.throughput:.3f} requests per cycle")
         return 0
     figures = Model(settings).run()
     minimum, maximum = quiet_latency(settings)
