@@ -907,48 +907,37 @@ spares-check-bad:
 	  || { echo "the spare check failed the copy without naming $$moved"; exit 1; }
 	@rm -f $(SPARES_OUT)/sf_slice_bad.def
 
-# Sign-off of both levels, rebuilt to GDS from this checkout, base and ECO:
-# the sign-off command's whole run on the base slice and top, the project's
-# own checks on the base (with their failing copies), the spare check, the
-# ECO route check's failing copies and the revision paths, then the ECO of
-# both levels: the sign-off command's whole run on the ECO slice and top,
-# the spares that the ECO used, the slice's clock arrival before and after,
-# the project's checks on the ECO layouts with the hand-off written from
-# them, and the ECO's tests (bench, mutants and coverage of the patched RTL,
-# the depth sweep on it, and the patched bench failing on the base RTL). A
-# routine run records its figures in runs/signoff.csv. The release form (make
-# signoff RELEASE=2.1) runs each sign-off with the release bars instead, so
-# that every figure is held to the committed runs/signoff.csv and an open
-# item fails, and names the release in the hand-off's manifest. Every step
-# runs; the target fails at the end if one did.
+# Sign-off of both levels, rebuilt to GDS from this checkout: the sign-off
+# command's whole run on the slice and the top, the project's own checks with
+# their failing copies, the spare check, the hand-off, the revision paths,
+# the ECO route test edits with their check's failing copies, and the model
+# checking. A routine run records its figures in runs/signoff.csv. The
+# release form (make signoff RELEASE=2.2) runs each sign-off with the release
+# bars instead, so that every figure is held to the committed runs/signoff.csv
+# and an open item fails, and names the release in the hand-off's manifest.
+# Every step runs; the target fails at the end if one did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FORM := $(if $(RELEASE),--release,--record)
 SIGNOFF_OWN := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-chains check-chains-bad \
   banned-cells banned-cells-bad netsim netsim-bad flat-timing flat-timing-bad hold-buffers hold-buffers-bad \
   spares-check spares-check-bad
-SIGNOFF_BASE_AFTER := handoff scan-compare scan-compare-bad handoff-bad extraction-compare extraction-compare-bad \
-  revision-timing
-SIGNOFF_ECO_AFTER := eco-spares-check eco-clock eco-paths eco-checks eco-test
+SIGNOFF_AFTER := handoff scan-compare scan-compare-bad handoff-bad extraction-compare extraction-compare-bad \
+  revision-timing model
 .PHONY: signoff
-signoff: sf_slice snoop_filter eco eco-synth eco-sources
+signoff: sf_slice snoop_filter
 	@failed=""; \
 	signoff run signoff/sf_slice$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(G)"; \
 	signoff run signoff/snoop_filter$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter$(G)"; \
 	$(MAKE) --no-print-directory sf_slice-constraints snoop_filter-constraints || failed="$$failed constraints"; \
-	for check in $(SIGNOFF_OWN) $(SIGNOFF_BASE_AFTER); do \
+	for check in $(SIGNOFF_OWN) $(SIGNOFF_AFTER); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in sf_slice snoop_filter; do \
 	  $(MAKE) --no-print-directory eco-route-test LEVEL=$$level ECO_ROUTE_OUT=$(B)/$${level}$(G)/eco_route_test \
 	    || failed="$$failed eco-route-test-$$level"; \
 	done; \
-	signoff run signoff/sf_slice$(E).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(E)"; \
-	signoff run signoff/snoop_filter$(E).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter$(E)"; \
-	for check in $(SIGNOFF_ECO_AFTER); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: base and ECO of both levels and every own check passed, hand-off written from the ECO$(if $(RELEASE), for release $(RELEASE))"
+	echo "signoff: both levels and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
 # the cycle model's own check
@@ -1057,105 +1046,6 @@ eco-route-clock:
 	  done; \
 	done
 
-# Functional ECO of release 2.1, metal only, on the routed base of each level
-# The frozen base builds as above. eco/LEVEL.tcl is the gate-level change,
-# written by hand from the RTL patch in eco/ and made with spare cells and
-# the revision ties alone. Only the nets that it reconnects are routed again,
-# every other wire is held, and the patched DEF is the ECO's final layout.
-# The top's ECO reads the changed slice's views and merges its GDS.
-E := $(G)_eco
-SLICE_ECO_VIEW_DIR := $(B)/sf_slice$(E)/abstract
-SLICE_ECO_VIEWS := $(SLICE_ECO_VIEW_DIR)/sf_slice.lef $(foreach corner,SS TT FF,$(SLICE_ECO_VIEW_DIR)/sf_slice_$(corner).lib)
-ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/def_splice.py flow/def_nets.py flow/route_report.py
-
-# A session of an ECO: LEVEL, STAGE, SCRIPT, SLICE VIEWS, FURTHER SETTINGS
-define run_eco
-	@mkdir -p $(B)/$(1)$(E)/logs
-	@start=$$(date +%s); \
-	$(5) LEVEL=$(1) BUILD=$(B)/$(1)$(E) BLOCK_VIEWS=$(4) SDC=constraints/$(1)_layout.sdc $(LAYOUT) $(3) \
-	  > $(B)/$(1)$(E)/logs/$(2).log 2>&1 || { tail -40 $(B)/$(1)$(E)/logs/$(2).log; exit 1; }; \
-	echo "$(1) ECO: $(2), $$(( $$(date +%s) - start )) s"
-endef
-
-# LEVEL, SLICE VIEW FOLDER, SLICE VIEWS, LAYOUTS MERGED INTO THE GDS, SETTINGS OF THE GDS
-define eco_level
-INPUTS_$(1)$(E)/route := eco/$(1).tcl $(ECO_ROUTE_SCRIPTS) $(B)/$(1)$(G)/final.def $(3) flow/setup.tcl flow/kit.tcl \
-  $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
-$(B)/$(1)$(E)/final.def: $(B)/$(1)$(E)/route.sums
-	@$(MAKE) --no-print-directory eco-route LEVEL=$(1) ECO_DEF=$(B)/$(1)$(G)/final.def ECO_EDITS=eco/$(1).tcl \
-	  ECO_ROUTE_OUT=$(B)/$(1)$(E)/route SLICE_VIEW_DIR=$(2)
-	@cp $(B)/$(1)$(E)/route/patched.def $$@
-
-INPUTS_$(1)$(E)/finish := flow/eco_finish.tcl $(B)/$(1)$(E)/final.def $(3) $(wildcard constraints/$(1)*.sdc) \
-  flow/open_parasitics.tcl flow/open_extract.tcl flow/setup.tcl flow/kit.tcl $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
-$(B)/$(1)$(E)/final.odb: $(B)/$(1)$(E)/finish.sums
-	$$(call run_eco,$(1),finish,flow/eco_finish.tcl,$(2),CORNERS="SS FF")
-$(B)/$(1)$(E)/final.v $(B)/$(1)$(E)/final.spef: $(B)/$(1)$(E)/final.odb
-
-INPUTS_$(1)$(E)/gds := flow/stream.py $(B)/$(1)$(E)/final.def $(4) tools/tools.mk
-$(B)/$(1)$(E)/final.gds: $(B)/$(1)$(E)/gds.sums
-	@echo "$(1) ECO: gds"
-	@BUILD=$(B)/$(1)$(E) DESIGN=$(1) $(5) $(STREAM) flow/stream.py > $(B)/$(1)$(E)/logs/gds.log 2>&1 \
-	  || (tail -20 $(B)/$(1)$(E)/logs/gds.log; exit 1)
-
-.PHONY: $(1)-eco
-$(1)-eco: $(B)/$(1)$(E)/final.odb $(B)/$(1)$(E)/final.gds
-endef
-
-$(eval $(call eco_level,sf_slice,$(SLICE_VIEW_DIR),,,$(SLICE_GDS_SETTINGS)))
-
-# The changed slice's views, each corner in a session of its own
-INPUTS_sf_slice$(E)/abstract := flow/abstract.tcl $(B)/sf_slice$(E)/final.odb $(B)/sf_slice$(E)/final.spef \
-  $(wildcard constraints/sf_slice*.sdc) flow/setup.tcl flow/kit.tcl $(KIT_SUMS) flow/settings/sf_slice.tcl tools/tools.mk
-$(SLICE_ECO_VIEW_DIR)/views: $(B)/sf_slice$(E)/abstract.sums
-	$(call run_eco,sf_slice,abstract_SS,flow/abstract.tcl,,CORNER=SS VIEW_SOURCE=final)
-	$(call run_eco,sf_slice,abstract_TT,flow/abstract.tcl,,CORNER=TT VIEW_SOURCE=final)
-	$(call run_eco,sf_slice,abstract_FF,flow/abstract.tcl,,CORNER=FF VIEW_SOURCE=final)
-	@touch $@
-$(SLICE_ECO_VIEWS): $(SLICE_ECO_VIEW_DIR)/views
-sf_slice-eco: $(SLICE_ECO_VIEW_DIR)/views
-
-TOP_ECO_GDS_SETTINGS := MACRO_LEFS=$(SLICE_ECO_VIEW_DIR)/sf_slice.lef BLOCK_GDS=$(B)/sf_slice$(E)/final.gds EMPTY_ALLOWED="^fakeram_"
-$(eval $(call eco_level,snoop_filter,$(SLICE_ECO_VIEW_DIR),$(SLICE_ECO_VIEWS),$(B)/sf_slice$(E)/final.gds,$(TOP_ECO_GDS_SETTINGS)))
-
-# The top's views and both levels' written constraints from the ECO layouts,
-# for the hand-off and the checks that read them. The scan chains are the
-# base's, stitched before the ECO, so each ECO folder takes the base's
-# stitch log, which the scan checks read.
-INPUTS_snoop_filter$(E)/abstract := flow/abstract.tcl $(B)/snoop_filter$(E)/final.odb $(B)/snoop_filter$(E)/final.spef \
-  $(wildcard constraints/snoop_filter*.sdc) $(SLICE_ECO_VIEWS) flow/setup.tcl flow/kit.tcl $(KIT_SUMS) \
-  flow/settings/snoop_filter.tcl tools/tools.mk
-$(B)/snoop_filter$(E)/abstract/views: $(B)/snoop_filter$(E)/abstract.sums
-	$(call run_eco,snoop_filter,abstract_SS,flow/abstract.tcl,$(SLICE_ECO_VIEW_DIR),CORNER=SS VIEW_SOURCE=final)
-	$(call run_eco,snoop_filter,abstract_TT,flow/abstract.tcl,$(SLICE_ECO_VIEW_DIR),CORNER=TT VIEW_SOURCE=final)
-	$(call run_eco,snoop_filter,abstract_FF,flow/abstract.tcl,$(SLICE_ECO_VIEW_DIR),CORNER=FF VIEW_SOURCE=final)
-	@touch $@
-
-# LEVEL, SLICE VIEW FOLDER, SLICE VIEWS
-define eco_constraints
-INPUTS_$(1)$(E)/constraints := flow/write_sdc.tcl $(B)/$(1)$(E)/final.odb $(B)/$(1)$(E)/final.spef \
-  $(wildcard constraints/$(1)*.sdc) /opt/signoff/sdc.tcl $(3) flow/kit.tcl $(KIT_SUMS) flow/settings/$(1).tcl tools/tools.mk
-$(B)/$(1)$(E)/constraints/written: $(B)/$(1)$(E)/constraints.sums
-	@for mode in func shift; do \
-	  LEVEL=$(1) BUILD=$(B)/$(1)$(E) MODE=$$$$mode OUT=$(B)/$(1)$(E)/constraints BLOCK_VIEWS=$(2) \
-	    $(LAYOUT) flow/write_sdc.tcl > $(B)/$(1)$(E)/logs/write_sdc_$$$$mode.log 2>&1 \
-	    || { tail -20 $(B)/$(1)$(E)/logs/write_sdc_$$$$mode.log; exit 1; }; \
-	done
-	@echo "$(1) ECO: constraints written"
-	@touch $$@
-$(B)/$(1)$(E)/logs/stitch.log: $(B)/$(1)$(G)/logs/stitch.log
-	@mkdir -p $$(@D)
-	@cp -p $$< $$@
-.PHONY: $(1)-eco-views
-$(1)-eco-views: $(B)/$(1)$(E)/constraints/written $(B)/$(1)$(E)/logs/stitch.log
-endef
-$(eval $(call eco_constraints,sf_slice,$(SLICE_ECO_VIEW_DIR),))
-$(eval $(call eco_constraints,snoop_filter,$(SLICE_ECO_VIEW_DIR),$(SLICE_ECO_VIEWS)))
-snoop_filter-eco-views: $(B)/snoop_filter$(E)/abstract/views
-
-.PHONY: eco
-eco: sf_slice-eco snoop_filter-eco sf_slice-eco-views snoop_filter-eco-views
-
 # Paths through the revision bits. The timer holds each bit constant, so the
 # paths that a bit blocks in the base are timed on a scratch copy with every
 # bit moved to the tie beside it.
@@ -1172,181 +1062,26 @@ revision-timing: $(B)/snoop_filter$(G)/final.def
 	  echo "$$copy:"; cat $(REVISION_OUT)/$$copy.txt; \
 	done
 
-# The ECO's sources: the patches in eco/ applied to a copy of the RTL, the
-# testbench and the models in build/eco, with each level's design
-# description pointed at the copy. The frozen rtl/, tb/ and model/ stay as
-# they are, so that make rebuilds the base.
-ECO_COPY := $(B)/eco
-ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/pipeline.patch
-ECO_RTL := $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(RTL))
-INPUTS_eco_sources := $(ECO_PATCHES) flow/eco_design.py $(RTL) $(wildcard tb/*.sv tb/models/*.sv) \
-  model/sf_ref_model.sv model/sf_pipeline.m model/sf_protocol.m model/Makefile designs/sf_slice.json designs/snoop_filter.json
-$(ECO_COPY)/sources: $(B)/eco_sources.sums
-	@rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/model $(ECO_COPY)/designs
-	@mkdir -p $(ECO_COPY)/designs
-	@cp -r rtl tb model $(ECO_COPY)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch --forward -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@for level in sf_slice snoop_filter; do \
-	  python3 flow/eco_design.py --design designs/$$level.json --copy $(ECO_COPY) --out $(ECO_COPY)/designs/$$level.json || exit 1; \
-	done
-	@touch $@
-$(ECO_RTL): $(ECO_COPY)/sources
-.PHONY: eco-sources
-eco-sources: $(ECO_COPY)/sources
-
-# The patched RTL synthesized again, which the ECO's equivalence compares
-# with the ECO's netlist: LEVEL, BLACKBOXES
-define eco_synthesis
-INPUTS_$(1)$(E)/synth := $(ECO_COPY)/sources $(ECO_RTL) $(wildcard constraints/$(1)*.sdc) tools/synth.tcl flow/kit.tcl \
-  $(KIT_SUMS) tools/tools.mk
-$(B)/$(1)$(E)/synth/netlist.v: $(B)/$(1)$(E)/synth.sums
-	@mkdir -p $(B)/$(1)$(E)/logs
-	@start=$$$$(date +%s); \
-	$(SYNTHESIS) $(1) $(B)/$(1)$(E)/synth constraints/$(1)_layout.sdc "$(2)" $(ECO_RTL) > $(B)/$(1)$(E)/logs/synth.log 2>&1 \
-	  || { tail -40 $(B)/$(1)$(E)/logs/synth.log; exit 1; }; \
-	echo "$(1) ECO: synth, $$$$(( $$$$(date +%s) - start )) s"
-.PHONY: $(1)-eco-synth
-$(1)-eco-synth: $(B)/$(1)$(E)/synth/netlist.v
-endef
-$(eval $(call eco_synthesis,sf_slice,))
-$(eval $(call eco_synthesis,snoop_filter,sf_slice))
-.PHONY: eco-synth
-eco-synth: sf_slice-eco-synth snoop_filter-eco-synth
-
-# Tests of the ECO: the sign-off's lock, design, bench, mutants and coverage
-# on the patched RTL and testbench of each level, the workload at three
-# result-queue depths on the patched RTL, the model checking of the patched
-# pipeline and protocol models with their counterexample runs, and the
-# patched testbench seen to fail on the base RTL
-.PHONY: eco-test eco-model eco-bench-bad
-eco-test: kit-update $(ECO_COPY)/sources
-	signoff run signoff/sf_slice$(E).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice$(E).test
-	signoff run signoff/snoop_filter$(E).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/snoop_filter$(E).test
-	tests/run_depths.sh $(ECO_COPY)
-	$(MAKE) --no-print-directory eco-model
-	$(MAKE) --no-print-directory eco-bench-bad
-eco-model: $(ECO_COPY)/sources
-	$(MAKE) -C $(ECO_COPY)/model BUILD=$(abspath $(B))/eco_model
-eco-bench-bad: $(ECO_COPY)/sources
-	tests/eco_bench_bad.sh $(ECO_COPY)
-
-# The project's checks on the ECO layouts. Each runs with the ECO's build
-# folders in place of the base's and builds nothing (CHECK_ONLY), and its
-# output also goes to build/eco_checks/CHECK.log, with its simulations and
-# timing sessions in build/eco_checks, apart from the base's. The hand-off
-# that it writes is the ECO's, named by RELEASE.
-ECO_CHECKS := check-slvt check-chains banned-cells netsim hold-buffers flat-timing handoff scan-compare extraction-compare
-ECO_CHECK_OUT := $(B)/eco_checks
-.PHONY: eco-checks eco-spares-check eco-clock
-eco-checks:
-	@mkdir -p $(ECO_CHECK_OUT)
-	@failed=""; \
-	for check in $(ECO_CHECKS); do \
-	  echo "== $$check on the ECO layouts"; \
-	  $(MAKE) --no-print-directory $$check G=$(E) CHECK_ONLY=1 RELEASE=$(RELEASE) NETSIM_OUT=$(ECO_CHECK_OUT)/netsim \
-	    FLAT_OUT=$(ECO_CHECK_OUT)/flat TIMING_OUT=$(ECO_CHECK_OUT)/timing > $(ECO_CHECK_OUT)/$$check.log 2>&1 \
-	    || failed="$$failed $$check"; \
-	  tail -12 $(ECO_CHECK_OUT)/$$check.log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco checks: failed:$$failed"; exit 1; fi; \
-	echo "eco checks: $(words $(ECO_CHECKS)) checks passed on the ECO layouts"
-
-# The spares of each ECO layout against the base's plan: master, place,
-# orientation and fixed status as planned, with the spares that the ECO
-# reconnected listed as used
-eco-spares-check:
-	@for level in sf_slice snoop_filter; do \
-	  for file in $(B)/$${level}$(G)/spares.csv $(B)/$${level}$(E)/final.def; do \
-	    test -f $$file || { echo "eco spares check: $$file is missing"; exit 1; }; \
-	  done; \
-	done
-	@mkdir -p $(ECO_CHECK_OUT)
-	@status=0; \
-	$(foreach level,sf_slice snoop_filter, \
-	  $(call spare_check,$(level),$(B)/$(level)$(E)/final.def,) > $(ECO_CHECK_OUT)/spares_$(level).txt 2>&1 || status=1; \
-	  cat $(ECO_CHECK_OUT)/spares_$(level).txt;) \
-	exit $$status
-
-# The slice's clock arrival at each corner before and after its ECO
-eco-clock:
-	@$(MAKE) --no-print-directory eco-route-clock LEVEL=sf_slice ECO_DEF=$(B)/sf_slice$(G)/final.def \
-	  ECO_ROUTE_OUT=$(B)/sf_slice$(E)/route
-
-# DRC draws on the ECO layouts. The sign-off command's drc check runs the
-# kit's deck on a sample of the die's 10 um windows, and --seed draws
-# another. Seeds 2 to 10 run on each ECO layout, each in a folder of its own,
-# beside the default draw of the level's whole run (which must have run), and
-# the windows are counted together. The windows that the changed nets and
-# the reconnected cells cross (flow/eco_windows.py, from the base and ECO
-# DEFs) must each be drawn: further seeds run, up to DRC_LAST_SEED, until
-# they are, and the seed that first drew each is listed. A draw that fails,
-# or a window never drawn, fails the target. DRC_PARALLEL draws run side by
-# side, each on DRC_JOBS threads (flow/eco_drc.sh).
-DRC_OUT := $(B)/drc$(E)
-DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10
-DRC_LAST_SEED ?= 40
-DRC_LEVELS ?= sf_slice snoop_filter
-DRC_PARALLEL ?= 3
-DRC_JOBS ?= 4
-DRC_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-.PHONY: eco-drc
-eco-drc:
-	@status=0; \
-	for level in $(DRC_LEVELS); do \
-	  flow/eco_drc.sh $$level signoff/$${level}$(E).toml $(B)/$${level}$(G)/final.def $(B)/$${level}$(E)/final.def \
-	    $(B)/signoff/$${level}$(E) $(DRC_OUT)/$$level $(DRC_LAYERS) "$(DRC_SEEDS)" $(DRC_LAST_SEED) \
-	    $(DRC_PARALLEL) $(DRC_JOBS) || status=1; \
-	done; \
-	exit $$status
-
-# Slack of the paths that the ECO changed, before and after: into the
-# slice's touch register on the base and ECO slice, and through the read mux
-# gates of the revision bits on the ECO top (the base's copy with every bit
-# moved is make revision-timing). A report; it builds nothing.
-ECO_PATHS_OUT := $(B)/eco_paths
-.PHONY: eco-paths
-eco-paths:
-	@for file in $(B)/sf_slice$(G)/final.def $(B)/sf_slice$(E)/final.def $(B)/snoop_filter$(E)/final.def $(SLICE_ECO_VIEWS); do \
-	  test -f $$file || { echo "eco paths: $$file is missing"; exit 1; }; \
-	done
-	@mkdir -p $(ECO_PATHS_OUT)
-	@for side in base eco; do \
-	  suffix=$$( [ $$side = base ] && echo $(G) || echo $(E) ); \
-	  LEVEL=sf_slice BUILD=$(ECO_PATHS_OUT) SDC=constraints/sf_slice_layout.sdc CORNERS="SS FF" \
-	    DEF=$(B)/sf_slice$$suffix/final.def REGISTERS="u_lookup.s2_touch" OUT=$(ECO_PATHS_OUT)/sf_slice_$$side.txt \
-	    $(LAYOUT) flow/eco_paths.tcl > $(ECO_PATHS_OUT)/sf_slice_$$side.log 2>&1 \
-	    || { tail -20 $(ECO_PATHS_OUT)/sf_slice_$$side.log; exit 1; }; \
-	  echo "sf_slice $$side:"; cat $(ECO_PATHS_OUT)/sf_slice_$$side.txt; \
-	done
-	@LEVEL=snoop_filter BUILD=$(ECO_PATHS_OUT) BLOCK_VIEWS=$(SLICE_ECO_VIEW_DIR) SDC=constraints/snoop_filter_layout.sdc \
-	  CORNERS="SS FF" DEF=$(B)/snoop_filter$(E)/final.def OUT=$(ECO_PATHS_OUT)/snoop_filter_eco.txt $(LAYOUT) flow/revision_timing.tcl \
-	  > $(ECO_PATHS_OUT)/snoop_filter_eco.log 2>&1 || { tail -20 $(ECO_PATHS_OUT)/snoop_filter_eco.log; exit 1; }
-	@echo "snoop_filter eco:"; cat $(ECO_PATHS_OUT)/snoop_filter_eco.txt
-
-# Pictures of both ECO layouts with every spare group, the spares and ties
-# that the ECO reconnected and its changed nets marked. The target builds
-# nothing and fails when an input is missing.
+# Pictures of both levels with every spare group and the revision ties. The
+# target builds nothing and fails when an input is missing.
 SPARE_PICTURE_INPUTS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ARRAY_LEFS) \
-  $(B)/sf_slice$(E)/abstract/sf_slice.lef \
-  $(foreach level,sf_slice snoop_filter,$(B)/$(level)$(G)/spares.csv $(B)/$(level)$(E)/final.def \
-    $(B)/$(level)$(E)/route/edited_nets.txt)
+  $(SLICE_VIEW_DIR)/sf_slice.lef \
+  $(foreach level,sf_slice snoop_filter,$(B)/$(level)$(G)/spares.csv $(B)/$(level)$(G)/final.def)
 
 # LEVEL, PICTURE NAME, RESOLUTION, LABEL SIZE
-spare_picture = LEVEL=$(1) BLOCK_VIEWS=$(B)/sf_slice$(E)/abstract DEF=$(B)/$(1)$(E)/final.def \
-  SPARES=$(B)/$(1)$(G)/spares.csv EDITED_NETS=$(B)/$(1)$(E)/route/edited_nets.txt \
+spare_picture = LEVEL=$(1) BLOCK_VIEWS=$(SLICE_VIEW_DIR) DEF=$(B)/$(1)$(G)/final.def \
+  SPARES=$(B)/$(1)$(G)/spares.csv EDITED_NETS=/dev/null \
   PICTURE=runs/pictures/$(2)-spares.png RESOLUTION=$(3) LABEL_SIZE=$(4) \
-  $(PICTURE) flow/spare_picture.tcl > $(B)/$(1)$(E)/logs/spare_picture.log 2>&1 \
-  || (tail -20 $(B)/$(1)$(E)/logs/spare_picture.log; exit 1)
+  $(PICTURE) flow/spare_picture.tcl > $(B)/$(1)$(G)/logs/spare_picture.log 2>&1 \
+  || (tail -20 $(B)/$(1)$(G)/logs/spare_picture.log; exit 1)
 
 .PHONY: spare-pictures
 spare-pictures:
 	@for file in $(SPARE_PICTURE_INPUTS); do \
 	  test -f $$file || { echo "spare pictures: $$file is missing"; exit 1; }; \
 	done
-	@mkdir -p runs/pictures $(B)/sf_slice$(E)/logs $(B)/snoop_filter$(E)/logs
+	@mkdir -p runs/pictures
 	@$(call spare_picture,sf_slice,slice,0.2,8)
 	@$(call spare_picture,snoop_filter,top,0.4,7)
-	@grep -h "^spare picture:" $(B)/sf_slice$(E)/logs/spare_picture.log $(B)/snoop_filter$(E)/logs/spare_picture.log
+	@grep -h "^spare picture:" $(B)/sf_slice$(G)/logs/spare_picture.log $(B)/snoop_filter$(G)/logs/spare_picture.log
