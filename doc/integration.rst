@@ -2,67 +2,61 @@ Pyrenees-SF integration notes
 =============================
 
 Pyrenees-SF is the snoop filter of one quadrant home agent, built on ASAP7 as eight ``sf_slice``
-partitions under the top level ``snoop_filter``. Release 2.1 is its 900 MHz grade, built on the
+partitions under the top level ``snoop_filter``. Release 2.2 is its 900 MHz grade, built on the
 updated kit (no xp33 drive that comes in a larger drive, 10% more capacitance on M1 to M4) from
-synthesis on, in the same slot as releases 1.1 and 2.0. Its base layouts carry spare cells and a
-revision field that metal can change, and a metal-only ECO of both levels then changes which
-requests refresh the pseudo-LRU. The hand-off is the ECO's layouts, whose ``ID`` register reads
-0x5346_0002. The chip places the top as one hard
-block. Its GDS already holds the eight slices, and its netlist instantiates them. The slice's views
-come with the top's for anyone who times the top's netlist. These notes describe release 2.1 as
-``make signoff`` writes its hand-off from the ECO layouts to build/handoff. Release 2.0's hand-off
-rebuilds from its commit, and release 1.1's, at 850 MHz after the kit-update ECO, from its own. Each
-figure names the run it comes from, as the runs table names them, or the commit at which it was
-measured. The release run of 2.1 (commit ccc1013, run record Release 2.1) wrote the hand-off that
-these notes describe, and it is the one of record.
+synthesis on, in the same slot as releases 1.1 to 2.1. Both levels are built and signed off as a
+base, without a metal ECO, and the hand-off is the base layouts, whose ``ID`` register reads
+0x5346_0002. They carry spare cells and a revision field that metal can change. The chip places the
+top as one hard block. Its GDS already holds the eight slices, and its netlist instantiates them. The
+slice's views come with the top's for anyone who times the top's netlist. These notes describe
+release 2.2 as ``make signoff`` writes its hand-off from the base layouts to build/handoff. Release
+2.1's hand-off, from its ECO layouts, rebuilds from commit ccc1013, release 2.0's from its commit,
+and release 1.1's, at 850 MHz after the kit-update ECO, from its own. Each figure names the release
+or run it comes from, as the runs table names them, or the commit at which it was measured.
 
-Release 2.1
+Release 2.2
 -----------
 
-Against release 2.0 the block changes at its ports and registers as the table gives. Both outlines
-and every signal pin stay where releases 1.1 and 2.0 have them: compared with
-designs/sf_slice_pins.csv and designs/snoop_filter_pins.csv, all 326 and 1,467 pins of the ECO
-layouts (final DEFs) stand on the same layer and rectangle. The ECO's sign-off also holds the pins, their order
-and the outline of each level to its base, with no change found. The clock periods, the port budgets,
-the handshakes and the latency of 13 cycles are those of release 2.0.
+Against release 2.1 as handed off, the block changes as the table gives. The first two rows mend
+faults that every earlier release has. The pins, their order, both outlines, the ``ID`` value and the
+register map do not change. The floorplan of each level moves every signal pin to its layer and
+rectangle in designs/sf_slice_pins.csv or designs/snoop_filter_pins.csv, so all 326 pins of the slice
+and 1,467 of the top stand where releases 1.1 to 2.1 have them. The clock periods, the port budgets,
+the handshakes and the latency of 13 cycles are those of release 2.1.
 
-.. csv-table:: Interface changes of release 2.1 against release 2.0
-   :header: Item, Release 2.1, Release 2.0, See
+.. csv-table:: Interface changes of release 2.2 against release 2.1
+   :header: Item, Release 2.2, Release 2.1, See
    :widths: 22, 30, 26, 22
 
-   "``ID`` (0x0000)", "0x5346_0002, bits 7:0 a revision field from tie cells", "0x5346_0001, a constant", "Revision field"
-   "Pseudo-LRU refresh", "ADD and CLAIM only (hits and allocations)", "every hit that leaves the entry allocated, and every allocation", "Pseudo-LRU"
-   "Mean ``clk`` arrival at the top's registers, SS / TT / FF", "638.8 / 482.9 / 393.2 ps", "584.4 / 432.2 / 345.8 ps", "Clocks"
-   "Mean ``cfg_clk`` arrival, SS / TT / FF", "186.1 / 144.7 / 120.7 ps", "244.0 / 186.2 / 153.1 ps", "Clocks"
-   "Top's ``clk`` registers", "13,277, with 78 spare flops", "13,199", "Spare cells"
-   "Scan chain lengths", "top chains 1 to 33: 403 or 402 flops; slice chains 383, or 382 in one", "400, or 399 in chain 10; 382, or 381 in two", "Test"
-   "Reference registers of the written constraints", "``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` and ``u_reg_port.reg_rdata[21]``", "``g_slice[6].u_evict_landing.head_data[79]`` and ``u_reg_port.wdata_hold_q[3]``", "Clocks"
+   "ADDs and CLAIMs that evict, into one slice", "one every two cycles", "0.375 a cycle", "specification, section Slice pipeline"
+   "``OPCODE_ERRORS`` (0x000C)", "counts a reserved opcode at its transfer on ``reqN_``", "counted it when it left the port's head register, so a backed-up port held up to two uncounted", "interface specification, section Registers"
+   "Layouts of the hand-off", "base layouts, from synthesis on", "ECO layouts, a metal-only ECO of the base", "Revision field"
+   "Timing views, parasitics and written constraints", "from the base layouts of release 2.2", "from the ECO layouts of release 2.1", "Clocks"
 
 Revision field
 ~~~~~~~~~~~~~~
 
 The low byte of ``ID`` is a revision field. Each of its eight bits comes from a tie cell in the top,
-with a spare tie of the other polarity at most 0.16 um beside it (``make spares-check`` on the final
-layouts), so a metal-only change can set any revision without touching the base layers. The base
-layout of release 2.1 reads 0x5346_0001 (revision 0x01), and its ECO moves bits 0 and 1 to their
-spare ties, so the block of the hand-off reads 0x5346_0002 (revision 0x02). Software tells the
-ECO'd block by this value, read at address 0x0000 after reset like any register. The hand-off's
-MANIFEST.txt names release 2.1 and the verdicts of the ECO's sign-off configurations
-(``sf_slice_900_eco`` and ``snoop_filter_900_eco``), and its netlists and views are those of the ECO.
+with a spare tie of the other polarity beside it, so a metal-only change can set any revision without
+touching the base layers. Release 2.2 has revision 0x02 in its RTL, so its base layouts read
+0x5346_0002, the value of release 2.1 after its metal-only ECO. Releases 1.0 to 2.0 and the base
+layout of release 2.1 read 0x5346_0001. Software tells the two pseudo-LRU rules apart by this value,
+read at address 0x0000 after reset like any register. The hand-off's MANIFEST.txt names release 2.2
+and the verdicts of the base's sign-off configurations (``sf_slice_900`` and ``snoop_filter_900``).
 
 Pseudo-LRU
 ~~~~~~~~~~
 
-In release 2.1 only a request that gives a core a copy refreshes its line in the pseudo-LRU: an ADD
-or CLAIM that hits refreshes the hit line, and every allocation the new line. LOOKUP, REMOVE,
-REMOVE_LAST, FLUSH and the reserved opcodes refresh nothing, and a LOOKUP changes no state of the
-filter at all. The victim choice then follows the cores' use of lines, so that probes and drops no
-longer keep a line from being chosen as victim. The base layout (revision 0x01) and releases 1.0 to
-2.0 keep the old rule, in which every hit that leaves the entry allocated refreshes the hit line.
-The rule decides only which valid line a full set evicts. Every eviction still leaves on ``binv_``
-with its sharers, and the home-agent rules are unchanged. A chip model or testbench that predicts
-evictions must follow the rule of the revision it runs against (interface specification, section
-Request ports, and the case of a probe or drop before a miss in Where requests meet).
+Only a request that gives a core a copy refreshes its line in the pseudo-LRU. An ADD or CLAIM that
+hits refreshes the hit line, and every allocation the new line. LOOKUP, REMOVE, REMOVE_LAST, FLUSH and
+the reserved opcodes refresh nothing, and a LOOKUP changes no state of the filter at all. The victim
+choice then follows the cores' use of lines, so that probes and drops do not keep a line from being
+chosen as victim. Blocks that read revision 0x01 follow an earlier rule, in which every hit that
+leaves the entry allocated refreshes the hit line. The rule decides only which valid line a full set
+evicts. Every eviction still leaves on ``binv_`` with its sharers, and the home-agent rules are the
+same under both. A chip model or testbench that predicts evictions must follow the rule of the
+revision it runs against (interface specification, section Request ports, and the case of a probe or
+drop before a miss in Where requests meet).
 
 Spare cells
 ~~~~~~~~~~~
@@ -71,10 +65,9 @@ Both levels carry spare cells, so that a fault found after the base layers are f
 metal. They stand in groups, placed and fixed before global placement, with every input tied to the
 group's own tie-low cell and every output left open. Every spare is LVT and of no banned drive. The
 rule that sets their count is that every standard cell of the function has a whole group within
-30 um (specification, section Spare cells). The figures come from ``make spares-check`` on the final
-layouts of the base, and ``make eco-spares-check`` finds the same plan in the ECO layouts. Where
-the top's groups stand is counted from the plan that the spare stage writes (spares.csv in the
-level's build folder).
+30 um (specification, section Spare cells). Release 2.2 uses no spare cell. The table gives the
+figures of release 2.1 from ``make spares-check`` on its base layouts. Where the top's groups stand is
+counted from the plan that the spare stage writes (spares.csv in the level's build folder).
 
 .. csv-table:: Spare cells of release 2.1
    :header: Figure, Slice (each of eight), Top
@@ -86,10 +79,9 @@ level's build folder).
    "Area, leakage at TT", "19.39 um2, 195.3 nW", "93.60 um2, 761.2 nW"
    "Utilization of the final layout, without and with spares", "54.49%, 54.59%", "81.70%, 81.75%"
    "Farthest cell of the function from a whole group (limit 30 um)", "28.46 um", "28.95 um"
-   "Used by the ECO", "2 (an INVx1 and a NOR2xp67 of group 6)", "3 (an INVx1 of group 55 and the spare ties of revision bits 0 and 1)"
 
-The block then holds 2,512 spare cells, 248.7 um2 and 2.3 uW of leakage at TT. The spare flop of
-each group is clocked on ``clk`` with its D input tied low and joins a scan chain, so a later ECO
+In release 2.1 the block held 2,512 spare cells, 248.7 um2 and 2.3 uW of leakage at TT. The spare flop
+of each group is clocked on ``clk`` with its D input tied low and joins a scan chain, so a later ECO
 that uses it adds no clock sink. These flops are counted among the top's ``clk`` registers and in
 the chain lengths below.
 
@@ -109,8 +101,8 @@ edge faces the hub. The slices are 144.558 x 128.52 um and stand 10 um apart. Th
 to M9 over the whole outline, and chip wiring must go round the strip.
 
 Every pin is a minimum-width shape at the block's edge, on M4 or M6 on the long edges and on M5 or M7 on
-the short ones. Releases 2.0 and 2.1 keep every pin of release 1.1 on the same layer and rectangle,
-at both levels, and the outlines too; no pin moved. The table gives the groups.
+the short ones. Releases 2.0 to 2.2 keep every pin of release 1.1 on the same layer and rectangle,
+at both levels, and the outlines too. The table gives the groups.
 
 .. csv-table:: Signal pins of ``snoop_filter``
    :header: Group, Pins, Edge, Layers, Place along the edge (um)
@@ -166,16 +158,15 @@ their drops add: 2.5% in the top and 0.5% inside the slice for the 900 MHz grade
    "Power of one slice", "37.6 mW", "37.5 mW", "35.5 mW"
    "Power of the block", "322.7 mW", "322.3 mW", "304.2 mW"
 
-In release 2.1 the block's own drop is then 0.223% + 2.045% = 2.27%, which leaves 0.73% of the 3% for
-the chip's grid down to the M9 straps (0.78% in release 2.0). Note that the budgets of the two levels
-add up to the whole 3%, and the 0.73% is what this layout leaves unused rather than a budget of its
-own.
+In release 2.1 the block's own drop was 0.223% + 2.045% = 2.27%, which left 0.73% of the 3% for the
+chip's grid down to the M9 straps (0.78% in release 2.0). Note that the budgets of the two levels add
+up to the whole 3%, and the 0.73% is what that layout left unused rather than a budget of its own.
 
 The power behind these figures is estimated. Each SRAM draws the power of its Liberty view at the
 sustained workload's activity, and the sign-off adds the specification's estimates, scaled with the
-clock to 1.271 mW for each 256x64 macro and 2.118 mW for each 256x128 macro, on top of it. A slice's
-arrays then draw 32.8 mW of its 37.6 mW, and the 64 arrays 262.4 mW of the block's 322.7 mW, in
-release 2.1 as in 2.0.
+clock to 1.271 mW for each 256x64 macro and 2.118 mW for each 256x128 macro, on top of it. In
+release 2.1, as in 2.0, a slice's arrays drew 32.8 mW of its 37.6 mW, and the 64 arrays 262.4 mW of
+the block's 322.7 mW.
 
 Clocks
 ------
@@ -190,13 +181,15 @@ Clocks
    "``cfg_clk``", "north edge, x 106.860 um", "10 ns (100 MHz)", "register port, asynchronous to ``clk``"
    "both, shift mode", "", "10 ns", "scan shift at 100 MHz"
 
-The top's tree balances its own registers against the slices' insertion delay. Its latency was
-measured on the ECO layouts of release 2.1, those of the hand-off, with ``make clock-latency
-G=_900_eco SLICE_VIEW_DIR=build/sf_slice_900_eco/abstract``, in one timer session per corner. Each
-session reads the final database and parasitics, the updated kit's Liberty and the slice's views
-of that corner, the functional constraints and propagated clocks. The latency of a register is the midpoint of its early and late clock arrival, in ps from
-the clock pin. The rows "every register" count the top's registers on that clock, without those
-inside the slices, and the other rows count the registers that take or drive the ports of one group.
+The top's tree balances its own registers against the slices' insertion delay. ``make clock-latency``
+measures its latency on the final layouts, in one timer session per corner. The table gives the
+figures of the ECO layouts of release 2.1, measured at commit ccc1013 with ``make clock-latency
+G=_900_eco SLICE_VIEW_DIR=build/sf_slice_900_eco/abstract``. Each session reads the final database and
+parasitics, the updated kit's Liberty and the slice's views of that corner, the functional constraints
+and propagated clocks. The latency of a register is the midpoint of its early and late clock arrival,
+in ps from the clock pin. The rows "every register" count the top's registers on that clock, without
+those inside the slices, and the other rows count the registers that take or drive the ports of one
+group.
 
 .. csv-table:: Clock latency, min / mean / max (ps), release 2.1, ECO layouts
    :header: Clock, Registers, Count, SS, TT, FF
@@ -210,36 +203,25 @@ inside the slices, and the other rows count the registers that take or drive the
    "``cfg_clk``", "behind ``reg_*``", 57, "179.9 / 186.2 / 187.7", "139.4 / 144.8 / 146.4", "116.2 / 120.7 / 122.2"
    "``cfg_clk``", "behind scan chain 0", 2, "187.3 / 187.3 / 187.3", "145.6 / 145.6 / 145.6", "121.3 / 121.3 / 121.3"
 
-This is an interface change against release 2.0, whose layout these notes gave as 558.7 / 584.4 /
-626.7 ps at SS, 413.2 / 432.2 / 471.7 ps at TT and 327.6 / 345.8 / 382.7 ps at FF for every ``clk``
-register, and 244.0, 186.2 and 153.1 ps as the ``cfg_clk`` means. The mean arrival at the top's
-``clk`` registers is 54.4, 50.7 and 47.4 ps later at SS, TT and FF, and that at the ``cfg_clk``
-registers 57.9, 41.5 and 32.4 ps earlier. The base of release 2.1 is a new layout, with spare cells
-placed before global placement, and its trees came out so. The spread of the ``clk`` registers is
-smaller than in release 2.0, 46.2, 37.6 and 39.5 ps against 68.0, 58.5 and 55.1 ps. The 78 spare
-flops are among the earliest, and without them the spread at SS is 40.7 ps. The ECO keeps the clock
-tree's wiring, and the same measurement on the base layout gives every mean and extreme within
-0.1 ps. The chip's clock at the pins is built to these means, and the written constraints carry them.
-
-In this measurement every port register lies within 14.3 ps of its clock's mean at SS (the
-home-agent ports), 9.1 ps at TT and 7.6 ps at FF, against 55.6 ps allowed. In release 2.0 the worst
-was 27.4 ps.
+Release 2.2 is a new layout, built from synthesis on, so its clock trees are its own, and the
+hand-off's written constraints carry its means. In release 2.1 every port register lay within 14.3 ps
+of its clock's mean at SS (the home-agent ports), 9.1 ps at TT and 7.6 ps at FF, against 55.6 ps
+allowed.
 
 Every port is registered right behind its pin, and the port budgets are counted from the mean clock
 arrival at the top's registers of the port's clock (the row "every register" above), not from the
 clock pin. The source constraints find that mean on the layout. The written constraints in
-constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at
-SS, TT and FF together (``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` for ``clk`` and ``u_reg_port.reg_rdata[21]``
-for ``cfg_clk`` in release 2.1). The timing views carry the insertion delay of both clocks as their
-minimum and maximum clock-tree path.
+constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at SS,
+TT and FF together (``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` for ``clk`` and
+``u_reg_port.reg_rdata[21]`` for ``cfg_clk`` in release 2.1). The timing views carry the insertion
+delay of both clocks as their minimum and maximum clock-tree path.
 
 The chip provides the clock at each pin early enough that the chip's flops on the other side of the
-ports are clocked together with the block's mean arrival. That is about 639 ps after the edge at
-``clk`` at SS (483 ps at TT, 393 ps at FF) and about 186 ps after the edge at ``cfg_clk`` (145 ps and
-121 ps). A difference between the two adds to the budget
-on one side of a port and takes the same from the other. The outside world then has the budgets of
-the specification's Budgets section, which the constraints set as input and output delay, with a
-minimum delay of 0 on every port.
+ports are clocked together with the block's mean arrival. In release 2.1 that was about 639 ps after
+the edge at ``clk`` at SS (483 ps at TT, 393 ps at FF) and about 186 ps after the edge at ``cfg_clk``
+(145 ps and 121 ps). A difference between the two adds to the budget on one side of a port and takes
+the same from the other. The outside world then has the budgets of the specification's Budgets
+section, which the constraints set as input and output delay, with a minimum delay of 0 on every port.
 
 .. csv-table:: Outside budgets
    :header: Ports, Clock, Functional mode, Shift mode
@@ -287,9 +269,9 @@ orders passed on the layouts of top-final-2, on the kit-update ECO netlists of r
 Test
 ----
 
-The top has 138 scan chains, with ports ``scan_en``, ``scan_in[137:0]`` and ``scan_out[137:0]``.
-The longest chain has 403 flops, within the limit of 450. The chain count and ports are those of
-release 2.0, and the spare flops make the chains of release 2.1 up to three flops longer.
+The top has 138 scan chains, with ports ``scan_en``, ``scan_in[137:0]`` and ``scan_out[137:0]``, as
+in releases 2.0 and 2.1. A chain holds at most 450 flops. In release 2.1 the longest chain had 403
+flops, and the spare flops made its chains up to three flops longer than those of release 2.0.
 
 .. csv-table:: Scan chains of release 2.1 (the hand-off's trace of the ECO layouts)
    :header: Chains, Clock, Flops, Ports
@@ -350,8 +332,8 @@ build/handoff holds the following, as the Contents section of MANIFEST.txt lists
 The port budget helper is not in the hand-off, and a chip timer should read the written constraints.
 MANIFEST.txt opens with the commit (or the release) that wrote the hand-off and the verdict of each
 level's sign-off as its report states it, then gives the contents and the SHA-256 sum of every
-file. In release 2.1 every file comes from the ECO layouts, and the verdicts are those of the
-configurations ``sf_slice_900_eco`` and ``snoop_filter_900_eco``.
+file. In release 2.2 every file comes from the base layouts, and the verdicts are those of the
+configurations ``sf_slice_900`` and ``snoop_filter_900``.
 
 Parasitics
 ~~~~~~~~~~
@@ -380,7 +362,7 @@ Known limits
   can be too tight. The written constraints keep them.
 - ``reg_wdata[31:4]`` have no arcs in the top's views, because no logic reads them.
 - The written constraints were resolved at SS, TT and FF together. Their reference register for
-  ``clk`` lies within 0.2 ps of the mean of the top's registers at every corner in release 2.1
+  ``clk`` lay within 0.2 ps of the mean of the top's registers at every corner in release 2.1
   (+0.2, +0.0 and -0.2 ps at SS, TT and FF), and that for ``cfg_clk`` within 0.7 ps, by the clock
   latency run of the Clocks section. In release 2.0 the ``clk`` register lay within 0.1 ps of the
   mean at SS and at FF. In releases 1.0 and 1.1 they were resolved at SS alone.

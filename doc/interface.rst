@@ -20,7 +20,7 @@ Clocks and resets
      - Function
    * - ``clk``
      - in
-     - 900 MHz (1.111 ns) in releases 2.0 and 2.1, 850 MHz (1.176 ns) in releases 1.0 and 1.1. Every
+     - 900 MHz (1.111 ns) in releases 2.0 to 2.2, 850 MHz (1.176 ns) in releases 1.0 and 1.1. Every
        port but the register port is synchronous to its rising edge.
    * - ``rst_n``
      - in
@@ -101,17 +101,17 @@ may do the same. ``ready`` may rise and fall at any time, whether ``valid`` is h
 The exact effect of each opcode in each state is in the specification, section Operation.
 
 When an ADD or CLAIM misses in a set whose eight ways are all valid, the filter evicts the set's
-pseudo-LRU victim. In release 2.1 only a request that gives a core a copy refreshes its line in the
-pseudo-LRU: an ADD or CLAIM that hits refreshes the hit line, and every ADD or CLAIM that allocates
-refreshes the new line. LOOKUP, REMOVE, REMOVE_LAST, FLUSH and the reserved opcodes change nothing in
-the pseudo-LRU, hit or miss. A LOOKUP therefore changes no state of the filter at all. The victim
-choice then follows the cores' use of lines, and probes and drops no longer keep a line from being
-chosen as victim.
+pseudo-LRU victim. Only a request that gives a core a copy refreshes its line in the pseudo-LRU. An
+ADD or CLAIM that hits refreshes the hit line, and every ADD or CLAIM that allocates refreshes the new
+line. LOOKUP, REMOVE, REMOVE_LAST, FLUSH and the reserved opcodes change nothing in the pseudo-LRU,
+hit or miss. A LOOKUP therefore changes no state of the filter at all. The victim choice then follows
+the cores' use of lines, and probes and drops do not keep a line from being chosen as victim.
 
-The base layout of release 2.1 (``ID`` revision 0x01, see `Registers`_) and releases 1.0 to 2.0 keep
-the old rule: every hit that leaves the entry allocated refreshes the hit line, whatever its opcode,
-and every allocation refreshes the new line. There a LOOKUP, a REMOVE, a REMOVE_LAST that leaves
-another cluster listed, or a reserved opcode that hits also makes its line the most recent of its set.
+Blocks whose ``ID`` reads revision 0x01 (releases 1.0 to 2.0 and the base layout of release 2.1, see
+`Registers`_) follow an earlier rule. There every hit that leaves the entry allocated refreshes the
+hit line, whatever its opcode, and every allocation refreshes the new line. A LOOKUP, a REMOVE, a
+REMOVE_LAST that leaves another cluster listed, or a reserved opcode that hits then also makes its
+line the most recent of its set.
 Software can tell the two rules apart by the revision field.
 
 Result ports
@@ -258,8 +258,8 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5346_0002 in release 2.1. Bits 31:8 read 0x5346_00, and bits 7:0 are the revision field
-       (see below).
+     - 0x5346_0002 in release 2.1 as handed off and in release 2.2. Bits 31:8 read 0x5346_00, and
+       bits 7:0 are the revision field (see below).
    * - 0x0004
      - ``CTRL``
      - RW
@@ -283,9 +283,10 @@ Registers
      - RO
      - Bits 9:0, free pool blocks of slice s (0 to 7), 512 from reset on; other bits read 0.
 
-The revision field tells layouts of one release apart. Each of its eight bits comes from a tie cell,
-and a metal-only change can move any bit to a tie of the other polarity beside it, so a metal ECO
-changes the revision without a change to the base layers.
+The revision field tells apart blocks that behave differently, even two layouts of one release, as
+the table gives. Each of its eight bits comes from a tie cell, and a metal-only change can move any
+bit to a tie of the other polarity beside it, so a metal ECO changes the revision without a change to
+the base layers.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -293,15 +294,15 @@ changes the revision without a change to the base layers.
 
    * - Revision
      - ``ID`` reads
-     - Layout
+     - Blocks and pseudo-LRU rule
    * - 0x01
      - 0x5346_0001
-     - Base layout of release 2.1, with the pseudo-LRU rule of release 2.0 (every hit that leaves
-       the entry allocated refreshes its line). Releases 1.0 to 2.0 read the same value from a
-       constant.
+     - Releases 1.0 to 2.0, which read it from a constant, and the base layout of release 2.1. Every
+       hit that leaves the entry allocated refreshes its line.
    * - 0x02
      - 0x5346_0002
-     - Release 2.1 as handed off, after the metal-only ECO: only ADD and CLAIM refresh the pseudo-LRU.
+     - Release 2.1 as handed off, after its metal-only ECO, and release 2.2, which has the value in
+       its RTL. Only ADD and CLAIM refresh the pseudo-LRU.
 
 An access to any other address, or a write to a read-only register, is acknowledged with
 ``reg_error`` set and read data 0, and changes nothing. ``TRACK_EN`` must be set by software after
@@ -392,7 +393,7 @@ Where requests meet
        the same set
      - The first request leaves the pseudo-LRU as it was. If every way of the set is still valid, the
        second evicts the line that would have been its victim without the first, which can be the line
-       that the first request named. In the base layout (revision 0x01) a first request that hits and
+       that the first request named. Where ``ID`` reads revision 0x01, a first request that hits and
        leaves its entry allocated makes that line the most recent of the set, so it is not the victim.
    * - A request for a line with a pending eviction
      - Answered with ``hit`` set and, in coarse form, the union of the evicted sharers and the sharers

@@ -76,19 +76,19 @@ core, or a REMOVE_LAST of a cluster, that the entry does not list changes nothin
 REMOVE_LAST and FLUSH on a miss change nothing and report a miss with no sharers, unless the line has
 a pending eviction (see below). Reserved opcodes are counted by the top.
 
-Victim choice takes the lowest-numbered invalid way of the set. With every way valid it takes the
-tree pseudo-LRU victim. The tree has seven bits a set. Bit 0 is the root and picks between ways 0-3
-and 4-7, bits 1 and 2 pick a pair within ways 0-3 and 4-7, and bits 3 to 6 pick a way within the pairs
+Victim choice takes the lowest-numbered invalid way of the set. With every way valid it takes the tree
+pseudo-LRU victim. The tree has seven bits a set. Bit 0 is the root and picks between ways 0-3 and
+4-7, bits 1 and 2 pick a pair within ways 0-3 and 4-7, and bits 3 to 6 pick a way within the pairs
 0-1, 2-3, 4-5 and 6-7. A bit of 0 points to the lower half. The victim is found by following the bits
 from the root. A request that touches a way sets the bits on that way's path to point away from it.
-In release 2.1 only a request that gives a core a copy touches: an ADD or CLAIM hit touches the hit
-way (ADD by a listed core included), and every allocation touches the new way. LOOKUP, REMOVE,
-REMOVE_LAST, FLUSH and the reserved opcodes touch nothing, hit or miss, so the victim choice follows
-the cores' use of lines, and probes and drops no longer keep a line from being chosen as victim. A
-LOOKUP therefore changes no state of the slice, the pseudo-LRU included. The base layout of release
-2.1 (revision 0x01, section Metal-only ECO of release 2.1) and releases 1.0 to 2.0 keep the old rule:
-every hit that leaves the entry allocated touches the hit way, whatever its opcode, and every
-allocation touches the new way, while a miss that allocates nothing and a freeing request touch
+Only a request that gives a core a copy touches: an ADD or CLAIM hit touches the hit way (ADD by a
+listed core included), and every allocation touches the new way. LOOKUP, REMOVE, REMOVE_LAST, FLUSH
+and the reserved opcodes touch nothing, hit or miss, so the victim choice follows the cores' use of
+lines, and probes and drops do not keep a line from being chosen as victim. A LOOKUP therefore changes
+no state of the slice, the pseudo-LRU included. This is the rule of revision 0x02 (interface
+specification, section Registers). Blocks that read revision 0x01 in ``ID`` (releases 1.0 to 2.0 and
+the base layout of release 2.1) touch on every hit that leaves the entry allocated, whatever its
+opcode, and on every allocation, while a miss that allocates nothing and a freeing request touch
 nothing. The initialization sweep clears every tree, so the first victim of a full set is way 0.
 
 ADD, REMOVE_LAST, CLAIM and FLUSH write the tag and vector words of their hit or allocated way, even
@@ -254,6 +254,17 @@ the end of S2 when the request evicts nothing, and otherwise when the top report
 back-invalidation handshake of its record. The result queue has ``RESULT_DEPTH`` entries (12 as built;
 4 to 12 accepted) and the eviction queue 4.
 
+The eviction queue keeps up with one evicting request every two cycles. A record goes onto the link in
+the cycle it is pushed when no older record waits and a landing credit is free, and it stays in the
+queue and in the pending compare until its handshake is reported. An entry that the report frees can
+be reserved by an issue in the same cycle. Without contention at ``binv_``, an entry can therefore be
+reserved again eight cycles after its last reservation. The records travel on credits for the slice's
+two eviction landing entries in the hub. A returned credit is spent in the cycle it arrives, so a
+credit can be spent again four cycles after its last use. At one evicting request every two cycles a
+slice then needs four entries and two credits, which are the sizes built. The cycle model's check
+(``python3 model/sf_cycle_model.py --check``) feeds one slice with evicting requests only and gets
+0.500 requests a cycle.
+
 After reset a slice writes every set of its tag and vector arrays to invalid, one set a cycle for 256
 cycles (no reads are needed, so both slots serve writes), clears the free map and the PLRU trees, and
 only then reports that it is ready. ``POOL_FREE`` reads 512 from the reset on.
@@ -336,30 +347,27 @@ allocation is registered and the payload goes onto the link a cycle later. That 
 
 We sized the buffers with a cycle model of the flow control (model/sf_cycle_model.py), which has
 every link register, credit and reservation of this document and draws slices uniformly. The plan's
-sizes (one allocator round, 12-entry dispatch buffers, 3 result landing entries) gave only 3.27 to
-3.30 requests per cycle. Input credits come back in six cycles at best, so a slice's 4-entry input FIFO
+sizes (one allocator round, 12-entry dispatch buffers, 3 result landing entries) gave only 3.31 to
+3.35 requests per cycle. Input credits come back in five cycles at best, so a slice's 4-entry input FIFO
 holds only one or two waiting requests, and one allocator round leaves slices idle that a second round
 would fill. The ports' dispatch buffers then fill with entries for busy slices and the ports stop.
 
-.. list-table:: Requests per cycle in the cycle model (12,000 cycles, seed 1)
+.. list-table:: Requests per cycle in the cycle model (``python3 model/sf_cycle_model.py --table``, 20,000 cycles, seed 1)
    :header-rows: 1
-   :widths: 52 12 12 12 12
+   :widths: 52 16 16 16
 
    * - Structure
      - depth 4
      - depth 4, 25% evict
-     - depth 12
-     - depth 12, 25% evict
+     - depth 8, 25% evict
    * - one round, 12 dispatch, 3 landing
-     - 3.275
-     - 3.258
-     - 3.288
-     - 3.291
+     - 3.321
+     - 3.313
+     - 3.353
    * - two rounds, 16 dispatch, 4 landing (built)
-     - 3.585
-     - 3.559
      - 3.591
-     - 3.560
+     - 3.572
+     - 3.578
 
 The block is built with the second row's sizes. More input credits (6 or 8) gained nothing further
 once the second round was in.
@@ -503,7 +511,7 @@ band, and the strips, 10 um wide and 1,173 um long on both sides, need a group e
 The top takes 78 groups (936 cells, 1.4%). The longest chains then hold 383 flops in a slice (382 in
 one of its 13 chains) and 403 at the top, as ``make scan-compare`` traces them.
 
-The ``ID`` register's low byte is the revision field, 0x01 in the base. Each bit comes from its own
+The ``ID`` register's low byte is the revision field, 0x02 in the RTL. Each bit comes from its own
 tie cell through the wrapper ``sf_tie_cell``, which synthesis keeps like the clock gates, so the read
 mux is built with the bit as an input and is not folded. The placement stage fixes each of the eight
 ties where global placement put it and places a tie of the other polarity beside it, unconnected, so
@@ -621,11 +629,11 @@ cells, under the estimate of 240,000.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 40e2f62, the last change to ``rtl/``. The routed runs of both levels
-called for no further RTL change: the slice and the top meet timing with the RTL as it stands, and
-coverage of the bench is 100% of lines and branches in the slice and 100% of lines and 99.6% of
-branches at the top. From the freeze on, a change to the RTL needs a reason from a report, a review
-finding or a failing test, and its commit and the run record under runs/ name that reason.
+The RTL of releases 1.0 and 1.1 was frozen at commit 40e2f62. The routed runs of both levels called
+for no further RTL change, because the slice and the top met timing with that RTL, and coverage of
+the bench was 100% of lines and branches in the slice and 100% of lines and 99.6% of branches at the
+top. From the freeze on, a change to the RTL needs a reason from a report, a review finding or a
+failing test, and its commit and the run record under runs/ name that reason.
 
 The 900 MHz grade of release 2.0 may change the RTL only where a placed or routed report of a
 900 MHz layout shows a path that the layout cannot close. None did: at the first placement the
@@ -635,22 +643,44 @@ record Release 2.0, section Levers). The RTL freeze of release 2.0 is therefore 
 40e2f62, declared after the first full pass at 900 MHz; the credit-to-dispatch loop stays one
 cycle, and latency stays 13 cycles.
 
-Release 2.1 changes the base RTL once, at commit 52dd634: the ``ID`` register's low byte comes from
-eight tie cells through ``sf_tie_cell`` (section Spare cells), so that its revision can be changed by
-a metal ECO. The value read stays 0x5346_0001 and the locked testbench passes the base unchanged.
-This is the RTL freeze of release 2.1. The functional change of release 2.1 is a patch in eco/ and
-leaves ``rtl/`` as frozen.
+Release 2.1 changed the RTL once, at commit 52dd634, so that the ``ID`` register's low byte comes
+from eight tie cells through ``sf_tie_cell`` (section Spare cells) and a metal ECO can change the
+revision. The value read stayed 0x5346_0001, and the locked testbench passed that base unchanged.
+This was the RTL freeze of release 2.1. Its functional change was a patch in eco/ that left ``rtl/``
+as frozen.
+
+Release 2.2 changes the RTL at commit dba8186, which is its RTL freeze. Two runs of the locked
+testbench, slice_rate and opcode_backlog, failed on the RTL of release 2.1, and the commit mends the
+two faults that they measure. Both faults are present in every earlier release.
+
+- A slice took ADDs and CLAIMs that evict at only 0.375 requests a cycle, because an eviction entry
+  was held ten cycles from one reservation to the next and a landing credit five, against four
+  entries and two credits. The entry loop now saves a cycle at the push and one at the freed entry,
+  and the credit loop one at the returned credit (section Slice pipeline). slice_rate measures 0.500
+  requests a cycle with 2,400 back-invalidations, and the cycle model gives 0.375 with the old loops.
+- ``OPCODE_ERRORS`` counted a reserved opcode when the request left the port's head register, so a
+  backed-up port held up to two that were taken but not yet counted. The count now comes from a flop
+  beside the port's input registers in ``sf_ingress``, set at the transfer on ``reqN_``.
+  opcode_backlog counts 180 reserved opcodes before a clear and 220 after it.
+
+The same commit takes the change of the metal-only ECO of release 2.1 into the RTL. ``s2_touch`` in
+``sf_lookup`` is set only for ADD and CLAIM, and ``BLOCK_ID`` in ``sf_pkg`` reads 0x5346_0002, so the
+RTL has the pseudo-LRU rule and the revision of release 2.1 as handed off. The reference model and
+the pipeline model follow the same rule, and the locked testbench passes both levels. Release 2.2 is
+built from synthesis on and signed off as a base, without a metal ECO.
 
 Metal-only ECO of release 2.1
 -----------------------------
 
-Release 2.1 changes the function by a metal-only ECO on the routed base of both levels. The slice's
-PLRU is touched only by a request that gives a core a copy: ADD and CLAIM touch it (their hits and
-every allocation), and LOOKUP, REMOVE, REMOVE_LAST, FLUSH and the reserved opcodes touch nothing.
-The victim choice then follows the cores' use of lines, and probes and drops no longer keep a line
-from being chosen as victim. The top's revision field reads 0x02, so that software can tell the
-changed block. eco/rtl.patch holds the RTL change and eco/bench.patch the testbench's, and make
-applies them to a copy in build/eco.
+Release 2.2 has this change in its RTL (section RTL freeze), so it has no metal ECO. The ECO below
+is that of release 2.1. Its patches, scripts and sign-off configurations stand in the tree and run at
+commit ccc1013 (tag ``release-2.1``), where ``make eco`` and ``make signoff`` build and sign it off.
+
+Release 2.1 changed the function by a metal-only ECO on the routed base of both levels. In the
+changed block the slice's PLRU is touched only by a request that gives a core a copy, the rule of
+section Operation, and the top's revision field reads 0x02 so that software can tell it apart.
+eco/rtl.patch holds the RTL change, eco/bench.patch the testbench's and eco/pipeline.patch the
+pipeline model's, and at that commit make applies them to a copy in build/eco.
 
 The gate-level change is written by hand from the RTL difference, in eco/sf_slice.tcl and
 eco/snoop_filter.tcl, on the registers that the RTL names, with spare cells, the revision ties and
@@ -659,12 +689,13 @@ metal alone:
 - Slice: the ``s2_touch`` register's D becomes the old touch term AND ``op_allocates``, as a NOR2 of
   the term inverted and the ``op_allocates`` register's QN, both gates from the spare group nearest
   the register.
-- Top: revision bits 0 and 1 move to the ties beside them. In the base, bit 0 holds the read mux
-  gate that it drives, so CTRL bit 0's path into that gate is untimed and placement left it long. With
-  the bit moved it misses setup by 66.0 ps at SS (``make revision-timing``), so the gate's input is
-  fed from a spare inverter on the register's QN, which gives it +535.1 ps (``make eco-paths``).
+- Top: revision bits 0 and 1 move to the ties beside them. In the base of release 2.1, bit 0 holds
+  the read mux gate that it drives, so CTRL bit 0's path into that gate is untimed and placement left
+  it long. With the bit moved it misses setup by 66.0 ps at SS (``make revision-timing``), so the
+  gate's input is fed from a spare inverter on the register's QN, which gives it +535.1 ps (``make
+  eco-paths``).
 - The slice's new NOR2 leaves the touch register's D path at +110.5 ps of setup and +70.5 ps of hold,
-  against +178.5 and +85.0 ps in the base (``make eco-paths``).
+  against +178.5 and +85.0 ps in the base of release 2.1 (``make eco-paths``).
 
 flow/eco_route.tcl reads the base's final DEF, makes the edits, holds every other net as special wires
 built from its own shapes, and routes only the nets whose connections changed. Their new wiring is
@@ -679,10 +710,10 @@ outline and the clock tree.
 Kit-update ECO
 --------------
 
-The kit update is derived from the installed kit by ``make kit-update``. Release 2.0 builds on it
-from synthesis on, so it has no ECO; the ECO below is that of releases 1.0 and 1.1, whose scripts and
-configurations stand at the tag ``release-1.1``. It bans 12 xp33 cells
-that also come in a larger drive (AOI21, AOI22, AOI31, INV, NAND2, NAND3, NOR2, NOR3, O2A1O1I,
+The kit update is derived from the installed kit by ``make kit-update``. Releases 2.0 to 2.2 build
+on it from synthesis on, so they have no kit-update ECO. The ECO below is that of releases 1.0 and
+1.1, whose scripts and configurations stand at the tag ``release-1.1``. The update bans 12 xp33 cells that
+also come in a larger drive (AOI21, AOI22, AOI31, INV, NAND2, NAND3, NOR2, NOR3, O2A1O1I,
 OAI21, OAI22 and OAI31), in each of the three Vt flavors, and scales the coupling and fringe
 capacitance of M1 to M4 in the extraction rules, and the M1 to M4 layer values of placement
 estimates, by 1.1. The other xp33 cells (AOI32xp33, for example) come in no larger drive and stay
