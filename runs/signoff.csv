@@ -14,19 +14,19 @@ sf_slice,synth_cells,16757
 sf_slice,timed_endpoints,22318
 sf_slice,wire_length_um,206828
 sf_slice_900,bench_latency_cycles,13
-sf_slice_900,bench_requests_per_cycle,3.582
-sf_slice_900,cell_area_um2,3120.09
+sf_slice_900,bench_requests_per_cycle,3.589
+sf_slice_900,cell_area_um2,3123.34
 sf_slice_900,core_area_um2,18539.6
 sf_slice_900,die_area_um2,18578.6
 sf_slice_900,excepted_endpoints,0
 sf_slice_900,exceptions,2
-sf_slice_900,hold_slack_ns,0.008439
+sf_slice_900,hold_slack_ns,0.0082
 sf_slice_900,period_ns,1.111
-sf_slice_900,power_mw,37.5707
-sf_slice_900,setup_slack_ns,0.033231
-sf_slice_900,synth_cells,16631
+sf_slice_900,power_mw,37.6336
+sf_slice_900,setup_slack_ns,0.070397
+sf_slice_900,synth_cells,16503
 sf_slice_900,timed_endpoints,22346
-sf_slice_900,wire_length_um,197049
+sf_slice_900,wire_length_um,193148
 sf_slice_900_eco,bench_latency_cycles,13
 sf_slice_900_eco,bench_requests_per_cycle,3.589
 sf_slice_900_eco,cell_area_um2,3120.09
@@ -71,20 +71,20 @@ snoop_filter,synth_cells,41469
 snoop_filter,timed_endpoints,56562
 snoop_filter,wire_length_um,1.1442e+06
 snoop_filter_900,bench_latency_cycles,13
-snoop_filter_900,bench_requests_per_cycle,3.582
-snoop_filter_900,cell_area_um2,9666.48
+snoop_filter_900,bench_requests_per_cycle,3.589
+snoop_filter_900,cell_area_um2,9696.68
 snoop_filter_900,core_area_um2,193642
 snoop_filter_900,die_area_um2,193642
 snoop_filter_900,excepted_endpoints,280
 snoop_filter_900,exceptions,12
-snoop_filter_900,hold_slack_ns,0.007398
+snoop_filter_900,hold_slack_ns,0.007431
 snoop_filter_900,max_delays_ns,52.624
 snoop_filter_900,period_ns,1.111
-snoop_filter_900,power_mw,322.695
-snoop_filter_900,setup_slack_ns,0.050025
-snoop_filter_900,synth_cells,41236
-snoop_filter_900,timed_endpoints,56718
-snoop_filter_900,wire_length_um,1.16527e+06
+snoop_filter_900,power_mw,323.894
+snoop_filter_900,setup_slack_ns,0.049251
+snoop_filter_900,synth_cells,41233
+snoop_filter_900,timed_endpoints,56734
+snoop_filter_900,wire_length_um,1.17993e+06
 snoop_filter_900_eco,bench_latency_cycles,13
 snoop_filter_900_eco,bench_requests_per_cycle,3.589
 snoop_filter_900_eco,cell_area_um2,9666.48
