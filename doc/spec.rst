@@ -573,9 +573,10 @@ Size
 The requirement estimates 28,000 cells a slice, 16,000 at the top and about 240,000 placed cells in
 all. The planned sizes of the sign-off limits follow the first synthesis at ``RESULT_DEPTH`` 12, the
 top of its accepted range and so the setting nearest the slice estimate: 17,000 cells a slice and
-42,000 at the top. The table counts the signed-off layouts of release 1.1 (commit ae346fd) and of
-release 2.0 (commit 390cfac), with ``make hold-buffers``. Placed cells are the standard cells of the
-final layout without taps and fillers.
+42,000 at the top. The table counts the signed-off layouts of release 2.0 (commit 390cfac) and of
+release 2.2 (the sign-off run of its layouts, run record Release 2.2), with ``make hold-buffers``.
+Placed cells are the standard cells of the final layout without taps and fillers, spares included in
+2.2.
 
 .. list-table::
    :header-rows: 1
@@ -583,31 +584,31 @@ final layout without taps and fillers.
 
    * - Level
      - Estimate
-     - Synthesized, 2.0
-     - Placed, 1.1
+     - Synthesized, 2.2
      - Placed, 2.0
-     - Hold buffers, 2.0
+     - Placed, 2.2
+     - Hold buffers, 2.2
      - Taps
    * - Slice
      - 28,000
-     - 16,631
-     - 19,430
+     - 16,503
      - 19,165
-     - 315
+     - 19,172
+     - 283
      - 2,230
    * - Top, without the slices
      - 16,000
-     - 41,061
-     - 68,013
+     - 41,233
      - 67,662
-     - 2,561
+     - 68,749
+     - 2,300
      - 17,933
    * - Whole block
      - about 240,000
-     - 174,109
-     - 223,453
+     - 173,257
      - 220,982
-     - 5,081
+     - 222,125
+     - 4,564
      - 35,773
 
 The slice synthesizes to fewer cells than estimated because its state lives in the eight SRAMs and
