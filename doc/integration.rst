@@ -65,11 +65,11 @@ Both levels carry spare cells, so that a fault found after the base layers are f
 metal. They stand in groups, placed and fixed before global placement, with every input tied to the
 group's own tie-low cell and every output left open. Every spare is LVT and of no banned drive. The
 rule that sets their count is that every standard cell of the function has a whole group within
-30 um (specification, section Spare cells). Release 2.2 uses no spare cell. The table gives the
-figures of release 2.1 from ``make spares-check`` on its base layouts. Where the top's groups stand is
+30 um (specification, section Spare cells). No spare cell is used in release 2.2. The table gives the
+figures of ``make spares-check`` on its final layouts. Where the top's groups stand is
 counted from the plan that the spare stage writes (spares.csv in the level's build folder).
 
-.. csv-table:: Spare cells of release 2.1
+.. csv-table:: Spare cells of release 2.2
    :header: Figure, Slice (each of eight), Top
    :widths: 28, 36, 36
 
@@ -77,10 +77,10 @@ counted from the plan that the spare stage writes (spares.csv in the level's bui
    "Cells of a group", "14: INVx1, INVx3, BUFx2, BUFx4f, NAND2xp5, NOR2xp67, AOI21xp5, OAI22xp5, XOR2xp5, AO22x1, HB1xp67, SDFHx1, TIEHIx1, TIELOx1", "12: the slice's mix without INVx3 and BUFx4f"
    "Spare cells", "196", "944: 936 in the groups and the 8 spare ties beside the revision bits"
    "Area, leakage at TT", "19.39 um2, 195.3 nW", "93.60 um2, 761.2 nW"
-   "Utilization of the final layout, without and with spares", "54.49%, 54.59%", "81.70%, 81.75%"
-   "Farthest cell of the function from a whole group (limit 30 um)", "28.46 um", "28.95 um"
+   "Utilization of the final layout, without and with spares", "54.51%, 54.61%", "81.71%, 81.76%"
+   "Farthest cell of the function from a whole group (limit 30 um)", "28.52 um", "28.95 um"
 
-In release 2.1 the block held 2,512 spare cells, 248.7 um2 and 2.3 uW of leakage at TT. The spare flop
+The block holds 2,512 spare cells, 248.7 um2 and 2.3 uW of leakage at TT. The spare flop
 of each group is clocked on ``clk`` with its D input tied low and joins a scan chain, so a later ECO
 that uses it adds no clock sink. These flops are counted among the top's ``clk`` registers and in
 the chain lengths below.
@@ -149,24 +149,25 @@ The requirement allows a static drop of 3% per rail. It is shared out between th
 their drops add: 2.5% in the top and 0.5% inside the slice for the 900 MHz grade (2% and 1% at
 850 MHz, where the top drew 1.93%).
 
-.. csv-table:: Static drop and power, whole sign-off runs of release 2.1 (ECO layouts, configurations sf_slice_900_eco and snoop_filter_900_eco) and of release 2.0 (layouts of 390cfac)
-   :header: Figure, Release 2.1 (900 MHz), Release 2.0 (900 MHz), Release 1.1 (850 MHz)
-   :widths: 34, 22, 22, 22
+.. csv-table:: Static drop and power, whole sign-off runs of release 2.2 (configurations sf_slice_900 and snoop_filter_900), of release 2.1 (ECO layouts, sf_slice_900_eco and snoop_filter_900_eco) and of release 2.0 (layouts of 390cfac)
+   :header: Figure, Release 2.2 (900 MHz), Release 2.1 (900 MHz), Release 2.0 (900 MHz), Release 1.1 (850 MHz)
+   :widths: 28, 18, 18, 18, 18
 
-   "Drop in the slice (limit 0.5%, at 850 MHz 1%)", "0.22%", "0.18%", "0.17%"
-   "Drop in the top (limit 2.5%, at 850 MHz 2%)", "2.04%, 14.3 mV", "2.04%, 14.3 mV", "1.93%"
-   "Power of one slice", "37.6 mW", "37.5 mW", "35.5 mW"
-   "Power of the block", "322.7 mW", "322.3 mW", "304.2 mW"
+   "Drop in the slice (limit 0.5%, at 850 MHz 1%)", "0.18%", "0.22%", "0.18%", "0.17%"
+   "Drop in the top (limit 2.5%, at 850 MHz 2%)", "2.05%, 14.3 mV", "2.04%, 14.3 mV", "2.04%, 14.3 mV", "1.93%"
+   "Power of one slice", "37.6 mW", "37.6 mW", "37.5 mW", "35.5 mW"
+   "Power of the block", "323.9 mW", "322.7 mW", "322.3 mW", "304.2 mW"
 
-In release 2.1 the block's own drop was 0.223% + 2.045% = 2.27%, which left 0.73% of the 3% for the
-chip's grid down to the M9 straps (0.78% in release 2.0). Note that the budgets of the two levels add
-up to the whole 3%, and the 0.73% is what that layout left unused rather than a budget of its own.
+In release 2.2 the block's own drop is 0.181% + 2.048% = 2.23%, which leaves 0.77% of the 3% for the
+chip's grid down to the M9 straps (0.73% in release 2.1 and 0.78% in release 2.0). Note that the
+budgets of the two levels add up to the whole 3%, and the 0.77% is what the layout leaves unused
+rather than a budget of its own.
 
 The power behind these figures is estimated. Each SRAM draws the power of its Liberty view at the
 sustained workload's activity, and the sign-off adds the specification's estimates, scaled with the
 clock to 1.271 mW for each 256x64 macro and 2.118 mW for each 256x128 macro, on top of it. In
-release 2.1, as in 2.0, a slice's arrays drew 32.8 mW of its 37.6 mW, and the 64 arrays 262.4 mW of
-the block's 322.7 mW.
+release 2.2 a slice's arrays draw 32.7 mW of its 37.6 mW, and the 64 arrays 261.8 mW of the block's
+323.9 mW (32.8 mW and 262.4 mW in releases 2.0 and 2.1).
 
 Clocks
 ------
@@ -183,43 +184,39 @@ Clocks
 
 The top's tree balances its own registers against the slices' insertion delay. ``make clock-latency``
 measures its latency on the final layouts, in one timer session per corner. The table gives the
-figures of the ECO layouts of release 2.1, measured at commit ccc1013 with ``make clock-latency
-G=_900_eco SLICE_VIEW_DIR=build/sf_slice_900_eco/abstract``. Each session reads the final database and
-parasitics, the updated kit's Liberty and the slice's views of that corner, the functional constraints
-and propagated clocks. The latency of a register is the midpoint of its early and late clock arrival,
-in ps from the clock pin. The rows "every register" count the top's registers on that clock, without
-those inside the slices, and the other rows count the registers that take or drive the ports of one
-group.
+figures of release 2.2. Each session reads the final database and parasitics, the updated kit's
+Liberty and the slice's views of that corner, the functional constraints and propagated clocks. The
+latency of a register is the midpoint of its early and late clock arrival, in ps from the clock pin.
+The rows "every register" count the top's registers on that clock, without those inside the slices,
+and the other rows count the registers that take or drive the ports of one group.
 
-.. csv-table:: Clock latency, min / mean / max (ps), release 2.1, ECO layouts
+.. csv-table:: Clock latency, min / mean / max (ps), release 2.2
    :header: Clock, Registers, Count, SS, TT, FF
    :widths: 10, 30, 8, 17, 17, 17
 
-   "``clk``", "every register", "13,277", "610.3 / 638.8 / 656.5", "456.3 / 482.9 / 493.9", "363.4 / 393.2 / 402.9"
-   "``clk``", "behind ``req*`` and ``rsp*``", "1,233", "624.5 / 637.9 / 644.2", "473.9 / 481.9 / 488.0", "386.8 / 392.1 / 397.8"
-   "``clk``", "behind ``binv_*``", 187, "635.1 / 645.0 / 646.0", "480.4 / 485.0 / 485.9", "391.1 / 393.4 / 395.4"
-   "``clk``", "behind scan chains 1 to 33", 66, "625.1 / 638.7 / 648.5", "475.6 / 483.0 / 489.0", "385.7 / 393.4 / 398.7"
-   "``cfg_clk``", "every register", 60, "179.9 / 186.1 / 187.7", "139.4 / 144.7 / 146.4", "116.2 / 120.7 / 122.2"
-   "``cfg_clk``", "behind ``reg_*``", 57, "179.9 / 186.2 / 187.7", "139.4 / 144.8 / 146.4", "116.2 / 120.7 / 122.2"
-   "``cfg_clk``", "behind scan chain 0", 2, "187.3 / 187.3 / 187.3", "145.6 / 145.6 / 145.6", "121.3 / 121.3 / 121.3"
+   "``clk``", "every register", "13,281", "528.5 / 565.2 / 578.2", "406.5 / 436.6 / 445.1", "330.4 / 362.1 / 369.7"
+   "``clk``", "behind ``req*`` and ``rsp*``", "1,237", "549.6 / 566.4 / 573.4", "425.5 / 437.6 / 444.3", "353.5 / 362.8 / 369.4"
+   "``clk``", "behind ``binv_*``", 187, "552.0 / 566.2 / 569.9", "428.2 / 438.6 / 439.9", "356.1 / 364.2 / 365.3"
+   "``clk``", "behind scan chains 1 to 33", 66, "543.6 / 565.4 / 575.2", "421.0 / 436.7 / 445.0", "349.7 / 362.0 / 369.3"
+   "``cfg_clk``", "every register", 60, "193.8 / 201.7 / 213.4", "148.8 / 156.1 / 165.9", "123.0 / 129.9 / 138.9"
+   "``cfg_clk``", "behind ``reg_*``", 57, "193.9 / 201.9 / 213.4", "148.8 / 156.2 / 165.9", "123.0 / 130.0 / 138.9"
+   "``cfg_clk``", "behind scan chain 0", 2, "193.9 / 193.9 / 193.9", "148.8 / 148.8 / 148.9", "123.0 / 123.1 / 123.1"
 
-Release 2.2 is a new layout, built from synthesis on, so its clock trees are its own, and the
-hand-off's written constraints carry its means. In release 2.1 every port register lay within 14.3 ps
-of its clock's mean at SS (the home-agent ports), 9.1 ps at TT and 7.6 ps at FF, against 55.6 ps
-allowed.
+Every port register lies within 21.6 ps of its clock's mean at SS (the registers behind scan chains
+1 to 33), 15.6 ps at TT and 12.4 ps at FF, against the 55.6 ps that the sign-off allows.
 
 Every port is registered right behind its pin, and the port budgets are counted from the mean clock
 arrival at the top's registers of the port's clock (the row "every register" above), not from the
 clock pin. The source constraints find that mean on the layout. The written constraints in
 constraints/written/ hold it resolved, as a ``-reference_pin`` on the register nearest the mean at SS,
-TT and FF together (``g_slice[0].u_result_landing.g_entry[2].data_q[20]`` for ``clk`` and
-``u_reg_port.reg_rdata[21]`` for ``cfg_clk`` in release 2.1). The timing views carry the insertion
+TT and FF together (``g_slice[7].u_evict_landing.g_entry[0].data_q[18]`` for ``clk`` and
+``u_reg_port.reg_rdata[15]`` for ``cfg_clk`` in release 2.2). The timing views carry the insertion
 delay of both clocks as their minimum and maximum clock-tree path.
 
 The chip provides the clock at each pin early enough that the chip's flops on the other side of the
-ports are clocked together with the block's mean arrival. In release 2.1 that was about 639 ps after
-the edge at ``clk`` at SS (483 ps at TT, 393 ps at FF) and about 186 ps after the edge at ``cfg_clk``
-(145 ps and 121 ps). A difference between the two adds to the budget on one side of a port and takes
+ports are clocked together with the block's mean arrival. In release 2.2 that is about 565 ps after
+the edge at ``clk`` at SS (437 ps at TT, 362 ps at FF) and about 202 ps after the edge at ``cfg_clk``
+(156 ps and 130 ps). A difference between the two adds to the budget on one side of a port and takes
 the same from the other. The outside world then has the budgets of the specification's Budgets
 section, which the constraints set as input and output delay, with a minimum delay of 0 on every port.
 
@@ -270,15 +267,15 @@ Test
 ----
 
 The top has 138 scan chains, with ports ``scan_en``, ``scan_in[137:0]`` and ``scan_out[137:0]``, as
-in releases 2.0 and 2.1. A chain holds at most 450 flops. In release 2.1 the longest chain had 403
-flops, and the spare flops made its chains up to three flops longer than those of release 2.0.
+in releases 2.0 and 2.1. A chain holds at most 450 flops. In release 2.2 the longest chain has 403
+flops, and the spare flops make its chains up to three flops longer than those of release 2.0.
 
-.. csv-table:: Scan chains of release 2.1 (the hand-off's trace of the ECO layouts)
+.. csv-table:: Scan chains of release 2.2 (the hand-off's trace)
    :header: Chains, Clock, Flops, Ports
    :widths: 30, 14, 30, 26
 
    "0, the register port's own flops", "``cfg_clk``", "60", "north"
-   "1 to 33, the top's own", "``clk``", "403 in chains 1, 2, 12, 17, 18, 22, 23, 27, 28, 32 and 33, 402 in the others (release 2.0: 400, 399 in chain 10)", "even north, odd south"
+   "1 to 33, the top's own", "``clk``", "403 in chains 2, 5, 6, 8, 12, 17, 18, 19, 22, 23, 25, 26, 27, 28 and 33, 402 in the others (release 2.0: 400, 399 in chain 10)", "even north, odd south"
    "34 to 137, chain c of slice s at 34 + 13s + c", "``clk``", "383, or 382 in the slice's chain 8 (release 2.0: 382, or 381 in two)", "west, beside the slice"
 
 ``scan_en`` is held low in functional mode, where the constraints set it to 0, and it is also the
@@ -295,9 +292,8 @@ passes (``blocks``, ``flops_in_blocks``) and whether its output is inverted (``o
 snoop_filter_scan_order.csv and sf_slice_scan_order.csv give each chain's elements in shift order,
 with ``inverted_at_input`` for every flop. At the top a slice chain is one element, such as
 ``g_slice[0].u_slice/scan_in[0] to scan_out[0]``. The scan shift simulation shifts every chain of
-both routed netlists, and on the layouts of release 2.0 the traced chains agreed with it in ports,
-clock and length, 13 slice and 138 top chains (``make netsim``, ``make scan-compare``). The
-figures of release 2.1 above are the trace that its hand-off holds.
+both routed netlists, and on the layouts of release 2.2 the traced chains agree with it in ports,
+clock and length, 13 slice and 138 top chains (``make netsim``, ``make scan-compare``).
 
 Home-agent rules
 ----------------
@@ -341,10 +337,10 @@ Parasitics
 spef/ holds OpenROAD's own extraction of each layout, with the updated kit's rules and via
 resistances. It equals the extraction that the sign-off timed, line for line. The flow's post-route
 repair, the timing views in lib/ and the written constraints are made from the same parasitics, and
-the flow's final timing of each mode and corner lay within 3 ps of the sign-off's on both layouts
-of release 2.0 (``make extraction-compare``). A chip timer that reads the netlists with spef/ times
-the block as the sign-off did, and in release 2.0 flat timing of both netlists with the written
-constraints gave the sign-off's hold of +7.4 ps at FF.
+the flow's final timing of each mode and corner lies within 3 ps of the sign-off's on both layouts
+of release 2.2 (``make extraction-compare``). A chip timer that reads the netlists with spef/ times
+the block as the sign-off did, and in release 2.2 flat timing of both netlists with the written
+constraints gives the sign-off's hold of +7.4 ps at FF.
 
 Known limits
 ------------
@@ -362,7 +358,7 @@ Known limits
   can be too tight. The written constraints keep them.
 - ``reg_wdata[31:4]`` have no arcs in the top's views, because no logic reads them.
 - The written constraints were resolved at SS, TT and FF together. Their reference register for
-  ``clk`` lay within 0.2 ps of the mean of the top's registers at every corner in release 2.1
-  (+0.2, +0.0 and -0.2 ps at SS, TT and FF), and that for ``cfg_clk`` within 0.7 ps, by the clock
-  latency run of the Clocks section. In release 2.0 the ``clk`` register lay within 0.1 ps of the
-  mean at SS and at FF. In releases 1.0 and 1.1 they were resolved at SS alone.
+  ``clk`` lies within 0.1 ps of the mean of the top's registers at every corner in release 2.2
+  (-0.1, +0.0 and +0.1 ps at SS, TT and FF), and that for ``cfg_clk`` 6.2, 5.2 and 4.5 ps after its
+  mean, by the clock latency run of the Clocks section. In release 2.0 the ``clk`` register lay within
+  0.1 ps of the mean at SS and at FF. In releases 1.0 and 1.1 they were resolved at SS alone.
