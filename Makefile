@@ -945,8 +945,8 @@ SIGNOFF_TEST := lock,design,bench,mutants,coverage
 .PHONY: test model signoff-early ci
 # The sign-off configurations read the updated kit, so the tests need it too.
 test: kit-update
-	signoff run signoff/sf_slice$(G).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/sf_slice$(G).test
-	signoff run signoff/snoop_filter$(G).toml --only $(SIGNOFF_TEST) -j 8 --out $(B)/signoff/snoop_filter$(G).test
+	signoff run signoff/sf_slice$(G).toml --only $(SIGNOFF_TEST) -j 14 --out $(B)/signoff/sf_slice$(G).test
+	signoff run signoff/snoop_filter$(G).toml --only $(SIGNOFF_TEST) -j 14 --out $(B)/signoff/snoop_filter$(G).test
 	tests/run_depths.sh
 	python3 model/sf_cycle_model.py --check
 

@@ -32,6 +32,8 @@ for depth in 4 8 12; do
   builds[$depth]=$!
 done
 
+# Each workload runs once its build is done, beside the others.
+declare -a runs
 for depth in 4 8 12; do
   dir=$builds_dir/depth$depth
   if ! wait "${builds[$depth]}"; then
@@ -39,8 +41,14 @@ for depth in 4 8 12; do
     status=1
     continue
   fi
+  "$dir/obj/Vsf_tb" +test=workload +period_ns=1.111 > "$dir/run.log" 2>&1 &
+  runs[$depth]=$!
+done
 
-  "$dir/obj/Vsf_tb" +test=workload +period_ns=1.111 > "$dir/run.log" 2>&1
+for depth in 4 8 12; do
+  dir=$builds_dir/depth$depth
+  [ -n "${runs[$depth]:-}" ] || continue
+  wait "${runs[$depth]}"
   rate=$(awk '/^FIGURE requests_per_cycle / {print $3}' "$dir/run.log")
   if [ -z "$rate" ] || ! grep -q '^BENCH PASS$' "$dir/run.log" || grep -q 'BENCH FAIL' "$dir/run.log"; then
     echo "RESULT_DEPTH $depth: the workload run failed, see $dir/run.log"
