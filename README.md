@@ -61,7 +61,11 @@ cell counts, the integration notes' figures and the pictures; no input of the la
 | `snoop_filter_900` | SIGNOFF PASS | 30 passed, levels and record included |
 
 Release 2.1 as handed off (its ECO layouts) against release 2.2, signed-off layouts (whole runs of
-the sign-off command; the own checks named in the first column):
+the sign-off command; the own checks named in the first column). The 2.1 columns come from the
+release run of 2.1 at ccc1013 (run record Release 2.1), the 2.2 columns from the sign-off run of the
+2.2 layouts recorded at 405fc4b and its own checks, which the release run of 2.2 reproduced
+(run record Release 2.2); the `slice_rate` row from the bench runs bench-2.1-rtl and signoff-2.2 of
+runs/runs.csv:
 
 | Figure | Slice 2.1 | Slice 2.2 | Top 2.1 | Top 2.2 |
 |---|---|---|---|---|
