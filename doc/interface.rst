@@ -309,9 +309,10 @@ An access to any other address, or a write to a read-only register, is acknowled
 power-up, and after a reset of ``rst_n`` alone only once every cache of the quadrant has been flushed.
 The inject bits exist for testing the parity checks. While one is set, every write to that array in
 every slice stores the written way's parity bit inverted. With the bits clear a write stores good
-parity, except that a hit way's tag word that stays allocated and a pool block updated in place keep a
-parity error that they already had, until the entry is freed or replaced. The initialization sweep
-never injects.
+parity, except that the tag word of a hit way that stays allocated (ADD, CLAIM, or a REMOVE_LAST that
+leaves a cluster) and a pool block that an ADD, REMOVE or REMOVE_LAST updates keep a parity error that
+they already had, until the entry is freed or replaced. A CLAIM writes its pool block afresh. The
+initialization sweep never injects.
 
 Test ports
 ----------

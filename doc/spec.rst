@@ -200,9 +200,8 @@ that rests on them is an estimate.
      - One block. Block ``b`` is at address ``b[7:0]`` of macro ``b[8]``. Slot ``i`` in bits ``13*i``
        up (cores in 7:0, cluster in 11:8, valid in 12), parity in 52, bits 63:53 zero.
 
-Parity is even over the way's (or block's) used bits when the word is computed fresh. A tag word
-or pool block rewritten in place keeps any parity error of the old word, as the interface
-specification states in section Registers. Every tag way and vector entry of a set is
+Parity is even over the way's (or block's) used bits, except for the rewrites that keep an error,
+which the interface specification lists in section Registers. Every tag way and vector entry of a set is
 checked when it is read. A pool block is checked only when its contents are used, which is on a fine
 hit and on a fine victim. The block has 64 macros in all.
 
