@@ -150,9 +150,9 @@ $(eval $(call level,sf_slice,flow/floorplan_slice.tcl,flow/pdn_slice.tcl,,,$(SLI
 # insertion delay, which the top's tree is balanced against, so they come
 # from the routed slice by default; SLICE_VIEW_SOURCE=cts lets the top start
 # from the slice's tree. Beside them, the constraints of each mode as the
-# timer writes them once the port delays are resolved against the level's
-# mean clock arrival at the slow corner, with the slacks that the source
-# constraints give there.
+# timer writes them once the port delays are resolved against the register
+# nearest the level's mean clock arrival at SS, TT and FF together, with the
+# worst slacks over the three corners that the source constraints give.
 # LEVEL, SOURCE DATABASE
 define views
 VIEWS_$(1) := $(B)/$(1)$(G)/abstract/$(1).lef $(foreach corner,SS TT FF,$(B)/$(1)$(G)/abstract/$(1)_$(corner).lib)
@@ -299,8 +299,9 @@ handoff: $(if $(CHECK_ONLY),,sf_slice snoop_filter sf_slice-constraints snoop_fi
 	  echo "constraints/          source SDCs of each level and mode (LEVEL_func.sdc, LEVEL_shift.sdc and the files"; \
 	  echo "                      they source), which read the sign-off's port budget helper"; \
 	  echo "constraints/written/  the same as the timer writes them (LEVEL_MODE.sdc), reading no other file, with the"; \
-	  echo "                      port delays resolved against the mean clock arrival of the final layout at SS (the"; \
-	  echo "                      updated kit's Liberty and the layout's parasitics)"; \
+	  echo "                      port delays resolved against the register nearest the mean clock arrival of the"; \
+	  echo "                      final layout at SS, TT and FF together (the updated kit's Liberty and the layout's"; \
+	  echo "                      parasitics)"; \
 	  echo "scan/                 traced scan chains of both levels"; \
 	  echo "LEVEL_pins.csv        pin order of each level"; \
 	  echo "doc/                  interface specification with the register map, the specification and the"; \
