@@ -941,14 +941,21 @@ signoff: sf_slice snoop_filter
 	echo "signoff: both levels and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
-# the cycle model's own check
+# the cycle model's own check. The top's run, the longest, goes side by side
+# with the slice's run followed by the depth sweep and the cycle model, on 10
+# and 5 jobs; each part prints its output when it ends.
 SIGNOFF_TEST := lock,design,bench,mutants,coverage
-.PHONY: test model signoff-early ci
+TEST_JOBS_TOP ?= 10
+TEST_JOBS_SLICE ?= 5
+.PHONY: test test-top test-slice model signoff-early ci
 # The sign-off configurations read the updated kit, so the tests need it too.
 test: kit-update
-	signoff run signoff/sf_slice$(G).toml --only $(SIGNOFF_TEST) -j 14 --out $(B)/signoff/sf_slice$(G).test
-	signoff run signoff/snoop_filter$(G).toml --only $(SIGNOFF_TEST) -j 14 --out $(B)/signoff/snoop_filter$(G).test
-	tests/run_depths.sh
+	$(MAKE) --no-print-directory -j 2 --output-sync=target test-top test-slice
+test-top: kit-update
+	signoff run signoff/snoop_filter$(G).toml --only $(SIGNOFF_TEST) -j $(TEST_JOBS_TOP) --out $(B)/signoff/snoop_filter$(G).test
+test-slice: kit-update
+	signoff run signoff/sf_slice$(G).toml --only $(SIGNOFF_TEST) -j $(TEST_JOBS_SLICE) --out $(B)/signoff/sf_slice$(G).test
+	DEPTH_BUILD_JOBS=2 tests/run_depths.sh
 	python3 model/sf_cycle_model.py --check
 
 # Model checking, outside CI

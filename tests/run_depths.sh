@@ -7,6 +7,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 minimum=3.5
+# compile jobs of each of the three builds
+build_jobs=${DEPTH_BUILD_JOBS:-4}
 src=${1:-.}
 builds_dir=build/tb/depths
 [ "$src" = . ] || builds_dir=build/tb/depths_eco
@@ -22,11 +24,16 @@ for file in "$src"/rtl/*.sv; do
 done
 files+=("$src"/tb/models/*.sv tests/models/*.sv "$src/model/sf_ref_model.sv" "$src"/tb/*.sv)
 
-# The three builds run side by side.
+# The three builds run side by side. The C++ is compiled without
+# optimization: the design's evaluation comes out as one 14 MB source file,
+# which took 12 minutes to compile at the simulator's default optimization and
+# under 2 at none, while the workload then runs in 17 s instead of 4 with the
+# same figures.
 for depth in 4 8 12; do
   dir=$builds_dir/depth$depth
   mkdir -p "$dir"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$build_jobs" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     +define+SF_RESULT_DEPTH=$depth --top-module sf_tb -Mdir "$dir/obj" "${files[@]}" \
     > "$dir/build.log" 2>&1 &
   builds[$depth]=$!
