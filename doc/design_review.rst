@@ -169,7 +169,7 @@ reading only, before work began. Its five findings are all of budget or operatio
      - serious
      - The ECO repairs to the release's margins plus an allowance for routing, on the sign-off's
        parasitics extracted again after each round, and prints its changed instances.
-     - The ECO log's rounds, ``make eco-check``, the ECO sign-offs
+     - At commit ccc1013 (release 2.1): the ECO log's rounds, ``make eco-check``, the ECO sign-offs
    * - P5
      - A layer-by-layer scale of the router's extraction cannot reach 3 ps: within M7 the two
        extractors disagree in both directions, so the ``scan_in[15]`` path read 47 ps optimistic
@@ -277,8 +277,10 @@ of mode-change, operation and budget class.
      - serious
      - Only ADD and CLAIM touch, their hits and every allocation: one AND of the touch term with
        the registered ``op_allocates``.
-     - The patched testbench's directed cases for LOOKUP, REMOVE, REMOVE_LAST, a reserved opcode,
-       ADD and CLAIM hits (``make eco-bench``, which also sees them fail on the base RTL)
+     - ``test=directed``, ``test=binv_stall`` and ``test=exact``, against the reference model, which
+       touches on ADD and CLAIM only; with the touch term of release 2.1's base they fail with 79, 45
+       and 7,677 errors (run bench-touch-2.1). At ccc1013, ``make eco-bench`` ran the ECO's patched
+       testbench.
    * - T3
      - The top's own scan port buffers and repeaters stand beside slices 4 to 7 and at the south
        end, over 100 um from the hub and channels, so a grid over the hub, register band and

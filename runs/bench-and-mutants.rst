@@ -154,6 +154,21 @@ they are wired in the routed top. ``make scan-compare-bad`` shows the comparison
 of the trace with slice chain 3 one flop longer (nine misses, the chain itself and the eight top
 chains through it) and on a copy with the scan outputs of top chains 1 and 2 swapped (two misses).
 
+The touch rule
+--------------
+
+Only ADD and CLAIM touch the pseudo-LRU. To see the locked testbench catch the rule of release 2.1's
+base, where every hit that leaves the entry allocated touched, the slice's bench check ran on a copy
+of commit 0c7b3d5 with only that term of rtl/sf_lookup.sv changed back
+(``s1_valid & (|(way_hit & stays) | (op_allocates & ~hit))``), run bench-touch-2.1 of runs/runs.csv:
+
+.. code-block:: text
+
+   FAIL  bench        12 of 15 items passed, 186 s
+   fail run/test=directed: BENCH FAIL 79 errors, after: ERROR cycle 2316: port 0: LOOKUP addr 0000096945 (slice 2 set 40) core 9 gave hit 1 mask 0000000000000000000000000000ff00, model hit 1 mask 00000000000000000000000000000100
+   fail run/test=binv_stall: BENCH FAIL 45 errors, after: ERROR cycle 636: port 1: LOOKUP addr 00001f608f (slice 3 set 17) core 77 gave hit 1 mask 00000000000040000000000200000000, model hit 1 mask 000000000000ff00000000ff00000000
+   fail run/test=exact: BENCH FAIL 7677 errors, after: ERROR cycle 551: back-invalidation of 17905e5ac6 (slice 2) is not the slice's oldest pending eviction cc8d8d0ac4
+
 Known weakness
 --------------
 

@@ -42,8 +42,9 @@ drc-draws-2.0,both levels,drc check with seeds 2 to 10 beside the default draw o
 base-2.1,both levels,whole sign-off of sf_slice_900 and snoop_filter_900 on the 2.1 base (inputs of 2b1d368); two SIGNOFF PASS,+33.2 (slice) / +50.0 (top),0,+8.4 (slice) / +7.4 (top),0,0,193642,81.75 (top with spares),release-2.1.rst
 eco-2.1,both levels,whole sign-off of sf_slice_900_eco and snoop_filter_900_eco (configurations of 9a92a86; frozen base layers held); two SIGNOFF PASS,+32.7 (slice) / +51.5 (top),0,+8.4 (slice) / +7.4 (top),0,0,193642,81.75 (top with spares),release-2.1.rst
 release-2.1,both levels,make signoff RELEASE=2.1 on a clean clone of ccc1013 (four SIGNOFF PASS with the release bars: base and ECO of both levels; every own check passed on the base and the ECO layouts; ECO tests passed; 8960 s),+51.5 (top ECO) / +32.7 (slice ECO),0,+7.4 (top) / +8.4 (slice),0,0,193642,81.75 (top with spares),release-2.1.rst
-drc-draws-2.1,both levels,drc check seeds 2 to 10 on the ECO slice (every draw passed; 96 of 195 windows and all 10 ECO windows drawn); top seeds 2 to 10 (every draw passed; 1407 of 2006 windows; 23 of 28 ECO windows drawn, 5 never by seed 10),,,,,0,,,release-2.1.rst
+drc-draws-2.1,both levels,drc check seeds 2 to 10 on the ECO slice (every draw passed; 96 of 195 windows and all 10 ECO windows drawn); top seeds 2 to 10 (every draw passed; 1407 of 2006 windows; 23 of 28 ECO windows drawn; 5 never by seed 10),,,,,0,,,release-2.1.rst
 bench-2.1-rtl,both levels,bench check of snoop_filter_900 with the locked testbench on the RTL of release 2.1 as handed off (0ab676f with eco/rtl.patch); slice_rate 0.375 and opcode_backlog 0xB2 / 0xDE fail,,,,,,,,release-2.2.rst
 signoff-2.2,both levels,make signoff SIGNOFF_JOBS=10 on main from f5e11a1 (two SIGNOFF PASS; figures recorded in 405fc4b; every own check passed),+70.4 (slice) / +49.3 (top),0,+8.2 (slice) / +7.4 (top),0,0,193642,81.76 (top with spares),release-2.2.rst
 release-2.2,both levels,make signoff RELEASE=2.2 on a clean clone of 405fc4b (two SIGNOFF PASS with the release bars; every own check passed; hand-off written; 4482 s),+70.4 (slice) / +49.3 (top),0,+8.2 (slice) / +7.4 (top),0,0,193642,81.76 (top with spares),release-2.2.rst
 ci-2.2,both levels,.ci/run on a clean clone of 4e2d25b with an empty HOME (5 of 5 steps passed; 1310 s; test command 1026 s),,,,,,,,release-2.2.rst
+bench-touch-2.1,sf_slice,bench check of sf_slice_900 with the locked testbench on a copy of 0c7b3d5 with the pseudo-LRU touch term of release 2.1's base; directed (79 errors) binv_stall (45) and exact (7677) fail,,,,,,,,bench-and-mutants.rst
