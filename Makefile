@@ -941,30 +941,70 @@ signoff: sf_slice snoop_filter
 	echo "signoff: both levels and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
-# the cycle model's own check. The top's run, the longest, goes side by side
-# with the slice's run followed by the depth sweep and the cycle model, on 10
-# and 5 jobs; each part prints its output when it ends.
+# the cycle model's own check. The three go side by side: the top's run on 9
+# jobs, the slice's on 4, and the depth sweep's three builds on one each,
+# followed by the cycle model. Each part prints its output when it ends.
 SIGNOFF_TEST := lock,design,bench,mutants,coverage
-TEST_JOBS_TOP ?= 10
-TEST_JOBS_SLICE ?= 5
-.PHONY: test test-top test-slice model signoff-early ci
+TEST_JOBS_TOP ?= 9
+TEST_JOBS_SLICE ?= 4
+.PHONY: test test-top test-slice test-models model signoff-early signoff-early-slice signoff-early-top ci
 # The sign-off configurations read the updated kit, so the tests need it too.
 test: kit-update
-	$(MAKE) --no-print-directory -j 2 --output-sync=target test-top test-slice
+	$(MAKE) --no-print-directory -j 3 --output-sync=target test-top test-slice test-models
 test-top: kit-update
 	signoff run signoff/snoop_filter$(G).toml --only $(SIGNOFF_TEST) -j $(TEST_JOBS_TOP) --out $(B)/signoff/snoop_filter$(G).test
 test-slice: kit-update
 	signoff run signoff/sf_slice$(G).toml --only $(SIGNOFF_TEST) -j $(TEST_JOBS_SLICE) --out $(B)/signoff/sf_slice$(G).test
-	DEPTH_BUILD_JOBS=2 tests/run_depths.sh
+test-models:
+	DEPTH_BUILD_JOBS=1 tests/run_depths.sh
 	python3 model/sf_cycle_model.py --check
+
+# Further draws of the sign-off's sampled DRC on the final layouts (outside
+# make signoff): a drc-only run of the sign-off command for each seed of
+# DRC_SEEDS on each level of DRC_LEVELS, and the windows that these draws and
+# the default draw of the level's whole run cover together, counted by
+# flow/drc_windows.py from the window GDS files of each run. A failing draw, a
+# missing whole run or a window that maps to no place fails it.
+DRC_OUT := $(B)/drc$(G)
+DRC_SEEDS ?= 2 3 4 5
+DRC_LEVELS ?= sf_slice snoop_filter
+DRC_JOBS ?= 10
+DRC_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+.PHONY: drc-draws
+drc-draws:
+	@for level in $(DRC_LEVELS); do \
+	  for file in $(B)/$${level}$(G)/final.def $(B)/signoff/$${level}$(G)/report.json; do \
+	    test -f $$file || { echo "drc draws: $$file is missing"; exit 1; }; \
+	  done; \
+	done
+	@status=0; \
+	for level in $(DRC_LEVELS); do \
+	  out=$(DRC_OUT)/$$level; mkdir -p $$out; \
+	  die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(B)/$${level}$(G)/final.def); \
+	  runs=$(B)/signoff/$${level}$(G); \
+	  for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$${level}$(G).toml --only drc --seed $$seed -j $(DRC_JOBS) --out $$out/seed$$seed \
+	      > $$out/seed$$seed.log 2>&1 || { echo "$$level: the draw of seed $$seed failed"; status=1; }; \
+	    grep -h '^[A-Z/]* *drc ' $$out/seed$$seed.log | sed "s/^/$$level seed $$seed: /"; \
+	    runs="$$runs $$out/seed$$seed"; \
+	  done; \
+	  python3 flow/drc_windows.py --width $${die% *} --height $${die#* } --layers $(DRC_LAYERS) $$runs \
+	    > $$out/windows.txt 2>&1 || { tail -3 $$out/windows.txt; status=1; continue; }; \
+	  tail -1 $$out/windows.txt | sed "s/^/$$level: /"; \
+	done; \
+	exit $$status
 
 # Model checking, outside CI
 model:
 	$(MAKE) -C model
 
-# Constraints and taps of every placed level
-signoff-early: sf_slice-repair snoop_filter-repair
+# Constraints and taps of every placed level. The slice's check runs while
+# the slice is routed for the views that the top's floorplan reads.
+signoff-early:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-early-slice signoff-early-top
+signoff-early-slice: sf_slice-repair
 	signoff run signoff/sf_slice$(G).toml --early $(B)/sf_slice$(G)/placed.def --out $(B)/signoff/sf_slice$(G).early
+signoff-early-top: snoop_filter-repair
 	signoff run signoff/snoop_filter$(G).toml --early $(B)/snoop_filter$(G)/placed.def --out $(B)/signoff/snoop_filter$(G).early
 
 
