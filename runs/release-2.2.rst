@@ -225,4 +225,61 @@ Not run
 - No older release was rebuilt against the lock, which now holds the testbench of release 2.2.
 - CI passed its 5 steps in 1,438 s on a clean clone of 34960d0 with an empty HOME (test command
   1,143 s on 8 jobs), and in 1,310 s on 4e2d25b (1,026 s on 14 jobs, with the depth sweep's
-  workloads side by side). Both are above the 20 minutes that CI aims at.
+  workloads side by side). Both are above the 20 minutes that CI aims at; section After the release
+  gives the figure of the present CI.
+
+After the release
+-----------------
+
+The commits after 405fc4b change documents, run records, the hand-off manifest's text on the
+written constraints and the way the test command and CI run their parts; no input of the layouts.
+
+CI. ``make test`` took 24 min 46 s on this machine with the kit update already derived: the slice's
+bench, mutants and coverage 4 min, the top's 7 min 19 s, and the depth sweep 13 min, of which 12
+went into compiling one 14 MB C++ file that holds the design's evaluation, at the simulator's
+default optimization. Compiled without optimization the three builds take under 2 minutes and each
+workload runs in 17 s instead of 4, with the same figures (3.572, 3.595 and 3.589). The test command
+now runs the top's part on 9 jobs, the slice's on 4, and the depth sweep with the cycle model check
+beside them, and ``make signoff-early`` runs the slice's early check while the slice is routed for
+the top's views. On a clean clone with an empty HOME, CI passed in 1,196 s at c38375b (test command
+659 s, with the top on 10 jobs and the slice on 5 followed by the depth sweep alone), and in 1,056 s
+at 355fb97 (run ci-2.2-parallel):
+
+.. code-block:: text
+
+   ci: test passed in 545 s
+   ci: ci-flow passed in 84 s
+   ci: signoff-early passed in 417 s
+   ci: check-floorplan passed in 3 s
+   ci: check-floorplan-bad passed in 2 s
+   5 passed, 0 failed
+   ci rc 0 in 1056 s
+
+Timing views of the top. The top's boundary constraints give every input a driving cell, and the
+views are written with them, while the slice's are written without. To see whether the driver
+enters the top's arcs, the top's three views were written again from the same final database with
+the top's driving cells left out as in the slice: all three Liberty files came out byte for byte the
+same as before, and the top's final DEF, built again through every stage, equalled the first. The
+constraints were then put back as they were, so the layouts' inputs are unchanged.
+
+Sign-off on main. ``make signoff SIGNOFF_JOBS=10`` ran on main from 355fb97 (run signoff-2.2-main,
+7,383 s, with both levels built from synthesis in the same build folder). Only the README and run
+records were changed in the checkout while it ran, so its manifest names "355fb97 with local
+changes". Both configurations passed, and every figure equals that
+of runs/signoff.csv, which the run wrote again unchanged; every own check passed with its failing
+copies, and the hand-off was written with the manifest's new text:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 808 s
+   SIGNOFF PASS sf_slice_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 3938 s
+   SIGNOFF PASS snoop_filter_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   func  FF  setup +200.4 (TNS 0.0)  hold +7.4 (TNS 0.0)  links setup +550.2 hold +7.4  PASS  32 s
+   timing compare: 24 of 24 figures compared, 0 misses, tolerance 3 ps
+   Block (snoop_filter with 8 x sf_slice): 4564 hold buffers, 4520 instances named hold*, 222125 placed standard cells
+   signoff: both levels and every own check passed, hand-off written
+
+The top's drc check alone took 66 minutes of that run on 10 jobs, for the default draw of 402
+windows.
+

@@ -53,7 +53,11 @@ passed every own check with its failing copies and the model checking, and wrote
 a manifest that names release 2.2 and commit 405fc4b. Its two final DEFs equal those of the routine
 run on main byte for byte. It is recorded as release-2.2 in runs/runs.csv and in the run record,
 section Release run. The later commits change this README, the run records, the specification's
-cell counts, the integration notes' figures and the pictures; no input of the layouts changed.
+cell counts, the integration notes' figures, the pictures, the sentences of the specification and
+the interface specification on the rewrites that keep a parity error, the design review's coverage
+of P4 and T2, the manifest's text on the written constraints, and the test command and CI, whose
+parts now run side by side; no input of the layouts changed. A hand-off written on main carries
+these documents and that text; release 2.2's carries those of 405fc4b.
 
 | Configuration | Verdict | Checks |
 |---|---|---|
@@ -140,7 +144,7 @@ and fixes (runs/release-2.2.rst for this release).
 | Hold buffers | at most 24,500 in the block | 4,564 | `make hold-buffers` |
 | Cells | about 28,000 a slice, 16,000 at the top, 240,000 placed in all | 16,503 and 41,233 synthesized; 222,125 placed in all | doc/spec.rst, section Size |
 | Mutants caught | 26 of 30, 14 of 20 control | slice 29 of 30, every control mutant; top 27 of 30 and 20 of 20 control | sign-off |
-| CI | aims at 20 minutes | 21.8 minutes (1,310 s), 5 steps passed, the test command in 1,026 s; above the aim | `.ci/run` on a clean clone of 4e2d25b with an empty HOME |
+| CI | aims at 20 minutes | 17.6 minutes (1,056 s), 5 steps passed, the test command in 545 s | `.ci/run` on a clean clone of 355fb97 with an empty HOME (run ci-2.2-parallel) |
 
 ### Release 2.1
 
@@ -240,7 +244,8 @@ release 2.0 (the 900 MHz grade on the updated kit in the slot of release 1.1), r
 cells, the metal-programmable revision field and the metal-only ECO of both levels), and in release
 2.2 the slice's rate for evicting requests, the count of reserved opcodes at the transfer, the
 unread-input allowance of bits 4 to 31 only, and both levels rebuilt from synthesis and signed off
-with the release bars with +10 ps of setup and +5 ps of hold to spare and every own check passed.
+with the release bars with +10 ps of setup and +5 ps of hold to spare and every own check passed;
+CI within its aim of 20 minutes.
 
 Open (none of these is a failing item of the sign-off command, whose checks all passed in the
 release run; signoff/pending is empty; the testbench is the locked one):
@@ -260,9 +265,6 @@ release run; signoff/pending is empty; the testbench is the locked one):
   hold-buffer figures above, as do the spare hold buffers.
 - The written constraints name no library for the driving cells, so a timer finds each by its name
   among the Liberty files that it has read.
-- CI takes 21.8 minutes, above its aim of 20: the locked testbench's runs `slice_rate` and
-  `opcode_backlog` lengthen the bench of every mutant (the test command took 1,143 s on 8 jobs and
-  1,026 s on 14).
 
 ## Building and testing
 
@@ -299,6 +301,7 @@ model` and for `make signoff`, which runs it.
     make ci-flow         # slice through global placement and scan stitch, then equivalence
     make signoff-early   # constraints and taps of both placed levels
     make model           # model checking of the protocol and the slice pipeline (outside CI)
+    make drc-draws       # further draws of the sign-off's sampled DRC on both final layouts, and the windows covered
 
 `make test` is the test command. Each own check has a `-bad` twin that must fail on a broken copy.
 Builds go to `build/LEVEL_900`, and `build/` may be a link to another disk.
