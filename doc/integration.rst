@@ -346,9 +346,10 @@ Known limits
 ------------
 
 - DRC is clean on the windows that each sign-off run checks, 402 of the top's 2,006 windows and 39 of
-  the slice's 195, not on the whole die. Further draws on the hand-off layouts raise the share that
-  was checked (run record Release 2.0, section DRC draws). The sign-off also leaves out markers of
-  the rules that the kit's own stock blocks break.
+  the slice's 195, not on the whole die. In release 2.2, six further draws of the slice were clean
+  and cover 89 of its 195 windows with the default draw; the top had no further draw (run record
+  Release 2.2, section After the release). The sign-off also leaves out markers of the rules that
+  the kit's own stock blocks break.
 - The SRAMs have typical-only views. Their delays carry a derate of 10% instead of 5%, as the
   sign-off requires for such views, and every timing figure that rests on them is an estimate.
 - The SRAM power is estimated (see Power), so power and static drop are estimates too.

@@ -283,3 +283,20 @@ copies, and the hand-off was written with the manifest's new text:
 The top's drc check alone took 66 minutes of that run on 10 jobs, for the default draw of 402
 windows.
 
+DRC draws. ``make drc-draws DRC_LEVELS=sf_slice DRC_SEEDS="2 3 4 5 6 7" DRC_JOBS=14`` ran six more
+draws of the sign-off's drc check on the slice's final layout of that build (run drc-draws-2.2,
+2,098 s), and flow/drc_windows.py counted the windows that they and the whole run's default draw
+cover. Every draw passed. Later draws add few windows, since they overlap the earlier ones:
+
+.. code-block:: text
+
+   sf_slice seed 2: PASS  drc          3 of 3 items passed, 338 s
+   sf_slice seed 7: PASS  drc          3 of 3 items passed, 387 s
+   build/signoff/sf_slice_900: 39 windows, 39 of 195 covered so far
+   build/drc_900/sf_slice/seed2: 39 windows, 63 of 195 covered so far
+   build/drc_900/sf_slice/seed7: 39 windows, 89 of 195 covered so far
+   covered: 89 of 195 windows (45.6%)
+
+No further draw of the top ran. Its default draw took 66 minutes of the whole run on 10 jobs, and
+seeds 2 and 10 of release 2.1 took 77 and 69 minutes.
+

@@ -132,7 +132,7 @@ and fixes (runs/release-2.2.rst for this release).
 | Flat timing | every mode and corner | worst setup +50.4 ps at SS, hold +7.4 ps at FF | `make flat-timing` |
 | Static IR drop (SRAM power estimated) | 0.5% in the slice, 2.5% in the top | slice 0.18%, top 2.05% | sign-off |
 | Clock pin slew, typical | at most 60 ps | slice 34.6 ps, top 31.4 ps | sign-off |
-| DRC, LVS, routing | clean | clean at both levels; DRC on the default draw of 39 of the slice's 195 windows and 402 of the top's 2,006 | sign-off |
+| DRC, LVS, routing | clean | clean at both levels; DRC on the default draw of 39 of the slice's 195 windows and 402 of the top's 2,006; six further draws of the slice clean, 89 of its 195 windows in all | sign-off; `make drc-draws` (run drc-draws-2.2) |
 | Banned cells | none | none at either level | `make banned-cells` |
 | SLVT share | at most 28% | slice 0.5%, top 4.0% of logic cells | `make check-slvt` |
 | Slice utilization | 53% | 53.96% placed and 54.51% final without spares; spares add 0.1 point | `make spares-check` |
@@ -251,8 +251,10 @@ Open (none of these is a failing item of the sign-off command, whose checks all 
 release run; signoff/pending is empty; the testbench is the locked one):
 
 - The sign-off command's DRC runs on a sample of each die's windows (402 of 2,006 at the top, 39 of
-  195 in the slice); the rest of each die was not checked in release 2.2, and the command leaves out
-  markers of the rules that the kit's stock blocks break.
+  195 in the slice), and the command leaves out markers of the rules that the kit's stock blocks
+  break. Six further draws of the slice's final layout (seeds 2 to 7, `make drc-draws`) were clean,
+  and with the default draw they cover 89 of its 195 windows (run drc-draws-2.2). No further draw of
+  the top ran: one takes about 66 minutes on 10 jobs. The rest of each die was not checked.
 - Power and IR drop are estimates. Each SRAM counts its typical-only Liberty power plus the
   specification's estimate on top (32.8 mW of a slice's 37.6 mW).
 - Four mutants survive, three at the top and one in the slice; runs/bench-and-mutants.rst gives for
