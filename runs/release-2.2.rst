@@ -234,9 +234,9 @@ After the release
 The commits after 405fc4b change documents, run records, the hand-off manifest's text on the
 written constraints and the way the test command and CI run their parts; no input of the layouts.
 
-CI. ``make test`` took 24 min 46 s on this machine with the kit update already derived: the slice's
-bench, mutants and coverage 4 min, the top's 7 min 19 s, and the depth sweep 13 min, of which 12
-went into compiling one 14 MB C++ file that holds the design's evaluation, at the simulator's
+CI. ``make test`` took 24 min 46 s on this machine with the kit update already derived (run
+test-serial-2.2, at 0c7b3d5): the slice's bench, mutants and coverage 4 min, the top's 7 min 19 s,
+and the depth sweep 13 min, of which 12 went into compiling one 14 MB C++ file that holds the design's evaluation, at the simulator's
 default optimization. Compiled without optimization the three builds take under 2 minutes and each
 workload runs in 17 s instead of 4, with the same figures (3.572, 3.595 and 3.589). The test command
 now runs the top's part on 9 jobs, the slice's on 4, and the depth sweep with the cycle model check

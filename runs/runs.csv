@@ -48,6 +48,7 @@ signoff-2.2,both levels,make signoff SIGNOFF_JOBS=10 on main from f5e11a1 (two S
 release-2.2,both levels,make signoff RELEASE=2.2 on a clean clone of 405fc4b (two SIGNOFF PASS with the release bars; every own check passed; hand-off written; 4482 s),+70.4 (slice) / +49.3 (top),0,+8.2 (slice) / +7.4 (top),0,0,193642,81.76 (top with spares),release-2.2.rst
 ci-2.2,both levels,.ci/run on a clean clone of 4e2d25b with an empty HOME (5 of 5 steps passed; 1310 s; test command 1026 s),,,,,,,,release-2.2.rst
 bench-touch-2.1,sf_slice,bench check of sf_slice_900 with the locked testbench on a copy of 0c7b3d5 with the pseudo-LRU touch term of release 2.1's base; directed (79 errors) binv_stall (45) and exact (7677) fail,,,,,,,,bench-and-mutants.rst
+test-serial-2.2,both levels,make test at 0c7b3d5 with the kit update derived (the two levels one after the other then the depth sweep; every part passed; 1486 s of which the depth sweep 13 min),,,,,,,,release-2.2.rst
 ci-2.2-parallel,both levels,.ci/run on a clean clone of 355fb97 with an empty HOME (5 of 5 steps passed; 1056 s; test command 545 s),,,,,,,,release-2.2.rst
 signoff-2.2-main,both levels,make signoff SIGNOFF_JOBS=10 on main from 355fb97 (two SIGNOFF PASS; figures equal to runs/signoff.csv; every own check passed; hand-off written; 7383 s),+70.4 (slice) / +49.3 (top),0,+8.2 (slice) / +7.4 (top),0,0,193642,81.76 (top with spares),release-2.2.rst
 drc-draws-2.2,sf_slice,make drc-draws with seeds 2 to 7 on the slice's final layout of signoff-2.2-main (every draw passed; 89 of 195 windows with the default draw; 2098 s); no further draw of the top,,,,,0,,,release-2.2.rst
