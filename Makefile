@@ -941,12 +941,13 @@ signoff: sf_slice snoop_filter
 	echo "signoff: both levels and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 
 # Tests: the testbench, its mutants and its coverage on each level, the depth sweep and
-# the cycle model's own check. The three go side by side: the top's run on 9
-# jobs, the slice's on 4, and the depth sweep's three builds on one each,
-# followed by the cycle model. Each part prints its output when it ends.
+# the cycle model's own check. The three go side by side: the top's run on 8
+# jobs, the slice's on 6, and the depth sweep's three builds on one each,
+# followed by the cycle model. Each part prints its output when it ends. With
+# 9 and 4 jobs the slice's run ended last, 58 to 116 s after the top's.
 SIGNOFF_TEST := lock,design,bench,mutants,coverage
-TEST_JOBS_TOP ?= 9
-TEST_JOBS_SLICE ?= 4
+TEST_JOBS_TOP ?= 8
+TEST_JOBS_SLICE ?= 6
 .PHONY: test test-top test-slice test-models model signoff-early signoff-early-slice signoff-early-top ci
 # The sign-off configurations read the updated kit, so the tests need it too.
 test: kit-update
