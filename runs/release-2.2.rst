@@ -255,6 +255,19 @@ at 355fb97 (run ci-2.2-parallel):
    5 passed, 0 failed
    ci rc 0 in 1056 s
 
+The same CI on d7556e2, which changed no code, took 1,201 s (test command 649 s), 1 s over the aim:
+the slice's part on 4 jobs ended 116 s after the top's. With the top on 8 jobs and the slice on 6
+(df508b3, run ci-2.2-balanced) the top ended last, 132 s after the slice:
+
+.. code-block:: text
+
+   ci: test passed in 569 s
+   ci: ci-flow passed in 81 s
+   ci: signoff-early passed in 432 s
+   ci: check-floorplan passed in 3 s
+   ci: check-floorplan-bad passed in 2 s
+   ci rc 0 in 1093 s
+
 Timing views of the top. The top's boundary constraints give every input a driving cell, and the
 views are written with them, while the slice's are written without. To see whether the driver
 enters the top's arcs, the top's three views were written again from the same final database with
