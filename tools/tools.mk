@@ -25,3 +25,6 @@ export TIMING_TOOL_SETTINGS = tools/timing_settings.tcl
 
 # GDS streaming and merging in KLayout, without a window
 STREAM = klayout -zz -r
+
+# The commands above, which make setup finds on PATH before a build
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad klayout
