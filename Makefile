@@ -23,6 +23,32 @@ RTL := rtl/sf_pkg.sv $(sort $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv)))
 .PHONY: all sf_slice snoop_filter ci-flow check-floorplan check-floorplan-bad FORCE
 all: sf_slice snoop_filter
 
+# Set-up of the machine: the Debian packages that the checks need, each
+# installed where its command is missing (as root, through apt-get), and the
+# commands that come with the machine, each of which must be on PATH. It
+# fails, naming what is missing, before any build starts. make signoff,
+# make model and CI run it first.
+SETUP_PACKAGES := rumur
+SETUP_COMMANDS := signoff python3 cc md5sum $(TOOL_COMMANDS)
+.PHONY: setup
+setup:
+	@missing=""; \
+	for package in $(SETUP_PACKAGES); do command -v $$package > /dev/null || missing="$$missing $$package"; done; \
+	if [ -n "$$missing" ]; then \
+	  if [ "$$(id -u)" -ne 0 ] || ! command -v apt-get > /dev/null; then \
+	    echo "setup: missing the Debian packages$$missing; install them as root (apt-get install$$missing)"; exit 1; \
+	  fi; \
+	  echo "setup: installing the Debian packages$$missing"; \
+	  export DEBIAN_FRONTEND=noninteractive; \
+	  apt-get install -y -qq --no-install-recommends $$missing > /dev/null 2>&1 \
+	    || { apt-get update -qq && apt-get install -y -qq --no-install-recommends $$missing > /dev/null; } \
+	    || { echo "setup: apt-get could not install$$missing"; exit 1; }; \
+	fi
+	@missing=""; \
+	for command in $(SETUP_PACKAGES) $(SETUP_COMMANDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	if [ -n "$$missing" ]; then echo "setup: not on PATH:$$missing"; exit 1; fi; \
+	echo "setup: every command found ($(SETUP_PACKAGES) $(SETUP_COMMANDS))"
+
 # Updated kit
 # The update is derived from the installed kit: no xp33 drive of a cell that
 # comes in a larger drive, and 10% more capacitance on M1 to M4. The sums of
@@ -617,13 +643,15 @@ flat-timing-bad:
 	@$(call flat_session,$(B)/flat/bad,func_FF,SLICE_SPEF=$(B)/flat/bad/sf_slice_without_in_valid.spef) \
 	$(call flat_session,$(B)/flat/bad,shift_SS,SDC=$(B)/flat/bad/snoop_filter_shift_1ns.sdc) \
 	wait
-	@cat $(B)/flat/bad/func_FF/summary.txt $(B)/flat/bad/shift_SS/summary.txt 2>/dev/null || true
+	@sed 's/^/copy without the net of in_valid, must fail: /' $(B)/flat/bad/func_FF/summary.txt 2>/dev/null || true
+	@sed 's/^/copy with the shift clocks at 1 ns, must fail: /' $(B)/flat/bad/shift_SS/summary.txt 2>/dev/null || true
 	@read code seconds < $(B)/flat/bad/func_FF.exit; \
 	[ $$code -ne 0 ] && grep -q '^Loaded nets unannotated: slice .*\<in_valid\>' $(B)/flat/bad/func_FF/report.txt \
 	  || { echo "the check passed parasitics without the net of in_valid"; exit 1; }
 	@read code seconds < $(B)/flat/bad/shift_SS.exit; \
 	[ $$code -ne 0 ] && grep -q 'FAIL.*setup slack -' $(B)/flat/bad/shift_SS/summary.txt \
 	  || { echo "the check passed the shift mode at 1 ns"; exit 1; }
+	@echo "flat timing: the check failed both copies, as it must"
 
 # Scan chains of the hand-off's trace against those that the scan shift
 # simulation drives on the final netlists: ports, clock and length of every
@@ -833,6 +861,7 @@ timing-compare-bad:
 	  echo "final timing passed parasitics without the net of in_valid"; exit 1; \
 	fi
 	@grep -h '^Error.*loaded nets unannotated.*in_valid' $(TIMING_BAD)/unannotated.log \
+	  | sed 's/^/copy without the net of in_valid, must stop: /' | grep . \
 	  || { tail -3 $(TIMING_BAD)/unannotated.log; echo "final timing failed without naming in_valid"; exit 1; }
 	@status=0; $(call timing_sessions,snoop_filter$(G),$(TIMING_BAD)/router,TIMING_SPEF=router); \
 	$(call timing_sessions,sf_slice$(G),$(TIMING_BAD)/slice,TIMING_SPEF=final); \
@@ -916,7 +945,11 @@ spares-check-bad:
 # release form (make signoff RELEASE=2.2) runs each sign-off with the release
 # bars instead, so that every figure is held to the committed runs/signoff.csv
 # and an open item fails, and names the release in the hand-off's manifest.
-# Every step runs; the target fails at the end if one did.
+# Every step runs, under a heading that names it; a step whose name ends in
+# -bad, and the second half of each ECO route test, run a check on copies
+# made faulty on purpose, so the FAIL, MISS and Error lines that these print
+# are the check failing each copy, as it must. The run ends with a table of
+# every step, passed or FAILED, and fails if one step failed.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FORM := $(if $(RELEASE),--release,--record)
 SIGNOFF_OWN := check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-chains check-chains-bad \
@@ -925,18 +958,31 @@ SIGNOFF_OWN := check-floorplan check-floorplan-bad check-slvt check-slvt-bad che
 SIGNOFF_AFTER := handoff scan-compare scan-compare-bad handoff-bad extraction-compare extraction-compare-bad \
   revision-timing model
 .PHONY: signoff
-signoff: sf_slice snoop_filter
-	@failed=""; \
-	signoff run signoff/sf_slice$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed sf_slice$(G)"; \
-	signoff run signoff/snoop_filter$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM) || failed="$$failed snoop_filter$(G)"; \
-	$(MAKE) --no-print-directory sf_slice-constraints snoop_filter-constraints || failed="$$failed constraints"; \
+signoff: setup sf_slice snoop_filter
+	@failed=""; : > $(B)/signoff_steps.txt; \
+	step() { \
+	  name=$$1; shift; \
+	  case $$name in \
+	    *-bad) echo "signoff: step $$name, on failing copies: each copy must fail, so its FAIL, MISS and Error lines are expected";; \
+	    eco-route-test-*) echo "signoff: step $$name, the test edits, then failing copies whose MISS lines are expected";; \
+	    *) echo "signoff: step $$name";; \
+	  esac; \
+	  start=$$(date +%s); \
+	  if "$$@"; then result=passed; else result=FAILED; failed="$$failed $$name"; fi; \
+	  printf '%-7s %-30s %6s s\n' $$result $$name $$(( $$(date +%s) - start )) >> $(B)/signoff_steps.txt; \
+	}; \
+	step sf_slice$(G) signoff run signoff/sf_slice$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM); \
+	step snoop_filter$(G) signoff run signoff/snoop_filter$(G).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FORM); \
+	step constraints $(MAKE) --no-print-directory sf_slice-constraints snoop_filter-constraints; \
 	for check in $(SIGNOFF_OWN) $(SIGNOFF_AFTER); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  step $$check $(MAKE) --no-print-directory $$check; \
 	done; \
 	for level in sf_slice snoop_filter; do \
-	  $(MAKE) --no-print-directory eco-route-test LEVEL=$$level ECO_ROUTE_OUT=$(B)/$${level}$(G)/eco_route_test \
-	    || failed="$$failed eco-route-test-$$level"; \
+	  step eco-route-test-$$level $(MAKE) --no-print-directory eco-route-test LEVEL=$$level \
+	    ECO_ROUTE_OUT=$(B)/$${level}$(G)/eco_route_test; \
 	done; \
+	echo "signoff: steps (a -bad step passes when the check failed each of its copies)"; \
+	cat $(B)/signoff_steps.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and every own check passed, hand-off written$(if $(RELEASE), for release $(RELEASE))"
 
@@ -995,8 +1041,8 @@ drc-draws:
 	done; \
 	exit $$status
 
-# Model checking, outside CI
-model:
+# Model checking of the protocol and the slice pipeline
+model: setup
 	$(MAKE) -C model
 
 # Constraints and taps of every placed level. The slice's check runs while
@@ -1065,7 +1111,7 @@ eco-route-test: eco-route
 	    --drc $(ECO_ROUTE_BAD)/violation.rpt --out $(ECO_ROUTE_BAD)/unreached_report.txt > /dev/null; then \
 	  echo "eco route check passed an unreached pin and a violation"; exit 1; \
 	fi
-	@grep '^MISS' $(ECO_ROUTE_BAD)/unreached_report.txt | sed "s/^/unreached: /"
+	@grep '^MISS' $(ECO_ROUTE_BAD)/unreached_report.txt | sed "s/^/copy with an unreached pin and a violation, must fail: /"
 	@test $$(grep -c -e '^MISS edited net .* pins reached by its wiring$$' -e '^MISS 1 routing violations' \
 	    $(ECO_ROUTE_BAD)/unreached_report.txt) -eq 2 \
 	  || { echo "eco route check missed the unreached pin or the violation"; exit 1; }

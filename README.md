@@ -277,8 +277,11 @@ the extraction of every routed layout), KLayout with its Python module (GDS merg
 count), Verilator, Python 3, GNU make, the `signoff` command (the project's sign-off), and the
 synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also says which tool runs each step. `rumur` (Debian package rumur) is needed for `make
-model` and for `make signoff`, which runs it.
+model` and for `make signoff`, which runs it. `make setup` installs it, as root through apt-get,
+where it is missing, and finds every other command on PATH; `make signoff`, `make model` and CI run
+it first, so a machine that lacks a command fails at once, with its name, not hours into a build.
 
+    make setup           # Debian packages that the checks need, and every tool found on PATH
     make test            # testbench, mutants and coverage on each level, depth sweep, cycle model check
     make kit-update      # the updated kit, derived from the installed one (build/kit_update)
     make sf_slice        # slice: synthesis to GDS on the updated kit, its views and pictures
@@ -304,10 +307,17 @@ model` and for `make signoff`, which runs it.
     make check-floorplan # placed levels against the floorplan, scan and SLVT targets
     make ci-flow         # slice through global placement and scan stitch, then equivalence
     make signoff-early   # constraints and taps of both placed levels
-    make model           # model checking of the protocol and the slice pipeline (outside CI)
+    make model           # model checking of the protocol and the slice pipeline (outside CI, 8 min 20 s on one job)
     make drc-draws       # further draws of the sign-off's sampled DRC on both final layouts, and the windows covered
 
 `make test` is the test command. Each own check has a `-bad` twin that must fail on a broken copy.
+`make signoff` prints a heading for each of its steps. A `-bad` step and the second half of each ECO
+route test run a check on copies broken on purpose, so the FAIL, MISS and Error lines under those
+headings (the flat timing of the shift mode with its clocks at 1 ns, which misses setup by
+nanoseconds; a copy of the slice's parasitics without the net of `in_valid`; a pin left unreached)
+are the check failing each copy, as it must; each such line names its copy. Such a step passes when every copy failed. The run ends
+with a table of every step, passed or FAILED, with its time, also written to
+`build/signoff_steps.txt`, and fails if any step failed.
 Builds go to `build/LEVEL_900`, and `build/` may be a link to another disk.
 
 Release 2.2 builds from main. Release 2.1 rebuilds from its commit ccc1013 (`make signoff
