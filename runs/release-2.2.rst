@@ -313,3 +313,35 @@ cover. Every draw passed. Later draws add few windows, since they overlap the ea
 No further draw of the top ran. Its default draw took 66 minutes of the whole run on 10 jobs, and
 seeds 2 and 10 of release 2.1 took 77 and 69 minutes.
 
+
+Set-up and the sign-off's steps. On a new machine ``make signoff`` failed at its last step, the
+model checking, because the model checker (Debian package rumur) was not installed; every other
+step passed. ``make setup`` now installs the Debian packages that the checks need where their
+command is missing and finds every other command on PATH, and ``make signoff``, ``make model`` and
+``.ci/run`` run it first. The sign-off's steps now run under headings, with a table at the end.
+``make signoff SIGNOFF_JOBS=10`` ran on a clean clone of 118fd2d with an empty HOME, on a machine
+without rumur (run signoff-2.2-setup, 4,479 s, with both levels built from synthesis). Both
+configurations passed, every figure equals that of runs/signoff.csv, which the run wrote again
+unchanged, and every step passed; the top's drc check took 2,108 s of its whole run on 10 jobs:
+
+.. code-block:: text
+
+   setup: installing the Debian packages rumur
+   setup: every command found (rumur signoff python3 cc md5sum gatesyn laypnr poppy eqcheck openroad klayout)
+   SIGNOFF PASS sf_slice_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS snoop_filter_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: step flat-timing-bad, on failing copies: each copy must fail, so its FAIL, MISS and Error lines are expected
+   copy without the net of in_valid, must fail: func  FF  setup +200.4 (TNS 0.0)  hold +7.4 (TNS 0.0)  links setup +550.2 hold +7.4  FAIL 1 loaded nets unannotated
+   copy with the shift clocks at 1 ns, must fail: shift SS  setup -3614.2 (TNS -5906440.2)  hold +12.7 (TNS 0.0)  links setup +18.8 hold +39.1  FAIL setup slack -3614.2 ps
+   flat timing: the check failed both copies, as it must
+   signoff: steps (a -bad step passes when the check failed each of its copies)
+   passed  sf_slice_900                      611 s
+   passed  snoop_filter_900                 2456 s
+   passed  flat-timing                        21 s
+   passed  flat-timing-bad                    19 s
+   passed  model                             472 s
+   passed  eco-route-test-snoop_filter        36 s
+   signoff: both levels and every own check passed, hand-off written
+   exit 0 after 4479 s
+
+The table lists 29 steps, all passed; the excerpt keeps six of them.

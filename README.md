@@ -55,9 +55,16 @@ run on main byte for byte. It is recorded as release-2.2 in runs/runs.csv and in
 section Release run. The later commits change this README, the run records, the specification's
 cell counts, the integration notes' figures, the pictures, the sentences of the specification and
 the interface specification on the rewrites that keep a parity error, the design review's coverage
-of P4 and T2, the manifest's text on the written constraints, and the test command and CI, whose
-parts now run side by side; no input of the layouts changed. A hand-off written on main carries
-these documents and that text; release 2.2's carries those of 405fc4b.
+of P4 and T2, the manifest's text on the written constraints, the test command and CI, whose
+parts now run side by side, and the machine's set-up (`make setup`), which `make signoff` now runs
+first; no input of the layouts changed. A hand-off written on main carries these documents and that
+text; release 2.2's carries those of 405fc4b.
+
+On a clean clone of 118fd2d with an empty HOME, on a machine without the model checker,
+`make signoff SIGNOFF_JOBS=10` installed it through `make setup`, rebuilt both levels and passed
+every one of its 29 steps in 4,479 s: SIGNOFF PASS on both configurations, with every figure equal
+to runs/signoff.csv, which the run wrote again unchanged, and the model checking in 472 s (run
+signoff-2.2-setup, run record Release 2.2, section After the release).
 
 | Configuration | Verdict | Checks |
 |---|---|---|
@@ -307,7 +314,7 @@ it first, so a machine that lacks a command fails at once, with its name, not ho
     make check-floorplan # placed levels against the floorplan, scan and SLVT targets
     make ci-flow         # slice through global placement and scan stitch, then equivalence
     make signoff-early   # constraints and taps of both placed levels
-    make model           # model checking of the protocol and the slice pipeline (outside CI, 8 min 20 s on one job)
+    make model           # model checking of the protocol and the slice pipeline (outside CI; 472 s in run signoff-2.2-setup)
     make drc-draws       # further draws of the sign-off's sampled DRC on both final layouts, and the windows covered
 
 `make test` is the test command. Each own check has a `-bad` twin that must fail on a broken copy.
@@ -315,9 +322,10 @@ it first, so a machine that lacks a command fails at once, with its name, not ho
 route test run a check on copies broken on purpose, so the FAIL, MISS and Error lines under those
 headings (the flat timing of the shift mode with its clocks at 1 ns, which misses setup by
 nanoseconds; a copy of the slice's parasitics without the net of `in_valid`; a pin left unreached)
-are the check failing each copy, as it must; each such line names its copy. Such a step passes when every copy failed. The run ends
-with a table of every step, passed or FAILED, with its time, also written to
-`build/signoff_steps.txt`, and fails if any step failed.
+are the check failing each copy, as it must; the lines of the flat timing, the final timing and the
+ECO route test also name their copy. Such a step passes when every copy failed. The run ends with a
+table of every step, passed or FAILED, with its time, also written to `build/signoff_steps.txt`,
+and fails if any step failed.
 Builds go to `build/LEVEL_900`, and `build/` may be a link to another disk.
 
 Release 2.2 builds from main. Release 2.1 rebuilds from its commit ccc1013 (`make signoff
