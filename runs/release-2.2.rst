@@ -345,3 +345,18 @@ unchanged, and every step passed; the top's drc check took 2,108 s of its whole 
    exit 0 after 4479 s
 
 The table lists 29 steps, all passed; the excerpt keeps six of them.
+
+CI on the same machine. ``.ci/run`` on a clean clone of 65c135c with an empty HOME, again without
+rumur, installed it through ``make setup`` and passed its five steps in 680 s (run ci-2.2-setup);
+this machine runs the test command in 399 s, against 569 s on the machine of run ci-2.2-balanced:
+
+.. code-block:: text
+
+   setup: installing the Debian packages rumur
+   ci: test passed in 399 s
+   ci: ci-flow passed in 42 s
+   ci: signoff-early passed in 229 s
+   ci: check-floorplan passed in 2 s
+   ci: check-floorplan-bad passed in 1 s
+   5 passed, 0 failed
+   ci rc 0 in 680 s

@@ -55,3 +55,4 @@ drc-draws-2.2,sf_slice,make drc-draws with seeds 2 to 7 on the slice's final lay
 ci-2.2-d7556e2,both levels,.ci/run on a clean clone of d7556e2 with an empty HOME (5 of 5 steps passed; 1201 s; test command 649 s with the top on 9 jobs and the slice on 4),,,,,,,,release-2.2.rst
 ci-2.2-balanced,both levels,.ci/run on a clean clone of df508b3 with an empty HOME (5 of 5 steps passed; 1093 s; test command 569 s with the top on 8 jobs and the slice on 6),,,,,,,,release-2.2.rst
 signoff-2.2-setup,both levels,make signoff SIGNOFF_JOBS=10 on a clean clone of 118fd2d with an empty HOME on a machine without rumur (make setup installed it; two SIGNOFF PASS; figures equal to runs/signoff.csv; 29 of 29 steps passed; model checking 472 s; 4479 s),+70.4 (slice) / +49.3 (top),0,+8.2 (slice) / +7.4 (top),0,0,193642,81.76 (top with spares),release-2.2.rst
+ci-2.2-setup,both levels,.ci/run on a clean clone of 65c135c with an empty HOME on a machine without rumur (make setup installed it; 5 of 5 steps passed; 680 s; test command 399 s),,,,,,,,release-2.2.rst

@@ -153,7 +153,7 @@ and fixes (runs/release-2.2.rst for this release).
 | Hold buffers | at most 24,500 in the block | 4,564 | `make hold-buffers` |
 | Cells | about 28,000 a slice, 16,000 at the top, 240,000 placed in all | 16,503 and 41,233 synthesized; 222,125 placed in all | doc/spec.rst, section Size |
 | Mutants caught | 26 of 30, 14 of 20 control | slice 29 of 30, every control mutant; top 27 of 30 and 20 of 20 control | sign-off |
-| CI | aims at 20 minutes | 18.2 minutes (1,093 s), 5 steps passed, the test command in 569 s; with the earlier split of jobs 1,056 s and 1,201 s, 1 s over the aim | `.ci/run` on clean clones of df508b3, 355fb97 and d7556e2 with an empty HOME (runs ci-2.2-balanced, ci-2.2-parallel, ci-2.2-d7556e2) |
+| CI | aims at 20 minutes | 11.3 minutes (680 s), 5 steps passed, the test command in 399 s, with the model checker installed by `make setup`; on the machine before, 1,093 s, and 1,056 s and 1,201 s (1 s over the aim) with an earlier split of jobs | `.ci/run` on a clean clone of 65c135c with an empty HOME (run ci-2.2-setup); before, on clean clones of df508b3, 355fb97 and d7556e2 (runs ci-2.2-balanced, ci-2.2-parallel, ci-2.2-d7556e2) |
 
 ### Release 2.1
 
@@ -254,7 +254,8 @@ cells, the metal-programmable revision field and the metal-only ECO of both leve
 2.2 the slice's rate for evicting requests, the count of reserved opcodes at the transfer, the
 unread-input allowance of bits 4 to 31 only, and both levels rebuilt from synthesis and signed off
 with the release bars with +10 ps of setup and +5 ps of hold to spare and every own check passed;
-CI within its aim of 20 minutes (1,093 s at df508b3; its run time varies by up to 150 s).
+CI within its aim of 20 minutes (680 s at 65c135c on this machine; 1,093 s at df508b3 on the
+machine before, where its run time varied by up to 150 s).
 
 Open (none of these is a failing item of the sign-off command, whose checks all passed in the
 release run; signoff/pending is empty; the testbench is the locked one):
