@@ -120,8 +120,8 @@ strip, power, clocks, resets, test and the hand-off's contents.
 
 Figures come from the whole runs of the 2.2 layouts (runs/signoff.csv, commit 405fc4b, whose figures
 the release run was held to) and the own checks of the same build, unless a row names another run.
-The sign-off run on main from 355fb97 (signoff-2.2-main) gave the same figures at both levels and
-rewrote runs/signoff.csv unchanged.
+The sign-off run on main from 355fb97 (signoff-2.2-main) and the one on a clean clone of 118fd2d
+(signoff-2.2-setup) gave the same figures at both levels and rewrote runs/signoff.csv unchanged.
 runs/runs.csv lists every deciding run, and the records under runs/ give the report lines, causes
 and fixes (runs/release-2.2.rst for this release).
 
